@@ -1,0 +1,38 @@
+# IMPOST-KVA build and test
+
+SHELL := /bin/bash
+PYTHON ?= python3
+SIGNOFF ?= signoff
+
+.PHONY: all test ci cases model-test unit bench signoff-rtl early clean
+
+all: test
+
+# Regenerate the case files from the reference model
+cases:
+	$(PYTHON) model/make_cases.py
+
+# Check the reference model against exact arithmetic
+model-test:
+	$(PYTHON) model/test_model.py
+
+# Run the unit benches
+unit:
+	bash tests/unit/run_align_tree.sh
+	bash tests/unit/run_merge.sh
+	bash tests/unit/run_reg_port.sh
+
+# Run the top-level bench outside signoff
+bench:
+	bash tb/run.sh
+
+# Run the bench under signoff at both levels
+signoff-rtl:
+	$(SIGNOFF) run signoff/kva_part.toml --only lock,design,bench
+	$(SIGNOFF) run signoff/kva_top.toml --only lock,design,bench
+
+include flow/flow.mk
+
+# Run what CI runs
+test ci:
+	bash scripts/ci_test.sh

@@ -1,0 +1,100 @@
+{
+  "top": "kva_top",
+  "files": [
+    "rtl/common/clock_gate.sv",
+    "rtl/common/reset_sync.sv",
+    "rtl/common/sync_cell.sv",
+    "rtl/part/acc.sv",
+    "rtl/part/align_tree.sv",
+    "rtl/part/bc_rx.sv",
+    "rtl/part/kva_part.sv",
+    "rtl/part/lane.sv",
+    "rtl/part/output_buffer_ram.sv",
+    "rtl/part/part_ctrl.sv",
+    "rtl/part/pass_walker.sv",
+    "rtl/part/po_tx.sv",
+    "rtl/part/query_buffer_ram.sv",
+    "rtl/part/rd_in.sv",
+    "rtl/part/rd_seq.sv",
+    "rtl/part/softmax.sv",
+    "rtl/part/tile_buffer_ram.sv",
+    "rtl/top/bc_tx.sv",
+    "rtl/top/kva_regs.sv",
+    "rtl/top/kva_top.sv",
+    "rtl/top/merge.sv",
+    "rtl/top/rd_station.sv",
+    "rtl/top/reg_port.sv",
+    "rtl/top/req_station.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "clk",
+      "period_ns": 1.0,
+      "target_ns": 1.0
+    },
+    {
+      "port": "reg_clk",
+      "period_ns": 4.0,
+      "target_ns": 4.0
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "reg_rst_n",
+      "active": "low",
+      "sync": false
+    }
+  ],
+  "bench": {
+    "top": "kva_top_tb",
+    "files": [
+      "tb/kva_top_tb.sv"
+    ],
+    "inc": [],
+    "data": [
+      "tests/cases"
+    ],
+    "seconds": 40,
+    "plusargs": [
+      "+test=workload",
+      "+test=lengths +lat=random +seed=11",
+      "+test=lengths +lat=bunched +seed=12",
+      "+test=empty_low +seed=13",
+      "+test=core_reset +seed=14",
+      "+test=reg_reset +seed=15",
+      "+test=both_resets +seed=16",
+      "+test=back2back +seed=17",
+      "+test=backpressure +seed=18",
+      "+test=wrong_tag +seed=19",
+      "+test=step_time",
+      "+test=registers +seed=20"
+    ]
+  },
+  "spec": "doc/spec.rst",
+  "model": "model/kva_model.py",
+  "macros": [
+    "fakeram7_64x256",
+    "fakeram7_128x64"
+  ],
+  "platform": "asap7",
+  "flow": {
+    "config": "flow/kva_top/config.mk",
+    "sdc": [
+      "constraints/kva_top_func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "lane_cycles_per_token_head",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}

@@ -1,0 +1,36 @@
+# IMPOST-KVA top-level sign-off
+include = "signoff/kva_top.limits.toml"
+design = "designs/kva_top.json"
+
+[files]
+synth = "build/flow/kva_top/results/1_synth.v"
+odb = "build/flow/kva_top/results/6_final.odb"
+gds = "build/flow/kva_top/results/6_final.gds"
+
+[[macro]]
+name = "fakeram7_64x256"
+model = ["rtl/macros/fakeram7_64x256.sv"]
+
+[[macro]]
+name = "fakeram7_128x64"
+model = ["rtl/macros/fakeram7_128x64.sv"]
+
+[[mode]]
+name = "func"
+sdc = ["constraints/kva_top_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/kva_top_shift.sdc"]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops and chains are inserted by the flow after synthesis"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["rst_n", "reg_rst_n"]
+modes = ["func"]
+reason = "asynchronous reset pins, each passed as data through a two-stage synchronizer in its own domain"
