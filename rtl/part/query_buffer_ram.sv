@@ -1,0 +1,37 @@
+// Query buffer
+
+module query_buffer_ram (
+    input  logic         clk,
+    input  logic         rst,
+    input  logic         write,
+    input  logic [5:0]   write_addr,
+    input  logic [255:0] write_data,
+    input  logic         read,
+    input  logic [5:0]   read_addr,
+    output logic [255:0] read_data
+);
+
+    logic [255:0] rd_out;
+
+    fakeram7_64x256 u_macro (
+        .rd_out  (rd_out),
+        .addr_in (write ? write_addr : read_addr),
+        .we_in   (write),
+        .wd_in   (write_data),
+        .clk     (clk),
+        .ce_in   (write | read)
+    );
+
+    // Capture read data
+    always_ff @(posedge clk) begin
+        read_data <= rd_out;
+    end
+
+    // Check one access a cycle
+    always_ff @(posedge clk) begin
+        if (!rst) begin
+            query_collision: assert (!(write & read));
+        end
+    end
+
+endmodule
