@@ -40,8 +40,10 @@
       "rtl/top/kva_regs.sv",
       "rtl/top/kva_top.sv",
       "rtl/top/merge.sv",
+      "rtl/top/part_station.sv",
       "rtl/top/rd_station.sv",
       "rtl/top/reg_port.sv",
+      "rtl/top/register_bank.sv",
       "rtl/top/req_station.sv",
       "tb/kva_top_tb.sv"
     ],

@@ -1,0 +1,168 @@
+// Query input and broadcast
+
+module bc_tx (
+    input  logic             clk,
+    input  logic             rst,
+
+    // query port
+    input  logic [63:0]      q_data,
+    input  logic             q_valid,
+    output logic             q_ready,
+
+    // configuration registers
+    input  logic [15:0]      scale,
+    input  logic [7:0][16:0] len,
+    input  logic [7:0][22:0] kbase,
+    input  logic [7:0][22:0] vbase,
+
+    // partition busy after its status stations
+    input  logic [7:0]       busy,
+
+    // spine stations
+    output logic [7:0][63:0] bc_data,
+    output logic [7:0][7:0]  bc_addr,
+    output logic [7:0]       bc_valid,
+    output logic [7:0]       bc_sel,
+
+    output logic             step_start,
+    output logic             config_hold
+);
+
+    // Cycles from the last configuration word to the first look at part_busy,
+    // enough for the word to reach the partition and its busy to come back.
+    localparam logic [3:0] HOLD_CYCLES = 4'd12;
+
+    typedef enum logic [1:0] {
+        OPEN,
+        SEND,
+        HOLD
+    } phase_t;
+
+    phase_t      phase;
+    logic [3:0]  hold_count;
+    logic        accept;
+    logic [7:0]  word_count;
+    logic        word_last;
+    logic        query_take;
+    logic [7:0]  query_addr;
+    logic [63:0] query_word;
+    logic        config_word0;
+    logic        config_word1;
+
+    logic        loading;
+
+    assign accept = q_valid && q_ready;
+
+    // Count query words at the pins
+    always_ff @(posedge clk) begin
+        if (rst) begin
+            word_count <= 8'd0;
+            word_last <= 1'b0;
+        end else if (accept) begin
+            word_count <= word_count + 8'd1;
+            word_last <= (word_count == 8'd254);
+        end
+    end
+
+    // South strip registers
+    always_ff @(posedge clk) begin
+        if (rst)
+            query_take <= 1'b0;
+        else
+            query_take <= accept;
+    end
+
+    always_ff @(posedge clk) begin
+        query_word <= q_data;
+        query_addr <= word_count;
+    end
+
+    // Open and close the query port
+    always_ff @(posedge clk) begin
+        if (rst) begin
+            phase <= HOLD;
+            hold_count <= HOLD_CYCLES;
+            q_ready <= 1'b0;
+        end else begin
+            case (phase)
+                OPEN: begin
+                    if (accept && word_last) begin
+                        phase <= SEND;
+                        q_ready <= 1'b0;
+                    end
+                end
+                SEND: begin
+                    if (config_word1) begin
+                        phase <= HOLD;
+                        hold_count <= HOLD_CYCLES;
+                    end
+                end
+                default: begin
+                    if (hold_count != 4'd0) begin
+                        hold_count <= hold_count - 4'd1;
+                    end else if (busy == 8'd0) begin
+                        phase <= OPEN;
+                        q_ready <= 1'b1;
+                    end
+                end
+            endcase
+        end
+    end
+
+    // Sequence the two configuration words
+    always_ff @(posedge clk) begin
+        if (rst) begin
+            config_word0 <= 1'b0;
+            config_word1 <= 1'b0;
+        end else begin
+            config_word0 <= query_take && (query_addr == 8'd255);
+            config_word1 <= config_word0;
+        end
+    end
+
+    assign step_start = query_take && (query_addr == 8'd0);
+
+    // Hold register writes from word 0 until the configuration words have left, so the
+    // words carry the register contents of the cycle in which word 0 was accepted
+    always_ff @(posedge clk) begin
+        if (rst)
+            loading <= 1'b0;
+        else if (step_start)
+            loading <= 1'b1;
+        else if (config_word1)
+            loading <= 1'b0;
+    end
+
+    assign config_hold = step_start || loading;
+
+    // Spine stations
+    for (genvar k = 0; k < 8; k++) begin : g_spine
+        logic [63:0] config0;
+        logic [63:0] config1;
+
+        assign config0 = {16'd0, scale, 15'd0, len[k]};
+        assign config1 = {9'd0, vbase[k], 9'd0, kbase[k]};
+
+        always_ff @(posedge clk) begin
+            if (rst)
+                bc_valid[k] <= 1'b0;
+            else
+                bc_valid[k] <= query_take || config_word0 || config_word1;
+        end
+
+        always_ff @(posedge clk) begin
+            bc_sel[k] <= config_word0 || config_word1;
+            if (config_word0) begin
+                bc_data[k] <= config0;
+                bc_addr[k] <= 8'd0;
+            end else if (config_word1) begin
+                bc_data[k] <= config1;
+                bc_addr[k] <= 8'd1;
+            end else begin
+                bc_data[k] <= query_word;
+                bc_addr[k] <= query_addr;
+            end
+        end
+    end
+
+endmodule
