@@ -84,21 +84,25 @@ Registers
 Registers are 32 bits, at byte addresses. Address bits ``[1:0]`` are ignored. Unlisted addresses
 read as zero and ignore writes. Every register returns to its reset value on a core reset.
 
-==============  ===========  ======  ============  ===============================================
-address         name         access  reset         contents
-==============  ===========  ======  ============  ===============================================
-``0x00``        ``ID``       R       ``0x4B564120``  identifier, with the lane count in bits ``[7:0]``
-``0x04``        ``STATUS``   R/W1C   0             ``[7:0]`` tag error seen on channel ``k``,
-                                                   ``[15:8]`` NaN seen on channel ``k``,
-                                                   ``[16]`` a step is in flight (read-only)
-``0x08``        ``EMPTY``    R       0             bit ``h`` set when head ``h`` of the last
-                                                   finished step had no tokens in any partition
-``0x0C``        ``SCALE``    R/W     ``0x8294``    ``[15:0]`` score scale, 18 fraction bits
-``0x10 + 16k``  ``LEN<k>``   R/W     0             ``[16:0]`` tokens a head on channel ``k``
-                                                   (values over 65,536 read back and act as 65,536)
-``0x14 + 16k``  ``KBASE<k>`` R/W     0             ``[22:0]`` first key beat address
-``0x18 + 16k``  ``VBASE<k>`` R/W     0             ``[22:0]`` first value beat address
-==============  ===========  ======  ============  ===============================================
+==============  =============  ======  ==============  =============================================
+address         name           access  reset           contents
+==============  =============  ======  ==============  =============================================
+``0x00``        ``ID``         R       ``0x4B564120``  identifier, with the lane count in bits
+                                                       ``[7:0]``
+``0x04``        ``STATUS``     R/W1C   0               ``[7:0]`` tag error seen on channel ``k``,
+                                                       ``[15:8]`` NaN seen on channel ``k``,
+                                                       ``[16]`` a step is in flight (read-only)
+``0x08``        ``EMPTY``      R       0               bit ``h`` set when head ``h`` of the last
+                                                       finished step had no tokens in any partition
+``0x0C``        ``SCALE``      R/W     ``0x8294``      ``[15:0]`` score scale, 18 fraction bits
+``0x10 + 16k``  ``LEN<k>``     R/W     0               ``[16:0]`` tokens a head on channel ``k``
+                                                       (values over 65,536 read back and act as
+                                                       65,536)
+``0x14 + 16k``  ``KBASE<k>``   R/W     0               ``[22:0]`` first key beat address
+``0x18 + 16k``  ``VBASE<k>``   R/W     0               ``[22:0]`` first value beat address
+==============  =============  ======  ==============  =============================================
+
+Bits outside a register's field read as zero and ignore writes.
 
 Register port
 ~~~~~~~~~~~~~
@@ -106,7 +110,10 @@ Register port
 You raise ``reg_req`` with ``reg_write``, ``reg_addr`` and ``reg_wdata`` and hold all four until
 ``reg_ack`` is high for one ``reg_clk`` cycle. A read returns ``reg_rdata`` in that cycle. You then
 lower ``reg_req`` for at least one cycle before the next access. Each access is served exactly once.
-An access takes about 8 ``reg_clk`` cycles because it crosses into the ``clk`` domain and back.
+A read takes at most 12 ``reg_clk`` cycles, because it crosses into the ``clk`` domain and back. A
+write other than to ``STATUS`` that arrives while a query is being taken waits until the
+configuration of that step has been sent, up to about 80 more ``reg_clk`` cycles, and then applies
+to the next step.
 
 While the core is in reset, an access is answered at once with a write dropped and a read of zero.
 A request raised while the register port itself is in reset is served once its reset has ended.

@@ -299,8 +299,9 @@ buffer             user                   when
 =================  =====================  ============================================================
 query buffer       write                  each fourth query word, while no key pass of the partition
                                           is in flight (the top sends a query only then)
-query buffer       read                   every key beat, one stage after ``rd_in``
-tile buffer        weight read            every value beat, one stage after ``rd_in`` (priority 1)
+query buffer       read                   every key beat, addressed from the ``rd_in`` register
+tile buffer        weight read            every value beat, addressed from the ``rd_in`` register
+                                          (priority 1)
 tile buffer        score write            each eighth score of a key pass, and the last partial
                                           word of a pass, in the first cycle without a weight read
                                           (priority 2)
@@ -440,23 +441,36 @@ Stations and latency
 A read beat is registered next to its pins on the south strip (cycle 1), at a spine station beside
 its partition (cycle 2) and at the partition's port register (cycle 3). The limit is 5 cycles, and
 the controller times row activates against it, so no station may be added beyond it. Requests,
-broadcast words, records and status take the same two stations in the other direction. Each
-station that carries a ready is a two-entry skid buffer with a registered ready, so no
-combinational ready crosses a station and a stream keeps one word a cycle.
+broadcast words, records and status take the same two stations in the other direction. No
+combinational ready crosses a station, and a stream keeps one word a cycle through it.
+
+The partition registers ``req_ready`` and ``po_ready`` at its port, so a word that it shows in a
+cycle is taken when ready was high in the cycle before. The spine station facing the partition
+therefore takes a word on valid and its own ready of the previous cycle, and holds one entry more
+than a plain skid buffer: three entries for requests and two for records, whose rate the merge
+limits anyway. The south-strip stations are plain two-entry skid buffers with a registered
+ready.
 
 Merge
 ~~~~~
 
 The merge takes the header of head ``h`` from all eight partitions, works out ``X``, ``W`` and ``R``
 and then takes the data words of the non-empty partitions in lockstep, one word from each in the
-same cycle, so that it never stores a head. Two data words give one result word. When
-``res_ready`` is low, the merge stops taking data words, the partitions stop draining, and
-``rd_seq`` eventually stops issuing value requests, with no data lost.
+same cycle, so that it never stores a head. It works out one result a cycle, so it takes a data
+word from each partition every second cycle and sends a result word every fourth. A head takes
+about 38 cycles of header work and 128 cycles of results. When ``res_ready`` is low, the merge
+stops taking data words, the partitions stop draining, and ``rd_seq`` eventually stops issuing
+value requests, with no data lost.
 
 Register file
 ~~~~~~~~~~~~~
 
 The registers live once, in the ``clk`` domain. The register map is in the interface description.
+The configuration reaches the partitions in the two configuration words that follow a query. To
+make the registers of the cycle in which query word 0 is accepted apply to the whole step, a
+register write other than to ``STATUS`` that arrives from word 0 on is held in ``reg_port`` until
+the configuration words have left ``bc_tx``, about 260 cycles later, and then applies to the next
+step.
 
 Clocks, resets and modes
 ------------------------
@@ -530,16 +544,24 @@ cycle its first query word is accepted to the cycle its last result word is sent
 ``B`` is the number of read beats of one partition in the step,
 ``16 * sum over the tiles of a head of (4 n + 128 max(2, ceil(n / 32)))``. ``C_load`` covers the
 query and configuration broadcast and the first request, ``C_conv`` the conversion of the last tile
-with the lanes idle, and ``C_drain`` the last value pass's accumulation, the record and the merge.
-Their values are in the following table, and the testbench checks ``T_step`` within 16 cycles.
+(of ``n`` tokens) with the lanes idle, and ``C_drain`` the last value pass's accumulation, the last
+records and the merge. The testbench checks ``T_step`` within 16 cycles.
 
-==========  ========  =============================================================
-constant    cycles    made of
-==========  ========  =============================================================
-C_load      TBD       256 query words, 2 configuration words per partition, stations
-C_conv      TBD       last weight read to last conversion write, plus request stations
-C_drain     TBD       value pipeline, read-modify-write, 65 record words, merge
-==========  ========  =============================================================
+==========  ===============================  ==========================================================
+constant    cycles                           made of
+==========  ===============================  ==========================================================
+C_load      265                              256 query words and 2 configuration words through the
+                                             stations (259), the partition's first request (4), the
+                                             request stations (2)
+C_conv      9 + ceil(n / 8) + ceil(n / 32)   score words read and weight words written for the last
+                                             tile, and the request stations
+C_drain     203                              the value pipeline and read-modify-write, the records of
+                                             the last head, and the merge of that head at one
+                                             element a cycle
+==========  ===============================  ==========================================================
+
+The values were measured on the RTL with the ``step_time`` run of the testbench (300 tokens a head,
+``L = 12``, 40,177 cycles) and with the partition-level bench.
 
 Throughput
 ----------

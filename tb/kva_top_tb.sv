@@ -23,10 +23,9 @@ module kva_top_tb;
     localparam int RESET_FLAG_REG_CYCLES = 8;
 
     // Step time constants from the specification, section Step time
-    localparam bit STEP_CONSTANTS_KNOWN = 1'b0;
-    localparam int C_LOAD = 0;
-    localparam int C_CONV = 0;
-    localparam int C_DRAIN = 0;
+    localparam int C_LOAD = 265;
+    localparam int C_CONV_BASE = 9;
+    localparam int C_DRAIN = 203;
 
     localparam logic [31:0] CASE_MAGIC = 32'h4B564341;
     localparam logic [31:0] ID_VALUE = 32'h4B564120;
@@ -1669,6 +1668,8 @@ module kva_top_tb;
         int measured;
         int beats;
         int expected;
+        int last_tokens;
+        int conversion;
         for (int k = 0; k < CHANNELS; k++)
             lat_const[k] = 12;
         setup_controller("const");
@@ -1684,14 +1685,12 @@ module kva_top_tb;
         beats = job_beats[j][0];
         $display("FIGURE step_cycles %0d", measured);
         $display("step time: B = %0d beats, L = %0d cycles", beats, lat_const[0]);
-        if (STEP_CONSTANTS_KNOWN) begin
-            expected = C_LOAD + beats + C_CONV + lat_const[0] + C_DRAIN;
-            $display("step time: %0d cycles, formula %0d", measured, expected);
-            if (measured > expected + STEP_TIME_TOLERANCE || measured < expected - STEP_TIME_TOLERANCE)
-                fail($sformatf("step time %0d cycles, formula %0d within %0d", measured, expected, STEP_TIME_TOLERANCE));
-        end else begin
-            $display("step-time check not run: constants TBD");
-        end
+        last_tokens = job_len[j][0] - 256 * ((job_len[j][0] - 1) / 256);
+        conversion = C_CONV_BASE + (last_tokens + 7) / 8 + (last_tokens + 31) / 32;
+        expected = C_LOAD + beats + conversion + lat_const[0] + C_DRAIN;
+        $display("step time: %0d cycles, formula %0d", measured, expected);
+        if (measured > expected + STEP_TIME_TOLERANCE || measured < expected - STEP_TIME_TOLERANCE)
+            fail($sformatf("step time %0d cycles, formula %0d within %0d", measured, expected, STEP_TIME_TOLERANCE));
     endtask
 
     task automatic test_registers();
