@@ -21,6 +21,8 @@ unit:
 	bash tests/unit/run_align_tree.sh
 	bash tests/unit/run_merge.sh
 	bash tests/unit/run_reg_port.sh
+	bash tests/unit/run_station.sh
+	bash tests/part/run.sh
 
 # Run the top-level bench outside signoff
 bench:
@@ -36,3 +38,14 @@ include flow/flow.mk
 # Run what CI runs
 test ci:
 	bash scripts/ci_test.sh
+
+# Check the constraints of each level before routing
+KVA_PART_GPL_ODB := build/flow/kva_part/results/asap7/kva_part/base/3_3_place_gp.odb
+KVA_TOP_SYNTH := build/flow/kva_top/results/asap7/kva_top/base/1_2_yosys.v
+
+.PHONY: part-early top-early
+part-early: part-gpl
+	$(SIGNOFF) run signoff/kva_part.toml --early $(KVA_PART_GPL_ODB) --out build/signoff/kva_part.early
+
+top-early: top-synth
+	$(SIGNOFF) run signoff/kva_top.toml --early $(KVA_TOP_SYNTH) --out build/signoff/kva_top.early

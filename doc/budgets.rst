@@ -17,21 +17,22 @@ registers, as the sign-off tool measures them.
 
 The 400 ps outside the partition cover:
 
-===========================================================  =========
-item                                                         worst, ps
-===========================================================  =========
-station flop clock-to-output, slow corner with 5% derate     70
-wire from the station beside the partition to its pin,       100
-up to 60 um with one repeater
-skew between the top's registers and the partition's         60
-station setup, for an output of the partition                30
-===========================================================  =========
+======================================================  =========
+item                                                    worst, ps
+======================================================  =========
+station flop clock-to-output, slow corner, 5% derate    100
+wire to the partition pin, up to 60 um, one repeater    100
+skew between the top's registers and the partition's    60
+station setup, for an output of the partition           30
+======================================================  =========
 
-That is 260 ps at most, which leaves 140 ps for repair and for the top's placement.
+That is 290 ps at most, which leaves 110 ps for repair and for the top's placement. The
+clock-to-output is that of ``SDFHx1`` in the placed partition, up to 104 ps in run
+*part-place-3* (see the run record *kva_part placement*).
 
 Inside the partition, a port flop sits next to its pin, so an input needs a few micrometres of
 wire and at most a hold buffer or two (about 100 ps with the flop's setup), and an output needs
-the flop's clock-to-output and the wire to the pin (about 120 ps). Both fit well inside 570 ps.
+the flop's clock-to-output and the wire to the pin (about 150 ps). Both fit well inside 570 ps.
 The minimum external delay is 0 on every port, so hold is checked as if the far flop changed its
 output at the very clock edge, which covers any skew between the two sides.
 

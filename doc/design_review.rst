@@ -48,8 +48,8 @@ Bench runs are named by their plusargs (for example ``test=lengths``). A row who
      - Empty records are left out of the merge. A head that is empty everywhere gives zero results
        and its ``EMPTY`` bit. The first tile of a head sets the maximum and writes the
        accumulators.
-     - ``test=lengths`` (length 0), ``test=empty`` (all eight empty, then class 2 data with every
-       score far below zero)
+     - ``test=lengths`` (length 0), ``test=empty_low`` (all eight empty, then class 2 data with
+       every score far below zero)
    * - R4
      - 65,536 tokens of weight 1 and value 448 need 26 integer bits of a 32-bit accumulator, so a
        fixed fraction width either overflows or loses small values.
@@ -57,7 +57,8 @@ Bench runs are named by their plusargs (for example ``test=lengths``). A row who
      - At most 65,536 tokens a head. A guard exponent halves the stored sums once they pass 2^29
        and is added to the exponent sent. The merge carries three more integer bits.
      - Reference model self-test at 65,536 tokens (value 448, and small values) against exact
-       arithmetic. Unit test of the accumulate and merge path in RTL: *planned*.
+       arithmetic. The RTL reaches the guard only in the partition bench's ``guard`` runs (1,100
+       tokens). A unit test of the RTL accumulate and merge path at 65,536 tokens: *planned*.
    * - R5
      - A reset of one domain alone, with reads outstanding: the tag count restarts and late beats
        of the old step match new tags. Two configuration copies could disagree after one reset,
@@ -106,7 +107,8 @@ Bench runs are named by their plusargs (for example ``test=lengths``). A row who
      - The conversion hold counts beats, not cycles. Without a following key pass of at least 14
        tokens, the value requests wait for the conversion itself. The partition asserts that no
        value beat finds its tile unconverted.
-     - ``test=lengths`` and ``test=lengths_bunched`` with random and bunched return latency
+     - ``test=lengths +lat=random`` and ``test=lengths +lat=bunched``, and the assertion in every
+       run
    * - N2
      - The next query is accepted once the last key pass has finished, with up to 2,048 value
        beats of the step still to come. Copying the configuration then would let the rest of the
@@ -123,8 +125,9 @@ Bench runs are named by their plusargs (for example ``test=lengths``). A row who
      - high
      - The guard is a separate exponent ``g`` that grows only when the next tile of the head
        halves the stored sums. The exponent sent is the one at which the sums are stored.
-     - Reference model self-test (the 299 case). RTL: ``test=lengths``, which does not reach the
-       guard. A directed RTL test at the guard: *planned*
+     - Reference model self-test (the 299 case). RTL: the partition bench's ``guard`` runs
+       (1,100 and 700 tokens of magnitude 448, which raise the guard and then use it), compared
+       with the model's records
    * - N4
      - Raising the running maximum for the overflow guard pushed later FP8 weights of long heads
        into underflow, so equal scores got different relative weights in different tiles.

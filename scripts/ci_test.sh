@@ -35,6 +35,15 @@ signoff_step() {
 
 mkdir -p build/ci
 
+# Start the flow in the background: partition placement with its checks, then early sign-off
+(
+    set -e
+    make part-gpl
+    make part-early
+    make top-early
+) > build/ci/flow.log 2>&1 &
+flow_pid=$!
+
 # Check the tools
 step tools bash scripts/check_tools.sh
 
@@ -45,17 +54,16 @@ step cases bash scripts/check_cases.sh
 # Run the unit benches
 step unit make unit
 
-# Run the bench under signoff at both levels
-step bench-part signoff_step build/ci/part_bench.log signoff run signoff/kva_part.toml --only lock,design,bench
-step bench-top signoff_step build/ci/top_bench.log signoff run signoff/kva_top.toml --only lock,design,bench
+# Run the bench and the mutants under signoff at both levels
+step bench-part signoff_step build/ci/part_bench.log signoff run signoff/kva_part.toml --only lock,design,bench --out build/signoff/kva_part.bench
+step bench-top signoff_step build/ci/top_bench.log signoff run signoff/kva_top.toml --only lock,design,bench --out build/signoff/kva_top.bench
+step mutants-part signoff_step build/ci/part_mutants.log signoff run signoff/kva_part.toml --only mutants -j 4 --out build/signoff/kva_part.mutants
+step mutants-top signoff_step build/ci/top_mutants.log signoff run signoff/kva_top.toml --only mutants -j 4 --out build/signoff/kva_top.mutants
 
-# Place the partition and check its floorplan
-step part-gpl make part-gpl
-step floorplan make part-check
-
-# Check the constraints early at both levels
-step early-part make part-early
-step early-top make top-early
+# Wait for the flow
+echo "=== waiting for the flow (log in build/ci/flow.log)"
+step flow wait "$flow_pid"
+tail -n 40 build/ci/flow.log
 
 echo
 if [ "$failed" -ne 0 ]; then

@@ -3,9 +3,9 @@ include = "signoff/kva_part.limits.toml"
 design = "designs/kva_part.json"
 
 [files]
-synth = "build/flow/kva_part/results/1_synth.v"
-odb = "build/flow/kva_part/results/6_final.odb"
-gds = "build/flow/kva_part/results/6_final.gds"
+synth = "build/flow/kva_part/results/asap7/kva_part/base/1_2_yosys.v"
+odb = "build/flow/kva_part/results/asap7/kva_part/base/6_final.odb"
+gds = "build/flow/kva_part/results/asap7/kva_part/base/6_final.gds"
 
 [[macro]]
 name = "fakeram7_64x256"
@@ -28,3 +28,26 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops and chains are inserted by the flow after synthesis"
+
+# Port budgets of the partition, derived from the spine stations in the port budgets document
+[[timing.port]]
+name = ["rd_data*", "rd_valid", "rd_tag*", "req_ready", "bc_data*", "bc_addr*",
+        "bc_valid", "bc_sel", "po_ready", "rst_n"]
+modes = ["func"]
+input_ns = [0.0, 0.40]
+
+[[timing.port]]
+name = ["req_data*", "req_valid", "po_data*", "po_last", "po_valid", "part_busy", "part_err"]
+modes = ["func"]
+output_ns = [0.0, 0.40]
+
+[[timing.port]]
+name = "*"
+modes = ["func", "shift"]
+input_pct = [0.0, 40.0]
+output_pct = [0.0, 40.0]
+
+[[timing.port]]
+name = "*"
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10.0

@@ -3,9 +3,9 @@ include = "signoff/kva_top.limits.toml"
 design = "designs/kva_top.json"
 
 [files]
-synth = "build/flow/kva_top/results/1_synth.v"
-odb = "build/flow/kva_top/results/6_final.odb"
-gds = "build/flow/kva_top/results/6_final.gds"
+synth = "build/flow/kva_top/results/asap7/kva_top/base/1_2_yosys.v"
+odb = "build/flow/kva_top/results/asap7/kva_top/base/6_final.odb"
+gds = "build/flow/kva_top/results/asap7/kva_top/base/6_final.gds"
 
 [[macro]]
 name = "fakeram7_64x256"
@@ -14,6 +14,12 @@ model = ["rtl/macros/fakeram7_64x256.sv"]
 [[macro]]
 name = "fakeram7_128x64"
 model = ["rtl/macros/fakeram7_128x64.sv"]
+
+[[macro]]
+name = "kva_part"
+lef = "build/flow/kva_part/views/kva_part.lef"
+gds = "build/flow/kva_part/results/asap7/kva_part/base/6_final.gds"
+lib = { slow = "build/flow/kva_part/views/kva_part_slow.lib", typical = "build/flow/kva_part/views/kva_part_typical.lib", fast = "build/flow/kva_part/views/kva_part_fast.lib" }
 
 [[mode]]
 name = "func"

@@ -1,0 +1,41 @@
+# kva_part, mode func
+
+# clock
+create_clock -name clk -period 1000 [get_ports clk]
+set_clock_uncertainty -setup 30 [get_clocks clk]
+set_clock_uncertainty -hold 10 [get_clocks clk]
+
+# on-chip variation
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late 1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late 1.05 -net_delay
+
+# The SRAM macros have a typical view only. Widen their delays by half each
+# way to cover the slow and fast corners.
+set_timing_derate -early 0.5 -cell_delay [get_lib_cells */fakeram7_*]
+set_timing_derate -late 1.5 -cell_delay [get_lib_cells */fakeram7_*]
+
+# drivers and loads
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+set_load 10 [all_outputs]
+
+# port budgets, from the mean clock arrival at the registers
+source /opt/signoff/sdc.tcl
+set outside [at_mean_arrival clk]
+set data_inputs [get_ports {rst_n rd_data[*] rd_valid rd_tag[*] req_ready bc_data[*] bc_addr[*] bc_valid bc_sel po_ready}]
+set data_outputs [get_ports {req_data[*] req_valid po_data[*] po_last po_valid part_busy part_err}]
+set scan_inputs [get_ports {scan_en scan_in[*]}]
+set scan_outputs [get_ports {scan_out[*]}]
+
+# spine stations, registered on both sides
+set_input_delay {*}$outside -max 400 $data_inputs
+set_input_delay {*}$outside -min 0 $data_inputs
+set_output_delay {*}$outside -max 400 $data_outputs
+set_output_delay {*}$outside -min 0 $data_outputs
+
+# scan ports, 40% of the period
+set_input_delay {*}$outside -max 400 $scan_inputs
+set_input_delay {*}$outside -min 0 $scan_inputs
+set_output_delay {*}$outside -max 400 $scan_outputs
+set_output_delay {*}$outside -min 0 $scan_outputs

@@ -1,0 +1,196 @@
+# Physical design flow
+
+KVA_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))..)
+KVA_FLOW := $(KVA_ROOT)/flow
+KVA_BUILD ?= $(KVA_ROOT)/build/flow
+
+# threads and cores of one run
+KVA_THREADS ?= 8
+KVA_CPUS ?= 0-7
+
+# sources
+KVA_PART_RTL ?= $(sort $(wildcard $(KVA_ROOT)/rtl/common/*.sv) $(wildcard $(KVA_ROOT)/rtl/part/*.sv))
+KVA_TOP_RTL ?= $(sort $(wildcard $(KVA_ROOT)/rtl/common/*.sv) $(wildcard $(KVA_ROOT)/rtl/top/*.sv))
+
+# Partition die and core in um. The core holds the synthesized cells and
+# macros at 53% (2:1, 344 rows of 3,440 sites); the margins are whole sites
+# and rows.
+KVA_PART_DIE ?= 0 0 188.352 95.04
+KVA_PART_CORE ?= 1.296 1.08 187.056 93.96
+
+# Top die and core: two columns of four partitions with a 31 um spine, over
+# a 38 um south strip. The die's width puts its middle on an M5 track, where
+# clk goes.
+KVA_TOP_DIE ?= 0 0 409.752 420.12
+KVA_TOP_CORE ?= 1.08 1.08 408.672 419.04
+
+# The platform sets DONT_USE_CELLS itself, so it is given on the command line.
+# DFFHQx4 has no scan twin. SLVT is kept out of synthesis and left to repair.
+KVA_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
+KVA_DONT_USE_SYNTH := $(KVA_DONT_USE) *_ASAP7_75t_SL
+
+KVA_PART_WORK := $(KVA_BUILD)/kva_part
+KVA_PART_RESULTS := $(KVA_PART_WORK)/results/asap7/kva_part/base
+KVA_PART_STAMPS := $(KVA_PART_WORK)/stamps
+KVA_TOP_WORK := $(KVA_BUILD)/kva_top
+KVA_TOP_RESULTS := $(KVA_TOP_WORK)/results/asap7/kva_top/base
+KVA_TOP_STAMPS := $(KVA_TOP_WORK)/stamps
+KVA_VIEWS ?= $(KVA_PART_WORK)/views
+
+# The top waits for the partition's views unless given views of its own.
+KVA_TOP_DEPS ?= part-views
+
+# Stages that run a recipe of several steps call this file again, so the
+# settings travel in the environment.
+export KVA_BUILD KVA_THREADS KVA_CPUS KVA_PART_RTL KVA_TOP_RTL KVA_VIEWS KVA_TOP_DEPS
+export KVA_PART_DIE KVA_PART_CORE KVA_TOP_DIE KVA_TOP_CORE
+
+KVA_RUN_STAGE := $(KVA_FLOW)/stage.sh
+KVA_PIN := taskset -c $(KVA_CPUS)
+
+# Each ORFS call starts from a clean make environment, so that no variable of
+# the including Makefile leaks into the flow.
+KVA_ORFS_PART = env MAKEFLAGS= MAKELEVEL= $(KVA_PIN) $(MAKE) --no-print-directory \
+    -C $(FLOW_HOME) -f $(FLOW_HOME)/Makefile \
+    DESIGN_CONFIG=$(KVA_FLOW)/kva_part/config.mk WORK_HOME=$(KVA_PART_WORK) \
+    NUM_CORES=$(KVA_THREADS) KVA_ROOT=$(KVA_ROOT) \
+    KVA_PART_RTL="$(KVA_PART_RTL)" KVA_PART_DIE="$(KVA_PART_DIE)" KVA_PART_CORE="$(KVA_PART_CORE)"
+
+KVA_ORFS_TOP = env MAKEFLAGS= MAKELEVEL= $(KVA_PIN) $(MAKE) --no-print-directory \
+    -C $(FLOW_HOME) -f $(FLOW_HOME)/Makefile \
+    DESIGN_CONFIG=$(KVA_FLOW)/kva_top/config.mk WORK_HOME=$(KVA_TOP_WORK) \
+    NUM_CORES=$(KVA_THREADS) KVA_ROOT=$(KVA_ROOT) KVA_VIEWS=$(KVA_VIEWS) \
+    KVA_TOP_RTL="$(KVA_TOP_RTL)" KVA_TOP_DIE="$(KVA_TOP_DIE)" KVA_TOP_CORE="$(KVA_TOP_CORE)"
+
+KVA_OPENROAD = $(KVA_PIN) openroad -no_init -no_splash -threads $(KVA_THREADS) -exit
+
+.PHONY: part-synth part-floorplan part-gpl part-place part-views top-synth top-floorplan top-gpl
+
+# kva_part synthesis
+part-synth:
+	$(KVA_RUN_STAGE) $(KVA_PART_STAMPS)/synth.key $(KVA_PART_RTL) \
+	    $(KVA_FLOW)/kva_part/config.mk $(KVA_FLOW)/kva_part/synth.mk \
+	    $(KVA_ROOT)/constraints/kva_part_func.sdc \
+	    "=dont_use=$(KVA_DONT_USE_SYNTH)" -- \
+	    $(KVA_ORFS_PART) DONT_USE_CELLS="$(KVA_DONT_USE_SYNTH)" clean_synth synth
+
+# kva_part floorplan: pins, macros, scan flops, taps, grid
+part-floorplan: part-synth
+	$(KVA_RUN_STAGE) $(KVA_PART_STAMPS)/floorplan.key $(KVA_PART_RESULTS)/1_2_yosys.v \
+	    $(KVA_FLOW)/kva_part/config.mk $(KVA_FLOW)/kva_part/floorplan.mk \
+	    $(KVA_ROOT)/constraints/kva_part_func.sdc \
+	    $(KVA_FLOW)/scripts/part_pins.tcl $(KVA_FLOW)/scripts/part_macros.tcl \
+	    $(KVA_FLOW)/scripts/part_pdn.tcl $(KVA_FLOW)/scripts/scan_swap.tcl $(KVA_FLOW)/scripts/read_constraints.tcl \
+	    "=die=$(KVA_PART_DIE)" "=core=$(KVA_PART_CORE)" "=dont_use=$(KVA_DONT_USE)" -- \
+	    $(KVA_ORFS_PART) DONT_USE_CELLS="$(KVA_DONT_USE)" do-floorplan
+
+# kva_part global placement with stitched chains, then the CI checks
+part-gpl: part-floorplan
+	$(KVA_RUN_STAGE) $(KVA_PART_STAMPS)/gpl.key $(KVA_PART_STAMPS)/floorplan.key \
+	    $(KVA_FLOW)/kva_part/place.mk $(KVA_FLOW)/scripts/connect_supplies.tcl \
+	    $(KVA_FLOW)/scripts/kva_libs.tcl $(KVA_FLOW)/scripts/scan_stitch.tcl $(KVA_FLOW)/scripts/ci_checks.tcl \
+	    $(KVA_ROOT)/scripts/check_floorplan.tcl -- \
+	    $(MAKE) -f $(KVA_FLOW)/flow.mk kva-part-gpl-run
+
+.PHONY: kva-part-gpl-run
+kva-part-gpl-run:
+	$(KVA_ORFS_PART) DONT_USE_CELLS="$(KVA_DONT_USE)" \
+	    do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
+	KVA_ODB=$(KVA_PART_RESULTS)/3_3_place_gp.odb KVA_SDC=$(KVA_ROOT)/constraints/kva_part_func.sdc \
+	    KVA_LEVEL=kva_part KVA_STAGE=gpl KVA_REPORT=$(KVA_PART_WORK)/reports/ci_gpl.log \
+	    $(KVA_OPENROAD) $(KVA_FLOW)/scripts/ci_checks.tcl
+	KVA_ODB=$(KVA_PART_RESULTS)/3_3_place_gp.odb KVA_CONFIG="$(wildcard $(KVA_FLOW)/kva_part/*.mk)" \
+	    KVA_LEVEL=kva_part KVA_STAGE=gpl \
+	    $(KVA_OPENROAD) $(KVA_ROOT)/scripts/check_floorplan.tcl
+
+# kva_part repair and detailed placement, then timing at both corners
+part-place: part-gpl
+	$(KVA_RUN_STAGE) $(KVA_PART_STAMPS)/place.key $(KVA_PART_STAMPS)/gpl.key \
+	    $(KVA_FLOW)/scripts/report_timing.tcl $(KVA_FLOW)/scripts/connect_supplies.tcl -- \
+	    $(MAKE) -f $(KVA_FLOW)/flow.mk kva-part-place-run
+
+.PHONY: kva-part-place-run
+kva-part-place-run:
+	$(KVA_ORFS_PART) DONT_USE_CELLS="$(KVA_DONT_USE)" \
+	    do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
+	KVA_ODB=$(KVA_PART_RESULTS)/3_place.odb KVA_SDC=$(KVA_ROOT)/constraints/kva_part_func.sdc \
+	    KVA_LEVEL=kva_part KVA_STAGE=place KVA_REPORT=$(KVA_PART_WORK)/reports/ci_place.log \
+	    $(KVA_OPENROAD) $(KVA_FLOW)/scripts/ci_checks.tcl
+	KVA_ODB=$(KVA_PART_RESULTS)/3_place.odb KVA_CONFIG="$(wildcard $(KVA_FLOW)/kva_part/*.mk)" \
+	    KVA_LEVEL=kva_part KVA_STAGE=place \
+	    $(KVA_OPENROAD) $(KVA_ROOT)/scripts/check_floorplan.tcl
+	KVA_ODB=$(KVA_PART_RESULTS)/3_place.odb KVA_SDC=$(KVA_ROOT)/constraints/kva_part_func.sdc \
+	    KVA_REPORT=$(KVA_PART_WORK)/reports/timing_place.log \
+	    $(KVA_OPENROAD) $(KVA_FLOW)/scripts/report_timing.tcl
+
+# kva_part setup and hold repair on the placed database, then timing again
+.PHONY: part-repair
+part-repair: part-place
+	$(KVA_RUN_STAGE) $(KVA_PART_STAMPS)/repair.key $(KVA_PART_STAMPS)/place.key \
+	    $(KVA_FLOW)/scripts/report_timing.tcl -- \
+	    $(MAKE) -f $(KVA_FLOW)/flow.mk kva-part-repair-run
+
+.PHONY: kva-part-repair-run
+kva-part-repair-run:
+	$(KVA_ORFS_PART) DONT_USE_CELLS="$(KVA_DONT_USE)" do-3_6_place_repair_timing
+	KVA_ODB=$(KVA_PART_RESULTS)/3_6_place_repair_timing.odb KVA_SDC=$(KVA_ROOT)/constraints/kva_part_func.sdc \
+	    KVA_REPORT=$(KVA_PART_WORK)/reports/timing_repair.log \
+	    $(KVA_OPENROAD) $(KVA_FLOW)/scripts/report_timing.tcl
+
+# kva_part abstract: LEF once, Liberty in one session a corner
+KVA_VIEW_CORNERS := slow fast typical
+
+part-views: part-place
+	$(KVA_RUN_STAGE) $(KVA_PART_STAMPS)/views.key $(KVA_PART_STAMPS)/place.key \
+	    $(KVA_FLOW)/scripts/write_views.tcl $(KVA_FLOW)/scripts/kva_libs.tcl "=corners=$(KVA_VIEW_CORNERS)" -- \
+	    $(MAKE) -f $(KVA_FLOW)/flow.mk kva-part-views-run
+
+.PHONY: kva-part-views-run
+kva-part-views-run:
+	mkdir -p $(KVA_VIEWS)
+	for corner in $(KVA_VIEW_CORNERS); do \
+	    KVA_ODB=$(KVA_PART_RESULTS)/3_place.odb KVA_SDC=$(KVA_ROOT)/constraints/kva_part_func.sdc \
+	    KVA_CORNER=$$corner KVA_VIEWS=$(KVA_VIEWS) \
+	    $(KVA_OPENROAD) $(KVA_FLOW)/scripts/write_views.tcl || exit 1; \
+	done
+
+# kva_top synthesis, with the partition as a block
+top-synth: $(KVA_TOP_DEPS)
+	$(KVA_RUN_STAGE) $(KVA_TOP_STAMPS)/synth.key $(KVA_TOP_RTL) $(KVA_VIEWS)/kva_part.lef \
+	    $(KVA_VIEWS)/kva_part_slow.lib $(KVA_VIEWS)/kva_part_fast.lib \
+	    $(KVA_FLOW)/kva_top/config.mk $(KVA_FLOW)/kva_top/synth.mk \
+	    $(KVA_ROOT)/constraints/kva_top_func.sdc \
+	    "=dont_use=$(KVA_DONT_USE_SYNTH)" -- \
+	    $(KVA_ORFS_TOP) DONT_USE_CELLS="$(KVA_DONT_USE_SYNTH)" clean_synth synth
+
+# kva_top floorplan: partitions, pins, scan flops, taps, grid
+top-floorplan: top-synth
+	$(KVA_RUN_STAGE) $(KVA_TOP_STAMPS)/floorplan.key $(KVA_TOP_RESULTS)/1_2_yosys.v \
+	    $(KVA_FLOW)/kva_top/config.mk $(KVA_FLOW)/kva_top/floorplan.mk \
+	    $(KVA_ROOT)/constraints/kva_top_func.sdc \
+	    $(KVA_FLOW)/scripts/top_pins.tcl $(KVA_FLOW)/scripts/top_macros.tcl \
+	    $(KVA_FLOW)/scripts/top_pdn.tcl $(KVA_FLOW)/scripts/scan_swap.tcl $(KVA_FLOW)/scripts/read_constraints.tcl \
+	    "=die=$(KVA_TOP_DIE)" "=core=$(KVA_TOP_CORE)" "=dont_use=$(KVA_DONT_USE)" -- \
+	    $(KVA_ORFS_TOP) DONT_USE_CELLS="$(KVA_DONT_USE)" do-floorplan
+
+# kva_top global placement, then the CI checks
+top-gpl: top-floorplan
+	$(KVA_RUN_STAGE) $(KVA_TOP_STAMPS)/gpl.key $(KVA_TOP_STAMPS)/floorplan.key \
+	    $(KVA_FLOW)/kva_top/place.mk $(KVA_FLOW)/scripts/connect_supplies.tcl \
+	    $(KVA_FLOW)/scripts/kva_libs.tcl $(KVA_FLOW)/scripts/scan_stitch.tcl $(KVA_FLOW)/scripts/ci_checks.tcl \
+	    $(KVA_ROOT)/scripts/check_floorplan.tcl $(KVA_FLOW)/scripts/report_timing.tcl -- \
+	    $(MAKE) -f $(KVA_FLOW)/flow.mk kva-top-gpl-run
+
+.PHONY: kva-top-gpl-run
+kva-top-gpl-run:
+	$(KVA_ORFS_TOP) DONT_USE_CELLS="$(KVA_DONT_USE)" \
+	    do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
+	KVA_ODB=$(KVA_TOP_RESULTS)/3_3_place_gp.odb KVA_SDC=$(KVA_ROOT)/constraints/kva_top_func.sdc \
+	    KVA_LEVEL=kva_top KVA_STAGE=gpl KVA_VIEWS=$(KVA_VIEWS) KVA_REPORT=$(KVA_TOP_WORK)/reports/ci_gpl.log \
+	    $(KVA_OPENROAD) $(KVA_FLOW)/scripts/ci_checks.tcl
+	KVA_ODB=$(KVA_TOP_RESULTS)/3_3_place_gp.odb KVA_CONFIG="$(wildcard $(KVA_FLOW)/kva_top/*.mk)" \
+	    KVA_LEVEL=kva_top KVA_STAGE=gpl \
+	    $(KVA_OPENROAD) $(KVA_ROOT)/scripts/check_floorplan.tcl
+	KVA_ODB=$(KVA_TOP_RESULTS)/3_3_place_gp.odb KVA_SDC=$(KVA_ROOT)/constraints/kva_top_func.sdc \
+	    KVA_LEVEL=kva_top KVA_VIEWS=$(KVA_VIEWS) KVA_REPORT=$(KVA_TOP_WORK)/reports/timing_gpl.log \
+	    $(KVA_OPENROAD) $(KVA_FLOW)/scripts/report_timing.tcl

@@ -1,0 +1,34 @@
+# Partition views for the top
+
+# One session a corner (KVA_CORNER): with several corners loaded, every
+# Liberty view gets the slow clock-to-output. The LEF is written with the
+# slow view. The SDC is read without set_driving_cell, because
+# write_timing_model counts the clock port's driver into every arc.
+source [file join [file dirname [info script]] kva_libs.tcl]
+read_db $::env(KVA_ODB)
+
+set source [open $::env(KVA_SDC)]
+set lines {}
+foreach line [split [read $source] "\n"] {
+    if {![string match set_driving_cell* $line]} {
+        lappend lines $line
+    }
+}
+close $source
+set stripped [file join $::env(KVA_VIEWS) constraints_$::env(KVA_CORNER).sdc]
+set sdc [open $stripped w]
+puts $sdc [join $lines "\n"]
+close $sdc
+read_sdc $stripped
+
+source $::env(FLOW_HOME)/platforms/asap7/setRC.tcl
+estimate_parasitics -placement
+set_clock_latency -source 0 [all_clocks]
+
+set corner $::env(KVA_CORNER)
+write_timing_model -scene $corner $::env(KVA_VIEWS)/kva_part_$corner.lib
+puts "Wrote $::env(KVA_VIEWS)/kva_part_$corner.lib"
+if {$corner eq "slow"} {
+    write_abstract_lef -bloat_occupied_layers $::env(KVA_VIEWS)/kva_part.lef
+    puts "Wrote $::env(KVA_VIEWS)/kva_part.lef"
+}
