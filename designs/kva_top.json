@@ -82,7 +82,8 @@
   "model": "model/kva_model.py",
   "macros": [
     "fakeram7_64x256",
-    "fakeram7_128x64"
+    "fakeram7_128x64",
+    "kva_part"
   ],
   "platform": "asap7",
   "flow": {

@@ -1,0 +1,47 @@
+IMPOST-KVA runs
+===============
+
+This table holds every flow run that decided something. Setup slack is at the slow corner and hold
+slack at the fast corner, both with 5% OCV, the 50% SRAM derates and the clock uncertainty, and
+with ideal clocks, since no clock tree has been built yet. Figures of the top level are timed by
+the partition's placed views, so they leave out the paths inside the partitions. No run has
+reached global routing, so overflow and DRC counts do not exist yet.
+
+=============  ========  =====================  ========  ============  ========  =========  ====  ===========  ============================
+run            level     stage reached          WNS, ps   TNS, ps       hold, ps  overflow   DRC   cell area    record
+=============  ========  =====================  ========  ============  ========  =========  ====  ===========  ============================
+stub-gpl-1     stand-in  global placement       n/a       n/a           n/a       n/a        n/a   n/a          Flow checks
+stub-gpl-3     stand-in  global placement       n/a       n/a           n/a       n/a        n/a   n/a          Flow checks
+part-place-1   kva_part  detailed placement     -231.4    -66,462       -7.6      n/a        n/a   5,915 um2    kva_part placement
+part-place-2   kva_part  detailed placement     +38.4     0             -8.0      n/a        n/a   6,080 um2    kva_part placement
+part-place-3   kva_part  detailed placement     +20.9     0             -8.2      n/a        n/a   6,259 um2    kva_part placement
+part-repair-1  kva_part  placement repair       +16.8     0             -0.5      n/a        n/a   n/a          kva_part placement
+top-gpl-1      kva_top   global placement       -456.3    -1,996,465    +1.2      n/a        n/a   7,133 um2    kva_top global placement
+top-gpl-2      kva_top   global placement       +4.8      0             +1.2      n/a        n/a   6,908 um2    kva_top global placement
+top-gpl-3      kva_top   global placement       -41.4     -865          +1.1      n/a        n/a   7,055 um2    kva_top global placement
+=============  ========  =====================  ========  ============  ========  =========  ====  ===========  ============================
+
+The cell area leaves out the macros, taps and, at the top, the partitions. Run *part-repair-1*
+repaired the placed database of run *part-place-3* for setup and hold (332 hold buffers) and was
+not carried on.
+
+Cell counts at synthesis
+------------------------
+
+The plan estimated 26,000 cells for a partition and 17,000 at the top. The flow's synthesis
+(speed-mapped ABC, RVT and LVT) gave these counts:
+
+========  ===========  ===========  =========================================================
+level     run          cells        note
+========  ===========  ===========  =========================================================
+kva_part  part-place-2 47,677       9,054 um2 with the SRAMs, which sized the core at 53%
+kva_part  part-place-3 49,209       9,223 um2 with the SRAMs, 53.9% of that core
+kva_top   top-gpl-3    41,836       besides the partitions
+========  ===========  ===========  =========================================================
+
+A Yosys mapping for area alone gave 27,091 cells for the partition and 28,577 for the top, so
+about half of the flow's count is the speed mapping's buffering and duplication. The lanes and
+the aligned adder tree are 12,300 of the partition's cells in that mapping. ``LANES`` stays at
+32. At 16 lanes the lanes and the tree would halve, but the read port would need a FIFO of about
+23 beats of 262 bits (about 6,000 flops) for the longest round trip, which would take back more
+than the saving. No 16-lane trial was synthesized.

@@ -5,7 +5,9 @@ serves eight pseudo-channels. The top level (`kva_top`) holds eight identical ha
 (`kva_part`), each of which streams FP8 keys and values from its own pseudo-channel through 32
 multiply lanes, turns scores into base-2 softmax weights and accumulates 32-bit fixed-point partial
 outputs. The top broadcasts the query, merges the eight partial results of each head by shift and
-add and returns BF16 results. The design is about 140,000 cells and 24 SRAMs as placed.
+add and returns BF16 results. As placed it is about 447,000 cells (eight partitions of 49,591 in
+run part-place-3 and 50,067 at the top in run top-gpl-3) and 24 SRAMs, about twice the planned
+225,000 cells.
 
 ![kva_part after placement (run part-place-3)](runs/kva_part_place.png)
 
@@ -25,17 +27,17 @@ off. The RTL is not frozen.
 |---|---|---|---|
 | throughput, lane-cycles a token-head | at most 256 | 8.0000 x 32 = 256 | bench `test=workload` |
 | step time against its formula | within 16 cycles | 40,177 against 40,177 | bench `test=step_time` |
-| partition cells at synthesis | about 26,000 (planned) | TBD | TBD |
-| top cells at synthesis, partitions aside | about 17,000 (planned) | TBD | TBD |
-| `kva_part` setup at SS, placed | slack of at least -50 ps before the tree | TBD | TBD |
-| `kva_top` setup at SS, global placement | none set for this stage | TBD | TBD |
-| partition utilization | 53% | TBD | TBD |
-| plain channels between partitions | at most 12 um | not measured | |
-| SLVT share at each level | at most 32% | TBD | TBD |
+| partition cells at synthesis | about 26,000 (planned), at most 78,000 | 49,209 | part-place-3 |
+| top cells at synthesis, partitions aside | about 17,000 (planned), at most 51,000 | 41,836 | top-gpl-3 |
+| `kva_part` setup at SS, placed | slack of at least -50 ps before the tree | WNS +20.9 ps, TNS 0 | part-place-3 |
+| `kva_top` setup at SS, global placement | none set for this stage | WNS -41.4 ps, TNS -865 ps (merge) | top-gpl-3 |
+| partition utilization | 53% | 53.9% at synthesis, 56.4% placed | part-place-3 |
+| plain channels between partitions | at most 12 um | 0 um (rows abut), not measured by a check | top-gpl-3 |
+| SLVT share at each level | at most 32% | partition 0% placed, top not measured | part-place-3 |
 | read latency, pin to farthest partition's first register | at most 5 cycles | 3 cycles by construction, not measured | |
 | H-tree tap skew at SS and FF | at most 15 ps | not built | |
 | core skew, insertion delay | 100 ps, 595 ps | not built | |
-| hold-buffer area at each level | under 8% of cell area | not run | |
+| hold-buffer area at each level | under 8% of cell area | not run (no tree yet) | |
 | static IR drop | 1.0% partition, 2.0% top | not run | |
 | setup and hold in `func` and `shift` at SS and FF | no negative slack | not run after routing | |
 
