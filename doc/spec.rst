@@ -458,7 +458,7 @@ The merge takes the header of head ``h`` from all eight partitions, works out ``
 and then takes the data words of the non-empty partitions in lockstep, one word from each in the
 same cycle, so that it never stores a head. It works out one result a cycle, so it takes a data
 word from each partition every second cycle and sends a result word every fourth. A head takes
-about 38 cycles of header work and 128 cycles of results. When ``res_ready`` is low, the merge
+about 42 cycles of header work and 128 cycles of results. When ``res_ready`` is low, the merge
 stops taking data words, the partitions stop draining, and ``rd_seq`` eventually stops issuing
 value requests, with no data lost.
 
@@ -555,13 +555,13 @@ C_load      265                              256 query words and 2 configuration
                                              request stations (2)
 C_conv      9 + ceil(n / 8) + ceil(n / 32)   score words read and weight words written for the last
                                              tile, and the request stations
-C_drain     203                              the value pipeline and read-modify-write, the records of
+C_drain     207                              the value pipeline and read-modify-write, the records of
                                              the last head, and the merge of that head at one
                                              element a cycle
 ==========  ===============================  ==========================================================
 
 The values were measured on the RTL with the ``step_time`` run of the testbench (300 tokens a head,
-``L = 12``, 40,177 cycles) and with the partition-level bench.
+``L = 12``, 40,181 cycles) and with the partition-level bench.
 
 Throughput
 ----------

@@ -66,3 +66,97 @@ offset      contents
 
 The generator of the case files is ``model/make_cases.py``. The case files are generated, and are
 committed with it so that the testbench runs without Python.
+
+Testbench runs
+--------------
+
+The top-level testbench (``tb/kva_top_tb.sv``) drives ``kva_top`` with a controller model on every
+channel, a query sender, a result checker and a register-port driver. It checks every result word
+of every step against the case file, the ``EMPTY`` and ``STATUS`` bits by register reads, the
+stream protocols at the pins, the quiet outputs during a core reset, one ``reg_ack`` for every
+access, and it stops on a watchdog. Its runs are:
+
+==========================================  ==============================================================
+run                                         what it covers
+==========================================  ==============================================================
+``test=workload``                           sustained step of whole tiles (512 tokens a head on every
+                                            channel), constant latency, prints ``FIGURE
+                                            token_head_cycles`` and ``FIGURE lanes``
+``test=lengths +lat=random``                lengths 0, 1, 10, 11, 13, 14, 32, 33, 64, 255, 256, 257 and 269
+                                            with NaN codes, random return latency
+``test=lengths +lat=bunched``               the same with bunched returns, which close the gaps left at
+                                            issue (the last-tile conversion hold)
+``test=empty_low``                          every partition empty, then scores far below zero
+``test=core_reset``                         ``rst_n`` alone mid-step at its minimum length with late
+                                            returns, then a register access and a query at once, and
+                                            a reset that cuts a step of three tiles a head
+``test=reg_reset``                          ``reg_rst_n`` alone mid-access and mid-step
+``test=both_resets``                        both resets together at minimum length from a random state,
+                                            and in each cycle of a register crossing
+``test=back2back``                          three steps with different configurations, the next query
+                                            offered at once and registers written mid-step, then four
+                                            overlapping steps (one channel alone, empty steps queued
+                                            behind a held result)
+``test=backpressure``                       long and random ``res_ready`` stalls with random latency
+``test=wrong_tag``                          corrupted tags on one channel and the ``STATUS`` bit
+``test=step_time``                          the step-time formula within 16 cycles
+``test=registers``                          reset values, every register, unmapped addresses, clamping
+                                            and write-one-to-clear
+==========================================  ==============================================================
+
+All runs together take about 29 s of simulation in Verilator. ``signoff run --only
+lock,design,bench`` passes at both levels.
+
+Other benches
+-------------
+
+==================================  ================================================================
+bench                               what it covers
+==================================  ================================================================
+``model/test_model.py``             the model against exact arithmetic within the error bound, and
+                                    the guard cases at 65,536 tokens
+``tests/part/run.sh``               one partition against the model's records, word for word:
+                                    lengths 0 to 1,100, random latency and ready, resets, a bad tag,
+                                    the guard
+``tests/unit/run_align_tree.sh``    the lanes and the adder tree against a golden function
+``tests/unit/run_merge.sh``         the merge against a golden function, with rounding ties and
+                                    empty heads
+``tests/unit/run_reg_port.sh``      the register port with both resets in every phase of the
+                                    handshake
+``tests/unit/run_station.sh``       the partition-facing stations with the one-cycle ready lag
+==================================  ================================================================
+
+Each bench was seen to fail on a deliberately broken copy of the unit it tests.
+
+Mutants
+-------
+
+``signoff run --only mutants`` draws 30 mutants over all modules and 20 more in control logic at
+each level. With the bench of this revision it catches 28 of 30 and 19 of 20 at ``kva_part``, and
+27 of 30 and 17 of 20 at ``kva_top``. The survivors below were each traced by reading the RTL
+against the specification. None was proved.
+
+===============================================  ==============================================================
+survivor                                         why no short run catches it
+===============================================  ==============================================================
+``acc`` guard shift bit 5 (``align_shift``)      needs a guard exponent of 32, about 2^31 tiles a head, over
+                                                 the 256 allowed
+``acc`` guard exponent bit 2 (``guard``)         needs a guard exponent of 4, about 23,000 tokens a head of
+                                                 class 2 data, some 3 million cycles
+``acc`` element test in ``compute_pair0``        shows only when a guard flag comes from elements 0 to 31
+                                                 alone, at least 11 tiles a head (about 360,000 cycles)
+``pass_walker`` value tile bit 5                 needs 33 tiles in one head (8,193 tokens, about a million
+                                                 cycles)
+``softmax`` choice of staging register B         no output differs as far as was traced: both registers
+                                                 write the same word to the same address in that cycle
+``softmax`` reset of ``running_valid``           no output differs for a legal reset: the first tile of a
+                                                 head sets every register it guards before use
+``po_tx`` empty record while draining            no output differs as far as was traced: a copy in use
+                                                 cannot be reloaded
+``bc_rx`` gate of query slot 2                   no output differs for any input at ``kva_top``, because
+                                                 ``bc_tx`` numbers the query words from a counter
+``req_station`` load of the output register      changes the station's data only while it is not valid
+===============================================  ==============================================================
+
+The first four would need runs far beyond the bench's 40 s. A partition-level unit test of the
+accumulator at the guard is planned and not written.

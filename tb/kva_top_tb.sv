@@ -9,7 +9,7 @@ module kva_top_tb;
     localparam int RESULT_WORDS = 512;
     localparam int STEP_WORDS = 1052;
     localparam int SLOTS = 4;
-    localparam int SLOT_WORDS = 4096;
+    localparam int SLOT_WORDS = 8192;
     localparam int MAX_JOBS = 32;
     localparam int RETURN_LIMIT = 256;
     localparam int CORE_RESET_CYCLES = 320;
@@ -21,11 +21,12 @@ module kva_top_tb;
     localparam int STEP_TIME_TOLERANCE = 16;
     localparam int MAX_ERRORS = 20;
     localparam int RESET_FLAG_REG_CYCLES = 8;
+    localparam int RESULT_HOLD_CYCLES = 1000;
 
     // Step time constants from the specification, section Step time
     localparam int C_LOAD = 265;
     localparam int C_CONV_BASE = 9;
-    localparam int C_DRAIN = 203;
+    localparam int C_DRAIN = 207;
 
     localparam logic [31:0] CASE_MAGIC = 32'h4B564341;
     localparam logic [31:0] ID_VALUE = 32'h4B564120;
@@ -319,6 +320,7 @@ module kva_top_tb;
     bit job_cfg_done [MAX_JOBS] = '{default: 1'b0};
     int unsigned job_cfg_cycle [MAX_JOBS] = '{default: 0};
     bit job_started [MAX_JOBS] = '{default: 1'b0};
+    int job_hold_word [MAX_JOBS] = '{default: -1};
     bit job_done [MAX_JOBS] = '{default: 1'b0};
     bit job_abandoned [MAX_JOBS] = '{default: 1'b0};
     int unsigned job_start_cycle [MAX_JOBS] = '{default: 0};
@@ -833,6 +835,7 @@ module kva_top_tb;
     int res_stall_left = 0;
     bit res_stall_each_step = 1'b0;
     int res_stalls = 0;
+    int res_hold_left = 0;
     int unsigned prog_result = 0;
 
     function automatic void step_finished(int j);
@@ -862,6 +865,10 @@ module kva_top_tb;
             fail($sformatf("%s head %0d word %0d: result 0x%016h, expected 0x%016h", job_name(j), res_word / 32, res_word % 32, res_data, expected));
         if (res_word == 0 && res_stall_each_step)
             res_stall_left = $urandom_range(500, 1500);
+        if (res_word == job_hold_word[j]) begin
+            res_hold_left = RESULT_HOLD_CYCLES;
+            $display("%s: res_ready held low for %0d cycles from word %0d", job_name(j), RESULT_HOLD_CYCLES, res_word);
+        end
         res_word++;
         if (res_word == RESULT_WORDS) begin
             res_word = 0;
@@ -890,6 +897,10 @@ module kva_top_tb;
             default:
                 ready = 1'b1;
         endcase
+        if (res_hold_left > 0) begin
+            res_hold_left--;
+            ready = 1'b0;
+        end
         res_ready <= ready && rst_n;
     endtask
 
@@ -1384,6 +1395,7 @@ module kva_top_tb;
         int j0;
         int je;
         int js;
+        int jt;
         int outstanding;
         int unsigned release_cycle;
         logic [31:0] value;
@@ -1462,6 +1474,21 @@ module kva_top_tb;
         reg_expect(8'h24, '0, "after the core reset");
         reg_expect(ADDR_SCALE, SCALE_RESET, "after the core reset");
         run_sequential(js);
+
+        // Cut a step with three tiles a head on pc0 once its third key pass is over
+        load_case(3, "three_tiles");
+        jt = new_job(3, 0);
+        if (tiles_of(job_len[jt][0]) < 3 || tile_tokens(job_len[jt][0], 2) > 32)
+            fail("bench: the three_tiles case needs a short third tile on pc0");
+        write_config(jt);
+        q_jobs.push_back(jt);
+        wait_started(jt);
+        while (job_requests[jt][0] < 3 * 1024 + 128 && !run_finished)
+            @(posedge clk);
+        $display("%s: core reset after %0d requests on pc0", job_name(jt), job_requests[jt][0]);
+        core_reset_pulse();
+        repeat (RESET_FLAG_REG_CYCLES) @(posedge reg_clk);
+        reg_expect_mirror(8'h10, "after the core reset in a step");
     endtask
 
     task automatic test_reg_reset();
@@ -1630,6 +1657,41 @@ module kva_top_tb;
         check_status('0, '0, 0, "after the last step", status);
         if (pressure)
             $display("%0d result stalls", res_stalls);
+        else
+            overlap_steps();
+    endtask
+
+    // Step 0 is released while step 1 runs on pc0 alone, so step 2 must still
+    // wait for the key passes of pc0. Holding res_ready low in the last head of
+    // step 1 keeps pc0 draining that head after the empty step 2 is loaded, so
+    // step 3 must wait for the drain.
+    task automatic overlap_steps();
+        int jobs [4];
+        logic [31:0] status;
+        load_case(1, "overlap");
+        if (slot_steps[1] != 4)
+            fail("bench: the overlap case needs four steps");
+        for (int s = 0; s < 4; s++)
+            jobs[s] = new_job(1, s);
+        job_hold_word[jobs[1]] = RESULT_WORDS - 32;
+        fork
+            begin
+                for (int s = 0; s < 4; s++) begin
+                    if (s > 0)
+                        wait_started(jobs[s - 1]);
+                    write_config(jobs[s]);
+                    q_jobs.push_back(jobs[s]);
+                    $display("%s: configuration written by cycle %0d", job_name(jobs[s]), cycle);
+                end
+            end
+            begin
+                for (int s = 0; s < 4; s++) begin
+                    wait_done(jobs[s]);
+                    reg_expect(ADDR_EMPTY, {16'd0, job_empty[jobs[s]]}, $sformatf("after %s", job_name(jobs[s])));
+                end
+            end
+        join
+        check_status('0, '0, 0, "after the overlap steps", status);
     endtask
 
     task automatic test_wrong_tag();

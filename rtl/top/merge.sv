@@ -44,13 +44,24 @@ module merge (
     logic [2:0]       sel;
     logic [7:0]       nonempty;
     logic             any_nonempty;
+    logic             pick_max;
+    logic             pick_sum;
+    logic             pick_live;
+    logic [2:0]       pick_sel;
+    logic [25:0]      pick_x;
     logic [25:0]      x_max;
-    logic [26:0]      x_diff;
+    logic [4:0]       x_diff;
+    logic             x_far;
     logic [7:0][4:0]  a_shift;
     logic             sum_go;
     logic [2:0]       sum_sel;
     logic [5:0]       sum_shift;
+    logic             shift_go;
+    logic [31:0]      w_shifted;
     logic [34:0]      w_sum;
+    logic [1:0]       w_carry;
+    logic [1:0]       w_flush;
+    logic             header_busy;
     logic [22:0]      w_coarse;
     logic [2:0]       w_coarse_zeros;
     logic [2:0]       w_fine_zeros;
@@ -128,7 +139,7 @@ module merge (
     end
 
     // Header sequence
-    assign x_diff = {x_max[25], x_max} - {head_x[sel][25], head_x[sel]};
+    assign header_busy = pick_sum || sum_go || shift_go || |w_flush;
     assign div_diff = div_rem - {1'b0, w_norm};
     assign w_fine_zeros = fine_zeros(w_coarse[22:16]);
     assign pipe_busy = |s_valid || out_valid;
@@ -151,7 +162,7 @@ module merge (
                         state <= NORM;
                 end
                 NORM: begin
-                    if (!sum_go && !pipe_busy)
+                    if (!header_busy && !pipe_busy)
                         state <= SCALE;
                 end
                 SCALE: begin
@@ -174,23 +185,14 @@ module merge (
             WAIT: begin
                 sel <= 3'd0;
                 nonempty <= ~head_empty;
-                any_nonempty <= 1'b0;
             end
 
-            // Largest exponent of the non-empty records
             MAX: begin
                 sel <= sel + 3'd1;
-                if (nonempty[sel]) begin
-                    any_nonempty <= 1'b1;
-                    if (!any_nonempty || $signed(head_x[sel]) > $signed(x_max))
-                        x_max <= head_x[sel];
-                end
             end
 
-            // Shift of each record
             SUM: begin
                 sel <= sel + 3'd1;
-                a_shift[sel] <= (x_diff > 27'd31) ? 5'd31 : x_diff[4:0];
             end
 
             // Normalize the weight sum in two steps
@@ -240,15 +242,55 @@ module merge (
         endcase
     end
 
-    // Weight sum, one record a cycle behind the shift
+    // Pick one header a cycle, so that no arithmetic follows the select
     always_ff @(posedge clk) begin
-        sum_go <= (state == SUM) && nonempty[sel];
-        sum_sel <= sel;
-        sum_shift <= (x_diff > 27'd32) ? 6'd32 : x_diff[5:0];
-        if (state == WAIT)
+        pick_max <= (state == MAX);
+        pick_sum <= (state == SUM);
+        pick_live <= nonempty[sel];
+        pick_sel <= sel;
+        pick_x <= head_x[sel];
+    end
+
+    // Largest exponent of the non-empty records
+    always_ff @(posedge clk) begin
+        if (state == WAIT) begin
+            any_nonempty <= 1'b0;
+        end else if (pick_max && pick_live) begin
+            any_nonempty <= 1'b1;
+            if (!any_nonempty || greater(pick_x, x_max))
+                x_max <= pick_x;
+        end
+    end
+
+    // Shift of each record, from the final maximum
+    assign x_diff = x_max[4:0] - pick_x[4:0];
+    assign x_far = at_least_32(x_max, pick_x);
+
+    always_ff @(posedge clk) begin
+        if (pick_sum)
+            a_shift[pick_sel] <= x_far ? 5'd31 : x_diff;
+        sum_go <= pick_sum && pick_live;
+        sum_sel <= pick_sel;
+        sum_shift <= x_far ? 6'd32 : {1'b0, x_diff};
+    end
+
+    // Weight sum, shifted in one cycle and added in the next
+    always_ff @(posedge clk) begin
+        shift_go <= sum_go;
+        w_shifted <= sum_go ? (head_w[sum_sel] >> sum_shift) : 32'd0;
+    end
+
+    // Add in three slices with the carries a cycle late, then flush them
+    always_ff @(posedge clk) begin
+        w_flush <= {w_flush[0], shift_go};
+        if (state == WAIT) begin
             w_sum <= 35'd0;
-        else if (sum_go)
-            w_sum <= w_sum + {3'd0, head_w[sum_sel] >> sum_shift};
+            w_carry <= 2'd0;
+        end else begin
+            {w_carry[0], w_sum[11:0]} <= {1'b0, w_sum[11:0]} + {1'b0, w_shifted[11:0]};
+            {w_carry[1], w_sum[23:12]} <= {1'b0, w_sum[23:12]} + {1'b0, w_shifted[23:12]} + {12'd0, w_carry[0]};
+            w_sum[34:24] <= w_sum[34:24] + {3'd0, w_shifted[31:24]} + {10'd0, w_carry[1]};
+        end
     end
 
     always_ff @(posedge clk) begin
@@ -417,6 +459,39 @@ module merge (
 
     assign step_done = head_sent && (head_count == 4'd15);
     assign step_empty = {head_sent_empty, empty_bits};
+
+    // Signed compare as a prefix tree, so that the maximum loop has no carry chain
+    function automatic logic greater(logic [25:0] a, logic [25:0] b);
+        logic [31:0] gt;
+        logic [31:0] eq;
+        gt = {6'd0, ~a[25] & b[25], a[24:0] & ~b[24:0]};
+        eq = {6'h3F, ~(a ^ b)};
+        for (int width = 1; width < 32; width *= 2) begin
+            for (int i = 0; i < 32; i += 2 * width) begin
+                gt[i] = gt[i + width] | (eq[i + width] & gt[i]);
+                eq[i] = eq[i + width] & eq[i];
+            end
+        end
+        greater = gt[0];
+    endfunction
+
+    // Test a - b >= 32 for a >= b without a subtraction. The high parts
+    // must differ by at least one, and by two when the low part borrows.
+    // The test high_a == high_b + 1 is high_a + ~high_b == 0, which needs
+    // no carry chain.
+    function automatic logic at_least_32(logic [25:0] a, logic [25:0] b);
+        logic [20:0] high_a;
+        logic [20:0] high_b;
+        logic [20:0] either;
+        logic        borrow;
+        logic        next;
+        high_a = a[25:5];
+        high_b = b[25:5];
+        either = high_a | ~high_b;
+        borrow = a[4:0] < b[4:0];
+        next = (~(high_a ^ high_b)) == {either[19:0], 1'b0};
+        at_least_32 = (high_a != high_b) && !(borrow && next);
+    endfunction
 
     // Leading zeros in the top seven bits
     function automatic logic [2:0] fine_zeros(logic [6:0] value);
