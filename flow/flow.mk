@@ -194,3 +194,58 @@ kva-top-gpl-run:
 	KVA_ODB=$(KVA_TOP_RESULTS)/3_3_place_gp.odb KVA_SDC=$(KVA_ROOT)/constraints/kva_top_func.sdc \
 	    KVA_LEVEL=kva_top KVA_VIEWS=$(KVA_VIEWS) KVA_REPORT=$(KVA_TOP_WORK)/reports/timing_gpl.log \
 	    $(KVA_OPENROAD) $(KVA_FLOW)/scripts/report_timing.tcl
+
+# kva_part stages from the clock tree on read the backend configuration, which
+# adds the tree and routing settings to the partition's own.
+KVA_ORFS_PART_BACKEND = $(subst kva_part/config.mk,kva_part/backend.mk,$(KVA_ORFS_PART))
+KVA_PART_REPORT_STAGE = KVA_SDC=$(KVA_ROOT)/constraints/kva_part_func.sdc $(KVA_OPENROAD) $(KVA_FLOW)/scripts/report_stage.tcl
+
+.PHONY: part-cts part-grt part-route part-final
+
+# kva_part clock tree, SRAM clocks on the register tree, setup and hold repair
+part-cts: part-place
+	$(KVA_RUN_STAGE) $(KVA_PART_STAMPS)/cts.key $(KVA_PART_STAMPS)/place.key \
+	    $(KVA_FLOW)/kva_part/backend.mk $(KVA_FLOW)/kva_part/cts.mk \
+	    $(KVA_FLOW)/scripts/cts_prepare.tcl $(KVA_FLOW)/scripts/clear_pocket.tcl $(KVA_FLOW)/scripts/cts_repair.tcl \
+	    $(KVA_FLOW)/scripts/read_constraints_built.tcl $(KVA_FLOW)/scripts/report_stage.tcl \
+	    "=dont_use=$(KVA_DONT_USE)" -- \
+	    $(MAKE) -f $(KVA_FLOW)/flow.mk kva-part-cts-run
+
+.PHONY: kva-part-cts-run
+kva-part-cts-run:
+	$(KVA_ORFS_PART_BACKEND) DONT_USE_CELLS="$(KVA_DONT_USE)" clean_cts do-4_1_cts do-4_cts
+	KVA_ODB=$(KVA_PART_RESULTS)/4_cts.odb KVA_PARASITICS=placement \
+	    KVA_REPORT=$(KVA_PART_WORK)/reports/timing_cts.log $(KVA_PART_REPORT_STAGE)
+
+# kva_part global routing with incremental repair
+part-grt: part-cts
+	$(KVA_RUN_STAGE) $(KVA_PART_STAMPS)/grt.key $(KVA_PART_STAMPS)/cts.key \
+	    $(KVA_FLOW)/kva_part/route.mk $(KVA_FLOW)/scripts/grt_prepare.tcl \
+	    $(KVA_FLOW)/scripts/grt_repair.tcl $(KVA_FLOW)/scripts/connect_supplies.tcl -- \
+	    $(MAKE) -f $(KVA_FLOW)/flow.mk kva-part-grt-run
+
+.PHONY: kva-part-grt-run
+kva-part-grt-run:
+	$(KVA_ORFS_PART_BACKEND) DONT_USE_CELLS="$(KVA_DONT_USE)" clean_route do-5_1_grt
+	KVA_ODB=$(KVA_PART_RESULTS)/5_1_grt.odb KVA_PARASITICS=global_routing \
+	    KVA_REPORT=$(KVA_PART_WORK)/reports/timing_grt.log $(KVA_PART_REPORT_STAGE)
+
+# kva_part detailed routing and filler cells
+KVA_ROUTE_ITERATIONS ?= 30
+
+part-route: part-grt
+	$(KVA_RUN_STAGE) $(KVA_PART_STAMPS)/route.key $(KVA_PART_STAMPS)/grt.key "=iterations=$(KVA_ROUTE_ITERATIONS)" -- \
+	    $(KVA_ORFS_PART_BACKEND) DONT_USE_CELLS="$(KVA_DONT_USE)" DETAILED_ROUTE_END_ITERATION=$(KVA_ROUTE_ITERATIONS) \
+	    do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+
+# kva_part final database and GDS, then timing on extracted parasitics
+part-final: part-route
+	$(KVA_RUN_STAGE) $(KVA_PART_STAMPS)/final.key $(KVA_PART_STAMPS)/route.key -- \
+	    $(MAKE) -f $(KVA_FLOW)/flow.mk kva-part-final-run
+
+.PHONY: kva-part-final-run
+kva-part-final-run:
+	$(KVA_ORFS_PART_BACKEND) DONT_USE_CELLS="$(KVA_DONT_USE)" \
+	    do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds
+	KVA_ODB=$(KVA_PART_RESULTS)/6_final.odb KVA_PARASITICS=extraction \
+	    KVA_REPORT=$(KVA_PART_WORK)/reports/timing_final.log $(KVA_PART_REPORT_STAGE)

@@ -19,6 +19,9 @@ part-repair-1  kva_part  placement repair       +16.8     0             -0.5    
 top-gpl-1      kva_top   global placement       -456.3    -1,996,465    +1.2      n/a        n/a   7,133 um2    kva_top global placement
 top-gpl-2      kva_top   global placement       +4.8      0             +1.2      n/a        n/a   6,908 um2    kva_top global placement
 top-gpl-3      kva_top   global placement       -41.4     -865          +1.1      n/a        n/a   7,055 um2    kva_top global placement
+top-gpl-4      kva_top   global placement       -2,254.4  -68,112       +1.2      n/a        n/a   7,125 um2    kva_top global placement
+top-gpl-5      kva_top   floorplan (failed)     n/a       n/a           n/a       n/a        n/a   n/a          kva_top global placement
+top-gpl-6      kva_top   global placement       -233.5    -16,533       +1.9      n/a        n/a   7,265 um2    kva_top global placement
 =============  ========  =====================  ========  ============  ========  =========  ====  ===========  ============================
 
 The cell area leaves out the macros, taps and, at the top, the partitions. Run *part-repair-1*
@@ -31,13 +34,13 @@ Cell counts at synthesis
 The plan estimated 26,000 cells for a partition and 17,000 at the top. The flow's synthesis
 (speed-mapped ABC, RVT and LVT) gave these counts:
 
-========  ===========  ===========  =========================================================
-level     run          cells        note
-========  ===========  ===========  =========================================================
-kva_part  part-place-2 47,677       9,054 um2 with the SRAMs, which sized the core at 53%
-kva_part  part-place-3 49,209       9,223 um2 with the SRAMs, 53.9% of that core
-kva_top   top-gpl-3    41,836       besides the partitions
-========  ===========  ===========  =========================================================
+========  ============  ======  =========================================================
+level     run           cells   note
+========  ============  ======  =========================================================
+kva_part  part-place-2  47,677  9,054 um2 with the SRAMs, which sized the core at 53%
+kva_part  part-place-3  49,209  9,223 um2 with the SRAMs, 53.9% of that core
+kva_top   top-gpl-3     41,836  besides the partitions
+========  ============  ======  =========================================================
 
 A Yosys mapping for area alone gave 27,091 cells for the partition and 28,577 for the top, so
 about half of the flow's count is the speed mapping's buffering and duplication. The lanes and

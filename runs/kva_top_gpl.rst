@@ -98,6 +98,56 @@ height have 2.2 to 9.4 mm of links.
 Run times of run *top-gpl-3*: synthesis 67 s, floorplan 73 s, global placement 7 min 50 s with
 a peak of 2.0 GB, and 8 min 32 s with the checks and the timing report.
 
+Runs top-gpl-4 to top-gpl-6
+---------------------------
+
+Run *top-gpl-4* took the merge with its shortened header path, on 6 threads in place of 8, and
+came out far worse, on one kind of path::
+
+    setup slow: WNS -2254.4 ps, TNS -68112.2 ps
+    Startpoint: g_channel[1].u_rd_spine/out_data[171]$_DFF_P_
+    Endpoint: u_pc1 (rising edge-triggered flip-flop clocked by clk)
+     578.4  578.4 ^ g_channel[1].u_rd_spine/out_data[171]$_DFF_P_/QN (SDFHx1_ASAP7_75t_R)
+    2267.0 2845.4 v g_channel[1].u_rd_spine/_353_/Y (INVx2_ASAP7_75t_L)
+
+The spine read stations are free in the placer, and this time those of channel 1 landed far from
+the partition's pins, with one small inverter driving the whole distance. Reading the floorplan
+for the cause also showed that the partitions stood in the wrong rows: ``u_pc0`` was next to the
+south strip, while the plan puts PC3, PC2, PC1 and PC0 from south to north in the west column, so
+that the channel whose pins lie furthest out turns highest and no read bus crosses another.
+``flow/scripts/top_macros.tcl`` now places the west column as the plan says.
+
+Run *top-gpl-5* also held each channel's spine stations in the half of the spine beside its
+partition, and stopped at once::
+
+    [ERROR GPL-0301] Utilization 154.916 % exceeds 100%.
+
+A half spine, 15.4 um wide, is too narrow for the 1,162 cells of a channel's spine stations as
+the placer counts them, so those regions were dropped again. Run *top-gpl-6* has the corrected
+rows alone, on 8 threads.
+
+Run *top-gpl-6* placed with the partitions in their planned rows. The merge's paths now pass,
+and the worst paths are the south request stations' outputs to their pins, with the wire not yet
+buffered at this stage::
+
+    setup slow: WNS -233.5 ps, TNS -16532.6 ps
+    Startpoint: g_channel[1].u_req_south/out_data[19]$_DFF_P_
+    Endpoint: pc1_req_data[19] (output port clocked by clk)
+     230.6  381.0 ^ g_channel[1].u_req_south/_200_/Y (INVx1_ASAP7_75t_R)
+     179.0  803.5 ^ pc1_req_data[19] (out)
+
+=============================  ================  ================  ================
+figure                         run top-gpl-4     run top-gpl-5     run top-gpl-6
+=============================  ================  ================  ================
+top cells placed (no taps)     50,138            n/a               49,433
+setup at SS, WNS / TNS, ps     -2,254 / -68,112  n/a               -233.5 / -16,533
+hold at FF, WNS, ps            +1.2              n/a               +1.9
+=============================  ================  ================  ================
+
+The request outputs have a 400 ps budget, so their station flop, a buffer and the last wire must
+fit in 570 ps. Repair after global placement and a region that keeps the merge out of the south
+stations' rows are the next steps, and neither has been run.
+
 What was not checked
 --------------------
 

@@ -3,8 +3,10 @@
 # Two columns of four partitions, stacked flush with the north edge of the
 # core above the south strip, with the spine between the columns. The west
 # column is the partition as drawn (R0, spine edge east); the east column is
-# mirrored (MY) so that its pins face west. PC0 and PC4 sit next to the
-# south strip.
+# mirrored (MY) so that its pins face west. From south to north the west
+# column serves PC3, PC2, PC1 and PC0 and the east column PC4 to PC7, so that
+# the channel whose pins lie furthest out turns highest and no read bus
+# crosses another.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set core [$block getCoreArea]
@@ -26,7 +28,7 @@ set width [expr {double([$master getWidth]) / $dbu}]
 set height [expr {double([$master getHeight]) / $dbu}]
 
 foreach k {0 1 2 3 4 5 6 7} {
-    set row [expr {$k % 4}]
+    set row [expr {$k < 4 ? 3 - $k : $k - 4}]
     set y [expr {$core_north - (4 - $row) * $height}]
     if {$k < 4} {
         place_macro -macro_name u_pc$k -location [list $core_west $y] -orientation R0 -exact
@@ -87,3 +89,4 @@ foreach k {0 1 2 3 4 5 6 7} {
     puts [format "Region south_station_%d: %.1f to %.1f um, %d cells" $k \
         [expr {double($west) / $dbu}] [expr {double($east) / $dbu}] [llength $members]]
 }
+

@@ -6,7 +6,7 @@ serves eight pseudo-channels. The top level (`kva_top`) holds eight identical ha
 multiply lanes, turns scores into base-2 softmax weights and accumulates 32-bit fixed-point partial
 outputs. The top broadcasts the query, merges the eight partial results of each head by shift and
 add and returns BF16 results. As placed it is about 447,000 cells (eight partitions of 49,591 in
-run part-place-3 and 50,067 at the top in run top-gpl-3) and 24 SRAMs, about twice the planned
+run part-place-3 and 49,433 at the top in run top-gpl-6) and 24 SRAMs, about twice the planned
 225,000 cells.
 
 ![kva_part after placement (run part-place-3)](runs/kva_part_place.png)
@@ -30,7 +30,7 @@ off. The RTL is not frozen.
 | partition cells at synthesis | about 26,000 (planned), at most 78,000 | 49,209 | part-place-3 |
 | top cells at synthesis, partitions aside | about 17,000 (planned), at most 51,000 | 41,836 | top-gpl-3 |
 | `kva_part` setup at SS, placed | slack of at least -50 ps before the tree | WNS +20.9 ps, TNS 0 | part-place-3 |
-| `kva_top` setup at SS, global placement | none set for this stage | WNS -41.4 ps, TNS -865 ps (merge) | top-gpl-3 |
+| `kva_top` setup at SS, global placement | none set for this stage | WNS -233.5 ps, TNS -16,533 ps (request outputs, before repair) | top-gpl-6 |
 | partition utilization | 53% | 53.9% at synthesis, 56.4% placed | part-place-3 |
 | plain channels between partitions | at most 12 um | 0 um (rows abut), not measured by a check | top-gpl-3 |
 | SLVT share at each level | at most 32% | partition 0% placed, top not measured | part-place-3 |
