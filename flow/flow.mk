@@ -202,7 +202,7 @@ KVA_PART_REPORT_STAGE = KVA_SDC=$(KVA_ROOT)/constraints/kva_part_func.sdc $(KVA_
 
 .PHONY: part-cts part-grt part-route part-final
 
-# kva_part clock tree, SRAM clocks on the register tree, setup and hold repair
+# kva_part pocket cleared, clock tree, SRAM clocks on the register tree, repair
 part-cts: part-place
 	$(KVA_RUN_STAGE) $(KVA_PART_STAMPS)/cts.key $(KVA_PART_STAMPS)/place.key \
 	    $(KVA_FLOW)/kva_part/backend.mk $(KVA_FLOW)/kva_part/cts.mk \

@@ -2,10 +2,10 @@ IMPOST-KVA runs
 ===============
 
 This table holds every flow run that decided something. Setup slack is at the slow corner and hold
-slack at the fast corner, both with 5% OCV, the 50% SRAM derates and the clock uncertainty, and
-with ideal clocks, since no clock tree has been built yet. Figures of the top level are timed by
-the partition's placed views, so they leave out the paths inside the partitions. No run has
-reached global routing, so overflow and DRC counts do not exist yet.
+slack at the fast corner, both with 5% OCV, the 50% SRAM derates and the clock uncertainty. Runs
+before the clock tree have ideal clocks. Figures of the top level are timed by the partition's
+placed views, so they leave out the paths inside the partitions. No run has reached detailed
+routing, so there are no DRC counts yet.
 
 =============  ========  =====================  ========  ============  ========  =========  ====  ===========  ============================
 run            level     stage reached          WNS, ps   TNS, ps       hold, ps  overflow   DRC   cell area    record
@@ -22,11 +22,23 @@ top-gpl-3      kva_top   global placement       -41.4     -865          +1.1    
 top-gpl-4      kva_top   global placement       -2,254.4  -68,112       +1.2      n/a        n/a   7,125 um2    kva_top global placement
 top-gpl-5      kva_top   floorplan (failed)     n/a       n/a           n/a       n/a        n/a   n/a          kva_top global placement
 top-gpl-6      kva_top   global placement       -233.5    -16,533       +1.9      n/a        n/a   7,265 um2    kva_top global placement
+part-cts-1     kva_part  clock tree             -44.8     -301          +19.2     n/a        n/a   6,809 um2    kva_part clock tree and routing
+part-cts-2     kva_part  clock tree             +0.1      0             +19.2     n/a        n/a   6,809 um2    kva_part clock tree and routing
+part-grt-1     kva_part  global routing         n/a       n/a           n/a       7,108      n/a   6,809 um2    kva_part clock tree and routing
+part-cts-3     kva_part  clock tree             -3.5      -4            +19.6     n/a        n/a   6,868 um2    kva_part clock tree and routing
+part-grt-2     kva_part  global routing         n/a       n/a           n/a       163        n/a   6,868 um2    kva_part clock tree and routing
+part-grt-3     kva_part  global routing         n/a       n/a           n/a       0          n/a   6,868 um2    kva_part clock tree and routing
+part-grt-4     kva_part  global routing         -472.7    -24,283       -39.8     0          n/a   6,868 um2    kva_part clock tree and routing
+part-grt-5     kva_part  global routing         -1,402.3  -11,418       -4.7      1,601      n/a   6,929 um2    kva_part clock tree and routing
+part-grt-6     kva_part  global routing         -197.5    -438          -24.9     0          n/a   6,891 um2    kva_part clock tree and routing
 =============  ========  =====================  ========  ============  ========  =========  ====  ===========  ============================
 
 The cell area leaves out the macros, taps and, at the top, the partitions. Run *part-repair-1*
 repaired the placed database of run *part-place-3* for setup and hold (332 hold buffers) and was
-not carried on.
+not carried on. The runs from *part-cts-1* on start from the placed database of run *part-place-3*.
+Runs *part-grt-1* and *part-grt-2* were stopped while the router still overflowed, and run
+*part-grt-3* stopped in the stage's own repair, so they have no timing. Timing of runs
+*part-grt-4* to *part-grt-6* uses global-route parasitics.
 
 Cell counts at synthesis
 ------------------------

@@ -10,8 +10,10 @@ detailed_placement
 global_route -end_incremental -allow_congestion \
     -congestion_report_file $::env(REPORTS_DIR)/congestion_post_repair_design.rpt
 
+# Repair setup only. Hold buffers added here crowd the SRAM pin edges, and
+# their reroute overflowed there.
 estimate_parasitics -global_routing
-repair_timing_helper
+repair_timing_helper -setup
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -allow_congestion \
