@@ -20,8 +20,10 @@ The specification is [doc/spec.rst](doc/spec.rst), the ports and registers are i
 
 At the commit that carries this file, the RTL of both levels is complete and passes every run of
 the top-level testbench. `kva_part` has been placed at 1.0 GHz and `kva_top` has been taken through
-global placement with the partitions as blocks. No level has been routed, and nothing is signed
-off. The RTL is not frozen.
+global placement with the partitions as blocks. A trial of the partition's clock tree meets setup
+at SS, and its global routing has no overflow but misses setup by 197.5 ps on wires into the SRAM
+pin edges, so the partition floorplan is to be redrawn before detailed routing. No level has been
+routed, and nothing is signed off. The RTL is not frozen.
 
 | target | limit | measured | run |
 |---|---|---|---|
@@ -33,11 +35,11 @@ off. The RTL is not frozen.
 | `kva_top` setup at SS, global placement | none set for this stage | WNS -233.5 ps, TNS -16,533 ps (request outputs, before repair) | top-gpl-6 |
 | partition utilization | 53% | 53.9% at synthesis, 56.4% placed | part-place-3 |
 | plain channels between partitions | at most 12 um | 0 um (rows abut), not measured by a check | top-gpl-3 |
-| SLVT share at each level | at most 32% | partition 0% placed, top not measured | part-place-3 |
+| SLVT share at each level | at most 32% | partition 1.4% at global route, top 0% at global placement | part-grt-6, top-gpl-6 |
 | read latency, pin to farthest partition's first register | at most 5 cycles | 3 cycles by construction, not measured | |
 | H-tree tap skew at SS and FF | at most 15 ps | not built | |
-| core skew, insertion delay | 100 ps, 595 ps | not built | |
-| hold-buffer area at each level | under 8% of cell area | not run (no tree yet) | |
+| core skew, insertion delay | 100 ps, 595 ps | partition alone: 63 ps, 215 to 279 ps from its clock pin; through the hierarchy not built | part-cts-3 |
+| hold-buffer area at each level | under 8% of cell area | partition 6.7%, top not run | part-grt-6 |
 | static IR drop | 1.0% partition, 2.0% top | not run | |
 | setup and hold in `func` and `shift` at SS and FF | no negative slack | not run after routing | |
 
@@ -63,8 +65,11 @@ The project needs these tools, all installed on the build machine:
 | `make cases` | regenerates the case files in `tests/cases/` from the model |
 | `make part-place` | synthesis, floorplan and placement of `kva_part` |
 | `make top-gpl` | `kva_top` through global placement with the partitions as blocks |
+| `make part-cts`, `make part-grt` | the partition's clock tree and global routing (trial stages) |
 
-The build folder is `build/`. Every stage reruns when the content of its inputs changes.
+The build folder is `build/`. Every stage reruns when the content of its inputs changes. Note that
+`make -n` on a flow target is not a dry run: its recipes call make again, so the stage runner runs
+and records the stage as done without building it.
 
 ## Layout of the repository
 
