@@ -48,4 +48,5 @@ part-early: part-gpl
 	$(SIGNOFF) run signoff/kva_part.toml --early $(KVA_PART_GPL_ODB) --out build/signoff/kva_part.early
 
 top-early: top-synth
-	$(SIGNOFF) run signoff/kva_top.toml --early $(KVA_TOP_SYNTH) --out build/signoff/kva_top.early
+	$(SIGNOFF) run signoff/kva_top.toml --early $(KVA_TOP_SYNTH) -D views=build/flow/kva_part/views_placed \
+	    --out build/signoff/kva_top.early

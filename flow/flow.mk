@@ -13,16 +13,18 @@ KVA_PART_RTL ?= $(sort $(wildcard $(KVA_ROOT)/rtl/common/*.sv) $(wildcard $(KVA_
 KVA_TOP_RTL ?= $(sort $(wildcard $(KVA_ROOT)/rtl/common/*.sv) $(wildcard $(KVA_ROOT)/rtl/top/*.sv))
 
 # Partition die and core in um. The core holds the synthesized cells and
-# macros at 53% (2:1, 344 rows of 3,440 sites); the margins are whole sites
-# and rows.
-KVA_PART_DIE ?= 0 0 188.352 95.04
-KVA_PART_CORE ?= 1.296 1.08 187.056 93.96
+# macros at 53% (358 rows of 3,362 sites). Its height takes the two 64x256
+# buffers in one column with two rows between their halos, whose rails join
+# the straps over the buffers to the rest of the grid. The margins are whole
+# sites and rows.
+KVA_PART_DIE ?= 0 0 184.14 98.82
+KVA_PART_CORE ?= 1.296 1.08 182.844 97.74
 
 # Top die and core: two columns of four partitions with a 31 um spine, over
 # a 38 um south strip. The die's width puts its middle on an M5 track, where
 # clk goes.
-KVA_TOP_DIE ?= 0 0 409.752 420.12
-KVA_TOP_CORE ?= 1.08 1.08 408.672 419.04
+KVA_TOP_DIE ?= 0 0 401.112 435.24
+KVA_TOP_CORE ?= 1.08 1.08 400.032 434.16
 
 # The platform sets DONT_USE_CELLS itself, so it is given on the command line.
 # DFFHQx4 has no scan twin. SLVT is kept out of synthesis and left to repair.
@@ -37,12 +39,21 @@ KVA_TOP_RESULTS := $(KVA_TOP_WORK)/results/asap7/kva_top/base
 KVA_TOP_STAMPS := $(KVA_TOP_WORK)/stamps
 KVA_VIEWS ?= $(KVA_PART_WORK)/views
 
+# The top is synthesized and placed against views of the placed partition,
+# so that it can start before the partition is routed, and from the clock
+# tree on it reads the views of the routed partition. Views given on the
+# command line serve every stage.
+ifeq ($(origin KVA_VIEWS),command line)
+KVA_PLACE_VIEWS ?= $(KVA_VIEWS)
+endif
+KVA_PLACE_VIEWS ?= $(KVA_PART_WORK)/views_placed
+
 # The top waits for the partition's views unless given views of its own.
-KVA_TOP_DEPS ?= part-views
+KVA_TOP_DEPS ?= part-views-placed
 
 # Stages that run a recipe of several steps call this file again, so the
 # settings travel in the environment.
-export KVA_BUILD KVA_THREADS KVA_CPUS KVA_PART_RTL KVA_TOP_RTL KVA_VIEWS KVA_TOP_DEPS
+export KVA_BUILD KVA_THREADS KVA_CPUS KVA_PART_RTL KVA_TOP_RTL KVA_VIEWS KVA_PLACE_VIEWS KVA_TOP_DEPS
 export KVA_PART_DIE KVA_PART_CORE KVA_TOP_DIE KVA_TOP_CORE
 
 KVA_RUN_STAGE := $(KVA_FLOW)/stage.sh
@@ -59,12 +70,12 @@ KVA_ORFS_PART = env MAKEFLAGS= MAKELEVEL= $(KVA_PIN) $(MAKE) --no-print-director
 KVA_ORFS_TOP = env MAKEFLAGS= MAKELEVEL= $(KVA_PIN) $(MAKE) --no-print-directory \
     -C $(FLOW_HOME) -f $(FLOW_HOME)/Makefile \
     DESIGN_CONFIG=$(KVA_FLOW)/kva_top/config.mk WORK_HOME=$(KVA_TOP_WORK) \
-    NUM_CORES=$(KVA_THREADS) KVA_ROOT=$(KVA_ROOT) KVA_VIEWS=$(KVA_VIEWS) \
+    NUM_CORES=$(KVA_THREADS) KVA_ROOT=$(KVA_ROOT) KVA_VIEWS=$(KVA_PLACE_VIEWS) \
     KVA_TOP_RTL="$(KVA_TOP_RTL)" KVA_TOP_DIE="$(KVA_TOP_DIE)" KVA_TOP_CORE="$(KVA_TOP_CORE)"
 
 KVA_OPENROAD = $(KVA_PIN) openroad -no_init -no_splash -threads $(KVA_THREADS) -exit
 
-.PHONY: part-synth part-floorplan part-gpl part-place part-views top-synth top-floorplan top-gpl
+.PHONY: part-synth part-floorplan part-gpl part-place part-views-placed top-synth top-floorplan top-gpl
 
 # kva_part synthesis
 part-synth:
@@ -137,27 +148,29 @@ kva-part-repair-run:
 	    KVA_REPORT=$(KVA_PART_WORK)/reports/timing_repair.log \
 	    $(KVA_OPENROAD) $(KVA_FLOW)/scripts/report_timing.tcl
 
-# kva_part abstract: LEF once, Liberty in one session a corner
+# kva_part abstract of the placed partition: LEF once, Liberty in one
+# session a corner, on estimated parasitics
 KVA_VIEW_CORNERS := slow fast typical
 
-part-views: part-place
-	$(KVA_RUN_STAGE) $(KVA_PART_STAMPS)/views.key $(KVA_PART_STAMPS)/place.key \
+part-views-placed: part-place
+	$(KVA_RUN_STAGE) $(KVA_PART_STAMPS)/views_placed.key $(KVA_PART_STAMPS)/place.key \
 	    $(KVA_FLOW)/scripts/write_views.tcl $(KVA_FLOW)/scripts/kva_libs.tcl "=corners=$(KVA_VIEW_CORNERS)" -- \
-	    $(MAKE) -f $(KVA_FLOW)/flow.mk kva-part-views-run
+	    $(MAKE) -f $(KVA_FLOW)/flow.mk kva-part-views-run \
+	    KVA_VIEW_ODB=$(KVA_PART_RESULTS)/3_place.odb KVA_VIEW_SPEF= KVA_VIEW_DIR=$(KVA_PLACE_VIEWS)
 
 .PHONY: kva-part-views-run
 kva-part-views-run:
-	mkdir -p $(KVA_VIEWS)
+	mkdir -p $(KVA_VIEW_DIR)
 	for corner in $(KVA_VIEW_CORNERS); do \
-	    KVA_ODB=$(KVA_PART_RESULTS)/3_place.odb KVA_SDC=$(KVA_ROOT)/constraints/kva_part_func.sdc \
-	    KVA_CORNER=$$corner KVA_VIEWS=$(KVA_VIEWS) \
+	    KVA_ODB=$(KVA_VIEW_ODB) KVA_SPEF=$(KVA_VIEW_SPEF) KVA_SDC=$(KVA_ROOT)/constraints/kva_part_func.sdc \
+	    KVA_CORNER=$$corner KVA_VIEWS=$(KVA_VIEW_DIR) \
 	    $(KVA_OPENROAD) $(KVA_FLOW)/scripts/write_views.tcl || exit 1; \
 	done
 
 # kva_top synthesis, with the partition as a block
 top-synth: $(KVA_TOP_DEPS)
-	$(KVA_RUN_STAGE) $(KVA_TOP_STAMPS)/synth.key $(KVA_TOP_RTL) $(KVA_VIEWS)/kva_part.lef \
-	    $(KVA_VIEWS)/kva_part_slow.lib $(KVA_VIEWS)/kva_part_fast.lib \
+	$(KVA_RUN_STAGE) $(KVA_TOP_STAMPS)/synth.key $(KVA_TOP_RTL) $(KVA_PLACE_VIEWS)/kva_part.lef \
+	    $(KVA_PLACE_VIEWS)/kva_part_slow.lib $(KVA_PLACE_VIEWS)/kva_part_fast.lib \
 	    $(KVA_FLOW)/kva_top/config.mk $(KVA_FLOW)/kva_top/synth.mk \
 	    $(KVA_ROOT)/constraints/kva_top_func.sdc \
 	    "=dont_use=$(KVA_DONT_USE_SYNTH)" -- \
@@ -186,13 +199,13 @@ kva-top-gpl-run:
 	$(KVA_ORFS_TOP) DONT_USE_CELLS="$(KVA_DONT_USE)" \
 	    do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
 	KVA_ODB=$(KVA_TOP_RESULTS)/3_3_place_gp.odb KVA_SDC=$(KVA_ROOT)/constraints/kva_top_func.sdc \
-	    KVA_LEVEL=kva_top KVA_STAGE=gpl KVA_VIEWS=$(KVA_VIEWS) KVA_REPORT=$(KVA_TOP_WORK)/reports/ci_gpl.log \
+	    KVA_LEVEL=kva_top KVA_STAGE=gpl KVA_VIEWS=$(KVA_PLACE_VIEWS) KVA_REPORT=$(KVA_TOP_WORK)/reports/ci_gpl.log \
 	    $(KVA_OPENROAD) $(KVA_FLOW)/scripts/ci_checks.tcl
 	KVA_ODB=$(KVA_TOP_RESULTS)/3_3_place_gp.odb KVA_CONFIG="$(wildcard $(KVA_FLOW)/kva_top/*.mk)" \
 	    KVA_LEVEL=kva_top KVA_STAGE=gpl \
 	    $(KVA_OPENROAD) $(KVA_ROOT)/scripts/check_floorplan.tcl
 	KVA_ODB=$(KVA_TOP_RESULTS)/3_3_place_gp.odb KVA_SDC=$(KVA_ROOT)/constraints/kva_top_func.sdc \
-	    KVA_LEVEL=kva_top KVA_VIEWS=$(KVA_VIEWS) KVA_REPORT=$(KVA_TOP_WORK)/reports/timing_gpl.log \
+	    KVA_LEVEL=kva_top KVA_VIEWS=$(KVA_PLACE_VIEWS) KVA_REPORT=$(KVA_TOP_WORK)/reports/timing_gpl.log \
 	    $(KVA_OPENROAD) $(KVA_FLOW)/scripts/report_timing.tcl
 
 # kva_part stages from the clock tree on read the backend configuration, which
@@ -206,7 +219,7 @@ KVA_PART_REPORT_STAGE = KVA_SDC=$(KVA_ROOT)/constraints/kva_part_func.sdc $(KVA_
 part-cts: part-place
 	$(KVA_RUN_STAGE) $(KVA_PART_STAMPS)/cts.key $(KVA_PART_STAMPS)/place.key \
 	    $(KVA_FLOW)/kva_part/backend.mk $(KVA_FLOW)/kva_part/cts.mk \
-	    $(KVA_FLOW)/scripts/cts_prepare.tcl $(KVA_FLOW)/scripts/clear_pocket.tcl $(KVA_FLOW)/scripts/cts_repair.tcl \
+	    $(KVA_FLOW)/scripts/cts_prepare.tcl $(KVA_FLOW)/scripts/cts_repair.tcl \
 	    $(KVA_FLOW)/scripts/read_constraints_built.tcl $(KVA_FLOW)/scripts/report_stage.tcl \
 	    "=dont_use=$(KVA_DONT_USE)" -- \
 	    $(MAKE) -f $(KVA_FLOW)/flow.mk kva-part-cts-run
@@ -249,3 +262,64 @@ kva-part-final-run:
 	    do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds
 	KVA_ODB=$(KVA_PART_RESULTS)/6_final.odb KVA_PARASITICS=extraction \
 	    KVA_REPORT=$(KVA_PART_WORK)/reports/timing_final.log $(KVA_PART_REPORT_STAGE)
+
+# kva_part abstract of the routed partition, on extracted parasitics
+.PHONY: part-views
+part-views: part-final
+	$(KVA_RUN_STAGE) $(KVA_PART_STAMPS)/views.key $(KVA_PART_STAMPS)/final.key \
+	    $(KVA_FLOW)/scripts/write_views.tcl $(KVA_FLOW)/scripts/kva_libs.tcl "=corners=$(KVA_VIEW_CORNERS)" -- \
+	    $(MAKE) -f $(KVA_FLOW)/flow.mk kva-part-views-run \
+	    KVA_VIEW_ODB=$(KVA_PART_RESULTS)/6_final.odb KVA_VIEW_SPEF=$(KVA_PART_RESULTS)/6_final.spef KVA_VIEW_DIR=$(KVA_VIEWS)
+
+# kva_top repair and detailed placement, then the checks and timing at both
+# corners
+.PHONY: top-place kva-top-place-run
+top-place: top-gpl
+	$(KVA_RUN_STAGE) $(KVA_TOP_STAMPS)/place.key $(KVA_TOP_STAMPS)/gpl.key \
+	    $(KVA_FLOW)/scripts/report_timing.tcl $(KVA_FLOW)/scripts/connect_supplies.tcl -- \
+	    $(MAKE) -f $(KVA_FLOW)/flow.mk kva-top-place-run
+
+kva-top-place-run:
+	$(KVA_ORFS_TOP) DONT_USE_CELLS="$(KVA_DONT_USE)" \
+	    do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
+	KVA_ODB=$(KVA_TOP_RESULTS)/3_place.odb KVA_SDC=$(KVA_ROOT)/constraints/kva_top_func.sdc \
+	    KVA_LEVEL=kva_top KVA_STAGE=place KVA_VIEWS=$(KVA_PLACE_VIEWS) KVA_REPORT=$(KVA_TOP_WORK)/reports/ci_place.log \
+	    $(KVA_OPENROAD) $(KVA_FLOW)/scripts/ci_checks.tcl
+	KVA_ODB=$(KVA_TOP_RESULTS)/3_place.odb KVA_CONFIG="$(wildcard $(KVA_FLOW)/kva_top/*.mk)" \
+	    KVA_LEVEL=kva_top KVA_STAGE=place \
+	    $(KVA_OPENROAD) $(KVA_ROOT)/scripts/check_floorplan.tcl
+	KVA_ODB=$(KVA_TOP_RESULTS)/3_place.odb KVA_SDC=$(KVA_ROOT)/constraints/kva_top_func.sdc \
+	    KVA_LEVEL=kva_top KVA_VIEWS=$(KVA_PLACE_VIEWS) KVA_REPORT=$(KVA_TOP_WORK)/reports/timing_place.log \
+	    $(KVA_OPENROAD) $(KVA_FLOW)/scripts/report_timing.tcl
+
+# kva_top stages from the clock tree on read the tree's configuration and
+# the views of the routed partition.
+KVA_ORFS_TOP_CTS = $(subst kva_top/config.mk,kva_top/cts.mk,$(subst KVA_VIEWS=$(KVA_PLACE_VIEWS),KVA_VIEWS=$(KVA_VIEWS),$(KVA_ORFS_TOP)))
+KVA_TOP_REPORT_STAGE = KVA_SDC=$(KVA_ROOT)/constraints/kva_top_func.sdc KVA_LEVEL=kva_top KVA_VIEWS=$(KVA_VIEWS) \
+    $(KVA_OPENROAD) $(KVA_FLOW)/scripts/report_stage.tcl
+
+# kva_top H-tree to the partition taps, leaf trees balanced to the
+# partitions' insertion delay, and repair; then tap skew at each corner.
+# The tree waits for the routed partition's views unless given views of its
+# own.
+KVA_TOP_CTS_DEPS ?= $(if $(KVA_TOP_DEPS),part-views)
+
+.PHONY: top-cts kva-top-cts-run
+top-cts: top-place $(KVA_TOP_CTS_DEPS)
+	$(KVA_RUN_STAGE) $(KVA_TOP_STAMPS)/cts.key $(KVA_TOP_STAMPS)/place.key \
+	    $(KVA_FLOW)/kva_top/cts.mk $(KVA_FLOW)/scripts/top_htree.tcl $(KVA_FLOW)/scripts/report_tap_skew.tcl \
+	    $(KVA_FLOW)/scripts/read_constraints.tcl $(KVA_FLOW)/scripts/read_constraints_built.tcl \
+	    $(KVA_FLOW)/scripts/report_stage.tcl $(KVA_VIEWS)/kva_part_slow.lib $(KVA_VIEWS)/kva_part_fast.lib \
+	    "=dont_use=$(KVA_DONT_USE)" -- \
+	    $(MAKE) -f $(KVA_FLOW)/flow.mk kva-top-cts-run
+
+kva-top-cts-run:
+	$(KVA_ORFS_TOP_CTS) DONT_USE_CELLS="$(KVA_DONT_USE)" clean_cts do-4_1_cts do-4_cts
+	for corner in slow fast; do \
+	    KVA_ODB=$(KVA_TOP_RESULTS)/4_cts.odb KVA_SDC=$(KVA_ROOT)/constraints/kva_top_func.sdc \
+	    KVA_LEVEL=kva_top KVA_VIEWS=$(KVA_VIEWS) KVA_CORNER=$$corner \
+	    KVA_REPORT=$(KVA_TOP_WORK)/reports/tap_skew_$$corner.log \
+	    $(KVA_OPENROAD) $(KVA_FLOW)/scripts/report_tap_skew.tcl || exit 1; \
+	done
+	KVA_ODB=$(KVA_TOP_RESULTS)/4_cts.odb KVA_PARASITICS=placement \
+	    KVA_REPORT=$(KVA_TOP_WORK)/reports/timing_cts.log $(KVA_TOP_REPORT_STAGE)

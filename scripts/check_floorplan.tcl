@@ -144,13 +144,13 @@ foreach inst $macros {
         }
     }
 
-    # Gaps beside a macro are either closed (flush) or at least a channel wide.
-    foreach side {west east south north} {
+    # Gaps east and west of a macro cut the rows short, so they are either
+    # closed (flush, or within the halos) or at least a channel wide. Rows
+    # above or below a macro keep their length.
+    foreach side {west east} {
         switch $side {
             west  { set gap [expr {[$box xMin] - [$core xMin]}] }
             east  { set gap [expr {[$core xMax] - [$box xMax]}] }
-            south { set gap [expr {[$box yMin] - [$core yMin]}] }
-            north { set gap [expr {[$core yMax] - [$box yMax]}] }
         }
         foreach other $macros {
             if {$other eq $inst} {
@@ -158,18 +158,13 @@ foreach inst $macros {
             }
             set other_box [$other getBBox]
             set overlap_y [expr {[$box yMin] < [$other_box yMax] && [$other_box yMin] < [$box yMax]}]
-            set overlap_x [expr {[$box xMin] < [$other_box xMax] && [$other_box xMin] < [$box xMax]}]
             if {$side eq "west" && $overlap_y && [$other_box xMax] <= [$box xMin]} {
                 set gap [expr {min($gap, [$box xMin] - [$other_box xMax])}]
             } elseif {$side eq "east" && $overlap_y && [$other_box xMin] >= [$box xMax]} {
                 set gap [expr {min($gap, [$other_box xMin] - [$box xMax])}]
-            } elseif {$side eq "south" && $overlap_x && [$other_box yMax] <= [$box yMin]} {
-                set gap [expr {min($gap, [$box yMin] - [$other_box yMax])}]
-            } elseif {$side eq "north" && $overlap_x && [$other_box yMin] >= [$box yMax]} {
-                set gap [expr {min($gap, [$other_box yMin] - [$box yMax])}]
             }
         }
-        if {$gap > 0 && $gap < $channel} {
+        if {$gap > 2 * $halo && $gap < $channel} {
             fail [format "macro %s leaves a %.2f um gap on its %s side" $name [um $gap] $side]
         }
     }

@@ -2,6 +2,9 @@
 include = "signoff/kva_top.limits.toml"
 design = "designs/kva_top.json"
 
+[vars]
+views = "build/flow/kva_part/views"
+
 [files]
 synth = "build/flow/kva_top/results/asap7/kva_top/base/1_2_yosys.v"
 odb = "build/flow/kva_top/results/asap7/kva_top/base/6_final.odb"
@@ -17,9 +20,9 @@ model = ["rtl/macros/fakeram7_128x64.sv"]
 
 [[macro]]
 name = "kva_part"
-lef = "build/flow/kva_part/views/kva_part.lef"
+lef = "$views/kva_part.lef"
 gds = "build/flow/kva_part/results/asap7/kva_part/base/6_final.gds"
-lib = { slow = "build/flow/kva_part/views/kva_part_slow.lib", typical = "build/flow/kva_part/views/kva_part_typical.lib", fast = "build/flow/kva_part/views/kva_part_fast.lib" }
+lib = { slow = "$views/kva_part_slow.lib", typical = "$views/kva_part_typical.lib", fast = "$views/kva_part_fast.lib" }
 
 [[mode]]
 name = "func"

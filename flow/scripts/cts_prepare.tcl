@@ -3,8 +3,6 @@
 # estimate clock wires on M5
 set_wire_rc -clock -layer M5
 
-source [file join [file dirname [info script]] clear_pocket.tcl]
-
 # Detach the SRAM clock pins, so that the tree builder does not put the
 # macros on a tree of their own. The repair hook hangs them on the register
 # tree.

@@ -32,7 +32,8 @@ proc kva_leaf_nets {root} {
     return $leaves
 }
 
-# hang each SRAM clock pin on the nearest leaf buffer of its root
+# hang each SRAM clock pin above the nearest leaf buffer of its root
+set ::kva_sram_clock_levels 2
 foreach entry $::kva_sram_clocks {
     lassign $entry inst_name root_name
     set inst [$block findInst $inst_name]
@@ -56,9 +57,28 @@ foreach entry $::kva_sram_clocks {
     if {$best eq ""} {
         error "cts_repair: no leaf net of $root_name for $inst_name"
     }
-    $pin connect $best
-    puts [format "cts_repair: %s/clk on %s, driver %.1f um away" $inst_name [$best getName] \
-        [expr {$best_distance / double([$block getDbUnitsPerMicron])}]]
+
+    # Climb toward the root, so that the SRAM is clocked ahead of the
+    # registers that write it. Its inputs need 50 ps of hold before the
+    # derate, and the earlier edge saves several hold buffers on each of
+    # them, where the pin edge has the least room. Its write paths have
+    # setup to spare, and its read data is captured later anyway.
+    set net $best
+    for {set level 0} {$level < $::kva_sram_clock_levels} {incr level} {
+        set driver ""
+        foreach candidate [$net getITerms] {
+            if {[$candidate isOutputSignal]} {
+                set driver [$candidate getInst]
+            }
+        }
+        if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} {
+            break
+        }
+        set net [[$driver findITerm A] getNet]
+    }
+    $pin connect $net
+    puts [format "cts_repair: %s/clk on %s, %d levels above leaf %s %.1f um away" $inst_name [$net getName] \
+        $level [$best getName] [expr {$best_distance / double([$block getDbUnitsPerMicron])}]]
 }
 
 # read the constraints against the built tree

@@ -3,10 +3,11 @@
 # The partition is drawn as the west column: spine edge east, read beats
 # entering there and flowing west through the lanes to the buffers. Every
 # SRAM is mirrored (MY) so that its pins, on the west edge of the LEF, face
-# east toward the lanes. The two 64x256 buffers do not stack in the core
-# height: one sits in the south-west corner, the other flush with the north
-# edge one channel further east, and the 128x64 partial-output buffer follows
-# one more channel east, also flush north.
+# east toward the lanes. The query and tile buffers stack flush with the west
+# core edge, query south and tile north, so their pin edges face the whole
+# core, and the two rows between them carry the rails that join the straps
+# over the buffers to the rest of the grid. The partial-output buffer stands flush north, far enough east that
+# the tile buffer's pins keep an open field in front of them.
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
@@ -15,8 +16,8 @@ set core_x [expr {double([$core xMin]) / $dbu}]
 set core_y [expr {double([$core yMin]) / $dbu}]
 set core_top [expr {double([$core yMax]) / $dbu}]
 
-# Channels stay wider than 14 um so that their rows get taps.
-set channel 16.2
+# open field in front of the tile buffer's pins
+set pin_field 40.0
 set site_width 0.054
 
 proc snap {value pitch origin} {
@@ -47,20 +48,21 @@ if {[llength $wide] != 2 || [llength $narrow] != 1} {
 lassign [macro_size fakeram7_64x256] wide_w wide_h
 lassign [macro_size fakeram7_128x64] narrow_w narrow_h
 
-# south-west buffer, flush with the west and south core edges
-set x [expr {$core_x}]
-set y [expr {$core_y}]
-place_macro -macro_name [lindex $wide 0] -location [list $x $y] -orientation MY -exact
+# the core must hold both 64x256 buffers in one column, with rows between
+if {$core_top - $core_y < 2 * $wide_h + 2.5} {
+    utl::error FLW 912 "core height [expr {$core_top - $core_y}] um leaves no rows between two buffers ($wide_h um each)"
+}
 
-# second buffer, flush north, one channel east of the first
-set x [snap [expr {$x + $wide_w + $channel}] $site_width $core_x]
-set y [expr {$core_top - $wide_h}]
-place_macro -macro_name [lindex $wide 1] -location [list $x $y] -orientation MY -exact
+# query buffer, flush with the west and south core edges
+set x $core_x
+place_macro -macro_name [lindex $wide 0] -location [list $x $core_y] -orientation MY -exact
 
-# partial-output buffer, flush north, one channel further east
-set x [snap [expr {$x + $wide_w + $channel}] $site_width $core_x]
-set y [expr {$core_top - $narrow_h}]
-place_macro -macro_name [lindex $narrow 0] -location [list $x $y] -orientation MY -exact
+# tile buffer, flush with the west and north core edges
+place_macro -macro_name [lindex $wide 1] -location [list $x [expr {$core_top - $wide_h}]] -orientation MY -exact
+
+# partial-output buffer, flush north, with the open field before it
+set x [snap [expr {$core_x + $wide_w + $pin_field}] $site_width $core_x]
+place_macro -macro_name [lindex $narrow 0] -location [list $x [expr {$core_top - $narrow_h}]] -orientation MY -exact
 
 foreach name [concat $wide $narrow] {
     set inst [$block findInst $name]

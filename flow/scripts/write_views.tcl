@@ -7,6 +7,12 @@
 source [file join [file dirname [info script]] kva_libs.tcl]
 read_db $::env(KVA_ODB)
 
+# A routed partition has its tree and extracted parasitics.
+set routed [expr {[info exists ::env(KVA_SPEF)] && $::env(KVA_SPEF) ne ""}]
+if {$routed} {
+    set ::clock_tree_built 1
+}
+
 set source [open $::env(KVA_SDC)]
 set lines {}
 foreach line [split [read $source] "\n"] {
@@ -21,8 +27,12 @@ puts $sdc [join $lines "\n"]
 close $sdc
 read_sdc $stripped
 
-source $::env(FLOW_HOME)/platforms/asap7/setRC.tcl
-estimate_parasitics -placement
+if {$routed} {
+    read_spef $::env(KVA_SPEF)
+} else {
+    source $::env(FLOW_HOME)/platforms/asap7/setRC.tcl
+    estimate_parasitics -placement
+}
 set_clock_latency -source 0 [all_clocks]
 
 set corner $::env(KVA_CORNER)
