@@ -86,7 +86,9 @@ run                                         what it covers
                                             with NaN codes, random return latency
 ``test=lengths +lat=bunched``               the same with bunched returns, which close the gaps left at
                                             issue (the last-tile conversion hold)
-``test=empty_low``                          every partition empty, then scores far below zero
+``test=empty_low``                          every partition empty, then scores far below zero, then
+                                            ``SCALE`` 0, which gives every token the weight 1 and a
+                                            merged weight sum past 2^19
 ``test=core_reset``                         ``rst_n`` alone mid-step at its minimum length with late
                                             returns, then a register access and a query at once, and
                                             a reset that cuts a step of three tiles a head
@@ -98,14 +100,29 @@ run                                         what it covers
                                             overlapping steps (one channel alone, empty steps queued
                                             behind a held result)
 ``test=backpressure``                       long and random ``res_ready`` stalls with random latency
-``test=wrong_tag``                          corrupted tags on one channel and the ``STATUS`` bit
+``test=wrong_tag``                          corrupted tags on every channel, the ``STATUS`` bits
+                                            cleared one at a time, and while the next query loads a
+                                            ``STATUS`` write answered within the read time and a
+                                            ``SCALE`` write held until the last query word
 ``test=step_time``                          the step-time formula within 16 cycles
 ``test=registers``                          reset values, every register, unmapped addresses, clamping
                                             and write-one-to-clear
 ==========================================  ==============================================================
 
-All runs together take about 29 s of simulation in Verilator. ``signoff run --only
-lock,design,bench`` passes at both levels.
+All runs together take 32.7 s of simulation time in Verilator, the sum over the runs of the bench
+check in ``signoff run signoff/kva_top.toml --only lock,design,bench``. The step with ``SCALE`` 0
+adds 10,109 cycles to ``test=empty_low`` and the second step adds 9,656 cycles to
+``test=wrong_tag``, which take 4.1 s and 1.3 s in that check. It passes at both levels.
+
+The run ``test=long`` is in no run list, because it simulates 8,917,491 cycles (814 s in Verilator
+with ``tb/run.sh`` at this revision). You start it with ``bash tb/run.sh "+test=long +seed=21"``.
+Both of its cases set ``SCALE`` to 0, so every weight is 1. In ``uniform`` every channel has 4,096
+tokens a head, and the merged weight sum of every head is 2^27. In ``longest`` pc0 has 65,536 tokens
+a head of class 2 data, whose values all have the same sign, and the model raises the guard five
+times in head 0, at tiles 11, 21, 42, 85 and 171. pc1 raises it once in 3,328 tokens, so the merge
+shifts records by different exponents. The run passes on the RTL of this revision. The cases
+``flat``, ``uniform`` and ``longest`` are listed in ``model/make_cases.py`` itself, and the two long
+ones add about a minute to ``make_cases.py --check``.
 
 Other benches
 -------------
@@ -142,11 +159,13 @@ survivor                                         why no short run catches it
 ``acc`` guard shift bit 5 (``align_shift``)      needs a guard exponent of 32, about 2^31 tiles a head, over
                                                  the 256 allowed
 ``acc`` guard exponent bit 2 (``guard``)         needs a guard exponent of 4, about 23,000 tokens a head of
-                                                 class 2 data, some 3 million cycles
+                                                 class 2 data, some 3 million cycles. ``test=long`` reaches 5
+                                                 on pc0 alone, and the mutant sits in ``u_pc3``
 ``acc`` element test in ``compute_pair0``        shows only when a guard flag comes from elements 0 to 31
                                                  alone, at least 11 tiles a head (about 360,000 cycles)
 ``pass_walker`` value tile bit 5                 needs 33 tiles in one head (8,193 tokens, about a million
-                                                 cycles)
+                                                 cycles). The mutant sits in ``u_pc0``, which runs 256 tiles a
+                                                 head in ``test=long``
 ``softmax`` choice of staging register B         no output differs as far as was traced: both registers
                                                  write the same word to the same address in that cycle
 ``softmax`` reset of ``running_valid``           no output differs for a legal reset: the first tile of a
@@ -158,5 +177,6 @@ survivor                                         why no short run catches it
 ``req_station`` load of the output register      changes the station's data only while it is not valid
 ===============================================  ==============================================================
 
-The first four would need runs far beyond the bench's 40 s. A partition-level unit test of the
-accumulator at the guard is planned and not written.
+The first four would need runs far beyond the bench's 40 s. ``test=long`` takes the top to the
+guard outside the run list, and a partition-level unit test of the accumulator at the guard is
+planned and not written.

@@ -749,6 +749,7 @@ module kva_top_tb;
     int q_valid_pct = 100;
     int epoch_jobs [$];
     int unsigned prog_query = 0;
+    int unsigned q_last_cycle = 0;
 
     function automatic void query_started(int j);
         int previous;
@@ -788,6 +789,7 @@ module kva_top_tb;
                 query_started(q_job);
             q_word++;
             if (q_word == QUERY_WORDS) begin
+                q_last_cycle = cycle;
                 q_job = -1;
                 q_word = 0;
             end
@@ -978,6 +980,7 @@ module kva_top_tb;
     int unsigned cmd_raise_cycle = 0;
     int reg_latency_last = 0;
     int reg_latency_clk_last = 0;
+    int unsigned reg_ack_cycle = 0;
     int reg_read_latency_max = 0;
     int reg_write_latency_max = 0;
     int reg_dropped = 0;
@@ -998,6 +1001,7 @@ module kva_top_tb;
                 cmd_state = CMD_DONE;
                 reg_latency_last = cmd_wait + 1;
                 reg_latency_clk_last = cycle - cmd_raise_cycle;
+                reg_ack_cycle = cycle;
                 if (cmd_write && reg_latency_last > reg_write_latency_max)
                     reg_write_latency_max = reg_latency_last;
                 if (!cmd_write && reg_latency_last > reg_read_latency_max)
@@ -1152,6 +1156,7 @@ module kva_top_tb;
 
     // Watchdog
     int unsigned cycle_limit = 500000;
+    int step_wait_limit = 400000;
 
     function automatic void dump_state();
         $display("state: query %0d word %0d (%0d queued), %0d step(s) awaiting results at word %0d, q_ready %0d, res_valid %0d",
@@ -1261,7 +1266,7 @@ module kva_top_tb;
         while (!job_done[j] && !job_abandoned[j] && !run_finished) begin
             @(posedge clk);
             waited++;
-            if (waited > 400000) begin
+            if (waited > step_wait_limit) begin
                 fail($sformatf("%s: results never completed (%0d words of the step seen)", job_name(j), res_word));
                 finish_run();
             end
@@ -1387,8 +1392,12 @@ module kva_top_tb;
         random_streams();
         load_case(0, "empty");
         load_case(1, "low");
+        load_case(2, "flat");
         run_sequential(new_job(0, 0));
         run_sequential(new_job(1, 0));
+
+        // SCALE 0 gives every token the weight 1
+        run_sequential(new_job(2, 0));
     endtask
 
     task automatic test_core_reset();
@@ -1696,33 +1705,76 @@ module kva_top_tb;
 
     task automatic test_wrong_tag();
         int j;
+        int jn;
         int channel;
         int beats;
+        int order [CHANNELS];
+        int other;
+        int swap;
         logic [31:0] status;
         setup_controller("mixed");
         random_streams();
         load_case(0, "small");
         j = new_job(0, 0);
+
+        // three wrong tags on one channel, one on every other
         channel = $urandom_range(0, CHANNELS - 1);
         beats = job_beats[j][channel];
         corrupt_at[channel].push_back($urandom_range(0, beats / 3 - 1));
         corrupt_at[channel].push_back($urandom_range(beats / 3, 2 * beats / 3 - 1));
         corrupt_at[channel].push_back($urandom_range(2 * beats / 3, beats - 1));
         $display("wrong tags on pc%0d, beats %0d, %0d and %0d", channel, corrupt_at[channel][0], corrupt_at[channel][1], corrupt_at[channel][2]);
+        for (int k = 0; k < CHANNELS; k++) begin
+            if (k != channel) begin
+                corrupt_at[k].push_back($urandom_range(0, job_beats[j][k] - 1));
+                $display("wrong tag on pc%0d, beat %0d", k, corrupt_at[k][0]);
+            end
+        end
         write_config(j);
         q_jobs.push_back(j);
         wait_started(j);
         wait_done(j);
-        if (corrupted != 3)
-            fail($sformatf("bench: %0d beats corrupted, expected 3", corrupted));
-        tag_expect = 8'(1 << channel);
+        if (corrupted != CHANNELS + 2)
+            fail($sformatf("bench: %0d beats corrupted, expected %0d", corrupted, CHANNELS + 2));
+        tag_expect = 8'hFF;
         reg_expect(ADDR_EMPTY, {16'd0, job_empty[j]}, "after the step");
         check_status(job_nan[j], '0, 0, "after wrong tags", status);
-        reg_wr(ADDR_STATUS, 32'h0001_FF00 | 32'(~tag_expect));
-        check_status('0, '0, 0, "after clearing the other bits", status);
-        reg_wr(ADDR_STATUS, 32'(tag_expect));
-        tag_expect = '0;
-        check_status('0, '0, 0, "after clearing the tag-error bit", status);
+
+        // clear one bit while the next query loads, which holds writes other than to STATUS
+        jn = new_job(0, 0);
+        write_config(jn);
+        q_jobs.push_back(jn);
+        wait_started(jn);
+        reg_wr(ADDR_STATUS, 32'h0001_FF00 | 32'(1 << channel));
+        $display("STATUS written in %0d reg_clk cycles while the query loads", reg_latency_last);
+        if (reg_latency_last > REG_READ_BUDGET)
+            fail($sformatf("a STATUS write while a query loads took %0d reg_clk cycles, over %0d", reg_latency_last, REG_READ_BUDGET));
+        tag_expect[channel] = 1'b0;
+        check_status('0, '0, 1, "after clearing a tag-error bit while a query loads", status);
+        reg_wr(ADDR_SCALE, mirror[3]);
+        $display("SCALE written in %0d reg_clk cycles while the query loads", reg_latency_last);
+        if (q_last_cycle < job_start_cycle[jn] || reg_ack_cycle <= q_last_cycle)
+            fail("a SCALE write while a query loads was acknowledged before the last query word");
+        wait_done(jn);
+        reg_expect(ADDR_EMPTY, {16'd0, job_empty[jn]}, "after the second step");
+        check_status('0, '0, 0, "after the second step", status);
+
+        // clear the rest one bit at a time
+        for (int k = 0; k < CHANNELS; k++)
+            order[k] = k;
+        for (int k = CHANNELS - 1; k > 0; k--) begin
+            other = $urandom_range(0, k);
+            swap = order[k];
+            order[k] = order[other];
+            order[other] = swap;
+        end
+        for (int i = 0; i < CHANNELS; i++) begin
+            if (order[i] != channel) begin
+                reg_wr(ADDR_STATUS, 32'(1 << order[i]));
+                tag_expect[order[i]] = 1'b0;
+                check_status('0, '0, 0, $sformatf("after clearing tag-error bit %0d", order[i]), status);
+            end
+        end
     endtask
 
     task automatic test_step_time();
@@ -1753,6 +1805,19 @@ module kva_top_tb;
         $display("step time: %0d cycles, formula %0d", measured, expected);
         if (measured > expected + STEP_TIME_TOLERANCE || measured < expected - STEP_TIME_TOLERANCE)
             fail($sformatf("step time %0d cycles, formula %0d within %0d", measured, expected, STEP_TIME_TOLERANCE));
+    endtask
+
+    // Weight sums past 2^27 at the merge, then the guard at 65,536 tokens
+    task automatic test_long();
+        cycle_limit = 12000000;
+        step_wait_limit = 11000000;
+        setup_controller("const");
+        res_mode = RES_ALWAYS;
+        q_always = 1'b1;
+        load_case(0, "uniform");
+        load_case(1, "longest");
+        run_sequential(new_job(0, 0));
+        run_sequential(new_job(1, 0));
     endtask
 
     task automatic test_registers();
@@ -1900,6 +1965,8 @@ module kva_top_tb;
             test_step_time();
         else if (test_name == "registers")
             test_registers();
+        else if (test_name == "long")
+            test_long();
         else
             fail($sformatf("unknown test %s", test_name));
         end_checks();

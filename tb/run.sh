@@ -4,17 +4,19 @@ set -u
 root=$(cd "$(dirname "$0")/.." && pwd)
 cd "$root"
 
-out=build/tb
+out=${OUT:-build/tb}
 mkdir -p "$out/obj" "$out/logs"
 
-# An argument picks the runs whose plusargs contain it. JOBS sets the runs at a time, and NOBUILD
-# reuses the last build.
+# An argument picks the runs whose plusargs contain it, and one that starts with + is run as it
+# stands (test=long is in no list). JOBS sets the runs at a time, NOBUILD reuses the last build
+# and OUT moves the build folder.
 pattern=${1:-}
 jobs=${JOBS:-1}
 if [ "$jobs" -gt 4 ]; then
     jobs=4
 fi
 period_ns=1.0
+limit=300
 
 # Pick the clock-gate cell model: a local behavioural one, else the kit's
 icg=$out/icg_model.sv
@@ -48,7 +50,7 @@ run_one() {
     local log=$out/logs/$name.log
     local start
     start=$(date +%s.%N)
-    timeout 300 "$out/obj/kva_top_tb" $args +period_ns=$period_ns > "$log" 2>&1
+    timeout "$limit" "$out/obj/kva_top_tb" $args +period_ns=$period_ns > "$log" 2>&1
     local rc=$?
     local seconds
     seconds=$(echo "$(date +%s.%N) - $start" | bc)
@@ -62,15 +64,20 @@ run_one() {
 }
 
 export -f run_one
-export out period_ns
+export out period_ns limit
 
 start=$(date +%s.%N)
 selected=()
-for args in "${runs[@]}"; do
-    if [ -z "$pattern" ] || [[ "$args" == *"$pattern"* ]]; then
-        selected+=("$args")
-    fi
-done
+if [[ "$pattern" == +* ]]; then
+    selected=("$pattern")
+    limit=7200
+else
+    for args in "${runs[@]}"; do
+        if [ -z "$pattern" ] || [[ "$args" == *"$pattern"* ]]; then
+            selected+=("$args")
+        fi
+    done
+fi
 printf '%s\n' "${selected[@]}" | xargs -P "$jobs" -I{} bash -c 'run_one "$@"' _ {} | tee "$out/summary.txt"
 wall=$(echo "$(date +%s.%N) - $start" | bc)
 
