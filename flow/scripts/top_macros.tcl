@@ -49,7 +49,10 @@ foreach k {0 1 2 3 4 5 6 7} {
 # south strip under the channel's pin group. Left free, the placer drew them
 # toward the spine, hundreds of micrometres from their pins. The regions are
 # inclusive, so other cells may share them.
-set strip_top [[[$block findInst u_pc0] getBBox] yMin]
+set strip_top [$core yMax]
+foreach k {0 1 2 3 4 5 6 7} {
+    set strip_top [expr {min($strip_top, [[[$block findInst u_pc$k] getBBox] yMin])}]
+}
 set core_south [$core yMin]
 foreach k {0 1 2 3 4 5 6 7} {
     set west ""
