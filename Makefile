@@ -50,3 +50,38 @@ part-early: part-gpl
 top-early: top-synth
 	$(SIGNOFF) run signoff/kva_top.toml --early $(KVA_TOP_SYNTH) -D views=build/flow/kva_part/views_placed \
 	    --out build/signoff/kva_top.early
+
+# Sign-off: both levels built to GDS, the sign-off command at each level,
+# then the checks that it does not make. Every step runs, and the target
+# fails if any of them failed.
+KVA_OWN_OPENROAD := $(KVA_PIN) openroad -no_init -no_splash -exit
+KVA_OWN_STA := $(KVA_PIN) sta -no_init -no_splash -exit
+
+.PHONY: signoff signoff-runs own-checks
+signoff: part-views top-final
+	$(MAKE) -k signoff-runs own-checks
+
+signoff-runs:
+	$(SIGNOFF) run signoff/kva_part.toml
+	$(SIGNOFF) run signoff/kva_top.toml
+
+own-checks:
+	$(KVA_OWN_OPENROAD) scripts/check_utilization.tcl
+	KVA_ODB=$(KVA_TOP_RESULTS)/6_final.odb $(KVA_OWN_OPENROAD) scripts/check_channels.tcl
+	$(KVA_OWN_OPENROAD) scripts/check_vt_share.tcl
+	$(KVA_OWN_OPENROAD) scripts/check_hold_buffers.tcl
+	$(KVA_OWN_STA) scripts/check_read_latency.tcl
+	mkdir -p build/own_checks
+	for corner in slow fast; do \
+	    KVA_ODB=$(KVA_TOP_RESULTS)/6_final.odb KVA_SDC=$(KVA_ROOT)/constraints/kva_top_func.sdc \
+	    KVA_LEVEL=kva_top KVA_VIEWS=$(KVA_VIEWS) KVA_CORNER=$$corner \
+	    KVA_REPORT=build/own_checks/tap_skew_$$corner.log \
+	    $(KVA_OWN_OPENROAD) flow/scripts/report_tap_skew.tcl || exit 1; \
+	done
+	KVA_CPUS=$(KVA_CPUS) scripts/flat_timing.sh
+	$(PYTHON) scripts/scan_shift_sim.py kva_part --part build/signoff/kva_part/layout/final.v
+	$(PYTHON) scripts/scan_shift_sim.py kva_top --part build/signoff/kva_part/layout/final.v \
+	    --top build/signoff/kva_top/layout/final.v
+	$(PYTHON) scripts/reset_x_sim.py kva_part --part build/signoff/kva_part/layout/final.v
+	$(PYTHON) scripts/reset_x_sim.py kva_top --part build/signoff/kva_part/layout/final.v \
+	    --top build/signoff/kva_top/layout/final.v

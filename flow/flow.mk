@@ -13,18 +13,19 @@ KVA_PART_RTL ?= $(sort $(wildcard $(KVA_ROOT)/rtl/common/*.sv) $(wildcard $(KVA_
 KVA_TOP_RTL ?= $(sort $(wildcard $(KVA_ROOT)/rtl/common/*.sv) $(wildcard $(KVA_ROOT)/rtl/top/*.sv))
 
 # Partition die and core in um. The core holds the synthesized cells and
-# macros at 53% (358 rows of 3,362 sites). Its height takes the two 64x256
-# buffers in one column with two rows between their halos, whose rails join
-# the straps over the buffers to the rest of the grid. The margins are whole
-# sites and rows.
-KVA_PART_DIE ?= 0 0 184.14 98.82
-KVA_PART_CORE ?= 1.296 1.08 182.844 97.74
+# macros at 53% (360 rows of 3,344 sites). Its height takes the two 64x256
+# buffers in one column with rows between their halos, whose rails join the
+# straps over the buffers to the rest of the grid. The die is a whole number
+# of 2.16 um in height and 0.432 um in width, so that every copy at the top
+# keeps its pins and its SRAMs' pins on the routing tracks.
+KVA_PART_DIE ?= 0 0 183.168 99.36
+KVA_PART_CORE ?= 1.296 1.08 181.872 98.28
 
 # Top die and core: two columns of four partitions with a 31 um spine, over
 # a 38 um south strip. The die's width puts its middle on an M5 track, where
 # clk goes.
-KVA_TOP_DIE ?= 0 0 401.112 435.24
-KVA_TOP_CORE ?= 1.08 1.08 400.032 434.16
+KVA_TOP_DIE ?= 0 0 399.384 437.4
+KVA_TOP_CORE ?= 1.08 1.08 398.304 436.32
 
 # The platform sets DONT_USE_CELLS itself, so it is given on the command line.
 # DFFHQx4 has no scan twin. SLVT is kept out of synthesis and left to repair.
@@ -244,7 +245,7 @@ kva-part-grt-run:
 	    KVA_REPORT=$(KVA_PART_WORK)/reports/timing_grt.log $(KVA_PART_REPORT_STAGE)
 
 # kva_part detailed routing and filler cells
-KVA_ROUTE_ITERATIONS ?= 30
+KVA_ROUTE_ITERATIONS ?= 20
 
 part-route: part-grt
 	$(KVA_RUN_STAGE) $(KVA_PART_STAMPS)/route.key $(KVA_PART_STAMPS)/grt.key "=iterations=$(KVA_ROUTE_ITERATIONS)" -- \
@@ -323,3 +324,41 @@ kva-top-cts-run:
 	done
 	KVA_ODB=$(KVA_TOP_RESULTS)/4_cts.odb KVA_PARASITICS=placement \
 	    KVA_REPORT=$(KVA_TOP_WORK)/reports/timing_cts.log $(KVA_TOP_REPORT_STAGE)
+
+# kva_top stages after the tree add the routing settings to the tree's, and
+# the GDS merge takes the routed partition's layout.
+KVA_ORFS_TOP_BACKEND = $(subst kva_top/cts.mk,kva_top/backend.mk,$(KVA_ORFS_TOP_CTS)) \
+    ADDITIONAL_GDS=$(KVA_PART_RESULTS)/6_final.gds
+
+.PHONY: top-grt top-route top-final kva-top-grt-run kva-top-final-run
+
+# kva_top global routing with incremental repair
+top-grt: top-cts
+	$(KVA_RUN_STAGE) $(KVA_TOP_STAMPS)/grt.key $(KVA_TOP_STAMPS)/cts.key \
+	    $(KVA_FLOW)/kva_top/backend.mk $(KVA_FLOW)/kva_top/route.mk $(KVA_FLOW)/scripts/top_grt_prepare.tcl \
+	    $(KVA_FLOW)/scripts/grt_repair.tcl $(KVA_FLOW)/scripts/connect_supplies.tcl -- \
+	    $(MAKE) -f $(KVA_FLOW)/flow.mk kva-top-grt-run
+
+kva-top-grt-run:
+	$(KVA_ORFS_TOP_BACKEND) DONT_USE_CELLS="$(KVA_DONT_USE)" clean_route do-5_1_grt
+	KVA_ODB=$(KVA_TOP_RESULTS)/5_1_grt.odb KVA_PARASITICS=global_routing \
+	    KVA_REPORT=$(KVA_TOP_WORK)/reports/timing_grt.log $(KVA_TOP_REPORT_STAGE)
+
+# kva_top detailed routing and filler cells
+top-route: top-grt
+	$(KVA_RUN_STAGE) $(KVA_TOP_STAMPS)/route.key $(KVA_TOP_STAMPS)/grt.key "=iterations=$(KVA_ROUTE_ITERATIONS)" -- \
+	    $(KVA_ORFS_TOP_BACKEND) DONT_USE_CELLS="$(KVA_DONT_USE)" DETAILED_ROUTE_END_ITERATION=$(KVA_ROUTE_ITERATIONS) \
+	    do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+
+# kva_top final database and assembled GDS, then timing on extracted
+# parasitics
+top-final: top-route
+	$(KVA_RUN_STAGE) $(KVA_TOP_STAMPS)/final.key $(KVA_TOP_STAMPS)/route.key \
+	    $(KVA_FLOW)/scripts/top_final_prepare.tcl $(KVA_PART_RESULTS)/6_final.gds -- \
+	    $(MAKE) -f $(KVA_FLOW)/flow.mk kva-top-final-run
+
+kva-top-final-run:
+	$(KVA_ORFS_TOP_BACKEND) DONT_USE_CELLS="$(KVA_DONT_USE)" \
+	    do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds
+	KVA_ODB=$(KVA_TOP_RESULTS)/6_final.odb KVA_PARASITICS=extraction \
+	    KVA_REPORT=$(KVA_TOP_WORK)/reports/timing_final.log $(KVA_TOP_REPORT_STAGE)

@@ -18,10 +18,17 @@ set core_top [expr {double([$core yMax]) / $dbu}]
 
 # open field in front of the tile buffer's pins
 set pin_field 40.0
-set site_width 0.054
 
-proc snap {value pitch origin} {
-    return [expr {$origin + round(($value - $origin) / $pitch) * $pitch}]
+# The SRAM pins are 36 nm stubs on M4. Their origins stay on the M4 tracks
+# (48 nm in y) and where the sites and the M3 and M5 tracks meet (432 nm in
+# x), or the detailed router finds no access to them.
+set pitch_x 0.432
+set pitch_y 0.048
+proc snap_up {value pitch} {
+    return [expr {ceil($value / $pitch - 1e-6) * $pitch}]
+}
+proc snap_down {value pitch} {
+    return [expr {floor($value / $pitch + 1e-6) * $pitch}]
 }
 
 proc macros_of {block master_name} {
@@ -54,15 +61,17 @@ if {$core_top - $core_y < 2 * $wide_h + 2.5} {
 }
 
 # query buffer, flush with the west and south core edges
-set x $core_x
-place_macro -macro_name [lindex $wide 0] -location [list $x $core_y] -orientation MY -exact
+set x [snap_up $core_x $pitch_x]
+place_macro -macro_name [lindex $wide 0] -location [list $x [snap_up $core_y $pitch_y]] -orientation MY -exact
 
 # tile buffer, flush with the west and north core edges
-place_macro -macro_name [lindex $wide 1] -location [list $x [expr {$core_top - $wide_h}]] -orientation MY -exact
+place_macro -macro_name [lindex $wide 1] -location [list $x [snap_down [expr {$core_top - $wide_h}] $pitch_y]] \
+    -orientation MY -exact
 
 # partial-output buffer, flush north, with the open field before it
-set x [snap [expr {$core_x + $wide_w + $pin_field}] $site_width $core_x]
-place_macro -macro_name [lindex $narrow 0] -location [list $x [expr {$core_top - $narrow_h}]] -orientation MY -exact
+set x [snap_up [expr {$core_x + $wide_w + $pin_field}] $pitch_x]
+place_macro -macro_name [lindex $narrow 0] -location [list $x [snap_down [expr {$core_top - $narrow_h}] $pitch_y]] \
+    -orientation MY -exact
 
 foreach name [concat $wide $narrow] {
     set inst [$block findInst $name]
