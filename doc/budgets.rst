@@ -87,3 +87,15 @@ The budgets above, as entries of the partition's sign-off configuration::
     name = "*"
     driver = "BUFx4_ASAP7_75t_R"
     load_ff = 10.0
+
+Rebudgeting from flat timing
+----------------------------
+
+The budgets above are the first budgets. They are to be set again from ``scripts/flat_timing.sh``,
+which links the final netlists of both levels in OpenSTA, reads each level's extracted
+parasitics (the partition's once per instance) and reports, for every partition pin, the worst
+arrival at its inputs and the required time at its outputs against the partition's own mean clock
+arrival, at SS and FF. That needs the routed top, which does not exist yet, so the figures in
+this page still rest on estimates. The routed partition alone (run *part-route-4*) meets its
+400 ps input budgets with one exception: ``bc_addr[2]`` misses hold by 7.2 ps at SS and 1.8 ps at
+FF, which the hold repair of the routed database is to mend.

@@ -92,13 +92,16 @@ Bench runs are named by their plusargs (for example ``test=lengths``). A row who
      - medium-high
      - The SRAM views are derated by 50% each way at every corner. Read data is captured in a flop
        with nothing in front.
-     - Placed timing of ``kva_part`` at SS with the derate in (see the run records)
+     - Placed timing of ``kva_part`` at SS with the derate in, and the sign-off ``slack`` check of
+       the routed partition with the derate in (run *part-route-4*: setup -18.7 ps at SS on SRAM
+       write-data endpoints, open)
    * - R10
      - The top outline was 414 um tall before margins, and the pin order put ``clk`` 15 um west of
        the spine.
      - low
-     - Outline about 390 by 420 um, ``clk`` and ``rst_n`` at the middle of the south edge.
-     - Floorplan check of ``kva_top``: *planned*
+     - Outline 399.384 by 437.4 um, ``clk`` and ``rst_n`` at the middle of the south edge.
+     - ``scripts/check_floorplan.tcl`` on ``kva_top`` (pin sides and the clock pin at the middle
+       of the south edge), run in ``make top-place``
    * - N1
      - The last tile of a step has no key pass after it, so a gap left at issue before its value
        requests can be closed by the controller (a refresh stall, then both groups returned back

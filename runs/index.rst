@@ -4,34 +4,41 @@ IMPOST-KVA runs
 This table holds every flow run that decided something. Setup slack is at the slow corner and hold
 slack at the fast corner, both with 5% OCV, the 50% SRAM derates and the clock uncertainty. Runs
 before the clock tree have ideal clocks. Figures of the top level are timed by the partition's
-placed views, so they leave out the paths inside the partitions. No run has reached detailed
-routing, so there are no DRC counts yet.
+placed views, so they leave out the paths inside the partitions. The DRC column is the detailed
+router's marker count.
 
-=============  ========  =====================  ========  ============  ========  =========  ====  ===========  ============================
-run            level     stage reached          WNS, ps   TNS, ps       hold, ps  overflow   DRC   cell area    record
-=============  ========  =====================  ========  ============  ========  =========  ====  ===========  ============================
-stub-gpl-1     stand-in  global placement       n/a       n/a           n/a       n/a        n/a   n/a          Flow checks
-stub-gpl-3     stand-in  global placement       n/a       n/a           n/a       n/a        n/a   n/a          Flow checks
-part-place-1   kva_part  detailed placement     -231.4    -66,462       -7.6      n/a        n/a   5,915 um2    kva_part placement
-part-place-2   kva_part  detailed placement     +38.4     0             -8.0      n/a        n/a   6,080 um2    kva_part placement
-part-place-3   kva_part  detailed placement     +20.9     0             -8.2      n/a        n/a   6,259 um2    kva_part placement
-part-repair-1  kva_part  placement repair       +16.8     0             -0.5      n/a        n/a   n/a          kva_part placement
-top-gpl-1      kva_top   global placement       -456.3    -1,996,465    +1.2      n/a        n/a   7,133 um2    kva_top global placement
-top-gpl-2      kva_top   global placement       +4.8      0             +1.2      n/a        n/a   6,908 um2    kva_top global placement
-top-gpl-3      kva_top   global placement       -41.4     -865          +1.1      n/a        n/a   7,055 um2    kva_top global placement
-top-gpl-4      kva_top   global placement       -2,254.4  -68,112       +1.2      n/a        n/a   7,125 um2    kva_top global placement
-top-gpl-5      kva_top   floorplan (failed)     n/a       n/a           n/a       n/a        n/a   n/a          kva_top global placement
-top-gpl-6      kva_top   global placement       -233.5    -16,533       +1.9      n/a        n/a   7,265 um2    kva_top global placement
-part-cts-1     kva_part  clock tree             -44.8     -301          +19.2     n/a        n/a   6,809 um2    kva_part clock tree and routing
-part-cts-2     kva_part  clock tree             +0.1      0             +19.2     n/a        n/a   6,809 um2    kva_part clock tree and routing
-part-grt-1     kva_part  global routing         n/a       n/a           n/a       7,108      n/a   6,809 um2    kva_part clock tree and routing
-part-cts-3     kva_part  clock tree             -3.5      -4            +19.6     n/a        n/a   6,868 um2    kva_part clock tree and routing
-part-grt-2     kva_part  global routing         n/a       n/a           n/a       163        n/a   6,868 um2    kva_part clock tree and routing
-part-grt-3     kva_part  global routing         n/a       n/a           n/a       0          n/a   6,868 um2    kva_part clock tree and routing
-part-grt-4     kva_part  global routing         -472.7    -24,283       -39.8     0          n/a   6,868 um2    kva_part clock tree and routing
-part-grt-5     kva_part  global routing         -1,402.3  -11,418       -4.7      1,601      n/a   6,929 um2    kva_part clock tree and routing
-part-grt-6     kva_part  global routing         -197.5    -438          -24.9     0          n/a   6,891 um2    kva_part clock tree and routing
-=============  ========  =====================  ========  ============  ========  =========  ====  ===========  ============================
+=============  ========  =====================  =========  ============  =========  =========  =====  ===========  ============================
+run            level     stage reached          WNS, ps    TNS, ps       hold, ps   overflow   DRC    cell area    record
+=============  ========  =====================  =========  ============  =========  =========  =====  ===========  ============================
+stub-gpl-1     stand-in  global placement       n/a        n/a           n/a        n/a        n/a    n/a          Flow checks
+stub-gpl-3     stand-in  global placement       n/a        n/a           n/a        n/a        n/a    n/a          Flow checks
+part-place-1   kva_part  detailed placement     -231.4     -66,462       -7.6       n/a        n/a    5,915 um2    kva_part placement
+part-place-2   kva_part  detailed placement     +38.4      0             -8.0       n/a        n/a    6,080 um2    kva_part placement
+part-place-3   kva_part  detailed placement     +20.9      0             -8.2       n/a        n/a    6,259 um2    kva_part placement
+part-repair-1  kva_part  placement repair       +16.8      0             -0.5       n/a        n/a    n/a          kva_part placement
+top-gpl-1      kva_top   global placement       -456.3     -1,996,465    +1.2       n/a        n/a    7,133 um2    kva_top global placement
+top-gpl-2      kva_top   global placement       +4.8       0             +1.2       n/a        n/a    6,908 um2    kva_top global placement
+top-gpl-3      kva_top   global placement       -41.4      -865          +1.1       n/a        n/a    7,055 um2    kva_top global placement
+top-gpl-4      kva_top   global placement       -2,254.4   -68,112       +1.2       n/a        n/a    7,125 um2    kva_top global placement
+top-gpl-5      kva_top   floorplan (failed)     n/a        n/a           n/a        n/a        n/a    n/a          kva_top global placement
+top-gpl-6      kva_top   global placement       -233.5     -16,533       +1.9       n/a        n/a    7,265 um2    kva_top global placement
+part-cts-1     kva_part  clock tree             -44.8      -301          +19.2      n/a        n/a    6,809 um2    kva_part clock tree and routing
+part-cts-2     kva_part  clock tree             +0.1       0             +19.2      n/a        n/a    6,809 um2    kva_part clock tree and routing
+part-grt-1     kva_part  global routing         n/a        n/a           n/a        7,108      n/a    6,809 um2    kva_part clock tree and routing
+part-cts-3     kva_part  clock tree             -3.5       -4            +19.6      n/a        n/a    6,868 um2    kva_part clock tree and routing
+part-grt-2     kva_part  global routing         n/a        n/a           n/a        163        n/a    6,868 um2    kva_part clock tree and routing
+part-grt-3     kva_part  global routing         n/a        n/a           n/a        0          n/a    6,868 um2    kva_part clock tree and routing
+part-grt-4     kva_part  global routing         -472.7     -24,283       -39.8      0          n/a    6,868 um2    kva_part clock tree and routing
+part-grt-5     kva_part  global routing         -1,402.3   -11,418       -4.7       1,601      n/a    6,929 um2    kva_part clock tree and routing
+part-grt-6     kva_part  global routing         -197.5     -438          -24.9      0          n/a    6,891 um2    kva_part clock tree and routing
+part-fp-4      kva_part  floorplan (failed)     n/a        n/a           n/a        n/a        n/a    n/a          kva_part floorplan redraw
+part-route-1   kva_part  detailed routing (a)   +1.0 (b)   0 (b)         +4.7 (b)   0          n/a    6,720 um2    kva_part floorplan redraw
+part-route-2   kva_part  detailed routing (c)   +1.1 (b)   0 (b)         +7.3 (b)   0          2,178  6,723 um2    kva_part floorplan redraw
+part-route-3   kva_part  detailed routing (c)   -1.6 (b)   -2.5 (b)      -16.2 (b)  0          7,627  6,834 um2    kva_part floorplan redraw
+part-route-4   kva_part  final, GDS, views      -18.7      -86.2         -0.3       0          4,744  6,834 um2    kva_part floorplan redraw
+top-place-3    kva_top   placement (failed)     -56.5 (d)  -524.5 (d)    +1.1 (d)   n/a        n/a    7,226 um2    kva_top placement
+top-place-4    kva_top   placement (failed)     n/a        n/a           n/a        n/a        n/a    n/a          kva_top placement
+=============  ========  =====================  =========  ============  =========  =========  =====  ===========  ============================
 
 The cell area leaves out the macros, taps and, at the top, the partitions. Run *part-repair-1*
 repaired the placed database of run *part-place-3* for setup and hold (332 hold buffers) and was
@@ -39,6 +46,11 @@ not carried on. The runs from *part-cts-1* on start from the placed database of 
 Runs *part-grt-1* and *part-grt-2* were stopped while the router still overflowed, and run
 *part-grt-3* stopped in the stage's own repair, so they have no timing. Timing of runs
 *part-grt-4* to *part-grt-6* uses global-route parasitics.
+
+(a) Stopped in the first pass on SRAM pins off their tracks (DRT-0255). (b) At global route.
+(c) Stopped while the router's markers no longer fell. (d) At global placement; legalization then
+failed (DPL-0036). Run *part-route-4* is timed on extracted parasitics; its DRC count is after the
+fifth and last pass allowed to it.
 
 Cell counts at synthesis
 ------------------------

@@ -10,6 +10,11 @@ export HOLD_SLACK_MARGIN = 20
 # The partitions cover 93% of the core, and at the stock overflow target of
 # 10% global placement left 3,383 spine and station cells over them, which
 # legalization could not bring back (DPL-0036, run top-place-3). Spread to
-# 2% and let legalization reach further.
+# 2% and let legalization reach further (in um).
 export GLOBAL_PLACEMENT_ARGS = -overflow 0.02
 export DETAIL_PLACEMENT_ARGS = -max_displacement {1500 300}
+
+# Legalization then placed every cell, but the region check after the
+# improvement pass found 108 south station cells outside their regions
+# (DPL-0008, run top-place-4), so the pass is left out.
+export ENABLE_DPO = 0
