@@ -11,14 +11,14 @@ export PRE_CTS_TCL = $(KVA_ROOT)/flow/scripts/top_htree.tcl
 export CTS_ARGS = -clk_nets clk
 export SKIP_CTS_REPAIR_TIMING = 1
 
-# H-tree cells, trunk repeater pitch and tap distance from the partition edge
+# H-tree cells, trunk repeater pitch and tap distance from the pin, in um
 export KVA_HTREE_BUFFER = BUFx16f_ASAP7_75t_L
 export KVA_TAP_BUFFER = BUFx24_ASAP7_75t_L
 export KVA_HTREE_SEGMENT = 120
 export KVA_TAP_OFFSET = 2.5
 
-# how much nearer another tap must be before a station register leaves its
-# own partition's tree, in um
+# A station register leaves its own partition's tree only for a tap that is
+# nearer by more than this, in um.
 export KVA_STATION_REACH = 60
 
 # leaf trees and the delay stages in front of them

@@ -144,14 +144,18 @@ if {[dict size $taps]} {
     set target [expr {$tap_mean + $insertion}]
     line ""
     line [format "leaf target: taps %.1f ps plus insertion %.1f ps = %.1f ps" $tap_mean $insertion $target]
-    line [format "%-16s %9s %9s %9s %9s %12s" group registers "min ps" "mean ps" "max ps" "mean-target"]
+    line [format "%-22s %9s %9s %9s %9s %12s" group registers "min ps" "mean ps" "max ps" "mean-target"]
     set all {}
-    set groups [lmap name [lsort [dict keys $taps]] {string cat station_$name}]
-    lappend groups strip
+    set groups {}
+    foreach name [concat [lmap name [lsort [dict keys $taps]] {string cat station_$name}] strip] {
+        lappend groups $name ${name}_gates
+    }
     foreach group $groups {
         set root [$block findNet clk_$group]
         if {$root eq "NULL"} {
-            fail "no root net clk_$group"
+            if {![string match *_gates $group]} {
+                fail "no root net clk_$group"
+            }
             continue
         }
         set times {}
@@ -166,7 +170,7 @@ if {[dict size $taps]} {
             continue
         }
         lappend all {*}$times
-        line [format "%-16s %9d %9.1f %9.1f %9.1f %+12.1f" $group [llength $times] [tcl::mathfunc::min {*}$times] \
+        line [format "%-22s %9d %9.1f %9.1f %9.1f %+12.1f" $group [llength $times] [tcl::mathfunc::min {*}$times] \
             [mean $times] [tcl::mathfunc::max {*}$times] [expr {[mean $times] - $target}]]
     }
     if {[llength $all] && [dict size $paths] == 2} {

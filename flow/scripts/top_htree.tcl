@@ -59,7 +59,7 @@ proc kva_net {name} {
     return $net
 }
 
-# clock port and partitions
+# Find the clock port and the partitions
 set clock_net [$::kva_block findNet clk]
 set port [$::kva_block findBTerm clk]
 if {$clock_net eq "NULL" || $port eq "NULL"} {
@@ -110,8 +110,8 @@ set center_y [expr {([lindex $pair_y 0] + [lindex $pair_y 1]) / 2}]
 puts [format "top_htree: spine at x %.3f, rows at y %s, pairs at %s, center at %.3f; clk pin at %.3f %.3f" \
     $spine_x [lmap y $row_y {format %.3f $y}] [lmap y $pair_y {format %.3f $y}] $center_y $port_x $port_y]
 
-# Partition insertion delay: the middle of its registers' clock arrivals
-# behind the clk pin, from the slow view, unless given. A view written
+# Read the partition's insertion delay, the middle of its registers' clock
+# arrivals behind the clk pin, from the slow view unless given. A view written
 # before the partition's tree has a zero minimum, and then the maximum is
 # taken.
 if {[info exists ::env(KVA_PART_INSERTION)] && $::env(KVA_PART_INSERTION) ne ""} {
@@ -138,7 +138,7 @@ if {[info exists ::env(KVA_PART_INSERTION)] && $::env(KVA_PART_INSERTION) ne ""}
 }
 puts [format "top_htree: partition insertion delay %.1f ps" $insertion]
 
-# Registers of the top and their clock pins
+# Collect the top's registers and their clock pins
 
 # The partitions count as registers in all_registers; they are taps, not
 # sinks of the top's trees.
@@ -210,7 +210,7 @@ proc kva_sink {register clock_net} {
     return ""
 }
 
-# Spine stations: the registers on both sides of each partition's ports
+# Find each partition's stations, the registers on both sides of its ports
 set owners {}
 foreach entry $pins {
     set inst [lindex $entry 3]
@@ -228,8 +228,8 @@ foreach entry $pins {
     }
 }
 
-# Trees by place: the south strip's below the partitions, else the nearest
-# tap's
+# Choose a tree by place, the south strip's below the partitions and else
+# the nearest tap's
 set ::kva_strip_top 1e30
 foreach inst $partitions {
     set ::kva_strip_top [expr {min($::kva_strip_top, double([[$inst getBBox] yMin]) / $::kva_dbu)}]
@@ -257,9 +257,9 @@ proc kva_location {inst} {
 }
 
 # Split each clock gate by the trees that its registers fall under, and put
-# each copy in the middle of its registers. The placer spread the merge's
-# 587 gated registers from the strip to 170 um up the spine, and one gated
-# tree over all of them had 104 ps of skew of its own.
+# each copy in the middle of its registers. The placer can spread a gate's
+# registers far apart. The merge's 587 spanned the strip and 170 um of the
+# spine, and one gated tree over them had 104 ps of skew of its own.
 set gates {}
 foreach iterm [$clock_net getITerms] {
     set inst [$iterm getInst]
@@ -314,11 +314,11 @@ foreach gate $gates {
 puts "top_htree: [llength $gates] clock gates, $copies copies added where their registers span several trees"
 
 # Hang every sink on a compact tree. A station register stays on its own
-# partition's tree unless another tap is nearer by more than the reach;
-# synthesis merges equal registers, so that one broadcast or reset flop can
-# serve several partitions, and such a flop takes the nearest of them. Every
-# other sink goes to the tree of its place. All trees end at the same
-# target, so this costs no skew, and it keeps each tree short.
+# partition's tree unless another tap is nearer by more than the reach.
+# Synthesis merges equal registers, and a broadcast or reset flop that
+# serves several partitions takes the nearest of them. Every other sink
+# goes to the tree of its place. All trees end at the same target, so this
+# costs no skew and keeps each tree short.
 set reach $::env(KVA_STATION_REACH)
 set station_sinks {}
 set strip_sinks {}
@@ -360,9 +360,10 @@ foreach entry $pins {
 puts "top_htree: south strip tree, [llength $strip_sinks] sinks"
 puts "top_htree: $kept station sinks on their own partition's tree, $moved on another tree"
 
-# H-tree: root buffer over the clk pin, repeaters up the spine to the middle
-# of the partition array, then one level for the row pairs, one for the rows
-# and a tap buffer beside each partition clock pin.
+# Draw the H-tree. A root buffer sits over the clk pin, repeaters run up the
+# spine to the middle of the partition array, one level splits to the row
+# pairs and one to the rows, and a tap buffer sits beside each partition's
+# clock pin.
 set core [$::kva_block getCoreArea]
 set root_y [expr {double([$core yMin]) / $::kva_dbu + 1.0}]
 set trunk_length [expr {abs($port_x - $spine_x) + $center_y - $root_y}]
@@ -377,7 +378,6 @@ proc kva_htree_net {name} {
 
 set input [kva_htree_net clk_htree_trunk_0]
 kva_buffer clkbuf_htree_root $::kva_htree_buffer $clock_net $input $port_x $root_y
-set trunk_root $input
 for {set segment 1} {$segment < $segments} {incr segment} {
     set output [kva_htree_net clk_htree_trunk_$segment]
     set y [expr {$root_y + $segment * ($center_y - $root_y) / $segments}]
@@ -386,6 +386,22 @@ for {set segment 1} {$segment < $segments} {incr segment} {
 }
 set center [kva_htree_net clk_htree_center]
 kva_buffer clkbuf_htree_center $::kva_htree_buffer $input $center $spine_x $center_y
+
+# Return branch from the middle back down to the south strip, beside the
+# trunk, with as many buffers as a tap's path below the trunk. The strip's
+# tree then starts as late as the taps at every corner. Taken off the root,
+# the strip needed about 220 ps of delay stages, whose cells speed up at
+# the fast corner by far more than the H-tree's wire, and the strip then
+# clocked 60 ps ahead of the stations there.
+set strip_y [expr {$root_y + 4.0}]
+set return_x [expr {$spine_x + $::env(KVA_TAP_OFFSET)}]
+set return_net $input
+for {set level 0} {$level < 4} {incr level} {
+    set output [kva_htree_net clk_htree_return_$level]
+    kva_buffer clkbuf_htree_return_$level $::kva_htree_buffer $return_net $output \
+        $return_x [expr {$center_y - $level * ($center_y - $strip_y) / 4}]
+    set return_net $output
+}
 
 # Tap buffers sit beside the pins, clear of the partitions' halos.
 set tap_offset $::env(KVA_TAP_OFFSET)
@@ -415,9 +431,8 @@ puts "top_htree: [llength $::kva_htree_nets] H-tree buffers, trunk of $segments 
 # Each group's registers move to a root net of their own behind a head
 # buffer, and its clock gates to a second one, since a gated register comes
 # a gate and a tree later than its ungated neighbour. The stations hang on
-# their partition's tap, the south strip on the trunk. The heads are placed
-# beside the tap or the root buffer; delay stages go in front of them once
-# the leaf trees are built.
+# their partition's tap, the south strip on the return branch. Delay stages
+# go in front of the heads once the leaf trees are built.
 proc kva_group {name input sinks x y} {
     set registers {}
     set gates {}
@@ -473,9 +488,9 @@ foreach entry $pins {
     lappend leaf_roots {*}[kva_group station_$name [dict get $tap_nets $name] [dict get $station_sinks $name] \
         [expr {$pin_x + $side * 2 * $tap_offset}] $pin_y]
 }
-lappend leaf_roots {*}[kva_group strip $trunk_root $strip_sinks $port_x [expr {$root_y + 2.0}]]
+lappend leaf_roots {*}[kva_group strip $return_net $strip_sinks $return_x $strip_y]
 
-# Gated nets are roots too, or they get no tree.
+# List the gated nets as roots too, or they get no tree
 set gated {}
 dict for {register pin} $::kva_registers {
     set net [$pin getNet]
@@ -485,13 +500,13 @@ dict for {register pin} $::kva_registers {
 }
 puts "top_htree: [dict size $gated] gated nets"
 
-# Trunk wires: double spacing on M6 and M7
+# Give the H-tree wires double spacing on M6 and M7
 create_ndr -name kva_htree -spacing {M6:M7 *2}
 foreach net $::kva_htree_nets {
     assign_ndr -ndr kva_htree -net [$net getName]
 }
 
-# Leaf trees
+# Build the leaf trees
 set reg_clock [$::kva_block findNet reg_clk]
 # The tree builder splits -clk_nets at blanks and takes each word as the
 # database name, so the escaped names must not go in as a Tcl list.
@@ -518,19 +533,6 @@ proc kva_arrival {pin} {
 
 proc kva_mean {values} {
     return [expr {[tcl::mathop::+ {*}$values] / double([llength $values])}]
-}
-
-proc kva_driver {net} {
-    foreach iterm [$net getITerms] {
-        if {[$iterm isOutputSignal]} {
-            return $iterm
-        }
-    }
-    return ""
-}
-
-proc kva_driver_arrival {iterm} {
-    return [kva_arrival [sta::find_pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]]
 }
 
 # Put one delay stage in front of a group's head, or take the last one out
@@ -662,10 +664,14 @@ dict for {name group} $::kva_groups {
         [tcl::mathfunc::min {*}$times] [tcl::mathfunc::max {*}$times] [kva_mean $times]]
 }
 
-# Repair setup and hold against the built tree
+# Repair setup and hold against the built tree. Hold repair can run out of
+# buffers (RSZ-0060) while the port budgets and scan links still miss, and
+# the stage then goes on, so that its timing report shows what is left.
 source [file join $::kva_scripts read_constraints_built.tcl]
 estimate_parasitics -placement
-repair_timing_helper
+if {[catch {repair_timing_helper} message]} {
+    utl::warn FLW 968 "repair stopped: $message"
+}
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement
