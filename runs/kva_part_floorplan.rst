@@ -125,7 +125,8 @@ coverage and mutants pass. Routing (4,620 markers), DRC (188 faults, all at the 
 bands) and LVS (133 shorts, the same places) fail from the unfinished route. Slack fails by
 18.7 ps of setup at SS on 8 SRAM write-data endpoints and by 7.2 ps of hold at SS on one port
 input (``bc_addr[2]``), which an ECO stage on the routed database has to mend; none is written
-yet. The ``record`` check wanted a first row in ``runs/signoff.csv``.
+yet. The ``record`` check wanted a first row in ``runs/signoff.csv``, which a second full run
+with ``--record`` wrote (same verdict otherwise).
 
 The project's own checks on the same run: SLVT share 0.37%, hold buffers 6.97% of cell area,
 scan shift through the four chains passes (306 s), and the four-state reset simulation fails on

@@ -27,7 +27,8 @@ it has no clock tree or routing yet. Nothing is signed off: every miss of the si
 command and of the project's own checks stands in `signoff/pending`. The full sign-off run of
 `kva_part` on run part-route-4 passes 23 checks (equivalence, crossings, clocks, electrical, grid,
 IR drop, gate-level simulation, coverage, mutants and the rest) and fails routing, DRC, LVS and
-slack, all from the unfinished route at the SRAM write-data pins and a missing ECO stage. The
+slack, all from the unfinished route at the SRAM write-data pins and a missing ECO stage. Its
+figures are recorded in `runs/signoff.csv`, written by `signoff run --record`. The
 sign-off run of `kva_top` passes bench, coverage, mutants, size and design, fails gate-level
 simulation (below), and cannot run its layout checks.
 
