@@ -308,7 +308,8 @@ KVA_TOP_CTS_DEPS ?= $(if $(KVA_TOP_DEPS),part-views)
 .PHONY: top-cts kva-top-cts-run
 top-cts: top-place $(KVA_TOP_CTS_DEPS)
 	$(KVA_RUN_STAGE) $(KVA_TOP_STAMPS)/cts.key $(KVA_TOP_STAMPS)/place.key \
-	    $(KVA_FLOW)/kva_top/cts.mk $(KVA_FLOW)/scripts/top_htree.tcl $(KVA_FLOW)/scripts/report_tap_skew.tcl \
+	    $(KVA_FLOW)/kva_top/cts.mk $(KVA_FLOW)/scripts/top_htree.tcl $(KVA_FLOW)/scripts/top_leaves.tcl \
+	    $(KVA_FLOW)/scripts/report_tap_skew.tcl \
 	    $(KVA_FLOW)/scripts/read_constraints.tcl $(KVA_FLOW)/scripts/read_constraints_built.tcl \
 	    $(KVA_FLOW)/scripts/report_stage.tcl $(KVA_VIEWS)/kva_part_slow.lib $(KVA_VIEWS)/kva_part_fast.lib \
 	    "=dont_use=$(KVA_DONT_USE)" -- \

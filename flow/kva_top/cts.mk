@@ -4,11 +4,12 @@
 # the common one first.
 include $(dir $(DESIGN_CONFIG))config.mk
 
-# The hook draws the H-tree, builds the leaf trees under it, balances them
-# and repairs timing. The stage's own tree builder is then handed the bare
-# clk net, which drives only the root buffer, and skips it.
+# The first hook draws the H-tree and the roots of the leaf trees, and
+# hands the roots to the stage's tree builder in CTS_ARGS. The second
+# balances the leaf trees and repairs timing, with the port budgets
+# referred to the built tree.
 export PRE_CTS_TCL = $(KVA_ROOT)/flow/scripts/top_htree.tcl
-export CTS_ARGS = -clk_nets clk
+export POST_CTS_TCL = $(KVA_ROOT)/flow/scripts/top_leaves.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 
 # H-tree cells, trunk repeater pitch and tap distance from the pin, in um

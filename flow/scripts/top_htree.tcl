@@ -1,9 +1,7 @@
 # kva_top clock H-tree
 
-# The stage sets the cells it may not use only after this hook, and the
-# hook repairs timing.
+# Read the SDC again for its derates, which the leaves are balanced with
 source [file join [file dirname [info script]] read_constraints.tcl]
-set_dont_use $::env(DONT_USE_CELLS)
 set_wire_rc -clock -layer M5
 set ::kva_scripts [file dirname [info script]]
 
@@ -506,174 +504,13 @@ foreach net $::kva_htree_nets {
     assign_ndr -ndr kva_htree -net [$net getName]
 }
 
-# Build the leaf trees
+# Hand the leaf roots to the stage's own tree builder, which then builds
+# the leaf trees. It runs only once a session (a second call stops at
+# CTS-0065), so the hook does not call it.
 set reg_clock [$::kva_block findNet reg_clk]
 # The tree builder splits -clk_nets at blanks and takes each word as the
-# database name, so the escaped names must not go in as a Tcl list.
+# database name, so the escaped names must go in as one word.
 set clock_nets [join [lmap net [concat $leaf_roots [dict keys $gated] [list $reg_clock]] {$net getName}] " "]
+set ::env(CTS_ARGS) [list -clk_nets $clock_nets -buf_list $::env(CTS_BUF_LIST) -sink_clustering_enable]
 set_propagated_clock [all_clocks]
-estimate_parasitics -placement
-clock_tree_synthesis -clk_nets $clock_nets -buf_list $::env(CTS_BUF_LIST) -sink_clustering_enable
-estimate_parasitics -placement
-
-# Legalize the leaf trees before they are measured
-detailed_placement
-estimate_parasitics -placement
-
-# Clock arrival at a pin, in ps at the slow corner, midway between early
-# and late
-proc kva_arrival {pin} {
-    worst_slack -max
-    set times [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise]
-    if {![dict exists $times clk slow]} {
-        utl::error FLW 967 "no clk arrival at [get_full_name $pin]"
-    }
-    return [sta::time_sta_ui [dict get $times clk slow]]
-}
-
-proc kva_mean {values} {
-    return [expr {[tcl::mathop::+ {*}$values] / double([llength $values])}]
-}
-
-# Put one delay stage in front of a group's head, or take the last one out
-# and hang what it drove on its input
-proc kva_add_stage {name} {
-    set head [dict get $::kva_groups $name head]
-    set count [dict get $::kva_groups $name stages]
-    set input [[$head findITerm A] getNet]
-    set output [kva_net clk_${name}_stage_$count]
-    set stage [odb::dbInst_create $::kva_block $::kva_stage_buffer clkbuf_${name}_stage_$count]
-    [$stage findITerm A] connect $input
-    [$stage findITerm Y] connect $output
-    [$head findITerm A] disconnect
-    [$head findITerm A] connect $output
-    lassign [$head getLocation] x y
-    $stage setLocation $x $y
-    $stage setOrient [$head getOrient]
-    $stage setPlacementStatus PLACED
-    dict set ::kva_groups $name stages [expr {$count + 1}]
-}
-
-proc kva_remove_stage {name} {
-    set head [dict get $::kva_groups $name head]
-    set count [expr {[dict get $::kva_groups $name stages] - 1}]
-    set stage [$::kva_block findInst clkbuf_${name}_stage_$count]
-    set output [[$stage findITerm Y] getNet]
-    set input [[$stage findITerm A] getNet]
-    foreach load [$output getITerms] {
-        if {[$load isInputSignal]} {
-            $load disconnect
-            $load connect $input
-        }
-    }
-    odb::dbInst_destroy $stage
-    odb::dbNet_destroy $output
-    dict set ::kva_groups $name stages $count
-}
-
-dict for {name group} $::kva_groups {
-    dict set ::kva_groups $name stages 0
-    dict set ::kva_groups $name step 20.0
-}
-
-proc kva_group_arrival {name} {
-    return [kva_mean [lmap pin [dict get $::kva_groups $name registers] {kva_arrival $pin}]]
-}
-
-# Balance every group to the target with whole stages. Every group is
-# measured before any changes, since each change sends the next query
-# through a full timing update. The first stages measure each group's step.
-proc kva_balance {target} {
-    for {set pass 0} {$pass < 6} {incr pass} {
-        set arrivals [dict map {name group} $::kva_groups {kva_group_arrival $name}]
-        set changed 0
-        dict for {name group} $::kva_groups {
-            set arrival [dict get $arrivals $name]
-            set stages [dict get $group stages]
-            if {![dict exists $group start]} {
-                dict set ::kva_groups $name start $arrival
-            } elseif {$stages > 0} {
-                dict set ::kva_groups $name step [expr {max(5.0, ($arrival - [dict get $group start]) / $stages)}]
-            }
-            set step [dict get $::kva_groups $name step]
-            set change [expr {max(round(($target - $arrival) / $step), -$stages)}]
-            for {set count 0} {$count < abs($change)} {incr count} {
-                if {$change > 0} {
-                    kva_add_stage $name
-                } else {
-                    kva_remove_stage $name
-                }
-            }
-            set changed [expr {$changed || $change != 0}]
-        }
-        if {!$changed} {
-            return
-        }
-        detailed_placement
-        estimate_parasitics -placement
-    }
-}
-
-set tap_arrivals [lmap entry $pins {kva_arrival [sta::find_pin "[lindex $entry 0]/clk"]}]
-set target [expr {[kva_mean $tap_arrivals] + $insertion}]
-puts [format "top_htree: taps at %.1f to %.1f ps, leaves to %.1f ps" \
-    [tcl::mathfunc::min {*}$tap_arrivals] [tcl::mathfunc::max {*}$tap_arrivals] $target]
-kva_balance $target
-
-# Clock gates
-
-# A gate whose registers still come early gets up to three stages of its
-# own in front of it. One that comes late is left, since moving it up its
-# tree adds wire that no estimate foresaw well enough.
-set delays {}
-dict for {name group} $::kva_groups {
-    dict for {gate registers} [dict get $group gates] {
-        set early [expr {$target - [kva_mean [lmap pin $registers {kva_arrival $pin}]]}]
-        set stages [expr {min(3, round($early / [dict get $group step]))}]
-        if {$stages > 0} {
-            lappend delays $gate $stages
-        }
-    }
-}
-set count 0
-foreach {gate stages} $delays {
-    set net [$gate getNet]
-    lassign [[$gate getInst] getLocation] x y
-    for {set stage 0} {$stage < $stages} {incr stage} {
-        set buffer [odb::dbInst_create $::kva_block $::kva_stage_buffer clkbuf_gate_stage_$count]
-        set output [kva_net clk_gate_stage_$count]
-        [$buffer findITerm A] connect $net
-        [$buffer findITerm Y] connect $output
-        $buffer setLocation $x $y
-        $buffer setPlacementStatus PLACED
-        set net $output
-        incr count
-    }
-    $gate disconnect
-    $gate connect $net
-}
-detailed_placement
-estimate_parasitics -placement
-puts "top_htree: [expr {[llength $delays] / 2}] clock gates delayed by $count stages"
-
-# Report the groups
-dict for {name group} $::kva_groups {
-    set times [lmap pin [dict get $group registers] {kva_arrival $pin}]
-    puts [format "top_htree: %s, %d stages of %.1f ps, %d registers at %.1f to %.1f ps, mean %.1f" $name \
-        [dict get $group stages] [dict get $group step] [llength $times] \
-        [tcl::mathfunc::min {*}$times] [tcl::mathfunc::max {*}$times] [kva_mean $times]]
-}
-
-# Repair setup and hold against the built tree. Hold repair can run out of
-# buffers (RSZ-0060) while the port budgets and scan links still miss, and
-# the stage then goes on, so that its timing report shows what is left.
-source [file join $::kva_scripts read_constraints_built.tcl]
-estimate_parasitics -placement
-if {[catch {repair_timing_helper} message]} {
-    utl::warn FLW 968 "repair stopped: $message"
-}
-detailed_placement
-check_placement -verbose
-estimate_parasitics -placement
-report_worst_slack -max
-report_worst_slack -min
+set ::kva_insertion $insertion
