@@ -239,13 +239,22 @@ module po_tx (
 
     clock_gate u_port_gate (
         .clk         (clk),
-        .enable      (to_port | from_queue),
+        .enable      (to_port | from_queue | rst),
         .test_enable (scan_en),
         .gated_clk   (port_clk)
     );
 
+    logic [64:0] port_word;
+
+    assign port_word = from_queue ? queue[queue_read] : push_word;
+
     always_ff @(posedge port_clk) begin
-        {po_last, po_data} <= from_queue ? queue[queue_read] : push_word;
+        po_data <= port_word[63:0];
+        if (rst) begin
+            po_last <= 1'b0;
+        end else begin
+            po_last <= port_word[64];
+        end
     end
 
     // Check the queue

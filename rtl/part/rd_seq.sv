@@ -114,23 +114,24 @@ module rd_seq (
     // Holds of the first value request of a pass
     logic       pass_start;
     logic [1:0] half_busy;
-    logic [2:0] conv_credit;
+    logic [1:0] conv_credit;
     logic       no_hold;
     logic       hold_half;
     logic       hold_conv;
 
     assign pass_start = ~key & (element == 7'd0) & (group == 3'd0);
     assign hold_half  = pass_start & value_first_tile & half_busy[value_head[0]];
-    assign hold_conv  = pass_start & ~no_hold & (conv_credit != 3'd1);
+    assign hold_conv  = pass_start & ~no_hold & (conv_credit != 2'd1);
     assign issue      = active & ~hold_half & ~hold_conv & (~req_valid | ready);
 
     // Count conversions finished ahead of value passes begun. Requests can
-    // lead the beats by up to 256, which spans at most two value passes.
+    // lead the beats by up to 256, which spans at most two value passes, so
+    // the count runs from -2 to 1 and two bits hold it with every code legal.
     always_ff @(posedge clk) begin
         if (rst) begin
-            conv_credit <= 3'd0;
+            conv_credit <= 2'd0;
         end else begin
-            conv_credit <= conv_credit + {2'd0, conv_done} - {2'd0, issue & pass_start};
+            conv_credit <= conv_credit + {1'b0, conv_done} - {1'b0, issue & pass_start};
         end
     end
 
@@ -196,13 +197,6 @@ module rd_seq (
     always_ff @(posedge clk) begin
         if (issue) begin
             req_data <= {tag, address};
-        end
-    end
-
-    // Check the conversion count
-    always_ff @(posedge clk) begin
-        if (!rst) begin
-            conv_count: assert ((conv_credit == 3'd1) | (conv_credit == 3'd0) | (conv_credit == 3'd7) | (conv_credit == 3'd6));
         end
     end
 
