@@ -12,20 +12,20 @@ KVA_CPUS ?= 0-7
 KVA_PART_RTL ?= $(sort $(wildcard $(KVA_ROOT)/rtl/common/*.sv) $(wildcard $(KVA_ROOT)/rtl/part/*.sv))
 KVA_TOP_RTL ?= $(sort $(wildcard $(KVA_ROOT)/rtl/common/*.sv) $(wildcard $(KVA_ROOT)/rtl/top/*.sv))
 
-# Partition die and core in um. The core holds the synthesized cells and
-# macros at 53% (360 rows of 3,344 sites). Its height takes the two 64x256
-# buffers in one column with rows between their halos, whose rails join the
-# straps over the buffers to the rest of the grid. The die is a whole number
+# Partition die and core in um. The core holds the cells, scan flops
+# included, and macros at 53% (360 rows of 3,480 sites). Its height takes
+# the two 64x256 buffers in one column with rows between their halos, whose
+# rails join the straps over the buffers to the rest of the grid. The die is a whole number
 # of 2.16 um in height and 0.432 um in width, so that every copy at the top
 # keeps its pins and its SRAMs' pins on the routing tracks.
-KVA_PART_DIE ?= 0 0 183.168 99.36
-KVA_PART_CORE ?= 1.296 1.08 181.872 98.28
+KVA_PART_DIE ?= 0 0 190.512 99.36
+KVA_PART_CORE ?= 1.296 1.08 189.216 98.28
 
 # Top die and core: two columns of four partitions with a 31 um spine, over
 # a 38 um south strip. The die's width puts its middle on an M5 track, where
 # clk goes.
-KVA_TOP_DIE ?= 0 0 399.384 437.4
-KVA_TOP_CORE ?= 1.08 1.08 398.304 436.32
+KVA_TOP_DIE ?= 0 0 414.072 437.4
+KVA_TOP_CORE ?= 1.08 1.08 412.992 436.32
 
 # The platform sets DONT_USE_CELLS itself, so it is given on the command line.
 # DFFHQx4 has no scan twin. SLVT is kept out of synthesis and left to repair.

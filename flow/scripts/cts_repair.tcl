@@ -32,8 +32,19 @@ proc kva_leaf_nets {root} {
     return $leaves
 }
 
-# hang each SRAM clock pin above the nearest leaf buffer of its root
-set ::kva_sram_clock_levels 2
+# Hang each SRAM clock pin three levels above the nearest leaf buffer of
+# its root, through a driver of its own placed at the pin. The SRAM is then
+# clocked about two buffers ahead of the registers that write it, so its
+# inputs, with 50 ps of hold, need few hold buffers at the pin edge where
+# there is the least room. Its write paths have setup to spare and its read
+# data is captured later anyway. Without the driver, the 25 fF pin at the
+# end of a 67 um branch had a 181 ps slew in the placement estimate, and
+# hold repair put up to seven buffers on each write-data bit (run
+# part-route-4).
+set ::kva_sram_clock_levels 3
+set driver_master [[ord::get_db] findMaster BUFx12f_ASAP7_75t_L]
+set dbu [$block getDbUnitsPerMicron]
+set core [$block getCoreArea]
 foreach entry $::kva_sram_clocks {
     lassign $entry inst_name root_name
     set inst [$block findInst $inst_name]
@@ -58,11 +69,7 @@ foreach entry $::kva_sram_clocks {
         error "cts_repair: no leaf net of $root_name for $inst_name"
     }
 
-    # Climb toward the root, so that the SRAM is clocked ahead of the
-    # registers that write it. Its inputs need 50 ps of hold before the
-    # derate, and the earlier edge saves several hold buffers on each of
-    # them, where the pin edge has the least room. Its write paths have
-    # setup to spare, and its read data is captured later anyway.
+    # climb toward the root
     set net $best
     for {set level 0} {$level < $::kva_sram_clock_levels} {incr level} {
         set driver ""
@@ -76,9 +83,26 @@ foreach entry $::kva_sram_clocks {
         }
         set net [[$driver findITerm A] getNet]
     }
-    $pin connect $net
-    puts [format "cts_repair: %s/clk on %s, %d levels above leaf %s %.1f um away" $inst_name [$net getName] \
-        $level [$best getName] [expr {$best_distance / double([$block getDbUnitsPerMicron])}]]
+
+    # add the pin's own driver just outside the macro's halo
+    set name [string map {/ _} $inst_name]
+    set buffer [odb::dbInst_create $block $driver_master "clkbuf_${name}"]
+    set pin_net [odb::dbNet_create $block "clknet_${name}"]
+    $pin_net setSigType CLOCK
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $pin_net
+    $pin connect $pin_net
+    set box [$inst getBBox]
+    if {$pin_x > ([$box xMin] + [$box xMax]) / 2} {
+        set x [expr {[$box xMax] + round(2.0 * $dbu)}]
+    } else {
+        set x [expr {[$box xMin] - round(2.0 * $dbu) - [$driver_master getWidth]}]
+    }
+    set y [expr {min($pin_y, [$core yMax] - [$driver_master getHeight])}]
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    puts [format "cts_repair: %s/clk driven from %s, %d levels above leaf %s %.1f um away" $inst_name \
+        [$net getName] $level [$best getName] [expr {$best_distance / double($dbu)}]]
 }
 
 # read the constraints against the built tree
