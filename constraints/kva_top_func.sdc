@@ -83,23 +83,21 @@ set_max_delay 4000 -ignore_clock_latency -from [get_ports reg_rst_n]
 # reg_rst_n changes at any time, so it has no hold relation to reg_clk.
 set_false_path -hold -from [get_ports reg_rst_n]
 
-# registers of each clock, for the crossings
-set core_registers [all_registers -clock clk]
-set register_registers [all_registers -clock reg_clk]
-
+# The crossings are named by clock, so that they also reach the enables of
+# the clock gates, which all_registers leaves out.
 # Register port handshake, reg_clk to clk: the request level enters a
 # two-flop synchronizer and the held access fields stay still until the
 # acknowledge returns. Bound the wires to one clk period.
-set_max_delay 1000 -ignore_clock_latency -from $register_registers -to $core_registers
+set_max_delay 1000 -ignore_clock_latency -from [get_clocks reg_clk] -to [get_clocks clk]
 # The two clocks are asynchronous, so the crossing has no hold relation.
-set_false_path -hold -from $register_registers -to $core_registers
+set_false_path -hold -from [get_clocks reg_clk] -to [get_clocks clk]
 
 # Register port handshake, clk to reg_clk: the acknowledge level and the
 # core reset flag enter two-flop synchronizers, and the read data stays
 # still until the acknowledge is seen. Bound the wires to one clk period.
-set_max_delay 1000 -ignore_clock_latency -from $core_registers -to $register_registers
+set_max_delay 1000 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks reg_clk]
 # The two clocks are asynchronous, so the crossing has no hold relation.
-set_false_path -hold -from $core_registers -to $register_registers
+set_false_path -hold -from [get_clocks clk] -to [get_clocks reg_clk]
 
 # scan_en changes only in test, between shift and capture, and the tester
 # holds it for many cycles around each change. Bound its tree, which spans
