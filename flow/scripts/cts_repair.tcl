@@ -32,16 +32,18 @@ proc kva_leaf_nets {root} {
     return $leaves
 }
 
-# Hang each SRAM clock pin three levels above the nearest leaf buffer of
-# its root, through a driver of its own placed at the pin. The SRAM is then
-# clocked about two buffers ahead of the registers that write it, so its
-# inputs, with 50 ps of hold, need few hold buffers at the pin edge where
-# there is the least room. Its write paths have setup to spare and its read
-# data is captured later anyway. Without the driver, the 25 fF pin at the
-# end of a 67 um branch had a 181 ps slew in the placement estimate, and
-# hold repair put up to seven buffers on each write-data bit (run
-# part-route-4).
-set ::kva_sram_clock_levels 3
+# Hang each SRAM clock pin five levels above the nearest leaf buffer of its
+# root, near the root of the register tree, through a driver of its own
+# placed at the pin. The SRAM is then clocked ahead of the gated registers
+# that write it, whose trees are short. Its inputs need 50 ps of hold, which
+# the kit's flops cover only with hold buffers at the pin edge, where there
+# is the least room. Hung three levels up, the SRAMs were clocked 12 ps
+# after the staging registers at FF, and 2,000 hold buffers stood in front
+# of the write-data pins, up to 107% dense (run part-route-5). The read
+# data, at 109 ps or more from the clock, still meets hold at the capture
+# registers. Without the driver, the 25 fF pin at the end of a 67 um branch
+# had a 181 ps slew in the placement estimate (run part-route-4).
+set ::kva_sram_clock_levels 5
 set driver_master [[ord::get_db] findMaster BUFx12f_ASAP7_75t_L]
 set dbu [$block getDbUnitsPerMicron]
 set core [$block getCoreArea]

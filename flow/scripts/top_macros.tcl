@@ -43,17 +43,51 @@ foreach k {0 1 2 3 4 5 6 7} {
         [expr {double([$box xMax]) / $dbu}] [expr {double([$box yMax]) / $dbu}] [$inst getOrient]]
 }
 
+# instances whose names start with one of the prefixes
+proc kva_members {block prefixes} {
+    set members {}
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        foreach prefix $prefixes {
+            if {[string equal -length [string length $prefix] $prefix $name]} {
+                lappend members $inst
+                break
+            }
+        }
+    }
+    return $members
+}
+
+# a region of one box holding the given instances
+proc kva_region {block name box members} {
+    if {[llength $members] == 0} {
+        utl::error FLW 952 "no cells found for region $name"
+    }
+    set region [odb::dbRegion_create $block $name]
+    $region setRegionType INCLUSIVE
+    odb::dbBox_create $region {*}$box
+    set group [odb::dbGroup_create $region $name]
+    foreach inst $members {
+        $group addInst $inst
+    }
+    set dbu [$block getDbUnitsPerMicron]
+    lassign $box x0 y0 x1 y1
+    puts [format "Region %s: %.1f %.1f to %.1f %.1f um, %d cells" $name [expr {double($x0) / $dbu}] \
+        [expr {double($y0) / $dbu}] [expr {double($x1) / $dbu}] [expr {double($y1) / $dbu}] [llength $members]]
+}
+
 # South stations next to their pins
 
 # Each channel's south read and request stations are held in a region of the
-# south strip under the channel's pin group. Left free, the placer drew them
-# toward the spine, hundreds of micrometres from their pins. The regions are
-# inclusive, so other cells may share them.
+# south strip under the channel's pin group, in a band along the pins. Left
+# free, the placer drew them toward the spine, hundreds of micrometres from
+# their pins. The regions are inclusive, so other cells may share them.
 set strip_top [$core yMax]
 foreach k {0 1 2 3 4 5 6 7} {
     set strip_top [expr {min($strip_top, [[[$block findInst u_pc$k] getBBox] yMin])}]
 }
 set core_south [$core yMin]
+set band_top [expr {$core_south + round(12.0 * $dbu)}]
 foreach k {0 1 2 3 4 5 6 7} {
     set west ""
     set east ""
@@ -67,29 +101,38 @@ foreach k {0 1 2 3 4 5 6 7} {
     }
 
     # The database keeps the netlist's escaped brackets in instance names.
-    set prefixes [list "g_channel\\\[$k\\\].u_rd_south/" "g_channel\\\[$k\\\].u_req_south/"]
-    set members {}
-    foreach inst [$block getInsts] {
-        set name [$inst getName]
-        foreach prefix $prefixes {
-            if {[string equal -length [string length $prefix] $prefix $name]} {
-                lappend members $inst
-            }
+    set members [kva_members $block [list "g_channel\\\[$k\\\].u_rd_south/" "g_channel\\\[$k\\\].u_req_south/"]]
+    kva_region $block south_station_$k [list [expr {max($west, [$core xMin])}] $core_south \
+        [expr {min($east, [$core xMax])}] $band_top] $members
+}
+
+# Strip logic above the station band
+
+# The merge, the register port and the reset synchronizers fill the strip
+# above the stations. Left free, the placer drew the merge's 22,000 cells
+# into the spine between the eight record stations, and global placement
+# stopped at 19.5% overflow (run top-place-5).
+set members [kva_members $block {u_merge/ u_regs/ u_reg_port/ u_core_reset/ u_reg_reset/}]
+kva_region $block strip_logic [list [$core xMin] [expr {$band_top + round(1.0 * $dbu)}] \
+    [$core xMax] [expr {$strip_top - round(1.0 * $dbu)}]] $members
+
+# Spine stations beside their partitions
+
+# The spine stations of the two partitions of a row stay in the spine
+# between them, where their buses enter the partitions' spine edges.
+set spine_west [[[$block findInst u_pc0] getBBox] xMax]
+set spine_east [[[$block findInst u_pc7] getBBox] xMin]
+foreach row {0 1 2 3} {
+    set west_k [expr {3 - $row}]
+    set east_k [expr {4 + $row}]
+    set box [[$block findInst u_pc$west_k] getBBox]
+    set prefixes {}
+    foreach k [list $west_k $east_k] {
+        foreach station {u_rd_spine u_req_spine u_po_spine} {
+            lappend prefixes "g_channel\\\[$k\\\].$station/"
         }
     }
-    if {[llength $members] == 0} {
-        utl::error FLW 952 "no south station cells found for channel $k"
-    }
-
-    set region [odb::dbRegion_create $block "south_station_$k"]
-    $region setRegionType INCLUSIVE
-    odb::dbBox_create $region [expr {max($west, [$core xMin])}] $core_south \
-        [expr {min($east, [$core xMax])}] [expr {$strip_top - round(1.0 * $dbu)}]
-    set group [odb::dbGroup_create $region "south_station_$k"]
-    foreach inst $members {
-        $group addInst $inst
-    }
-    puts [format "Region south_station_%d: %.1f to %.1f um, %d cells" $k \
-        [expr {double($west) / $dbu}] [expr {double($east) / $dbu}] [llength $members]]
+    kva_region $block spine_row_$row [list $spine_west [$box yMin] $spine_east [$box yMax]] \
+        [kva_members $block $prefixes]
 }
 
