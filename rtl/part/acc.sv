@@ -244,9 +244,27 @@ module acc (
         end
     end
 
+    // Check only after a reset of three cycles or more, since the state is
+    // arbitrary before it. At the top, the reset reaches the partition
+    // through two pipeline registers, which start from a random state too.
+    logic [1:0] reset_history;
+    logic       checking;
+
+    initial begin
+        reset_history = 2'b00;
+        checking = 1'b0;
+    end
+
+    always_ff @(posedge clk) begin
+        reset_history <= {reset_history[0], rst};
+        if (rst & (&reset_history)) begin
+            checking <= 1'b1;
+        end
+    end
+
     // Check the element spacing the alignment relies on
     always_ff @(posedge clk) begin
-        if (!rst) begin
+        if (!rst & checking) begin
             align_spacing: assert (!(align_even & value_out));
             weight_shift_ready: assert (!(compute & compute_pair0 & (tile_start | shift_ready)));
         end

@@ -46,8 +46,26 @@ module output_buffer_ram (
 
     assign requests = 2'(acc_read) + 2'(acc_write) + 2'(drain_read);
 
+    // Check only after a reset of three cycles or more, since the state is
+    // arbitrary before it. At the top, the reset reaches the partition
+    // through two pipeline registers, which start from a random state too.
+    logic [1:0] reset_history;
+    logic       checking;
+
+    initial begin
+        reset_history = 2'b00;
+        checking = 1'b0;
+    end
+
     always_ff @(posedge clk) begin
-        if (!rst) begin
+        reset_history <= {reset_history[0], rst};
+        if (rst & (&reset_history)) begin
+            checking <= 1'b1;
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        if (!rst & checking) begin
             output_collision: assert (requests <= 2'd1);
         end
     end

@@ -288,9 +288,27 @@ module part_ctrl (
         tree_info  <= lane_info;
     end
 
+    // Check only after a reset of three cycles or more, since the state is
+    // arbitrary before it. At the top, the reset reaches the partition
+    // through two pipeline registers, which start from a random state too.
+    logic [1:0] reset_history;
+    logic       checking;
+
+    initial begin
+        reset_history = 2'b00;
+        checking = 1'b0;
+    end
+
+    always_ff @(posedge clk) begin
+        reset_history <= {reset_history[0], rst};
+        if (rst & (&reset_history)) begin
+            checking <= 1'b1;
+        end
+    end
+
     // Check beats against the schedule
     always_ff @(posedge clk) begin
-        if (!rst) begin
+        if (!rst & checking) begin
             beat_in_step: assert (!beat_valid | active);
             config_copy_free: assert (!config_write1 | !loaded[load_copy]);
         end

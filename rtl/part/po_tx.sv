@@ -257,9 +257,27 @@ module po_tx (
         end
     end
 
+    // Check only after a reset of three cycles or more, since the state is
+    // arbitrary before it. At the top, the reset reaches the partition
+    // through two pipeline registers, which start from a random state too.
+    logic [1:0] reset_history;
+    logic       checking;
+
+    initial begin
+        reset_history = 2'b00;
+        checking = 1'b0;
+    end
+
+    always_ff @(posedge clk) begin
+        reset_history <= {reset_history[0], rst};
+        if (rst & (&reset_history)) begin
+            checking <= 1'b1;
+        end
+    end
+
     // Check the queue
     always_ff @(posedge clk) begin
-        if (!rst) begin
+        if (!rst & checking) begin
             queue_overflow: assert (!(push & ~to_port & (queue_count == 2'd2) & !from_queue));
             header_overflow: assert (!(head_done & header_valid[header_write] & !(header_pop & (header_read == header_write))));
         end

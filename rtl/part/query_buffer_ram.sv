@@ -27,9 +27,27 @@ module query_buffer_ram (
         read_data <= rd_out;
     end
 
+    // Check only after a reset of three cycles or more, since the state is
+    // arbitrary before it. At the top, the reset reaches the partition
+    // through two pipeline registers, which start from a random state too.
+    logic [1:0] reset_history;
+    logic       checking;
+
+    initial begin
+        reset_history = 2'b00;
+        checking = 1'b0;
+    end
+
+    always_ff @(posedge clk) begin
+        reset_history <= {reset_history[0], rst};
+        if (rst & (&reset_history)) begin
+            checking <= 1'b1;
+        end
+    end
+
     // Check one access a cycle
     always_ff @(posedge clk) begin
-        if (!rst) begin
+        if (!rst & checking) begin
             query_collision: assert (!(write & read));
         end
     end

@@ -621,9 +621,27 @@ module softmax (
         end
     end
 
+    // Check only after a reset of three cycles or more, since the state is
+    // arbitrary before it. At the top, the reset reaches the partition
+    // through two pipeline registers, which start from a random state too.
+    logic [1:0] reset_history;
+    logic       checking;
+
+    initial begin
+        reset_history = 2'b00;
+        checking = 1'b0;
+    end
+
+    always_ff @(posedge clk) begin
+        reset_history <= {reset_history[0], rst};
+        if (rst & (&reset_history)) begin
+            checking <= 1'b1;
+        end
+    end
+
     // Check the schedule
     always_ff @(posedge clk) begin
-        if (!rst) begin
+        if (!rst & checking) begin
             weight_unconverted: assert (!weight_read | converted[weight_parity]);
             score_spacing: assert (!(key_out & second));
             staging_overrun: assert (!(complete & use_b & b_pending & !write_b));

@@ -47,8 +47,26 @@ module tile_buffer_ram (
 
     assign requests = 3'(weight_read) + 3'(score_write) + 3'(convert_read) + 3'(convert_write);
 
+    // Check only after a reset of three cycles or more, since the state is
+    // arbitrary before it. At the top, the reset reaches the partition
+    // through two pipeline registers, which start from a random state too.
+    logic [1:0] reset_history;
+    logic       checking;
+
+    initial begin
+        reset_history = 2'b00;
+        checking = 1'b0;
+    end
+
     always_ff @(posedge clk) begin
-        if (!rst) begin
+        reset_history <= {reset_history[0], rst};
+        if (rst & (&reset_history)) begin
+            checking <= 1'b1;
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        if (!rst & checking) begin
             tile_collision: assert (requests <= 3'd1);
         end
     end
