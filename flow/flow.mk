@@ -22,10 +22,10 @@ KVA_PART_DIE ?= 0 0 190.512 99.36
 KVA_PART_CORE ?= 1.296 1.08 189.216 98.28
 
 # Top die and core: two columns of four partitions with a 31 um spine, over
-# a 38 um south strip. The die's width puts its middle on an M5 track, where
+# a 48.6 um south strip. The die's width puts its middle on an M5 track, where
 # clk goes.
-KVA_TOP_DIE ?= 0 0 414.072 437.4
-KVA_TOP_CORE ?= 1.08 1.08 412.992 436.32
+KVA_TOP_DIE ?= 0 0 414.072 448.2
+KVA_TOP_CORE ?= 1.08 1.08 412.992 447.12
 
 # The platform sets DONT_USE_CELLS itself, so it is given on the command line.
 # DFFHQx4 has no scan twin. SLVT is kept out of synthesis and left to repair.
@@ -190,7 +190,7 @@ top-floorplan: top-synth
 # kva_top global placement, then the CI checks
 top-gpl: top-floorplan
 	$(KVA_RUN_STAGE) $(KVA_TOP_STAMPS)/gpl.key $(KVA_TOP_STAMPS)/floorplan.key \
-	    $(KVA_FLOW)/kva_top/place.mk $(KVA_FLOW)/scripts/connect_supplies.tcl \
+	    $(KVA_FLOW)/kva_top/place.mk $(KVA_FLOW)/scripts/connect_supplies.tcl $(KVA_FLOW)/scripts/top_stitch.tcl \
 	    $(KVA_FLOW)/scripts/kva_libs.tcl $(KVA_FLOW)/scripts/scan_stitch.tcl $(KVA_FLOW)/scripts/ci_checks.tcl \
 	    $(KVA_ROOT)/scripts/check_floorplan.tcl $(KVA_FLOW)/scripts/report_timing.tcl -- \
 	    $(MAKE) -f $(KVA_FLOW)/flow.mk kva-top-gpl-run
@@ -214,7 +214,7 @@ kva-top-gpl-run:
 KVA_ORFS_PART_BACKEND = $(subst kva_part/config.mk,kva_part/backend.mk,$(KVA_ORFS_PART))
 KVA_PART_REPORT_STAGE = KVA_SDC=$(KVA_ROOT)/constraints/kva_part_func.sdc $(KVA_OPENROAD) $(KVA_FLOW)/scripts/report_stage.tcl
 
-.PHONY: part-cts part-grt part-route part-final
+.PHONY: part-cts part-grt part-route part-eco part-final
 
 # kva_part pocket cleared, clock tree, SRAM clocks on the register tree, repair
 part-cts: part-place
@@ -249,12 +249,30 @@ KVA_ROUTE_ITERATIONS ?= 20
 
 part-route: part-grt
 	$(KVA_RUN_STAGE) $(KVA_PART_STAMPS)/route.key $(KVA_PART_STAMPS)/grt.key "=iterations=$(KVA_ROUTE_ITERATIONS)" -- \
-	    $(KVA_ORFS_PART_BACKEND) DONT_USE_CELLS="$(KVA_DONT_USE)" DETAILED_ROUTE_END_ITERATION=$(KVA_ROUTE_ITERATIONS) \
+	    $(MAKE) -f $(KVA_FLOW)/flow.mk kva-part-route-run
+
+# The router's database is kept apart, since the ECO writes the one that the
+# final stage reads.
+.PHONY: kva-part-route-run
+kva-part-route-run:
+	$(KVA_ORFS_PART_BACKEND) DONT_USE_CELLS="$(KVA_DONT_USE)" DETAILED_ROUTE_END_ITERATION=$(KVA_ROUTE_ITERATIONS) \
 	    do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	cp $(KVA_PART_RESULTS)/5_route.odb $(KVA_PART_RESULTS)/5_route_drt.odb
+
+# kva_part timing ECO on the routed database
+.PHONY: part-eco
+part-eco: part-route
+	$(KVA_RUN_STAGE) $(KVA_PART_STAMPS)/eco.key $(KVA_PART_STAMPS)/route.key \
+	    $(KVA_FLOW)/scripts/part_eco.tcl $(KVA_FLOW)/scripts/grt_prepare.tcl \
+	    $(KVA_FLOW)/scripts/read_constraints_built.tcl "=iterations=$(KVA_ROUTE_ITERATIONS)" -- \
+	    env KVA_ECO_IN=$(KVA_PART_RESULTS)/5_route_drt.odb KVA_ECO_OUT=$(KVA_PART_RESULTS)/5_route.odb \
+	    KVA_ECO_DIR=$(KVA_PART_WORK)/reports KVA_ROUTE_ITERATIONS=$(KVA_ROUTE_ITERATIONS) \
+	    KVA_SDC=$(KVA_ROOT)/constraints/kva_part_func.sdc \
+	    $(KVA_OPENROAD) $(KVA_FLOW)/scripts/part_eco.tcl
 
 # kva_part final database and GDS, then timing on extracted parasitics
-part-final: part-route
-	$(KVA_RUN_STAGE) $(KVA_PART_STAMPS)/final.key $(KVA_PART_STAMPS)/route.key -- \
+part-final: part-eco
+	$(KVA_RUN_STAGE) $(KVA_PART_STAMPS)/final.key $(KVA_PART_STAMPS)/eco.key -- \
 	    $(MAKE) -f $(KVA_FLOW)/flow.mk kva-part-final-run
 
 .PHONY: kva-part-final-run

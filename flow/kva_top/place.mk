@@ -1,7 +1,7 @@
 # kva_top placement settings
 
 export PLACE_DENSITY = 0.60
-export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(KVA_ROOT)/flow/scripts/scan_stitch.tcl
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(KVA_ROOT)/flow/scripts/top_stitch.tcl
 export POST_GLOBAL_PLACE_TCL = $(KVA_ROOT)/flow/scripts/connect_supplies.tcl
 export POST_RESIZE_TCL = $(KVA_ROOT)/flow/scripts/connect_supplies.tcl
 export POST_DETAIL_PLACE_TCL = $(KVA_ROOT)/flow/scripts/connect_supplies.tcl
@@ -18,3 +18,8 @@ export DETAIL_PLACEMENT_ARGS = -max_displacement {1500 300}
 # improvement pass found 108 south station cells outside their regions
 # (DPL-0008, run top-place-4), so the pass is left out.
 export ENABLE_DPO = 0
+
+# The routability mode inflated the spine's cells by 114% against the read
+# buses, which route on M6 and M7 over the partitions, and placement
+# diverged (GPL-0307, run top-place-8).
+export GPL_ROUTABILITY_DRIVEN = 0

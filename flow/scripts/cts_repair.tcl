@@ -32,18 +32,17 @@ proc kva_leaf_nets {root} {
     return $leaves
 }
 
-# Hang each SRAM clock pin five levels above the nearest leaf buffer of its
-# root, near the root of the register tree, through a driver of its own
-# placed at the pin. The SRAM is then clocked ahead of the gated registers
-# that write it, whose trees are short. Its inputs need 50 ps of hold, which
-# the kit's flops cover only with hold buffers at the pin edge, where there
-# is the least room. Hung three levels up, the SRAMs were clocked 12 ps
-# after the staging registers at FF, and 2,000 hold buffers stood in front
-# of the write-data pins, up to 107% dense (run part-route-5). The read
-# data, at 109 ps or more from the clock, still meets hold at the capture
-# registers. Without the driver, the 25 fF pin at the end of a 67 um branch
-# had a 181 ps slew in the placement estimate (run part-route-4).
-set ::kva_sram_clock_levels 5
+# Hang each SRAM clock pin four levels above the nearest leaf buffer of its
+# root, through a driver of its own placed at the pin. The SRAM views do not
+# scale with the corner, so the pin's place in the tree trades hold on the
+# write side at FF (50 ps of hold against a fast staging register on a short
+# gated tree) against hold on the read side at SS (109 ps from the clock
+# against a slow capture tree). Three levels up left 2,000 hold buffers in
+# front of the write-data pins (run part-route-5), five levels up moved 400
+# of them to the read-data pins. Without the driver, the 25 fF pin at the
+# end of a 67 um branch had a 181 ps slew in the placement estimate (run
+# part-route-4).
+set ::kva_sram_clock_levels 4
 set driver_master [[ord::get_db] findMaster BUFx12f_ASAP7_75t_L]
 set dbu [$block getDbUnitsPerMicron]
 set core [$block getCoreArea]
@@ -111,8 +110,71 @@ foreach entry $::kva_sram_clocks {
 source [file join [file dirname [info script]] read_constraints_built.tcl]
 estimate_parasitics -placement
 
-# repair setup and hold, then legalize
+# repair setup and hold
 repair_timing_helper
+
+# Give the cells on the SRAM data pins two sites of room on each side. Each
+# pin band holds a pin on every M4 track for 12 um, and at full density in
+# front of it the router found no access (runs part-route-2 and part-route-5).
+proc kva_buffer {inst} {
+    return [string match BUF* [[$inst getMaster] getName]]
+}
+set padded {}
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+        continue
+    }
+    foreach pin [$inst getITerms] {
+        set net [$pin getNet]
+        if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+            continue
+        }
+        if {[$pin isInputSignal]} {
+            # walk back through the buffers to the driver
+            while {$net ne "NULL"} {
+                set driver ""
+                foreach candidate [$net getITerms] {
+                    if {[$candidate isOutputSignal]} {
+                        set driver [$candidate getInst]
+                    }
+                }
+                if {$driver eq ""} {
+                    break
+                }
+                lappend padded $driver
+                if {![kva_buffer $driver]} {
+                    break
+                }
+                set net [[$driver findITerm A] getNet]
+            }
+        } elseif {[$pin isOutputSignal]} {
+            # walk forward through the buffers to the loads
+            set nets [list $net]
+            while {[llength $nets]} {
+                set next {}
+                foreach net $nets {
+                    foreach load [$net getITerms] {
+                        if {![$load isInputSignal] || [$load getInst] eq $inst} {
+                            continue
+                        }
+                        lappend padded [$load getInst]
+                        if {[kva_buffer [$load getInst]]} {
+                            lappend next [[[$load getInst] findITerm Y] getNet]
+                        }
+                    }
+                }
+                set nets $next
+            }
+        }
+    }
+}
+set padded [lsort -unique $padded]
+puts "cts_repair: padding [llength $padded] cells on the SRAM data pins"
+foreach inst $padded {
+    dpl::set_padding_inst $inst 2 2
+}
+
+# legalize
 detailed_placement
 estimate_parasitics -placement
 report_worst_slack -max

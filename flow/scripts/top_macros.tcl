@@ -87,7 +87,7 @@ foreach k {0 1 2 3 4 5 6 7} {
     set strip_top [expr {min($strip_top, [[[$block findInst u_pc$k] getBBox] yMin])}]
 }
 set core_south [$core yMin]
-set band_top [expr {$core_south + round(12.0 * $dbu)}]
+set band_top [expr {$core_south + round(24.0 * $dbu)}]
 foreach k {0 1 2 3 4 5 6 7} {
     set west ""
     set east ""
