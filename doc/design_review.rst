@@ -99,7 +99,7 @@ Bench runs are named by their plusargs (for example ``test=lengths``). A row who
      - The top outline was 414 um tall before margins, and the pin order put ``clk`` 15 um west of
        the spine.
      - low
-     - Outline 399.384 by 437.4 um, ``clk`` and ``rst_n`` at the middle of the south edge.
+     - Outline 414.072 by 448.2 um, ``clk`` and ``rst_n`` at the middle of the south edge.
      - ``scripts/check_floorplan.tcl`` on ``kva_top`` (pin sides and the clock pin at the middle
        of the south edge), run in ``make top-place``
    * - N1

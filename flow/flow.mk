@@ -295,7 +295,8 @@ part-views: part-final
 .PHONY: top-place kva-top-place-run
 top-place: top-gpl
 	$(KVA_RUN_STAGE) $(KVA_TOP_STAMPS)/place.key $(KVA_TOP_STAMPS)/gpl.key \
-	    $(KVA_FLOW)/scripts/report_timing.tcl $(KVA_FLOW)/scripts/connect_supplies.tcl -- \
+	    $(KVA_FLOW)/scripts/report_timing.tcl $(KVA_FLOW)/scripts/connect_supplies.tcl $(KVA_FLOW)/scripts/top_snap.tcl \
+	    $(KVA_FLOW)/kva_top/place.mk -- \
 	    $(MAKE) -f $(KVA_FLOW)/flow.mk kva-top-place-run
 
 kva-top-place-run:

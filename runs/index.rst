@@ -38,6 +38,15 @@ part-route-3   kva_part  detailed routing (c)   -1.6 (b)   -2.5 (b)      -16.2 (
 part-route-4   kva_part  final, GDS, views      -18.7      -86.2         -0.3       0          4,744  6,834 um2    kva_part floorplan redraw
 top-place-3    kva_top   placement (failed)     -56.5 (d)  -524.5 (d)    +1.1 (d)   n/a        n/a    7,226 um2    kva_top placement
 top-place-4    kva_top   placement (failed)     n/a        n/a           n/a        n/a        n/a    n/a          kva_top placement
+part-route-5   kva_part  detailed routing (e)   -5.6 (b)   -15.4 (b)     -1.1 (b)   0          1,980  6,647 um2    SRAM data pins
+part-route-6   kva_part  clock tree (e)         +0.8       0             +19.7      n/a        n/a    6,660 um2    SRAM data pins
+part-route-7   kva_part  detailed routing (e)   -0.5 (b)   -0.9 (b)      +7.9 (b)   0          3,843  6,685 um2    SRAM data pins
+part-route-8   kva_part  final, GDS, views      -46.2      -120.8        +9.4       0          242    6,685 um2    SRAM data pins
+top-place-5    kva_top   global placement (e)   +23.0 (d)  0 (d)         +1.1 (d)   n/a        n/a    6,908 um2    kva_top placement
+top-place-6    kva_top   global placement (f)   n/a        n/a           n/a        n/a        n/a    n/a          kva_top placement
+top-place-7    kva_top   global placement (f)   n/a        n/a           n/a        n/a        n/a    n/a          kva_top placement
+top-place-8    kva_top   global placement (f)   n/a        n/a           n/a        n/a        n/a    n/a          kva_top placement
+top-place-9    kva_top   placement (e)          +2.7 (d)   0 (d)         +1.6 (d)   n/a        n/a    8,003 um2    kva_top placement
 =============  ========  =====================  =========  ============  =========  =========  =====  ===========  ============================
 
 The cell area leaves out the macros, taps and, at the top, the partitions. Run *part-repair-1*
@@ -48,9 +57,12 @@ Runs *part-grt-1* and *part-grt-2* were stopped while the router still overflowe
 *part-grt-4* to *part-grt-6* uses global-route parasitics.
 
 (a) Stopped in the first pass on SRAM pins off their tracks (DRT-0255). (b) At global route.
-(c) Stopped while the router's markers no longer fell. (d) At global placement; legalization then
-failed (DPL-0036). Run *part-route-4* is timed on extracted parasitics; its DRC count is after the
-fifth and last pass allowed to it.
+(c) Stopped while the router's markers no longer fell. (d) At global placement; in run *top-place-3* legalization then
+failed (DPL-0036). (e) Stopped by hand, see the record. (f) Global placement diverged (GPL-0305 or
+GPL-0307). Run *part-route-4* is timed on extracted parasitics; its DRC count is after the
+fifth and last pass allowed to it. Run *part-route-8* is timed on extracted parasitics and its DRC
+count is after its sixth and last pass; it reuses the clock tree and global route of run
+*part-route-7*. The top's cell area at global placement includes the placer's inflation.
 
 Cell counts at synthesis
 ------------------------

@@ -49,3 +49,65 @@ flops green). The spine, 30.9 um wide, is packed from the south strip to the nor
 most of the south strip is empty: global placement drew the broadcast, merge and register logic
 up the spine toward the partition pins. Holding that logic in the south strip, and the spine
 stations in spine regions beside their own partitions, is the next step for the top.
+
+Regions for the strip and the spine
+-----------------------------------
+
+Runs *top-place-5* to *top-place-10* placed the top against the views of the grown partition
+(190.512 by 99.36 um), with ``make top-place`` on 4 threads. In run *top-place-5* (die 414.072 by
+437.4 um, no other change) global placement drew the merge's 22,389 cells into the spine and
+reverted to an iteration at 19.5% overflow::
+
+    [WARNING GPL-0999] Revert to iter: 2527 overflow: 0.195 HPWL: 1146820298
+    [INFO GPL-1012] Total routability artificial inflation: 7101.70 (+102.48%)
+
+``top_macros.tcl`` now adds regions: the merge, register port, register bank and reset
+synchronizers in the south strip above the station band (``strip_logic``), and the read, request
+and record stations of the two partitions of each row in the spine beside them (``spine_row_0``
+to ``spine_row_3``). The south station regions became a band along the pins.
+
+==============  ==================================================  ===================================
+run             change                                              result
+==============  ==================================================  ===================================
+top-place-6     station band 12 um tall                             GPL-0305 in the stitch placement:
+                                                                    the outer station regions stuck
+                                                                    at overflow 0.7
+top-place-7     strip grown to 48.6 um (die 448.2 um tall), band    GPL-0307 in the same placement,
+                24 um                                               again in the outer station regions
+top-place-8     stitch placement with the fixed pins               the stitch placement converged;
+                (``top_stitch.tcl``); it had run without them      the main placement's routability
+                                                                    mode inflated the spine by 114%
+                                                                    and diverged (GPL-0307)
+top-place-9     routability mode off                               global placement converged: setup
+                                                                    +2.7 ps at SS, hold +1.6 ps at FF
+                                                                    on the placed views; legalization
+                                                                    stopped after two hours
+top-place-10    repeaters over the partitions moved to the         running at the time of writing
+                spine or strip before legalization
+                (``top_snap.tcl``), reach 300 by 100 um
+==============  ==================================================  ===================================
+
+The routability mode was turned off because the read buses route on M6 and M7 over the
+partitions, while its estimate charges them to the spine. In run *top-place-9* the stations sat
+in the spine beside their partitions and the merge in the strip, but 5,306 repeaters that the
+timing-driven placement added on long nets lay over the partitions, where there are no rows:
+
+===============  ======  =====  ======
+cells            strip   spine  over
+===============  ======  =====  ======
+merge            24,347  8      8
+spine stations   6      8,559   595
+repeaters        3,841   1,139  5,306
+===============  ======  =====  ======
+
+Legalization, allowed to reach 1,500 um, then searched the die one site at a time and was stopped
+after two hours.
+
+.. image:: kva_top_place9.png
+   :width: 80%
+
+The picture is the global placement of run *top-place-9*, with the stations along the spine and
+the merge across the strip. The repeaters over the partitions are not drawn apart from the rest.
+The plan's repeaters between partition rows need plain channels, and the rows abut in this
+floorplan, so the channels of up to 12 um that the specification allows are the next step if the
+repeaters at the spine's edges do not meet timing.

@@ -3,15 +3,15 @@ kva_part,bench_cycles,68763
 kva_part,bench_lanes,32
 kva_part,bench_step_cycles,40181
 kva_part,bench_token_head_cycles,8
-kva_part,cell_area_um2,6834.42
-kva_part,core_area_um2,17552
-kva_part,die_area_um2,18199.6
+kva_part,cell_area_um2,6684.67
+kva_part,core_area_um2,18265.8
+kva_part,die_area_um2,18929.3
 kva_part,excepted_endpoints,0
 kva_part,exceptions,1
-kva_part,hold_slack_ns,-0.007187
+kva_part,hold_slack_ns,-8.7e-05
 kva_part,period_ns,1
-kva_part,power_mw,36.3207
-kva_part,setup_slack_ns,-0.018667
-kva_part,synth_cells,49206
-kva_part,timed_endpoints,28386
-kva_part,wire_length_um,301279
+kva_part,power_mw,36.2076
+kva_part,setup_slack_ns,-0.046236
+kva_part,synth_cells,48748
+kva_part,timed_endpoints,28381
+kva_part,wire_length_um,288648

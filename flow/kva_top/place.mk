@@ -3,16 +3,18 @@
 export PLACE_DENSITY = 0.60
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(KVA_ROOT)/flow/scripts/top_stitch.tcl
 export POST_GLOBAL_PLACE_TCL = $(KVA_ROOT)/flow/scripts/connect_supplies.tcl
-export POST_RESIZE_TCL = $(KVA_ROOT)/flow/scripts/connect_supplies.tcl
+export POST_RESIZE_TCL = $(KVA_ROOT)/flow/scripts/top_snap.tcl
 export POST_DETAIL_PLACE_TCL = $(KVA_ROOT)/flow/scripts/connect_supplies.tcl
 export HOLD_SLACK_MARGIN = 20
 
 # The partitions cover 93% of the core, and at the stock overflow target of
 # 10% global placement left 3,383 spine and station cells over them, which
 # legalization could not bring back (DPL-0036, run top-place-3). Spread to
-# 2% and let legalization reach further (in um).
+# 2%. The repeaters that still land over them are moved to the spine or
+# the strip after repair (top_snap.tcl), so legalization only spreads them
+# locally (in um).
 export GLOBAL_PLACEMENT_ARGS = -overflow 0.02
-export DETAIL_PLACEMENT_ARGS = -max_displacement {1500 300}
+export DETAIL_PLACEMENT_ARGS = -max_displacement {300 100}
 
 # Legalization then placed every cell, but the region check after the
 # improvement pass found 108 south station cells outside their regions

@@ -5,11 +5,11 @@ serves eight pseudo-channels. The top level (`kva_top`) holds eight identical ha
 (`kva_part`), each of which streams FP8 keys and values from its own pseudo-channel through 32
 multiply lanes, turns scores into base-2 softmax weights and accumulates 32-bit fixed-point partial
 outputs. The top broadcasts the query, merges the eight partial results of each head by shift and
-add and returns BF16 results. It is about 502,000 cells as routed and placed (eight partitions of
-56,357 in run part-route-4 and about 51,000 at the top in run top-place-3) and 24 SRAMs, about
+add and returns BF16 results. It is about 486,000 cells as placed and routed (eight partitions of
+54,358 in run part-route-8 and about 51,000 at the top in run top-place-3) and 24 SRAMs, about
 twice the planned 225,000 cells.
 
-![kva_part routed, with routing markers left (run part-route-4)](runs/kva_part_route4.png)
+![kva_part at global route, SRAMs on the west edge (run part-route-7)](runs/kva_part_sram_pins.png)
 
 The specification is [doc/spec.rst](doc/spec.rst), the ports and registers are in
 [doc/interface.rst](doc/interface.rst), the review table is in
@@ -20,46 +20,50 @@ The specification is [doc/spec.rst](doc/spec.rst), the ports and registers are i
 
 At the commit that carries this file, the RTL of both levels is complete and passes every run of
 the top-level testbench, with 100% of lines and over 99% of branches covered at both levels.
-`kva_part` has been routed once to a GDS with the router stopped after five passes, so its layout
-still has routing markers (run part-route-4). `kva_top` has been taken through global placement
-with the partitions as blocks; its legalization still fails (runs top-place-3 and top-place-4), and
-it has no clock tree or routing yet. Nothing is signed off: every miss of the sign-off
-command and of the project's own checks stands in `signoff/pending`. The full sign-off run of
-`kva_part` on run part-route-4 passes 23 checks (equivalence, crossings, clocks, electrical, grid,
-IR drop, gate-level simulation, coverage, mutants and the rest) and fails routing, DRC, LVS and
-slack, all from the unfinished route at the SRAM write-data pins and a missing ECO stage. Its
-figures are recorded in `runs/signoff.csv`, written by `signoff run --record`. The
-sign-off run of `kva_top` passes bench, coverage, mutants, size and design, fails gate-level
-simulation (below), and cannot run its layout checks.
+Nothing is signed off: every miss of the sign-off command and of the project's own checks stands
+in `signoff/pending`.
 
-The RTL is not frozen. Two changes are still due, each named by a failing check: the partition's
-`po_last` output has no reset and stays unknown after reset (`scripts/reset_x_sim.py`), and the
-read-request sequencer's conversion-credit assertion fails from a random start before the reset
-reaches it (sign-off `gatesim`). The partition's die and core (183.168 by 99.36 um and 180.576 by
-97.2 um) give 53.0% for the synthesized netlist but 55.3% once scan flops are in, so the core will
-grow by about 4% with the freeze.
+`kva_part` has been routed to a GDS with the router stopped after six passes, so 242 routing
+markers remain at the SRAM write-data pins (run part-route-8). Its full sign-off run on that
+database passes 22 checks (equivalence, crossings, clocks, grid, IR drop, gate-level simulation,
+coverage, mutants and the rest) and leaves routing, DRC, LVS, slack and electrical open, all at
+or around those pins. The ECO stage (`make part-eco`) has not yet run on a routed database.
+Its figures are in `runs/signoff.csv`, written by `signoff run --record`.
+
+`kva_top` has been globally placed with the strip and spine regions (run top-place-9), but not
+legalized, so it has no clock tree, routing or GDS yet. Its gate-level simulation of the
+synthesized netlist passes from every start; the layout checks cannot run.
+
+RTL freeze is declared at this commit. The last changes were each named by a failing check: the
+partition's `po_last` gets a reset (`scripts/reset_x_sim.py`), the read-request sequencer's
+conversion credit is two bits with every code legal, and the partition's assertions are armed
+only after three cycles of reset (both from the top's gate-level simulation from random starts).
+From here an RTL change needs a reason from a report, a review or a failing test, named in its
+commit. The partition's die is 190.512 by 99.36 um and its core 187.92 by 97.2 um (18,266 um2),
+which the floorplan's 6,190.0 um2 of cells (scan flops included) and 3,473.4 um2 of SRAMs fill to
+52.90% (run part-route-8).
 
 | target | limit | measured | run |
 |---|---|---|---|
 | throughput, lane-cycles a token-head | at most 256 | 8.0000 x 32 = 256 | bench `test=workload` |
 | step time against its formula | within 16 cycles | 40,181 against 40,181 | bench `test=step_time` |
 | line and branch coverage | at least 90% | top 100% and 99.3%, partition 100% and 99.5% | sign-off `coverage` |
-| partition cells at synthesis | about 26,000 (planned), at most 78,000 | 49,206 | sign-off `size`, part-route-4 |
+| partition cells at synthesis | about 26,000 (planned), at most 78,000 | 48,748 | sign-off `size`, part-route-8 |
 | top cells at synthesis, partitions aside | about 17,000 (planned), at most 51,000 | 42,559 | sign-off `size` |
-| partition utilization | 53% | 55.3% with scan flops, 53.0% before (miss) | part-route-4 |
+| partition utilization | 53% | 52.90% with scan flops | `scripts/check_utilization.tcl`, part-route-8 |
 | plain channels between partitions | at most 12 um | 0 um (rows abut) on the previous floorplan; top not yet re-measured | `scripts/check_channels.tcl` |
-| SLVT share at each level | at most 32% | partition 0.37% routed, top 0% at global placement | part-route-4, top-place-3 |
-| hold-buffer area at each level | under 8% of cell area | partition 6.97% routed; top not repaired yet | part-route-4 |
+| SLVT share at each level | at most 32% | partition 0.32% routed, top 0% at global placement | part-route-8, top-place-3 |
+| hold-buffer area at each level | under 8% of cell area | partition 5.42% routed; top not repaired yet | part-route-8 |
 | read latency, pin to farthest partition's first register | at most 5 cycles | 3 cycles on every channel, on the previous floorplan's netlists | `scripts/check_read_latency.tcl` |
 | H-tree tap skew at SS and FF | at most 15 ps | not built | |
-| core skew, insertion delay | 100 ps, 595 ps | partition alone 82.6 ps, 219 to 302 ps at SS from its clock pin; through the hierarchy not built | part-route-4 |
-| partition setup and hold, extracted, `func` | no negative slack | setup -18.7 ps (SS), hold -0.3 ps (FF), -5.2 ps (SS) | part-route-4 |
-| partition detailed route | no marker | 4,744 markers after five passes, all at the SRAM write-data pins | part-route-4 |
-| `kva_top` setup at SS, global placement | none set for this stage | WNS -56.5 ps, TNS -524.5 ps | top-place-3 |
-| static IR drop | 1.0% partition, 2.0% top | partition 0.26% (1.8 mV); top not run | sign-off `ir`, part-route-4 |
-| setup and hold in `func` and `shift` at SS, TT and FF, extracted | no negative slack | partition setup -18.7 ps (8 endpoints, SS), hold -7.2 ps (one port input, SS); top not run | sign-off `slack`, part-route-4 |
+| core skew, insertion delay | 100 ps, 595 ps | partition alone 116.3 ps, 156 to 273 ps at SS from its clock pin; through the hierarchy not built | part-route-8 |
+| partition setup and hold, extracted, `func` | no negative slack | setup -46.2 ps (SS), hold +9.4 ps (FF), +8.3 ps (SS) | part-route-8 |
+| partition detailed route | no marker | 242 markers after six passes, all at the SRAM write-data pins | part-route-8 |
+| `kva_top` setup at SS, global placement | none set for this stage | WNS +2.7 ps, hold +1.6 ps at FF | top-place-9 |
+| static IR drop | 1.0% partition, 2.0% top | partition 0.26% (1.8 mV); top not run | sign-off `ir`, part-route-8 |
+| setup and hold in `func` and `shift` at SS, TT and FF, extracted | no negative slack | partition setup -46.2 ps (15 endpoints, SS), hold -0.1 ps (one port input, SS); top not run | sign-off `slack`, part-route-8 |
 | scan shift through every chain | every bit | partition 4 chains and top 41 chains pass on the previous floorplan's netlists | `scripts/scan_shift_sim.py` |
-| no control output unknown after reset | none | top passes; partition fails (`po_last`) on the previous floorplan's netlists | `scripts/reset_x_sim.py` |
+| no control output unknown after reset | none | partition passes on the final netlist (part-route-8); top passes on the previous floorplan's netlists | `scripts/reset_x_sim.py` |
 
 ## Tools
 
@@ -83,7 +87,8 @@ The project needs these tools, all installed on the build machine:
 | `make cases` | regenerates the case files in `tests/cases/` from the model |
 | `make part-place` | synthesis, floorplan and placement of `kva_part` |
 | `make top-gpl` | `kva_top` through global placement with the partitions as blocks |
-| `make part-views` | the partition through clock tree, routing, GDS and its views for the top |
+| `make part-eco` | the partition through clock tree and routing, then its timing ECO on the routed database |
+| `make part-views` | the partition through clock tree, routing, ECO, GDS and its views for the top |
 | `make top-place` | `kva_top` through detailed placement with the partitions as blocks |
 | `make signoff` | both levels to GDS, `signoff run` at each level, then the project's own checks (below) |
 
