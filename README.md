@@ -62,7 +62,7 @@ which the floorplan's 6,190.0 um2 of cells (scan flops included) and 3,473.4 um2
 | `kva_top` setup at SS, global placement | none set for this stage | WNS +2.7 ps, hold +1.6 ps at FF | top-place-9 |
 | static IR drop | 1.0% partition, 2.0% top | partition 0.26% (1.8 mV); top not run | sign-off `ir`, part-route-8 |
 | setup and hold in `func` and `shift` at SS, TT and FF, extracted | no negative slack | partition setup -46.2 ps (15 endpoints, SS), hold -0.1 ps (one port input, SS); top not run | sign-off `slack`, part-route-8 |
-| scan shift through every chain | every bit | partition 4 chains and top 41 chains pass on the previous floorplan's netlists | `scripts/scan_shift_sim.py` |
+| scan shift through every chain | every bit | partition 4 chains pass on the final netlist (part-route-8); top 41 chains pass on the previous floorplan's netlists | `scripts/scan_shift_sim.py` |
 | no control output unknown after reset | none | partition passes on the final netlist (part-route-8); top passes on the previous floorplan's netlists | `scripts/reset_x_sim.py` |
 
 ## Tools
