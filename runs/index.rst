@@ -47,6 +47,8 @@ top-place-6    kva_top   global placement (f)   n/a        n/a           n/a    
 top-place-7    kva_top   global placement (f)   n/a        n/a           n/a        n/a        n/a    n/a          kva_top placement
 top-place-8    kva_top   global placement (f)   n/a        n/a           n/a        n/a        n/a    n/a          kva_top placement
 top-place-9    kva_top   placement (e)          +2.7 (d)   0 (d)         +1.6 (d)   n/a        n/a    8,003 um2    kva_top placement
+top-place-10   kva_top   placement (e)          n/a        n/a           n/a        n/a        n/a    n/a          kva_top placement
+top-place-11   kva_top   detailed placement     -364.9     -5,844        +1.6       n/a        n/a    7,577 um2    kva_top placement
 =============  ========  =====================  =========  ============  =========  =========  =====  ===========  ============================
 
 The cell area leaves out the macros, taps and, at the top, the partitions. Run *part-repair-1*

@@ -82,9 +82,12 @@ top-place-9     routability mode off                               global placem
                                                                     +2.7 ps at SS, hold +1.6 ps at FF
                                                                     on the placed views; legalization
                                                                     stopped after two hours
-top-place-10    repeaters over the partitions moved to the         running at the time of writing
-                spine or strip before legalization
-                (``top_snap.tcl``), reach 300 by 100 um
+top-place-10    repeaters over the partitions moved to the         5,357 cells moved; legalization
+                spine or strip before legalization                 with the regions still took over 40
+                (``top_snap.tcl``), reach 300 by 100 um            minutes on one thread and was
+                                                                    stopped
+top-place-11    regions released before legalization               legal in 9 s, at most 7.2 um moved,
+                                                                    HPWL +4%; setup -364.9 ps at SS
 ==============  ==================================================  ===================================
 
 The routability mode was turned off because the read buses route on M6 and M7 over the
@@ -107,7 +110,27 @@ after two hours.
    :width: 80%
 
 The picture is the global placement of run *top-place-9*, with the stations along the spine and
-the merge across the strip. The repeaters over the partitions are not drawn apart from the rest.
-The plan's repeaters between partition rows need plain channels, and the rows abut in this
-floorplan, so the channels of up to 12 um that the specification allows are the next step if the
-repeaters at the spine's edges do not meet timing.
+the merge across the strip.
+
+Legal placement
+---------------
+
+A trial on the resized database of run *top-place-10* showed that the regions, not the distance,
+made legalization slow: with the groups and regions removed it legalized every cell in 9 s::
+
+    total displacement      69042.5 u
+    max displacement            7.2 u
+    delta HPWL                    4 %
+
+``top_snap.tcl`` now releases the regions after moving the repeaters, since global placement has
+already put each group inside its region. Run *top-place-11* is the first legal placement of the
+top. Its timing on the placed views, before any repair after legalization, reads -364.9 ps at SS
+(TNS -5,843.9 ps), with hold at +1.6 ps at FF. The three worst paths run from the scan inputs on
+the west edge to the scan inputs of the east partitions, which the functional SDC times against
+400 ps at 1 GHz; they carry no data in that mode. Their constraint, and the repeaters' detours
+around the partitions, are the next work.
+
+.. image:: kva_top_place11.png
+   :width: 80%
+
+The picture is run *top-place-11* (partitions orange, logic blue, scan flops green).

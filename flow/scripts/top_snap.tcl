@@ -1,4 +1,4 @@
-# kva_top cells off the partitions
+# kva_top cells off the partitions, regions released
 
 # Timing-driven placement and repair put repeaters on the straight line of
 # long nets, and 5,306 of them landed over the partitions, where there are
@@ -53,3 +53,17 @@ foreach inst [$block getInsts] {
     }
 }
 puts "top_snap: moved $moved cells from over the partitions to the spine or the strip"
+
+# Release the regions. Global placement has put each group inside its
+# region, and legalization with the regions in place took more than 40
+# minutes on one thread (run top-place-10), against 9 s without them, with
+# no cell moved more than 7.2 um.
+foreach group [$block getGroups] {
+    foreach inst [$group getInsts] {
+        $group removeInst $inst
+    }
+}
+foreach region [$block getRegions] {
+    odb::dbRegion_destroy $region
+}
+puts "top_snap: regions released for legalization"

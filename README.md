@@ -5,8 +5,8 @@ serves eight pseudo-channels. The top level (`kva_top`) holds eight identical ha
 (`kva_part`), each of which streams FP8 keys and values from its own pseudo-channel through 32
 multiply lanes, turns scores into base-2 softmax weights and accumulates 32-bit fixed-point partial
 outputs. The top broadcasts the query, merges the eight partial results of each head by shift and
-add and returns BF16 results. It is about 486,000 cells as placed and routed (eight partitions of
-54,358 in run part-route-8 and about 51,000 at the top in run top-place-3) and 24 SRAMs, about
+add and returns BF16 results. It is about 490,000 cells as placed and routed (eight partitions of
+54,358 in run part-route-8 and 55,290 at the top in run top-place-11) and 24 SRAMs, about
 twice the planned 225,000 cells.
 
 ![kva_part at global route, SRAMs on the west edge (run part-route-7)](runs/kva_part_sram_pins.png)
@@ -30,8 +30,9 @@ coverage, mutants and the rest) and leaves routing, DRC, LVS, slack and electric
 or around those pins. The ECO stage (`make part-eco`) has not yet run on a routed database.
 Its figures are in `runs/signoff.csv`, written by `signoff run --record`.
 
-`kva_top` has been globally placed with the strip and spine regions (run top-place-9), but not
-legalized, so it has no clock tree, routing or GDS yet. Its gate-level simulation of the
+`kva_top` has its first legal placement, with the merge in the south strip and the stations in
+the spine (run top-place-11), but no clock tree, routing or GDS yet. Its setup at SS on the
+placed views misses by 364.9 ps on scan-input paths across the die. Its gate-level simulation of the
 synthesized netlist passes from every start; the layout checks cannot run.
 
 RTL freeze is declared at this commit. The last changes were each named by a failing check: the
@@ -59,7 +60,7 @@ which the floorplan's 6,190.0 um2 of cells (scan flops included) and 3,473.4 um2
 | core skew, insertion delay | 100 ps, 595 ps | partition alone 116.3 ps, 156 to 273 ps at SS from its clock pin; through the hierarchy not built | part-route-8 |
 | partition setup and hold, extracted, `func` | no negative slack | setup -46.2 ps (SS), hold +9.4 ps (FF), +8.3 ps (SS) | part-route-8 |
 | partition detailed route | no marker | 242 markers after six passes, all at the SRAM write-data pins | part-route-8 |
-| `kva_top` setup at SS, global placement | none set for this stage | WNS +2.7 ps, hold +1.6 ps at FF | top-place-9 |
+| `kva_top` setup at SS, detailed placement | none set for this stage | WNS -364.9 ps (scan inputs to the east partitions), hold +1.6 ps at FF | top-place-11 |
 | static IR drop | 1.0% partition, 2.0% top | partition 0.26% (1.8 mV); top not run | sign-off `ir`, part-route-8 |
 | setup and hold in `func` and `shift` at SS, TT and FF, extracted | no negative slack | partition setup -46.2 ps (15 endpoints, SS), hold -0.1 ps (one port input, SS); top not run | sign-off `slack`, part-route-8 |
 | scan shift through every chain | every bit | partition 4 chains pass on the final netlist (part-route-8); top 41 chains pass on the previous floorplan's netlists | `scripts/scan_shift_sim.py` |
