@@ -31,8 +31,10 @@ or around those pins. The ECO stage (`make part-eco`) has not yet run on a route
 Its figures are in `runs/signoff.csv`, written by `signoff run --record`.
 
 `kva_top` has its first legal placement, with the merge in the south strip and the stations in
-the spine (run top-place-11), but no clock tree, routing or GDS yet. Its setup at SS on the
-placed views misses by 364.9 ps on scan-input paths across the die. Its gate-level simulation of the
+the spine (run top-place-11), but no routing or GDS yet. Its setup at SS on the
+placed views misses by 364.9 ps on scan-input paths across the die. Its H-tree is built (run
+top-cts-1): tap skew is 1.2 ps at SS and 0.9 ps at FF on estimated wires, but the skew through
+the hierarchy (235.8 ps), the latest register (650.1 ps) and hold buffers (10.3%) miss. Its gate-level simulation of the
 synthesized netlist passes from every start; the layout checks cannot run.
 
 RTL freeze is declared at this commit. The last changes were each named by a failing check: the
@@ -54,10 +56,10 @@ which the floorplan's 6,190.0 um2 of cells (scan flops included) and 3,473.4 um2
 | partition utilization | 53% | 52.90% with scan flops | `scripts/check_utilization.tcl`, part-route-8 |
 | plain channels between partitions | at most 12 um | 0 um (rows abut) on the previous floorplan; top not yet re-measured | `scripts/check_channels.tcl` |
 | SLVT share at each level | at most 32% | partition 0.32% routed, top 0% at global placement | part-route-8, top-place-3 |
-| hold-buffer area at each level | under 8% of cell area | partition 5.42% routed; top not repaired yet | part-route-8 |
+| hold-buffer area at each level | under 8% of cell area | partition 5.42% routed; top 10.32% after its tree (miss) | part-route-8, top-cts-1 |
 | read latency, pin to farthest partition's first register | at most 5 cycles | 3 cycles on every channel, on the previous floorplan's netlists | `scripts/check_read_latency.tcl` |
-| H-tree tap skew at SS and FF | at most 15 ps | not built | |
-| core skew, insertion delay | 100 ps, 595 ps | partition alone 116.3 ps, 156 to 273 ps at SS from its clock pin; through the hierarchy not built | part-route-8 |
+| H-tree tap skew at SS and FF | at most 15 ps | 1.2 ps at SS, 0.9 ps at FF, on estimated wires | top-cts-1, `flow/scripts/report_tap_skew.tcl` |
+| core skew, insertion delay | 100 ps, 595 ps | 235.8 ps and 414 to 650 ps at SS through the hierarchy, on estimated wires (miss, the strip's gated trees); partition alone 116.3 ps | top-cts-1, part-route-8 |
 | partition setup and hold, extracted, `func` | no negative slack | setup -46.2 ps (SS), hold +9.4 ps (FF), +8.3 ps (SS) | part-route-8 |
 | partition detailed route | no marker | 242 markers after six passes, all at the SRAM write-data pins | part-route-8 |
 | `kva_top` setup at SS, detailed placement | none set for this stage | WNS -364.9 ps (scan inputs to the east partitions), hold +1.6 ps at FF | top-place-11 |
