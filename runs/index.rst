@@ -50,6 +50,7 @@ top-place-9    kva_top   placement (e)          +2.7 (d)   0 (d)         +1.6 (d
 top-place-10   kva_top   placement (e)          n/a        n/a           n/a        n/a        n/a    n/a          kva_top placement
 top-place-11   kva_top   detailed placement     -364.9     -5,844        +1.6       n/a        n/a    7,577 um2    kva_top placement
 top-cts-1      kva_top   clock tree             -350.3     -7,504        -71.7      n/a        n/a    8,778 um2    kva_top clock tree
+top-grt-1      kva_top   global routing (e)     n/a        n/a           n/a        10,372     n/a    8,778 um2    kva_top clock tree
 =============  ========  =====================  =========  ============  =========  =========  =====  ===========  ============================
 
 The cell area leaves out the macros, taps and, at the top, the partitions. Run *part-repair-1*

@@ -68,9 +68,20 @@ The worst setup paths are the scan inputs on the west edge that feed the east pa
 inputs across the die, as after placement. Hold repair spent 12,428 buffers and still left
 -71.7 ps at FF. The hold paths have not been read in detail for this run.
 
+Global route
+------------
+
+Run *top-grt-1* started the global route of this database on 8 threads (signals on M2 to M7). It
+did not converge. The congestion reports counted 8,626 congested gcells after the fifth extra
+iteration and 8,206 after the tenth, with a total overflow of 10,372. The congestion lay in the spine
+and along the partitions' spine edges (x 150 to 250 um, y 50 to 250 um), where the read buses of
+every channel meet the stations. The run was stopped there. The plan routes each bus up on M7
+over its own column and across on M6 at its row. Layer assignment that holds the buses there,
+instead of running them up the spine, has not been written.
+
 What was not run
 ----------------
 
-Global and detailed routing, the final database and GDS of the top, and its sign-off run. The
+Detailed routing, the final database and GDS of the top, and its sign-off run. The
 scan inputs' functional constraint, the strip's gated leaf trees and the hold volume are the next
 work before routing.

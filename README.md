@@ -34,7 +34,9 @@ Its figures are in `runs/signoff.csv`, written by `signoff run --record`.
 the spine (run top-place-11), but no routing or GDS yet. Its setup at SS on the
 placed views misses by 364.9 ps on scan-input paths across the die. Its H-tree is built (run
 top-cts-1): tap skew is 1.2 ps at SS and 0.9 ps at FF on estimated wires, but the skew through
-the hierarchy (235.8 ps), the latest register (650.1 ps) and hold buffers (10.3%) miss. Its gate-level simulation of the
+the hierarchy (235.8 ps), the latest register (650.1 ps) and hold buffers (10.3%) miss. Its
+first global route overflowed in the spine, where the read buses meet the stations, and was
+stopped (run top-grt-1). Its gate-level simulation of the
 synthesized netlist passes from every start; the layout checks cannot run.
 
 RTL freeze is declared at this commit. The last changes were each named by a failing check: the
