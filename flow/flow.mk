@@ -21,11 +21,11 @@ KVA_TOP_RTL ?= $(sort $(wildcard $(KVA_ROOT)/rtl/common/*.sv) $(wildcard $(KVA_R
 KVA_PART_DIE ?= 0 0 190.512 99.36
 KVA_PART_CORE ?= 1.296 1.08 189.216 98.28
 
-# Top die and core: two columns of four partitions with a 31 um spine, over
-# a 48.6 um south strip. The die's width puts its middle on an M5 track, where
-# clk goes.
-KVA_TOP_DIE ?= 0 0 414.072 448.2
-KVA_TOP_CORE ?= 1.08 1.08 412.992 447.12
+# Top die and core: two columns of four partitions with a 31 um spine and
+# 6.48 um channels between the rows, over a 48.6 um south strip. The die's
+# width puts its middle on an M5 track, where clk goes.
+KVA_TOP_DIE ?= 0 0 414.072 467.64
+KVA_TOP_CORE ?= 1.08 1.08 412.992 466.56
 
 # The platform sets DONT_USE_CELLS itself, so it is given on the command line.
 # DFFHQx4 has no scan twin. SLVT is kept out of synthesis and left to repair.
@@ -296,6 +296,7 @@ part-views: part-final
 top-place: top-gpl
 	$(KVA_RUN_STAGE) $(KVA_TOP_STAMPS)/place.key $(KVA_TOP_STAMPS)/gpl.key \
 	    $(KVA_FLOW)/scripts/report_timing.tcl $(KVA_FLOW)/scripts/connect_supplies.tcl $(KVA_FLOW)/scripts/top_snap.tcl \
+	    $(KVA_FLOW)/scripts/top_buses.tcl $(KVA_FLOW)/scripts/read_constraints.tcl \
 	    $(KVA_FLOW)/kva_top/place.mk -- \
 	    $(MAKE) -f $(KVA_FLOW)/flow.mk kva-top-place-run
 

@@ -319,7 +319,7 @@ if {[dict size $scan_flops] == 0} {
 # buffered the link, so the search passes through buffers.
 proc next_link {net out_name} {
     set frontier [list $net]
-    for {set depth 0} {$depth < 8 && [llength $frontier]} {incr depth} {
+    for {set depth 0} {$depth < 32 && [llength $frontier]} {incr depth} {
         set buffers {}
         foreach net $frontier {
             foreach bterm [$net getBTerms] {

@@ -21,7 +21,6 @@ export ASAP7_USE_VT = RVT LVT SLVT
 # write_sdc drops the derates, so timing stages read the committed SDC again
 export PRE_FLOORPLAN_TCL = $(KVA_ROOT)/flow/scripts/read_constraints.tcl
 export PRE_GLOBAL_PLACE_TCL = $(KVA_ROOT)/flow/scripts/read_constraints.tcl
-export PRE_RESIZE_TCL = $(KVA_ROOT)/flow/scripts/read_constraints.tcl
 export PRE_REPAIR_TIMING_POST_PLACE_TCL = $(KVA_ROOT)/flow/scripts/read_constraints.tcl
 
 # scan: top chains 32 to 39 on clk, 40 on reg_clk

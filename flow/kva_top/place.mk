@@ -3,6 +3,7 @@
 export PLACE_DENSITY = 0.60
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(KVA_ROOT)/flow/scripts/top_stitch.tcl
 export POST_GLOBAL_PLACE_TCL = $(KVA_ROOT)/flow/scripts/connect_supplies.tcl
+export PRE_RESIZE_TCL = $(KVA_ROOT)/flow/scripts/top_buses.tcl
 export POST_RESIZE_TCL = $(KVA_ROOT)/flow/scripts/top_snap.tcl
 export POST_DETAIL_PLACE_TCL = $(KVA_ROOT)/flow/scripts/connect_supplies.tcl
 export HOLD_SLACK_MARGIN = 20

@@ -1,7 +1,9 @@
 # kva_top partition placement
 
-# Two columns of four partitions, stacked flush with the north edge of the
-# core above the south strip, with the spine between the columns. The west
+# Two columns of four partitions, stacked from the north edge of the core
+# down to the south strip, with the spine between the columns and a plain
+# channel between rows. The read buses rise on M7 over their own column, and
+# their repeaters stand in the channels, one row of partitions apart. The west
 # column is the partition as drawn (R0, spine edge east); the east column is
 # mirrored (MY) so that its pins face west. From south to north the west
 # column serves PC3, PC2, PC1 and PC0 and the east column PC4 to PC7, so that
@@ -27,9 +29,13 @@ set master [[ord::get_db] findMaster kva_part]
 set width [expr {double([$master getWidth]) / $dbu}]
 set height [expr {double([$master getHeight]) / $dbu}]
 
+# Keep the channel a whole number of 2.16 um, like the partition, so that
+# every copy keeps its pins on the tracks.
+set channel 6.48
+
 foreach k {0 1 2 3 4 5 6 7} {
     set row [expr {$k < 4 ? 3 - $k : $k - 4}]
-    set y [expr {$core_north - (4 - $row) * $height}]
+    set y [expr {$core_north - (4 - $row) * $height - (3 - $row) * $channel}]
     if {$k < 4} {
         place_macro -macro_name u_pc$k -location [list $core_west $y] -orientation R0 -exact
     } else {

@@ -4,8 +4,8 @@
 # long nets, and 5,306 of them landed over the partitions, where there are
 # no rows. Legalization then searched for one site at a time across the die
 # and did not finish in two hours (run top-place-9). Move each such cell to
-# the nearest edge of the spine or the south strip first, so that
-# legalization only spreads them locally.
+# the nearest open edge first (the spine, the channel above or below, or
+# the strip), so that legalization only spreads them locally.
 global_connect
 
 set block [ord::get_db_block]
@@ -17,10 +17,9 @@ foreach inst [$block getInsts] {
     }
 }
 set margin [expr {round(1.0 * $dbu)}]
-set strip_top [[$block getCoreArea] yMax]
+set core_north [[$block getCoreArea] yMax]
 set spine_middle 0
 foreach box $boxes {
-    set strip_top [expr {min($strip_top, [$box yMin])}]
     set spine_middle [expr {$spine_middle + ([$box xMin] + [$box xMax]) / 2}]
 }
 set spine_middle [expr {$spine_middle / [llength $boxes]}]
@@ -36,23 +35,28 @@ foreach inst [$block getInsts] {
             continue
         }
 
-        # The open sides are the spine side of the column and the strip.
+        # Open edges: the column's spine side, the channel or strip below,
+        # and the channel above unless the row is the top one.
         if {[$box xMax] <= $spine_middle} {
             set side_x [expr {[$box xMax] + $margin}]
         } else {
             set side_x [expr {[$box xMin] - $margin - [$master getWidth]}]
         }
-        set strip_y [expr {$strip_top - $margin - [$master getHeight]}]
-        if {abs($side_x - $x) <= abs($y - $strip_y)} {
-            $inst setLocation $side_x $y
-        } else {
-            $inst setLocation $x $strip_y
+        set below_y [expr {[$box yMin] - $margin - [$master getHeight]}]
+        set above_y [expr {[$box yMax] + $margin}]
+        set best [list [expr {abs($side_x - $x)}] $side_x $y]
+        if {abs($y - $below_y) < [lindex $best 0]} {
+            set best [list [expr {abs($y - $below_y)}] $x $below_y]
         }
+        if {$above_y + [$master getHeight] < $core_north - $margin && abs($above_y - $y) < [lindex $best 0]} {
+            set best [list [expr {abs($above_y - $y)}] $x $above_y]
+        }
+        $inst setLocation [lindex $best 1] [lindex $best 2]
         incr moved
         break
     }
 }
-puts "top_snap: moved $moved cells from over the partitions to the spine or the strip"
+puts "top_snap: moved $moved cells from over the partitions to the spine, a channel or the strip"
 
 # Release the regions. Global placement has put each group inside its
 # region, and legalization with the regions in place took more than 40
