@@ -147,7 +147,17 @@ if {[dict size $taps]} {
     line [format "%-22s %9s %9s %9s %9s %12s" group registers "min ps" "mean ps" "max ps" "mean-target"]
     set all {}
     set groups {}
-    foreach name [concat [lmap name [lsort [dict keys $taps]] {string cat station_$name}] strip] {
+    set zones {}
+    foreach net [$block getNets] {
+        if {[regexp {^clk_(strip_\d+)$} [$net getName] -> zone]} {
+            lappend zones $zone
+        }
+    }
+    set zones [lsort $zones]
+    if {![llength $zones]} {
+        fail "no strip zone roots (clk_strip_N)"
+    }
+    foreach name [concat [lmap name [lsort [dict keys $taps]] {string cat station_$name}] $zones] {
         lappend groups $name ${name}_gates
     }
     foreach group $groups {

@@ -226,16 +226,22 @@ foreach entry $pins {
     }
 }
 
-# Choose a tree by place, the south strip's below the partitions and else
-# the nearest tap's
+# Choose a tree by place, one of four zones of the south strip below the
+# partitions and else the nearest tap's. The zones keep each leaf tree
+# within about 100 um, and a clock gate whose registers span two zones is
+# copied into each.
 set ::kva_strip_top 1e30
 foreach inst $partitions {
     set ::kva_strip_top [expr {min($::kva_strip_top, double([[$inst getBBox] yMin]) / $::kva_dbu)}]
 }
+set ::kva_strip_zones 4
+set ::kva_strip_west [expr {double([[$::kva_block getCoreArea] xMin]) / $::kva_dbu}]
+set ::kva_zone_width [expr {double([[$::kva_block getCoreArea] dx]) / $::kva_dbu / $::kva_strip_zones}]
 set ::kva_taps $pins
 proc kva_tree {x y} {
     if {$y < $::kva_strip_top} {
-        return strip
+        set zone [expr {int(($x - $::kva_strip_west) / $::kva_zone_width)}]
+        return strip_[expr {max(0, min($zone, $::kva_strip_zones - 1))}]
     }
     set nearest ""
     set nearest_distance 1e30
@@ -344,8 +350,8 @@ foreach iterm [$clock_net getITerms] {
         incr kept
         continue
     }
-    if {$tree eq "strip"} {
-        lappend strip_sinks $iterm
+    if {[string match strip_* $tree]} {
+        dict lappend strip_sinks $tree $iterm
     } else {
         dict lappend station_sinks $tree $iterm
     }
@@ -355,7 +361,9 @@ foreach entry $pins {
     set name [lindex $entry 0]
     puts [format "top_htree: %s tree, %d sinks" $name [llength [dict get $station_sinks $name]]]
 }
-puts "top_htree: south strip tree, [llength $strip_sinks] sinks"
+dict for {zone sinks} $strip_sinks {
+    puts "top_htree: south strip tree $zone, [llength $sinks] sinks"
+}
 puts "top_htree: $kept station sinks on their own partition's tree, $moved on another tree"
 
 # Draw the H-tree. A root buffer sits over the clk pin, repeaters run up the
@@ -386,19 +394,27 @@ set center [kva_htree_net clk_htree_center]
 kva_buffer clkbuf_htree_center $::kva_htree_buffer $input $center $spine_x $center_y
 
 # Return branch from the middle back down to the south strip, beside the
-# trunk, with as many buffers as a tap's path below the trunk. The strip's
-# tree then starts as late as the taps at every corner. Taken off the root,
-# the strip needed about 220 ps of delay stages, whose cells speed up at
-# the fast corner by far more than the H-tree's wire, and the strip then
-# clocked 60 ps ahead of the stations there.
+# trunk, then one level across the strip to the middle of each half, with
+# as many buffers as a tap's path below the trunk. The strip's trees then
+# start as late as the taps at every corner. Taken off the root, the strip
+# needed about 220 ps of delay stages, whose cells speed up at the fast
+# corner by far more than the H-tree's wire, and the strip then clocked
+# 60 ps ahead of the stations there.
 set strip_y [expr {$root_y + 4.0}]
 set return_x [expr {$spine_x + $::env(KVA_TAP_OFFSET)}]
 set return_net $input
-for {set level 0} {$level < 4} {incr level} {
+for {set level 0} {$level < 3} {incr level} {
     set output [kva_htree_net clk_htree_return_$level]
     kva_buffer clkbuf_htree_return_$level $::kva_htree_buffer $return_net $output \
-        $return_x [expr {$center_y - $level * ($center_y - $strip_y) / 4}]
+        $return_x [expr {$center_y - $level * ($center_y - $strip_y) / 3}]
     set return_net $output
+}
+set half_nets {}
+for {set half 0} {$half < 2} {incr half} {
+    set output [kva_htree_net clk_htree_strip_$half]
+    set half_x [expr {$::kva_strip_west + (2 * $half + 1) * $::kva_strip_zones * $::kva_zone_width / 4}]
+    kva_buffer clkbuf_htree_strip_$half $::kva_htree_buffer $return_net $output $half_x $strip_y
+    lappend half_nets $output
 }
 
 # Tap buffers sit beside the pins, clear of the partitions' halos.
@@ -486,7 +502,15 @@ foreach entry $pins {
     lappend leaf_roots {*}[kva_group station_$name [dict get $tap_nets $name] [dict get $station_sinks $name] \
         [expr {$pin_x + $side * 2 * $tap_offset}] $pin_y]
 }
-lappend leaf_roots {*}[kva_group strip $return_net $strip_sinks $return_x $strip_y]
+# Each strip zone's head sits amid its registers, fed from its half.
+dict for {zone sinks} $strip_sinks {
+    set index [string range $zone 6 end]
+    set half_net [lindex $half_nets [expr {2 * $index / $::kva_strip_zones}]]
+    set xs [lmap sink $sinks {lindex [kva_location [$sink getInst]] 0}]
+    set ys [lmap sink $sinks {lindex [kva_location [$sink getInst]] 1}]
+    lappend leaf_roots {*}[kva_group $zone $half_net $sinks \
+        [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}] [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]]
+}
 
 # List the gated nets as roots too, or they get no tree
 set gated {}
