@@ -51,6 +51,13 @@ top-place-10   kva_top   placement (e)          n/a        n/a           n/a    
 top-place-11   kva_top   detailed placement     -364.9     -5,844        +1.6       n/a        n/a    7,577 um2    kva_top placement
 top-cts-1      kva_top   clock tree             -350.3     -7,504        -71.7      n/a        n/a    8,778 um2    kva_top clock tree
 top-grt-1      kva_top   global routing (e)     n/a        n/a           n/a        10,372     n/a    8,778 um2    kva_top clock tree
+top-place-12   kva_top   detailed placement     -181.7     -7,991        +1.7       n/a        n/a    7,559 um2    kva_top channels
+top-place-13   kva_top   detailed placement     -1,764.9   -300,928      -8.4       n/a        n/a    7,535 um2    kva_top channels
+top-place-14   kva_top   detailed placement     -180.5     -8,204        +1.7       n/a        n/a    7,703 um2    kva_top channels
+part-route-9   kva_part  detailed routing (g)   +10.5      0             -5.4       0          10     n/a          kva_top channels
+top-cts-2      kva_top   clock tree             -134.9     -2,402        -49.3      n/a        n/a    8,925 um2    kva_top channels
+top-cts-3      kva_top   clock tree (failed)    n/a        n/a           n/a        n/a        n/a    n/a          kva_top channels
+top-grt-2      kva_top   global routing         -84.0      -220          -64.9      0          n/a    9,040 um2    kva_top channels
 =============  ========  =====================  =========  ============  =========  =========  =====  ===========  ============================
 
 The cell area leaves out the macros, taps and, at the top, the partitions. Run *part-repair-1*
@@ -67,6 +74,7 @@ GPL-0307). Run *part-route-4* is timed on extracted parasitics; its DRC count is
 fifth and last pass allowed to it. Run *part-route-8* is timed on extracted parasitics and its DRC
 count is after its sixth and last pass; it reuses the clock tree and global route of run
 *part-route-7*. The top's cell area at global placement includes the placer's inflation.
+(g) Timed on extracted parasitics after the 20th pass; its timing ECO crashed, see the record.
 
 Cell counts at synthesis
 ------------------------
