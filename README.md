@@ -5,11 +5,11 @@ serves eight pseudo-channels. The top level (`kva_top`) holds eight identical ha
 (`kva_part`), each of which streams FP8 keys and values from its own pseudo-channel through 32
 multiply lanes, turns scores into base-2 softmax weights and accumulates 32-bit fixed-point partial
 outputs. The top broadcasts the query, merges the eight partial results of each head by shift and
-add and returns BF16 results. It is about 490,000 cells as placed and routed (eight partitions of
-54,358 in run part-route-8 and 55,290 at the top in run top-place-11) and 24 SRAMs, about
+add and returns BF16 results. It is about 500,000 cells as placed and routed (eight partitions of
+54,358 in run part-route-8 and 68,058 at the top in run top-grt-2) and 24 SRAMs, about
 twice the planned 225,000 cells.
 
-![kva_part at global route, SRAMs on the west edge (run part-route-7)](runs/kva_part_sram_pins.png)
+![kva_top after placement: eight partitions, the spine, the channels and the south strip (run top-place-14)](runs/kva_top_place14.png)
 
 The specification is [doc/spec.rst](doc/spec.rst), the ports and registers are in
 [doc/interface.rst](doc/interface.rst), the review table is in
@@ -30,13 +30,14 @@ coverage, mutants and the rest) and leaves routing, DRC, LVS, slack and electric
 or around those pins. The ECO stage (`make part-eco`) has not yet run on a routed database.
 Its figures are in `runs/signoff.csv`, written by `signoff run --record`.
 
-`kva_top` has its first legal placement, with the merge in the south strip and the stations in
-the spine (run top-place-11), but no routing or GDS yet. Its setup at SS on the
-placed views misses by 364.9 ps on scan-input paths across the die. Its H-tree is built (run
-top-cts-1): tap skew is 1.2 ps at SS and 0.9 ps at FF on estimated wires, but the skew through
-the hierarchy (235.8 ps), the latest register (650.1 ps) and hold buffers (10.3%) miss. Its
-first global route overflowed in the spine, where the read buses meet the stations, and was
-stopped (run top-grt-1). Its gate-level simulation of the
+`kva_top` is placed with 6.48 um channels between the partition rows, where each bus gets one
+repeater a channel on its way north (run top-place-14), and its global route converged with no
+overflow (run top-grt-2: setup -84.0 ps at SS and hold -64.9 ps at FF on global-route parasitics).
+Its H-tree holds the eight taps within 0.5 ps at SS and FF on estimated wires (run top-cts-2), but
+the skew through the hierarchy (217.7 ps), the latest register (640.6 ps, the strip's clock gates)
+and the hold buffers (9.90%) miss. Its detailed route (run top-route-1) runs two passes only,
+because a full route did not fit in the time of this run, so its layout will not be clean.
+Its gate-level simulation of the
 synthesized netlist passes from every start; the layout checks cannot run.
 
 RTL freeze is declared at this commit. The last changes were each named by a failing check: the
@@ -56,15 +57,15 @@ which the floorplan's 6,190.0 um2 of cells (scan flops included) and 3,473.4 um2
 | partition cells at synthesis | about 26,000 (planned), at most 78,000 | 48,748 | sign-off `size`, part-route-8 |
 | top cells at synthesis, partitions aside | about 17,000 (planned), at most 51,000 | 42,559 | sign-off `size` |
 | partition utilization | 53% | 52.90% with scan flops | `scripts/check_utilization.tcl`, part-route-8 |
-| plain channels between partitions | at most 12 um | 0 um (rows abut) on the previous floorplan; top not yet re-measured | `scripts/check_channels.tcl` |
-| SLVT share at each level | at most 32% | partition 0.32% routed, top 0% at global placement | part-route-8, top-place-3 |
-| hold-buffer area at each level | under 8% of cell area | partition 5.42% routed; top 10.32% after its tree (miss) | part-route-8, top-cts-1 |
+| plain channels between partitions | at most 12 um | 6.48 um by construction (top-place-14); not measured on a final database | `scripts/check_channels.tcl` |
+| SLVT share at each level | at most 32% | partition 0.32% routed, top 1.1% after global routing | part-route-8, top-grt-2 |
+| hold-buffer area at each level | under 8% of cell area | partition 5.42% routed; top 9.90% after global routing (miss) | part-route-8, top-grt-2 |
 | read latency, pin to farthest partition's first register | at most 5 cycles | 3 cycles on every channel, on the previous floorplan's netlists | `scripts/check_read_latency.tcl` |
-| H-tree tap skew at SS and FF | at most 15 ps | 1.2 ps at SS, 0.9 ps at FF, on estimated wires | top-cts-1, `flow/scripts/report_tap_skew.tcl` |
-| core skew, insertion delay | 100 ps, 595 ps | 235.8 ps and 414 to 650 ps at SS through the hierarchy, on estimated wires (miss, the strip's gated trees); partition alone 116.3 ps | top-cts-1, part-route-8 |
+| H-tree tap skew at SS and FF | at most 15 ps | 0.5 ps at SS, 0.5 ps at FF, on estimated wires | top-cts-2, `flow/scripts/report_tap_skew.tcl` |
+| core skew, insertion delay | 100 ps, 595 ps | 217.7 ps and 423 to 641 ps at SS through the hierarchy, on estimated wires (miss, the strip's gated trees); partition alone 116.3 ps | top-cts-2, part-route-8 |
 | partition setup and hold, extracted, `func` | no negative slack | setup -46.2 ps (SS), hold +9.4 ps (FF), +8.3 ps (SS) | part-route-8 |
 | partition detailed route | no marker | 242 markers after six passes, all at the SRAM write-data pins | part-route-8 |
-| `kva_top` setup at SS, detailed placement | none set for this stage | WNS -364.9 ps (scan inputs to the east partitions), hold +1.6 ps at FF | top-place-11 |
+| `kva_top` setup at SS, global route | none set for this stage | WNS -84.0 ps, hold -64.9 ps at FF, 0 overflow | top-grt-2 |
 | static IR drop | 1.0% partition, 2.0% top | partition 0.26% (1.8 mV); top not run | sign-off `ir`, part-route-8 |
 | setup and hold in `func` and `shift` at SS, TT and FF, extracted | no negative slack | partition setup -46.2 ps (15 endpoints, SS), hold -0.1 ps (one port input, SS); top not run | sign-off `slack`, part-route-8 |
 | scan shift through every chain | every bit | partition 4 chains pass on the final netlist (part-route-8); top 41 chains pass on the previous floorplan's netlists | `scripts/scan_shift_sim.py` |
