@@ -96,9 +96,10 @@ read-beat port registers (``u_rd_in/port_data``). The timing ECO then inserted 1
 and re-routed the whole block, and the router stopped with a segmentation fault after reporting
 broken connections around the moved cells (``checkConnectivity break``). The ECO now keeps every
 unchanged cell locked, removes the wires only of the nets that a new, resized or moved cell
-touches, and routes them incrementally. The database of run *part-route-9* was lost when a changed
-check script made its stages run again, so the partition is being routed once more with the same
-inputs.
+touches, and routes them incrementally. That version has not run yet. The database of run
+*part-route-9* was lost when a changed check script made its stages run again. A second route
+with the same inputs (run *part-route-10*) reached 92 markers after ten passes, the same course
+as before, and was stopped to free its cores for the top.
 
 Detailed route
 --------------

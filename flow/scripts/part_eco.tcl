@@ -2,9 +2,8 @@
 
 # Reads the router's database KVA_ECO_IN, times it on extracted parasitics
 # and writes KVA_ECO_OUT. Where setup or hold fails at either corner, the
-# failing endpoints are repaired on the global-route estimate, the new cells
-# are legalized and the block is routed again. The kit's router starts from
-# the guides, so the second route is a full one.
+# failing endpoints are repaired, the new cells are legalized and the nets
+# that they touch are routed again.
 source [file join [file dirname [info script]] kva_libs.tcl]
 read_db $::env(KVA_ECO_IN)
 source [file join [file dirname [info script]] grt_prepare.tcl]
@@ -41,18 +40,64 @@ if {$before >= 0} {
 report_checks -path_delay max -group_path_count 5 -format end
 report_checks -path_delay min -group_path_count 5 -format end
 
-# repair on the global-route estimate
+# Repair on the extracted parasitics, in an incremental global route. A full
+# route after the repair crashed the router on broken connections around the
+# moved cells (run part-route-9), so the unchanged cells stay locked and only
+# the nets whose pins changed lose their wires.
+set before_cells [dict create]
+foreach inst [[ord::get_db_block] getInsts] {
+    dict set before_cells [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+}
 remove_fillers
-global_route -allow_congestion
-estimate_parasitics -global_routing
+global_route -start_incremental -allow_congestion
 repair_timing -setup -setup_margin 5 -skip_pin_swap
 repair_timing -hold -hold_margin 5 -allow_setup_violations
+
+# legalize the new and resized cells only
+set block [ord::get_db_block]
+set locked {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $before_cells $name] && [$inst getPlacementStatus] eq "PLACED" &&
+            [lindex [dict get $before_cells $name] 0] eq [[$inst getMaster] getName]} {
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
+    }
+}
 detailed_placement
+foreach inst $locked {
+    $inst setPlacementStatus PLACED
+}
 check_placement -verbose
 global_connect
 
-# route the block again and fill it
-global_route -allow_congestion
+# take the wires off every net with a new, resized or moved cell on it
+set touched [dict create]
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $before_cells $name] && [dict get $before_cells $name] eq
+            [list [[$inst getMaster] getName] [$inst getLocation]]} {
+        continue
+    }
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && ![$net isSpecial]} {
+            dict set touched $net 1
+        }
+    }
+}
+set cleared 0
+foreach net [dict keys $touched] {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+        incr cleared
+    }
+}
+puts "part_eco: [dict size $touched] nets touched, $cleared wires removed"
+
+# route the touched nets again and fill the block
+global_route -end_incremental -allow_congestion
 detailed_route -droute_end_iter $::env(KVA_ROUTE_ITERATIONS) -verbose 1 \
     -output_drc [file join $::env(KVA_ECO_DIR) eco_route_drc.rpt]
 set fillers {}
