@@ -58,6 +58,8 @@ part-route-9   kva_part  detailed routing (g)   +10.5      0             -5.4   
 top-cts-2      kva_top   clock tree             -134.9     -2,402        -49.3      n/a        n/a    8,925 um2    kva_top channels
 top-cts-3      kva_top   clock tree (failed)    n/a        n/a           n/a        n/a        n/a    n/a          kva_top channels
 top-grt-2      kva_top   global routing         -84.0      -220          -64.9      0          n/a    9,040 um2    kva_top channels
+part-route-10  kva_part  detailed routing (e)   n/a        n/a           n/a        0          92     n/a          kva_top channels
+top-route-1    kva_top   final, GDS (h)         -139.3     -3,056        -48.0      0          26,479 9,040 um2    kva_top channels
 =============  ========  =====================  =========  ============  =========  =========  =====  ===========  ============================
 
 The cell area leaves out the macros, taps and, at the top, the partitions. Run *part-repair-1*
@@ -75,6 +77,7 @@ fifth and last pass allowed to it. Run *part-route-8* is timed on extracted para
 count is after its sixth and last pass; it reuses the clock tree and global route of run
 *part-route-7*. The top's cell area at global placement includes the placer's inflation.
 (g) Timed on extracted parasitics after the 20th pass; its timing ECO crashed, see the record.
+(h) Three passes only, then the final database and GDS; timed on extracted parasitics.
 
 Cell counts at synthesis
 ------------------------

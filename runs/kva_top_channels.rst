@@ -106,12 +106,47 @@ Detailed route
 
 A detailed route of *top-grt-2* with 20 passes had reached 60% of its first pass after 23
 minutes on 7 threads, with 26,317 markers, so 20 passes could not end within the time left for
-this run. It was stopped and started again with two passes (run *top-route-1*). It runs the
-flow's route step on the database of *top-grt-2* directly, because the tree's scripts changed
-after *top-cts-2* (the change of run *top-cts-3*, taken out again), and the stage runner would
-otherwise have built the tree again.
+this run. It was stopped and started again with the passes 0 to 2 only (run *top-route-1*). It
+runs the flow's route step on the database of *top-grt-2* directly, because the tree's scripts
+changed after *top-cts-2* (the change of run *top-cts-3*, taken out again), and the stage runner
+would otherwise have built the tree again.
+
+=====  ========  ==========
+pass   markers   minutes
+=====  ========  ==========
+0      52,928    about 40
+1      27,038    about 47
+2      26,479    27
+=====  ========  ==========
+
+The markers after the third pass, by layer::
+
+    Viol/Layer          M1     M2     V2     M3     V3     M4     V4     M5     V5     M6     V6     M7
+    Metal Spacing       80    571      0   2492      0    529      0    264      0     63      0     23
+    Short                0   1866    168   2111     48   1244     55    597     10    162     15     55
+    eolKeepOut           0   2484      0   3103      0   3888      0   1393      0    299      0     69
+
+Of the 25,243 markers in the router's report, 24,026 lie in the south strip, 1,092 in the spine,
+108 in the channels and 17 over the partitions. The buses over the partitions routed nearly
+clean. The strip holds the merge, the stations, the register port and most of the 12,276 hold
+buffers, under the 2,630 pins of the south edge, and that is where the next work lies: fewer hold
+buffers on the read-beat inputs (see above), and a strip that the router can finish.
+
+The flow's final stage then wrote the database, its SPEF and the assembled GDS (192.8 MB, with
+the routed partition of run *part-route-8* in each of the eight copies). On extracted parasitics::
+
+    cells 68058, area 9039.9 um2, RVT 45144, LVT 22166, SLVT 748 (1.1%)
+    hold buffers 12276, 894.9 um2 (9.90% of cell area)
+    setup slow: WNS -139.3 ps, TNS -3055.6 ps
+    hold  fast: WNS -48.0 ps, TNS -1969.7 ps
+    clock clk slow: 9657 registers, insertion 303.6 to 614.3 ps, spread 310.7 ps
+
+These figures come from wires with 26,479 markers, so they are estimates of a layout that is not
+yet legal.
 
 What was not run
 ----------------
 
-The results of run *top-route-1* are in the run table once it ends.
+A route of the top with more than three passes, and the top's full sign-off run. The project's
+own checks (tap skew, scan shift, reset simulation, flat timing) have not run on this final
+database.

@@ -35,10 +35,13 @@ repeater a channel on its way north (run top-place-14), and its global route con
 overflow (run top-grt-2: setup -84.0 ps at SS and hold -64.9 ps at FF on global-route parasitics).
 Its H-tree holds the eight taps within 0.5 ps at SS and FF on estimated wires (run top-cts-2), but
 the skew through the hierarchy (217.7 ps), the latest register (640.6 ps, the strip's clock gates)
-and the hold buffers (9.90%) miss. Its detailed route (run top-route-1) runs two passes only,
-because a full route did not fit in the time of this run, so its layout will not be clean.
+and the hold buffers (9.90%) miss. Its detailed route (run top-route-1) ran three passes only,
+because a full route did not fit in the time of the run, and left 26,479 router markers, 95% of
+them in the south strip. The final database and the assembled GDS with the eight partitions
+exist, with setup -139.3 ps at SS and hold -48.0 ps at FF on extracted parasitics of that
+unfinished layout. The top's sign-off run has not run on it.
 Its gate-level simulation of the
-synthesized netlist passes from every start; the layout checks cannot run.
+synthesized netlist passes from every start.
 
 RTL freeze is declared at this commit. The last changes were each named by a failing check: the
 partition's `po_last` gets a reset (`scripts/reset_x_sim.py`), the read-request sequencer's
@@ -65,9 +68,10 @@ which the floorplan's 6,190.0 um2 of cells (scan flops included) and 3,473.4 um2
 | core skew, insertion delay | 100 ps, 595 ps | 217.7 ps and 423 to 641 ps at SS through the hierarchy, on estimated wires (miss, the strip's gated trees); partition alone 116.3 ps | top-cts-2, part-route-8 |
 | partition setup and hold, extracted, `func` | no negative slack | setup -46.2 ps (SS), hold +9.4 ps (FF), +8.3 ps (SS) | part-route-8 |
 | partition detailed route | no marker | 242 markers after six passes, all at the SRAM write-data pins | part-route-8 |
-| `kva_top` setup at SS, global route | none set for this stage | WNS -84.0 ps, hold -64.9 ps at FF, 0 overflow | top-grt-2 |
+| `kva_top` global route | no overflow | 0 overflow, setup -84.0 ps at SS, hold -64.9 ps at FF | top-grt-2 |
+| `kva_top` detailed route | no marker | 26,479 markers after three passes (miss), 95% in the south strip | top-route-1 |
 | static IR drop | 1.0% partition, 2.0% top | partition 0.26% (1.8 mV); top not run | sign-off `ir`, part-route-8 |
-| setup and hold in `func` and `shift` at SS, TT and FF, extracted | no negative slack | partition setup -46.2 ps (15 endpoints, SS), hold -0.1 ps (one port input, SS); top not run | sign-off `slack`, part-route-8 |
+| setup and hold in `func` and `shift` at SS, TT and FF, extracted | no negative slack | partition setup -46.2 ps (15 endpoints, SS), hold -0.1 ps (one port input, SS); top not run by sign-off (flow: -139.3 ps, hold -48.0 ps at FF, top-route-1) | sign-off `slack`, part-route-8 |
 | scan shift through every chain | every bit | partition 4 chains pass on the final netlist (part-route-8); top 41 chains pass on the previous floorplan's netlists | `scripts/scan_shift_sim.py` |
 | no control output unknown after reset | none | partition passes on the final netlist (part-route-8); top passes on the previous floorplan's netlists | `scripts/reset_x_sim.py` |
 
