@@ -144,6 +144,22 @@ the routed partition of run *part-route-8* in each of the eight copies). On extr
 These figures come from wires with 26,479 markers, so they are estimates of a layout that is not
 yet legal.
 
+The sign-off command's timing group (``signoff run signoff/kva_top.toml --only timing``) then ran on
+this database with the partition's views of run *part-route-8*. It passed the parasitics and
+corner checks and left these open:
+
+=====================  ==========================================================================
+check                  figure
+=====================  ==========================================================================
+setup, func, SS        -74.2 ps, ``u_merge/element[0]`` to ``u_merge/s1_pair``, 99 endpoints
+output setup, SS       -204.3 ps, ``u_pc7/scan_out[3]`` to ``scan_out[31]``
+hold, FF               -88.5 ps, ``pc3_rd_data[134]`` to its south station, 1,429 endpoints
+slew, SS               626 pins over 320 ps, worst 508.7 ps at a spine station behind a channel
+                       repeater
+=====================  ==========================================================================
+
+The rest of the group had not ended when this record was written.
+
 What was not run
 ----------------
 

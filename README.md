@@ -39,7 +39,8 @@ and the hold buffers (9.90%) miss. Its detailed route (run top-route-1) ran thre
 because a full route did not fit in the time of the run, and left 26,479 router markers, 95% of
 them in the south strip. The final database and the assembled GDS with the eight partitions
 exist, with setup -139.3 ps at SS and hold -48.0 ps at FF on extracted parasitics of that
-unfinished layout. The top's sign-off run has not run on it.
+unfinished layout. Only the sign-off command's timing group has run on it (setup -74.2 ps at SS,
+hold -88.5 ps at FF on the read-beat inputs).
 Its gate-level simulation of the
 synthesized netlist passes from every start.
 
@@ -71,7 +72,7 @@ which the floorplan's 6,190.0 um2 of cells (scan flops included) and 3,473.4 um2
 | `kva_top` global route | no overflow | 0 overflow, setup -84.0 ps at SS, hold -64.9 ps at FF | top-grt-2 |
 | `kva_top` detailed route | no marker | 26,479 markers after three passes (miss), 95% in the south strip | top-route-1 |
 | static IR drop | 1.0% partition, 2.0% top | partition 0.26% (1.8 mV); top not run | sign-off `ir`, part-route-8 |
-| setup and hold in `func` and `shift` at SS, TT and FF, extracted | no negative slack | partition setup -46.2 ps (15 endpoints, SS), hold -0.1 ps (one port input, SS); top not run by sign-off (flow: -139.3 ps, hold -48.0 ps at FF, top-route-1) | sign-off `slack`, part-route-8 |
+| setup and hold in `func` and `shift` at SS, TT and FF, extracted | no negative slack | partition setup -46.2 ps (15 endpoints, SS), hold -0.1 ps (one port input, SS); top setup -74.2 ps (SS), hold -88.5 ps (FF) on an unfinished route, sign-off `--only timing` on top-route-1 | sign-off `slack`, part-route-8 |
 | scan shift through every chain | every bit | partition 4 chains pass on the final netlist (part-route-8); top 41 chains pass on the previous floorplan's netlists | `scripts/scan_shift_sim.py` |
 | no control output unknown after reset | none | partition passes on the final netlist (part-route-8); top passes on the previous floorplan's netlists | `scripts/reset_x_sim.py` |
 
