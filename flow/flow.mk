@@ -54,7 +54,7 @@ KVA_TOP_DEPS ?= part-views-placed
 
 # Stages that run a recipe of several steps call this file again, so the
 # settings travel in the environment.
-export KVA_BUILD KVA_THREADS KVA_CPUS KVA_PART_RTL KVA_TOP_RTL KVA_VIEWS KVA_PLACE_VIEWS KVA_TOP_DEPS
+export KVA_BUILD KVA_THREADS KVA_CPUS KVA_ROUTE_ITERATIONS KVA_TOP_ROUTE_ITERATIONS KVA_PART_RTL KVA_TOP_RTL KVA_VIEWS KVA_PLACE_VIEWS KVA_TOP_DEPS
 export KVA_PART_DIE KVA_PART_CORE KVA_TOP_DIE KVA_TOP_CORE
 
 KVA_RUN_STAGE := $(KVA_FLOW)/stage.sh
@@ -231,6 +231,15 @@ kva-part-cts-run:
 	KVA_ODB=$(KVA_PART_RESULTS)/4_cts.odb KVA_PARASITICS=placement \
 	    KVA_REPORT=$(KVA_PART_WORK)/reports/timing_cts.log $(KVA_PART_REPORT_STAGE)
 
+# kva_part abstract after the clock tree, on estimated parasitics. With
+# these as KVA_VIEWS the top's tree can be built while the partition routes.
+.PHONY: part-views-cts
+part-views-cts: part-cts
+	$(KVA_RUN_STAGE) $(KVA_PART_STAMPS)/views_cts.key $(KVA_PART_STAMPS)/cts.key \
+	    $(KVA_FLOW)/scripts/write_views.tcl $(KVA_FLOW)/scripts/kva_libs.tcl "=corners=$(KVA_VIEW_CORNERS)" -- \
+	    env KVA_TREE=1 $(MAKE) -f $(KVA_FLOW)/flow.mk kva-part-views-run \
+	    KVA_VIEW_ODB=$(KVA_PART_RESULTS)/4_cts.odb KVA_VIEW_SPEF= KVA_VIEW_DIR=$(KVA_PART_WORK)/views_cts
+
 # kva_part global routing with incremental repair
 part-grt: part-cts
 	$(KVA_RUN_STAGE) $(KVA_PART_STAMPS)/grt.key $(KVA_PART_STAMPS)/cts.key \
@@ -365,10 +374,18 @@ kva-top-grt-run:
 	KVA_ODB=$(KVA_TOP_RESULTS)/5_1_grt.odb KVA_PARASITICS=global_routing \
 	    KVA_REPORT=$(KVA_TOP_WORK)/reports/timing_grt.log $(KVA_TOP_REPORT_STAGE)
 
-# kva_top detailed routing and filler cells
+# kva_top detailed routing and filler cells. The top's pass count is set
+# apart from the partition's, so that a shorter top route leaves the
+# partition's stages as they are.
+KVA_TOP_ROUTE_ITERATIONS ?= $(KVA_ROUTE_ITERATIONS)
+
 top-route: top-grt
-	$(KVA_RUN_STAGE) $(KVA_TOP_STAMPS)/route.key $(KVA_TOP_STAMPS)/grt.key "=iterations=$(KVA_ROUTE_ITERATIONS)" -- \
-	    $(KVA_ORFS_TOP_BACKEND) DONT_USE_CELLS="$(KVA_DONT_USE)" DETAILED_ROUTE_END_ITERATION=$(KVA_ROUTE_ITERATIONS) \
+	$(KVA_RUN_STAGE) $(KVA_TOP_STAMPS)/route.key $(KVA_TOP_STAMPS)/grt.key "=iterations=$(KVA_TOP_ROUTE_ITERATIONS)" -- \
+	    $(MAKE) -f $(KVA_FLOW)/flow.mk kva-top-route-run
+
+.PHONY: kva-top-route-run
+kva-top-route-run:
+	$(KVA_ORFS_TOP_BACKEND) DONT_USE_CELLS="$(KVA_DONT_USE)" DETAILED_ROUTE_END_ITERATION=$(KVA_TOP_ROUTE_ITERATIONS) \
 	    do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 
 # kva_top final database and assembled GDS, then timing on extracted

@@ -7,9 +7,11 @@
 source [file join [file dirname [info script]] kva_libs.tcl]
 read_db $::env(KVA_ODB)
 
-# A routed partition has its tree and extracted parasitics.
+# A routed partition has its tree and extracted parasitics. One read after
+# the tree (KVA_TREE) has its tree and estimated parasitics.
 set routed [expr {[info exists ::env(KVA_SPEF)] && $::env(KVA_SPEF) ne ""}]
-if {$routed} {
+set tree [expr {$routed || ([info exists ::env(KVA_TREE)] && $::env(KVA_TREE) eq "1")}]
+if {$tree} {
     set ::clock_tree_built 1
 }
 
@@ -31,6 +33,9 @@ if {$routed} {
     read_spef $::env(KVA_SPEF)
 } else {
     source $::env(FLOW_HOME)/platforms/asap7/setRC.tcl
+    if {$tree} {
+        set_wire_rc -clock -layer M5
+    }
     estimate_parasitics -placement
 }
 set_clock_latency -source 0 [all_clocks]
