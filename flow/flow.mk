@@ -52,6 +52,11 @@ KVA_PLACE_VIEWS ?= $(KVA_PART_WORK)/views_placed
 # The top waits for the partition's views unless given views of its own.
 KVA_TOP_DEPS ?= part-views-placed
 
+# Detailed-route passes. The top's count is set apart from the partition's,
+# so that a shorter top route leaves the partition's stages as they are.
+KVA_ROUTE_ITERATIONS ?= 20
+KVA_TOP_ROUTE_ITERATIONS ?= $(KVA_ROUTE_ITERATIONS)
+
 # Stages that run a recipe of several steps call this file again, so the
 # settings travel in the environment.
 export KVA_BUILD KVA_THREADS KVA_CPUS KVA_ROUTE_ITERATIONS KVA_TOP_ROUTE_ITERATIONS KVA_PART_RTL KVA_TOP_RTL KVA_VIEWS KVA_PLACE_VIEWS KVA_TOP_DEPS
@@ -254,8 +259,6 @@ kva-part-grt-run:
 	    KVA_REPORT=$(KVA_PART_WORK)/reports/timing_grt.log $(KVA_PART_REPORT_STAGE)
 
 # kva_part detailed routing and filler cells
-KVA_ROUTE_ITERATIONS ?= 20
-
 part-route: part-grt
 	$(KVA_RUN_STAGE) $(KVA_PART_STAMPS)/route.key $(KVA_PART_STAMPS)/grt.key "=iterations=$(KVA_ROUTE_ITERATIONS)" -- \
 	    $(MAKE) -f $(KVA_FLOW)/flow.mk kva-part-route-run
@@ -374,11 +377,7 @@ kva-top-grt-run:
 	KVA_ODB=$(KVA_TOP_RESULTS)/5_1_grt.odb KVA_PARASITICS=global_routing \
 	    KVA_REPORT=$(KVA_TOP_WORK)/reports/timing_grt.log $(KVA_TOP_REPORT_STAGE)
 
-# kva_top detailed routing and filler cells. The top's pass count is set
-# apart from the partition's, so that a shorter top route leaves the
-# partition's stages as they are.
-KVA_TOP_ROUTE_ITERATIONS ?= $(KVA_ROUTE_ITERATIONS)
-
+# kva_top detailed routing and filler cells
 top-route: top-grt
 	$(KVA_RUN_STAGE) $(KVA_TOP_STAMPS)/route.key $(KVA_TOP_STAMPS)/grt.key "=iterations=$(KVA_TOP_ROUTE_ITERATIONS)" -- \
 	    $(MAKE) -f $(KVA_FLOW)/flow.mk kva-top-route-run
