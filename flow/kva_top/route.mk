@@ -6,7 +6,7 @@ export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_ste
 # The stage's own repair reroutes incrementally without -allow_congestion,
 # so the hook repairs instead.
 export SKIP_INCREMENTAL_REPAIR = 1
-export POST_GLOBAL_ROUTE_TCL = $(KVA_ROOT)/flow/scripts/grt_repair.tcl
+export POST_GLOBAL_ROUTE_TCL = $(KVA_ROOT)/flow/scripts/top_grt_repair.tcl
 export POST_FILLCELL_TCL = $(KVA_ROOT)/flow/scripts/connect_supplies.tcl
 export PRE_FINAL_REPORT_TCL = $(KVA_ROOT)/flow/scripts/top_final_prepare.tcl
 
