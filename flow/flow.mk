@@ -57,9 +57,12 @@ KVA_TOP_DEPS ?= part-views-placed
 KVA_ROUTE_ITERATIONS ?= 20
 KVA_TOP_ROUTE_ITERATIONS ?= $(KVA_ROUTE_ITERATIONS)
 
+# The partition's timing ECO, off unless 1 (see part-eco)
+KVA_PART_ECO ?= 0
+
 # Stages that run a recipe of several steps call this file again, so the
 # settings travel in the environment.
-export KVA_BUILD KVA_THREADS KVA_CPUS KVA_ROUTE_ITERATIONS KVA_TOP_ROUTE_ITERATIONS KVA_PART_RTL KVA_TOP_RTL KVA_VIEWS KVA_PLACE_VIEWS KVA_TOP_DEPS
+export KVA_BUILD KVA_THREADS KVA_CPUS KVA_PART_ECO KVA_ROUTE_ITERATIONS KVA_TOP_ROUTE_ITERATIONS KVA_PART_RTL KVA_TOP_RTL KVA_VIEWS KVA_PLACE_VIEWS KVA_TOP_DEPS
 export KVA_PART_DIE KVA_PART_CORE KVA_TOP_DIE KVA_TOP_CORE
 
 KVA_RUN_STAGE := $(KVA_FLOW)/stage.sh
@@ -271,16 +274,26 @@ kva-part-route-run:
 	    do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 	cp $(KVA_PART_RESULTS)/5_route.odb $(KVA_PART_RESULTS)/5_route_drt.odb
 
-# kva_part timing ECO on the routed database
-.PHONY: part-eco
+# kva_part timing ECO on the routed database. It runs only with
+# KVA_PART_ECO=1, because its detailed route in run part-eco-1 started from
+# 632,866 markers where 45 hold buffers had been added, so the routed wires
+# were not kept. Without it the final stage reads the router's database.
+.PHONY: part-eco kva-part-eco-run
 part-eco: part-route
 	$(KVA_RUN_STAGE) $(KVA_PART_STAMPS)/eco.key $(KVA_PART_STAMPS)/route.key \
 	    $(KVA_FLOW)/scripts/part_eco.tcl $(KVA_FLOW)/scripts/grt_prepare.tcl \
-	    $(KVA_FLOW)/scripts/read_constraints_built.tcl "=iterations=$(KVA_ROUTE_ITERATIONS)" -- \
-	    env KVA_ECO_IN=$(KVA_PART_RESULTS)/5_route_drt.odb KVA_ECO_OUT=$(KVA_PART_RESULTS)/5_route.odb \
+	    $(KVA_FLOW)/scripts/read_constraints_built.tcl "=iterations=$(KVA_ROUTE_ITERATIONS)" "=eco=$(KVA_PART_ECO)" -- \
+	    $(MAKE) -f $(KVA_FLOW)/flow.mk kva-part-eco-run
+
+kva-part-eco-run:
+ifeq ($(KVA_PART_ECO),1)
+	env KVA_ECO_IN=$(KVA_PART_RESULTS)/5_route_drt.odb KVA_ECO_OUT=$(KVA_PART_RESULTS)/5_route.odb \
 	    KVA_ECO_DIR=$(KVA_PART_WORK)/reports KVA_ROUTE_ITERATIONS=$(KVA_ROUTE_ITERATIONS) \
 	    KVA_SDC=$(KVA_ROOT)/constraints/kva_part_func.sdc \
 	    $(KVA_OPENROAD) $(KVA_FLOW)/scripts/part_eco.tcl
+else
+	cp $(KVA_PART_RESULTS)/5_route_drt.odb $(KVA_PART_RESULTS)/5_route.odb
+endif
 
 # kva_part final database and GDS, then timing on extracted parasitics
 part-final: part-eco
