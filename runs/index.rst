@@ -7,60 +7,67 @@ before the clock tree have ideal clocks. Figures of the top level are timed by t
 placed views, so they leave out the paths inside the partitions. The DRC column is the detailed
 router's marker count.
 
-=============  ========  =====================  =========  ============  =========  =========  =====  ===========  ============================
-run            level     stage reached          WNS, ps    TNS, ps       hold, ps   overflow   DRC    cell area    record
-=============  ========  =====================  =========  ============  =========  =========  =====  ===========  ============================
-stub-gpl-1     stand-in  global placement       n/a        n/a           n/a        n/a        n/a    n/a          Flow checks
-stub-gpl-3     stand-in  global placement       n/a        n/a           n/a        n/a        n/a    n/a          Flow checks
-part-place-1   kva_part  detailed placement     -231.4     -66,462       -7.6       n/a        n/a    5,915 um2    kva_part placement
-part-place-2   kva_part  detailed placement     +38.4      0             -8.0       n/a        n/a    6,080 um2    kva_part placement
-part-place-3   kva_part  detailed placement     +20.9      0             -8.2       n/a        n/a    6,259 um2    kva_part placement
-part-repair-1  kva_part  placement repair       +16.8      0             -0.5       n/a        n/a    n/a          kva_part placement
-top-gpl-1      kva_top   global placement       -456.3     -1,996,465    +1.2       n/a        n/a    7,133 um2    kva_top global placement
-top-gpl-2      kva_top   global placement       +4.8       0             +1.2       n/a        n/a    6,908 um2    kva_top global placement
-top-gpl-3      kva_top   global placement       -41.4      -865          +1.1       n/a        n/a    7,055 um2    kva_top global placement
-top-gpl-4      kva_top   global placement       -2,254.4   -68,112       +1.2       n/a        n/a    7,125 um2    kva_top global placement
-top-gpl-5      kva_top   floorplan (failed)     n/a        n/a           n/a        n/a        n/a    n/a          kva_top global placement
-top-gpl-6      kva_top   global placement       -233.5     -16,533       +1.9       n/a        n/a    7,265 um2    kva_top global placement
-part-cts-1     kva_part  clock tree             -44.8      -301          +19.2      n/a        n/a    6,809 um2    kva_part clock tree and routing
-part-cts-2     kva_part  clock tree             +0.1       0             +19.2      n/a        n/a    6,809 um2    kva_part clock tree and routing
-part-grt-1     kva_part  global routing         n/a        n/a           n/a        7,108      n/a    6,809 um2    kva_part clock tree and routing
-part-cts-3     kva_part  clock tree             -3.5       -4            +19.6      n/a        n/a    6,868 um2    kva_part clock tree and routing
-part-grt-2     kva_part  global routing         n/a        n/a           n/a        163        n/a    6,868 um2    kva_part clock tree and routing
-part-grt-3     kva_part  global routing         n/a        n/a           n/a        0          n/a    6,868 um2    kva_part clock tree and routing
-part-grt-4     kva_part  global routing         -472.7     -24,283       -39.8      0          n/a    6,868 um2    kva_part clock tree and routing
-part-grt-5     kva_part  global routing         -1,402.3   -11,418       -4.7       1,601      n/a    6,929 um2    kva_part clock tree and routing
-part-grt-6     kva_part  global routing         -197.5     -438          -24.9      0          n/a    6,891 um2    kva_part clock tree and routing
-part-fp-4      kva_part  floorplan (failed)     n/a        n/a           n/a        n/a        n/a    n/a          kva_part floorplan redraw
-part-route-1   kva_part  detailed routing (a)   +1.0 (b)   0 (b)         +4.7 (b)   0          n/a    6,720 um2    kva_part floorplan redraw
-part-route-2   kva_part  detailed routing (c)   +1.1 (b)   0 (b)         +7.3 (b)   0          2,178  6,723 um2    kva_part floorplan redraw
-part-route-3   kva_part  detailed routing (c)   -1.6 (b)   -2.5 (b)      -16.2 (b)  0          7,627  6,834 um2    kva_part floorplan redraw
-part-route-4   kva_part  final, GDS, views      -18.7      -86.2         -0.3       0          4,744  6,834 um2    kva_part floorplan redraw
-top-place-3    kva_top   placement (failed)     -56.5 (d)  -524.5 (d)    +1.1 (d)   n/a        n/a    7,226 um2    kva_top placement
-top-place-4    kva_top   placement (failed)     n/a        n/a           n/a        n/a        n/a    n/a          kva_top placement
-part-route-5   kva_part  detailed routing (e)   -5.6 (b)   -15.4 (b)     -1.1 (b)   0          1,980  6,647 um2    SRAM data pins
-part-route-6   kva_part  clock tree (e)         +0.8       0             +19.7      n/a        n/a    6,660 um2    SRAM data pins
-part-route-7   kva_part  detailed routing (e)   -0.5 (b)   -0.9 (b)      +7.9 (b)   0          3,843  6,685 um2    SRAM data pins
-part-route-8   kva_part  final, GDS, views      -46.2      -120.8        +9.4       0          242    6,685 um2    SRAM data pins
-top-place-5    kva_top   global placement (e)   +23.0 (d)  0 (d)         +1.1 (d)   n/a        n/a    6,908 um2    kva_top placement
-top-place-6    kva_top   global placement (f)   n/a        n/a           n/a        n/a        n/a    n/a          kva_top placement
-top-place-7    kva_top   global placement (f)   n/a        n/a           n/a        n/a        n/a    n/a          kva_top placement
-top-place-8    kva_top   global placement (f)   n/a        n/a           n/a        n/a        n/a    n/a          kva_top placement
-top-place-9    kva_top   placement (e)          +2.7 (d)   0 (d)         +1.6 (d)   n/a        n/a    8,003 um2    kva_top placement
-top-place-10   kva_top   placement (e)          n/a        n/a           n/a        n/a        n/a    n/a          kva_top placement
-top-place-11   kva_top   detailed placement     -364.9     -5,844        +1.6       n/a        n/a    7,577 um2    kva_top placement
-top-cts-1      kva_top   clock tree             -350.3     -7,504        -71.7      n/a        n/a    8,778 um2    kva_top clock tree
-top-grt-1      kva_top   global routing (e)     n/a        n/a           n/a        10,372     n/a    8,778 um2    kva_top clock tree
-top-place-12   kva_top   detailed placement     -181.7     -7,991        +1.7       n/a        n/a    7,559 um2    kva_top channels
-top-place-13   kva_top   detailed placement     -1,764.9   -300,928      -8.4       n/a        n/a    7,535 um2    kva_top channels
-top-place-14   kva_top   detailed placement     -180.5     -8,204        +1.7       n/a        n/a    7,703 um2    kva_top channels
-part-route-9   kva_part  detailed routing (g)   +10.5      0             -5.4       0          10     n/a          kva_top channels
-top-cts-2      kva_top   clock tree             -134.9     -2,402        -49.3      n/a        n/a    8,925 um2    kva_top channels
-top-cts-3      kva_top   clock tree (failed)    n/a        n/a           n/a        n/a        n/a    n/a          kva_top channels
-top-grt-2      kva_top   global routing         -84.0      -220          -64.9      0          n/a    9,040 um2    kva_top channels
-part-route-10  kva_part  detailed routing (e)   n/a        n/a           n/a        0          92     n/a          kva_top channels
-top-route-1    kva_top   final, GDS (h)         -139.3     -3,056        -48.0      0          26,479 9,040 um2    kva_top channels
-=============  ========  =====================  =========  ============  =========  =========  =====  ===========  ============================
+=============  ========  =====================  =========  ============  =========  =========  ======  ===========  ============================
+run            level     stage reached          WNS, ps    TNS, ps       hold, ps   overflow   DRC     cell area    record
+=============  ========  =====================  =========  ============  =========  =========  ======  ===========  ============================
+stub-gpl-1     stand-in  global placement       n/a        n/a           n/a        n/a        n/a     n/a          Flow checks
+stub-gpl-3     stand-in  global placement       n/a        n/a           n/a        n/a        n/a     n/a          Flow checks
+part-place-1   kva_part  detailed placement     -231.4     -66,462       -7.6       n/a        n/a     5,915 um2    kva_part placement
+part-place-2   kva_part  detailed placement     +38.4      0             -8.0       n/a        n/a     6,080 um2    kva_part placement
+part-place-3   kva_part  detailed placement     +20.9      0             -8.2       n/a        n/a     6,259 um2    kva_part placement
+part-repair-1  kva_part  placement repair       +16.8      0             -0.5       n/a        n/a     n/a          kva_part placement
+top-gpl-1      kva_top   global placement       -456.3     -1,996,465    +1.2       n/a        n/a     7,133 um2    kva_top global placement
+top-gpl-2      kva_top   global placement       +4.8       0             +1.2       n/a        n/a     6,908 um2    kva_top global placement
+top-gpl-3      kva_top   global placement       -41.4      -865          +1.1       n/a        n/a     7,055 um2    kva_top global placement
+top-gpl-4      kva_top   global placement       -2,254.4   -68,112       +1.2       n/a        n/a     7,125 um2    kva_top global placement
+top-gpl-5      kva_top   floorplan (failed)     n/a        n/a           n/a        n/a        n/a     n/a          kva_top global placement
+top-gpl-6      kva_top   global placement       -233.5     -16,533       +1.9       n/a        n/a     7,265 um2    kva_top global placement
+part-cts-1     kva_part  clock tree             -44.8      -301          +19.2      n/a        n/a     6,809 um2    kva_part clock tree and routing
+part-cts-2     kva_part  clock tree             +0.1       0             +19.2      n/a        n/a     6,809 um2    kva_part clock tree and routing
+part-grt-1     kva_part  global routing         n/a        n/a           n/a        7,108      n/a     6,809 um2    kva_part clock tree and routing
+part-cts-3     kva_part  clock tree             -3.5       -4            +19.6      n/a        n/a     6,868 um2    kva_part clock tree and routing
+part-grt-2     kva_part  global routing         n/a        n/a           n/a        163        n/a     6,868 um2    kva_part clock tree and routing
+part-grt-3     kva_part  global routing         n/a        n/a           n/a        0          n/a     6,868 um2    kva_part clock tree and routing
+part-grt-4     kva_part  global routing         -472.7     -24,283       -39.8      0          n/a     6,868 um2    kva_part clock tree and routing
+part-grt-5     kva_part  global routing         -1,402.3   -11,418       -4.7       1,601      n/a     6,929 um2    kva_part clock tree and routing
+part-grt-6     kva_part  global routing         -197.5     -438          -24.9      0          n/a     6,891 um2    kva_part clock tree and routing
+part-fp-4      kva_part  floorplan (failed)     n/a        n/a           n/a        n/a        n/a     n/a          kva_part floorplan redraw
+part-route-1   kva_part  detailed routing (a)   +1.0 (b)   0 (b)         +4.7 (b)   0          n/a     6,720 um2    kva_part floorplan redraw
+part-route-2   kva_part  detailed routing (c)   +1.1 (b)   0 (b)         +7.3 (b)   0          2,178   6,723 um2    kva_part floorplan redraw
+part-route-3   kva_part  detailed routing (c)   -1.6 (b)   -2.5 (b)      -16.2 (b)  0          7,627   6,834 um2    kva_part floorplan redraw
+part-route-4   kva_part  final, GDS, views      -18.7      -86.2         -0.3       0          4,744   6,834 um2    kva_part floorplan redraw
+top-place-3    kva_top   placement (failed)     -56.5 (d)  -524.5 (d)    +1.1 (d)   n/a        n/a     7,226 um2    kva_top placement
+top-place-4    kva_top   placement (failed)     n/a        n/a           n/a        n/a        n/a     n/a          kva_top placement
+part-route-5   kva_part  detailed routing (e)   -5.6 (b)   -15.4 (b)     -1.1 (b)   0          1,980   6,647 um2    SRAM data pins
+part-route-6   kva_part  clock tree (e)         +0.8       0             +19.7      n/a        n/a     6,660 um2    SRAM data pins
+part-route-7   kva_part  detailed routing (e)   -0.5 (b)   -0.9 (b)      +7.9 (b)   0          3,843   6,685 um2    SRAM data pins
+part-route-8   kva_part  final, GDS, views      -46.2      -120.8        +9.4       0          242     6,685 um2    SRAM data pins
+top-place-5    kva_top   global placement (e)   +23.0 (d)  0 (d)         +1.1 (d)   n/a        n/a     6,908 um2    kva_top placement
+top-place-6    kva_top   global placement (f)   n/a        n/a           n/a        n/a        n/a     n/a          kva_top placement
+top-place-7    kva_top   global placement (f)   n/a        n/a           n/a        n/a        n/a     n/a          kva_top placement
+top-place-8    kva_top   global placement (f)   n/a        n/a           n/a        n/a        n/a     n/a          kva_top placement
+top-place-9    kva_top   placement (e)          +2.7 (d)   0 (d)         +1.6 (d)   n/a        n/a     8,003 um2    kva_top placement
+top-place-10   kva_top   placement (e)          n/a        n/a           n/a        n/a        n/a     n/a          kva_top placement
+top-place-11   kva_top   detailed placement     -364.9     -5,844        +1.6       n/a        n/a     7,577 um2    kva_top placement
+top-cts-1      kva_top   clock tree             -350.3     -7,504        -71.7      n/a        n/a     8,778 um2    kva_top clock tree
+top-grt-1      kva_top   global routing (e)     n/a        n/a           n/a        10,372     n/a     8,778 um2    kva_top clock tree
+top-place-12   kva_top   detailed placement     -181.7     -7,991        +1.7       n/a        n/a     7,559 um2    kva_top channels
+top-place-13   kva_top   detailed placement     -1,764.9   -300,928      -8.4       n/a        n/a     7,535 um2    kva_top channels
+top-place-14   kva_top   detailed placement     -180.5     -8,204        +1.7       n/a        n/a     7,703 um2    kva_top channels
+part-route-9   kva_part  detailed routing (g)   +10.5      0             -5.4       0          10      n/a          kva_top channels
+top-cts-2      kva_top   clock tree             -134.9     -2,402        -49.3      n/a        n/a     8,925 um2    kva_top channels
+top-cts-3      kva_top   clock tree (failed)    n/a        n/a           n/a        n/a        n/a     n/a          kva_top channels
+top-grt-2      kva_top   global routing         -84.0      -220          -64.9      0          n/a     9,040 um2    kva_top channels
+part-route-10  kva_part  detailed routing (e)   n/a        n/a           n/a        0          92      n/a          kva_top channels
+top-route-1    kva_top   final, GDS (h)         -139.3     -3,056        -48.0      0          26,479  9,040 um2    kva_top channels
+part-place-4   kva_part  detailed placement     +18.2      0             -8.2       n/a        n/a     6,190 um2    kva full pass
+part-route-11  kva_part  final, GDS, views      +10.5      0             -5.4       0          10      6,706 um2    kva full pass
+part-eco-1     kva_part  timing ECO (failed)    n/a        n/a           n/a        n/a        n/a     n/a          kva full pass
+top-place-15   kva_top   detailed placement     -128.3     -5,096        +1.7       n/a        n/a     7,612 um2    kva full pass
+top-cts-4      kva_top   clock tree             -215.7     -2,553        -46.9      n/a        n/a     8,825 um2    kva full pass
+top-grt-3      kva_top   global route (failed)  n/a        n/a           n/a        n/a        n/a     n/a          kva full pass
+top-grt-4      kva_top   global routing         -296.6     -989          -57.8      0          n/a     8,825 um2    kva full pass
+=============  ========  =====================  =========  ============  =========  =========  ======  ===========  ============================
 
 The cell area leaves out the macros, taps and, at the top, the partitions. Run *part-repair-1*
 repaired the placed database of run *part-place-3* for setup and hold (332 hold buffers) and was

@@ -6,7 +6,7 @@ serves eight pseudo-channels. The top level (`kva_top`) holds eight identical ha
 multiply lanes, turns scores into base-2 softmax weights and accumulates 32-bit fixed-point partial
 outputs. The top broadcasts the query, merges the eight partial results of each head by shift and
 add and returns BF16 results. It is about 500,000 cells as placed and routed (eight partitions of
-54,358 in run part-route-8 and 68,058 at the top in run top-grt-2) and 24 SRAMs, about
+54,670 in run part-route-11 and 66,892 at the top in run top-grt-4) and 24 SRAMs, about
 twice the planned 225,000 cells.
 
 ![kva_top after placement: eight partitions, the spine, the channels and the south strip (run top-place-14)](runs/kva_top_place14.png)
@@ -23,12 +23,12 @@ the top-level testbench, with 100% of lines and over 99% of branches covered at 
 Nothing is signed off: every miss of the sign-off command and of the project's own checks stands
 in `signoff/pending`.
 
-`kva_part` has been routed to a GDS with the router stopped after six passes, so 242 routing
-markers remain at the SRAM write-data pins (run part-route-8). Its full sign-off run on that
-database passes 22 checks (equivalence, crossings, clocks, grid, IR drop, gate-level simulation,
-coverage, mutants and the rest) and leaves routing, DRC, LVS, slack and electrical open, all at
-or around those pins. The ECO stage (`make part-eco`) has not yet run on a routed database.
-Its figures are in `runs/signoff.csv`, written by `signoff run --record`.
+`kva_part` has been routed to a GDS with 20 router passes, which leave 10 markers at the tile
+buffer's pins (run part-route-11). Its full sign-off run on that database says SIGNOFF OPEN: it
+passes 24 checks, slack among them (setup +3.7 ps, hold +0.4 ps), and leaves routing, DRC, LVS
+and one slew pin open, all at or next to those markers. Its figures are in `runs/signoff.csv`,
+written by `signoff run --record`. The timing ECO stage is off unless `KVA_PART_ECO=1`, because
+its detailed route lost the routed wires (run part-eco-1).
 
 `kva_top` is placed with 6.48 um channels between the partition rows, where each bus gets one
 repeater a channel on its way north (run top-place-14), and its global route converged with no
@@ -50,28 +50,28 @@ conversion credit is two bits with every code legal, and the partition's asserti
 only after three cycles of reset (both from the top's gate-level simulation from random starts).
 From here an RTL change needs a reason from a report, a review or a failing test, named in its
 commit. The partition's die is 190.512 by 99.36 um and its core 187.92 by 97.2 um (18,266 um2),
-which the floorplan's 6,190.0 um2 of cells (scan flops included) and 3,473.4 um2 of SRAMs fill to
-52.90% (run part-route-8).
+which the floorplan's 6,213.9 um2 of cells (scan flops included) and 3,473.4 um2 of SRAMs fill to
+53.03% (run part-route-11).
 
 | target | limit | measured | run |
 |---|---|---|---|
 | throughput, lane-cycles a token-head | at most 256 | 8.0000 x 32 = 256 | bench `test=workload` |
 | step time against its formula | within 16 cycles | 40,181 against 40,181 | bench `test=step_time` |
 | line and branch coverage | at least 90% | top 100% and 99.3%, partition 100% and 99.5% | sign-off `coverage` |
-| partition cells at synthesis | about 26,000 (planned), at most 78,000 | 48,748 | sign-off `size`, part-route-8 |
+| partition cells at synthesis | about 26,000 (planned), at most 78,000 | 49,064 | sign-off `size`, part-route-11 |
 | top cells at synthesis, partitions aside | about 17,000 (planned), at most 51,000 | 42,559 | sign-off `size` |
-| partition utilization | 53% | 52.90% with scan flops | `scripts/check_utilization.tcl`, part-route-8 |
+| partition utilization | 53% | 53.03% with scan flops | `scripts/check_utilization.tcl`, part-route-11 |
 | plain channels between partitions | at most 12 um | 6.48 um by construction (top-place-14); not measured on a final database | `scripts/check_channels.tcl` |
-| SLVT share at each level | at most 32% | partition 0.32% routed, top 1.1% after global routing | part-route-8, top-grt-2 |
-| hold-buffer area at each level | under 8% of cell area | partition 5.42% routed; top 9.90% after global routing (miss) | part-route-8, top-grt-2 |
+| SLVT share at each level | at most 32% | partition 0.26% routed, top 1.0% after global routing | `scripts/check_vt_share.tcl`, part-route-11, top-grt-4 |
+| hold-buffer area at each level | under 8% of cell area | partition 5.50% routed; top 10.04% after global routing (miss) | `scripts/check_hold_buffers.tcl`, part-route-11, top-grt-4 |
 | read latency, pin to farthest partition's first register | at most 5 cycles | 3 cycles on every channel, on the previous floorplan's netlists | `scripts/check_read_latency.tcl` |
 | H-tree tap skew at SS and FF | at most 15 ps | 0.5 ps at SS, 0.5 ps at FF, on estimated wires | top-cts-2, `flow/scripts/report_tap_skew.tcl` |
 | core skew, insertion delay | 100 ps, 595 ps | 217.7 ps and 423 to 641 ps at SS through the hierarchy, on estimated wires (miss, the strip's gated trees); partition alone 116.3 ps | top-cts-2, part-route-8 |
-| partition setup and hold, extracted, `func` | no negative slack | setup -46.2 ps (SS), hold +9.4 ps (FF), +8.3 ps (SS) | part-route-8 |
-| partition detailed route | no marker | 242 markers after six passes, all at the SRAM write-data pins | part-route-8 |
+| partition setup and hold, extracted, every mode and corner | no negative slack | setup +3.7 ps, hold +0.4 ps | sign-off `slack`, part-route-11 |
+| partition detailed route | no marker | 10 markers after 20 passes, at the tile buffer's pins (miss) | part-route-11 |
 | `kva_top` global route | no overflow | 0 overflow, setup -84.0 ps at SS, hold -64.9 ps at FF | top-grt-2 |
 | `kva_top` detailed route | no marker | 26,479 markers after three passes (miss), 95% in the south strip | top-route-1 |
-| static IR drop | 1.0% partition, 2.0% top | partition 0.26% (1.8 mV); top not run | sign-off `ir`, part-route-8 |
+| static IR drop | 1.0% partition, 2.0% top | partition 0.26% (1.8 mV on VSS); top not run | sign-off `ir`, part-route-11 |
 | setup and hold in `func` and `shift` at SS, TT and FF, extracted | no negative slack | partition setup -46.2 ps (15 endpoints, SS), hold -0.1 ps (one port input, SS); top setup -74.2 ps (SS), hold -88.5 ps (FF) on an unfinished route, sign-off `--only timing` on top-route-1 | sign-off `slack`, part-route-8 |
 | scan shift through every chain | every bit | partition 4 chains pass on the final netlist (part-route-8); top 41 chains pass on the previous floorplan's netlists | `scripts/scan_shift_sim.py` |
 | no control output unknown after reset | none | partition passes on the final netlist (part-route-8); top passes on the previous floorplan's netlists | `scripts/reset_x_sim.py` |
@@ -98,7 +98,7 @@ The project needs these tools, all installed on the build machine:
 | `make cases` | regenerates the case files in `tests/cases/` from the model |
 | `make part-place` | synthesis, floorplan and placement of `kva_part` |
 | `make top-gpl` | `kva_top` through global placement with the partitions as blocks |
-| `make part-eco` | the partition through clock tree and routing, then its timing ECO on the routed database |
+| `make part-eco` | the partition through clock tree and routing, then its timing ECO on the routed database when `KVA_PART_ECO=1` (off by default, see run part-eco-1) |
 | `make part-views` | the partition through clock tree, routing, ECO, GDS and its views for the top |
 | `make top-place` | `kva_top` through detailed placement with the partitions as blocks |
 | `make signoff` | both levels to GDS, `signoff run` at each level, then the project's own checks (below) |
