@@ -65,16 +65,16 @@ which the floorplan's 6,213.9 um2 of cells (scan flops included) and 3,473.4 um2
 | SLVT share at each level | at most 32% | partition 0.26% routed, top 1.0% after global routing | `scripts/check_vt_share.tcl`, part-route-11, top-grt-4 |
 | hold-buffer area at each level | under 8% of cell area | partition 5.50% routed; top 10.04% after global routing (miss) | `scripts/check_hold_buffers.tcl`, part-route-11, top-grt-4 |
 | read latency, pin to farthest partition's first register | at most 5 cycles | 3 cycles on every channel, on the previous floorplan's netlists | `scripts/check_read_latency.tcl` |
-| H-tree tap skew at SS and FF | at most 15 ps | 0.5 ps at SS, 0.5 ps at FF, on estimated wires | top-cts-2, `flow/scripts/report_tap_skew.tcl` |
-| core skew, insertion delay | 100 ps, 595 ps | 217.7 ps and 423 to 641 ps at SS through the hierarchy, on estimated wires (miss, the strip's gated trees); partition alone 116.3 ps | top-cts-2, part-route-8 |
+| H-tree tap skew at SS and FF | at most 15 ps | 0.6 ps at SS, 0.6 ps at FF, on estimated wires | top-cts-4, `flow/scripts/report_tap_skew.tcl` |
+| core skew, insertion delay | 100 ps, 595 ps | 196.9 ps and 303 to 643 ps at SS through the hierarchy, on estimated wires (miss, the strip's gated trees); partition alone 122.2 ps | top-cts-4, part-route-11 |
 | partition setup and hold, extracted, every mode and corner | no negative slack | setup +3.7 ps, hold +0.4 ps | sign-off `slack`, part-route-11 |
 | partition detailed route | no marker | 10 markers after 20 passes, at the tile buffer's pins (miss) | part-route-11 |
-| `kva_top` global route | no overflow | 0 overflow, setup -84.0 ps at SS, hold -64.9 ps at FF | top-grt-2 |
+| `kva_top` global route | no overflow | 0 overflow, setup -296.6 ps at SS (unbuffered scan-input wires), hold -57.8 ps at FF | top-grt-4 |
 | `kva_top` detailed route | no marker | 26,479 markers after three passes (miss), 95% in the south strip | top-route-1 |
 | static IR drop | 1.0% partition, 2.0% top | partition 0.26% (1.8 mV on VSS); top not run | sign-off `ir`, part-route-11 |
-| setup and hold in `func` and `shift` at SS, TT and FF, extracted | no negative slack | partition setup -46.2 ps (15 endpoints, SS), hold -0.1 ps (one port input, SS); top setup -74.2 ps (SS), hold -88.5 ps (FF) on an unfinished route, sign-off `--only timing` on top-route-1 | sign-off `slack`, part-route-8 |
-| scan shift through every chain | every bit | partition 4 chains pass on the final netlist (part-route-8); top 41 chains pass on the previous floorplan's netlists | `scripts/scan_shift_sim.py` |
-| no control output unknown after reset | none | partition passes on the final netlist (part-route-8); top passes on the previous floorplan's netlists | `scripts/reset_x_sim.py` |
+| setup and hold in `func` and `shift` at SS, TT and FF, extracted | no negative slack | partition setup +3.7 ps, hold +0.4 ps; top setup -74.2 ps (SS), hold -88.5 ps (FF) on an unfinished route, sign-off `--only timing` on top-route-1 | sign-off `slack`, part-route-11, top-route-1 |
+| scan shift through every chain | every bit | partition 4 chains pass on the final netlist (part-route-11); top 41 chains pass on the previous floorplan's netlists | `scripts/scan_shift_sim.py` |
+| no control output unknown after reset | none | partition passes on the final netlist (part-route-11); top passes on the previous floorplan's netlists | `scripts/reset_x_sim.py` |
 
 ## Tools
 
