@@ -67,6 +67,7 @@ top-place-15   kva_top   detailed placement     -128.3     -5,096        +1.7   
 top-cts-4      kva_top   clock tree             -215.7     -2,553        -46.9      n/a        n/a     8,825 um2    kva full pass
 top-grt-3      kva_top   global route (failed)  n/a        n/a           n/a        n/a        n/a     n/a          kva full pass
 top-grt-4      kva_top   global routing         -296.6     -989          -57.8      0          n/a     8,825 um2    kva full pass
+top-route-2    kva_top   detailed routing (e)   n/a        n/a           n/a        0          52,830  n/a          kva full pass
 =============  ========  =====================  =========  ============  =========  =========  ======  ===========  ============================
 
 The cell area leaves out the macros, taps and, at the top, the partitions. Run *part-repair-1*

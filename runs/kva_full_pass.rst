@@ -103,9 +103,21 @@ worst setup slack::
      537.8 1656.1 ^ u_pc3/scan_in[3] (kva_part)
           -296.6   slack (VIOLATED)
 
+Run *top-route-2* then began the top's detailed route with the passes 0 and 1. The first pass
+took 1 h 47 min on 7 threads (12 h 8 min of processor time, 24.5 GB at its peak) and left
+52,830 markers, close to the 52,928 of run *top-route-1*, whose first pass had taken about 40
+minutes on the earlier build machine. The second pass stood at 10% after 20 minutes. It was
+stopped, since it and the final stage could not end in the time that was left, so this pass
+has no final top database, no assembled GDS and no sign-off run of the top. The last routed top
+remains run *top-route-1*, on the earlier build machine.
+
 What failed or was not checked
 ------------------------------
 
 The partition's timing ECO lost the routed wires and was left out, so the flow's hold figure of
 -5.4 ps at FF stays as it is; the sign-off command reads +0.4 ps. The top's slew repair at global
-route is left out, so its long scan wires stay unbuffered.
+route is left out, so its long scan wires stay unbuffered. The top was not routed to the end
+(run *top-route-2*), so neither its sign-off run, nor flat timing, nor the top's own checks on a
+final netlist ran in this pass. The partition's own checks ran on its final database: utilization
+53.03% (``scripts/check_utilization.tcl``), SLVT 0.26%, hold buffers 5.50%, a scan shift through
+its 4 chains (534 s) and the reset simulation, all passing.

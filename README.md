@@ -31,18 +31,17 @@ written by `signoff run --record`. The timing ECO stage is off unless `KVA_PART_
 its detailed route lost the routed wires (run part-eco-1).
 
 `kva_top` is placed with 6.48 um channels between the partition rows, where each bus gets one
-repeater a channel on its way north (run top-place-14), and its global route converged with no
-overflow (run top-grt-2: setup -84.0 ps at SS and hold -64.9 ps at FF on global-route parasitics).
-Its H-tree holds the eight taps within 0.5 ps at SS and FF on estimated wires (run top-cts-2), but
-the skew through the hierarchy (217.7 ps), the latest register (640.6 ps, the strip's clock gates)
-and the hold buffers (9.90%) miss. Its detailed route (run top-route-1) ran three passes only,
-because a full route did not fit in the time of the run, and left 26,479 router markers, 95% of
-them in the south strip. The final database and the assembled GDS with the eight partitions
-exist, with setup -139.3 ps at SS and hold -48.0 ps at FF on extracted parasitics of that
-unfinished layout. Only the sign-off command's timing group has run on it (setup -74.2 ps at SS,
-hold -88.5 ps at FF on the read-beat inputs).
-Its gate-level simulation of the
-synthesized netlist passes from every start.
+repeater a channel on its way north (runs top-place-14 and top-place-15). Its H-tree holds the
+eight taps within 0.6 ps at SS and FF on estimated wires (run top-cts-4), but the skew through
+the hierarchy (196.9 ps), the latest register (642.6 ps, the strip's clock gates) and the hold
+buffers (10.04%) miss. Its global route converges with no overflow (run top-grt-4). The only
+top routed to the end is run top-route-1, on an earlier build tree: three router passes, 26,479
+markers (95% of them in the south strip), a final database and the assembled GDS with the eight
+partitions, setup -139.3 ps at SS and hold -48.0 ps at FF on extracted parasitics, and only the
+sign-off command's timing group run on it (setup -74.2 ps at SS, hold -88.5 ps at FF on the
+read-beat inputs). The detailed route of the latest pass (run top-route-2) was stopped after its
+first pass. The top's full sign-off run, flat timing and the top's own checks on a final netlist
+have not run. Its gate-level simulation of the synthesized netlist passes from every start.
 
 RTL freeze is declared at this commit. The last changes were each named by a failing check: the
 partition's `po_last` gets a reset (`scripts/reset_x_sim.py`), the read-request sequencer's
@@ -100,6 +99,7 @@ The project needs these tools, all installed on the build machine:
 | `make top-gpl` | `kva_top` through global placement with the partitions as blocks |
 | `make part-eco` | the partition through clock tree and routing, then its timing ECO on the routed database when `KVA_PART_ECO=1` (off by default, see run part-eco-1) |
 | `make part-views` | the partition through clock tree, routing, ECO, GDS and its views for the top |
+| `make part-views-cts` | the partition's views after its clock tree, on estimated parasitics; given as `KVA_VIEWS`, they let the top's tree start while the partition routes |
 | `make top-place` | `kva_top` through detailed placement with the partitions as blocks |
 | `make signoff` | both levels to GDS, `signoff run` at each level, then the project's own checks (below) |
 
@@ -118,7 +118,11 @@ figure and fails on a miss or when it cannot measure:
 | `scripts/scan_shift_sim.py` | a scan shift through every chain of the final netlists |
 | `scripts/reset_x_sim.py` | a four-state Icarus simulation of the final netlists after reset |
 
-The build folder is `build/`. Every stage reruns when the content of its inputs changes. Note that
+The build folder is `build/`. Every stage reruns when the content of its inputs changes. A run
+uses `KVA_CPUS` (cores, default 0-7) and `KVA_THREADS` (default 8). `KVA_ROUTE_ITERATIONS` sets
+the partition's detailed-route passes (default 20) and `KVA_TOP_ROUTE_ITERATIONS` the top's
+(default the same); on an 8-thread build machine the partition's 20 passes took 2 h 57 min and
+the top's first pass 1 h 47 min (runs part-route-11 and top-route-2). Note that
 `make -n` on a flow target is not a dry run: its recipes call make again, so the stage runner runs
 and records the stage as done without building it.
 
