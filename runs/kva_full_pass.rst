@@ -56,7 +56,23 @@ register (``u_rd_in/port_data``) and legalized them with the other cells locked:
 
 No touched net had a wire left to remove, and its detailed route then began with 632,866
 markers at 40% of the first pass, so the routed wires of the block had not been kept. It was
-stopped. The cause was not found. The final stage reads the router's database instead, and the
+stopped. Four short sessions on the same database, each stopped early in the router's first
+pass, narrowed the cause without finding it:
+
+=============================================================  ================================
+steps before ``detailed_route``                                markers at 30 to 40% of pass 0
+=============================================================  ================================
+fillers removed, incremental global route opened and closed    39
+the same, without the global route                             39
+extraction (``extract_parasitics``) first, then as above       0 at 10%
+fillers removed, ``repair_timing -hold -hold_margin 15``       not routed: repair itself took
+                                                               the wires off the 374 nets it
+                                                               touched
+=============================================================  ================================
+
+So neither the incremental global route nor the extraction loses the wires, and the repair takes
+off only the wires of its own nets. The loss lies in the legalization with locked cells or in the
+reroute of the touched nets, which were not tried apart. The final stage reads the router's database instead, and the
 ECO stage runs only on request (``KVA_PART_ECO=1``). The sign-off command passes hold without it.
 
 Top level
