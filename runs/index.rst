@@ -68,6 +68,8 @@ top-cts-4      kva_top   clock tree             -215.7     -2,553        -46.9  
 top-grt-3      kva_top   global route (failed)  n/a        n/a           n/a        n/a        n/a     n/a          kva full pass
 top-grt-4      kva_top   global routing         -296.6     -989          -57.8      0          n/a     8,825 um2    kva full pass
 top-route-2    kva_top   detailed routing (e)   n/a        n/a           n/a        0          52,830  n/a          kva full pass
+top-cts-5      kva_top   clock tree             -142.5     -2,305        -61.7      n/a        n/a     8,825 um2    kva full pass
+top-cts-6      kva_top   clock tree             -144.1     -2,480        -60.1      n/a        n/a     8,827 um2    kva full pass
 =============  ========  =====================  =========  ============  =========  =========  ======  ===========  ============================
 
 The cell area leaves out the macros, taps and, at the top, the partitions. Run *part-repair-1*

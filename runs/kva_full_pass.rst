@@ -101,6 +101,20 @@ plus the partition's 205.5 ps), which the spine stations meet within 12 ps on av
 strip's gated trees still come last (up to 607.3 ps on average in a zone), which sets the skew
 through the hierarchy (196.9 ps at SS, 133.4 ps at FF) and the latest register (642.6 ps).
 
+Two more trees were built on the same placement with the routed partition's views (insertion
+193.1 ps at SS, against 205.5 ps in the views after its tree), as experiments, in a build tree
+of their own. Run *top-cts-5* is the committed script: the taps and the strip are as in run
+*top-cts-4*, the leaf target falls to 493.8 ps, and the skew through the hierarchy reads 215.2
+ps. Run *top-cts-6* gives the head of each gated group a ``BUFx16f`` in place of the ``BUFx4``.
+The gated registers came 7 ps earlier and the ungated ones of the strip 3 ps later (skew 208.2
+ps), so the gated trees' lateness lies below their heads, in the clock gate and the tree behind
+it (about 120 ps at SS in the worst path), and the change was not kept::
+
+    group               registers  mean ps top-cts-5  mean ps top-cts-6
+    strip_1                   759              542.6              546.4
+    strip_1_gates           1,113              595.3              587.7
+    strip_2_gates           1,166              607.3              600.3
+
 Run *top-grt-3* failed after 1 h 37 min. Its slew repair on the routed estimate took 56 minutes
 for 364 slew violations on 69,963 nets, and one of its 529 repeaters then found no site::
 
