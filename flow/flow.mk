@@ -274,23 +274,27 @@ kva-part-route-run:
 	    do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 	cp $(KVA_PART_RESULTS)/5_route.odb $(KVA_PART_RESULTS)/5_route_drt.odb
 
-# kva_part timing ECO on the routed database. It runs only with
-# KVA_PART_ECO=1, because its detailed route in run part-eco-1 started from
-# 632,866 markers where 45 hold buffers had been added, so the routed wires
-# were not kept. Without it the final stage reads the router's database.
+# kva_part timing ECO on the routed database: repair on extracted
+# parasitics, and a new route of the nets at the router's markers. Without
+# KVA_PART_ECO=1 the final stage reads the router's database.
 .PHONY: part-eco kva-part-eco-run
 part-eco: part-route
 	$(KVA_RUN_STAGE) $(KVA_PART_STAMPS)/eco.key $(KVA_PART_STAMPS)/route.key \
-	    $(KVA_FLOW)/scripts/part_eco.tcl $(KVA_FLOW)/scripts/grt_prepare.tcl \
-	    $(KVA_FLOW)/scripts/read_constraints_built.tcl "=iterations=$(KVA_ROUTE_ITERATIONS)" "=eco=$(KVA_PART_ECO)" -- \
+	    $(KVA_FLOW)/scripts/part_eco.tcl $(KVA_FLOW)/scripts/part_eco_extract.tcl $(KVA_FLOW)/scripts/grt_prepare.tcl \
+	    $(KVA_FLOW)/scripts/read_constraints_built.tcl "=iterations=$(KVA_ROUTE_ITERATIONS)" "=eco=$(KVA_PART_ECO)" \
+	    "=dont_use=$(KVA_DONT_USE)" -- \
 	    $(MAKE) -f $(KVA_FLOW)/flow.mk kva-part-eco-run
+
+KVA_ECO_ENV = KVA_ECO_IN=$(KVA_PART_RESULTS)/5_route_drt.odb KVA_ECO_OUT=$(KVA_PART_RESULTS)/5_route.odb \
+    KVA_ECO_DIR=$(KVA_PART_WORK)/reports KVA_ECO_SPEF=$(KVA_PART_WORK)/reports/eco_input.spef \
+    KVA_ECO_DRC=$(KVA_PART_WORK)/reports/asap7/kva_part/base/5_route_drc.rpt \
+    KVA_ROUTE_ITERATIONS=$(KVA_ROUTE_ITERATIONS) KVA_THREADS=$(KVA_THREADS) \
+    KVA_SDC=$(KVA_ROOT)/constraints/kva_part_func.sdc KVA_DONT_USE="$(KVA_DONT_USE)"
 
 kva-part-eco-run:
 ifeq ($(KVA_PART_ECO),1)
-	env KVA_ECO_IN=$(KVA_PART_RESULTS)/5_route_drt.odb KVA_ECO_OUT=$(KVA_PART_RESULTS)/5_route.odb \
-	    KVA_ECO_DIR=$(KVA_PART_WORK)/reports KVA_ROUTE_ITERATIONS=$(KVA_ROUTE_ITERATIONS) \
-	    KVA_SDC=$(KVA_ROOT)/constraints/kva_part_func.sdc \
-	    $(KVA_OPENROAD) $(KVA_FLOW)/scripts/part_eco.tcl
+	env $(KVA_ECO_ENV) $(KVA_OPENROAD) $(KVA_FLOW)/scripts/part_eco_extract.tcl
+	env $(KVA_ECO_ENV) $(KVA_OPENROAD) $(KVA_FLOW)/scripts/part_eco.tcl
 else
 	cp $(KVA_PART_RESULTS)/5_route_drt.odb $(KVA_PART_RESULTS)/5_route.odb
 endif

@@ -1,6 +1,8 @@
 # IMPOST-KVA top-level sign-off
 include = "signoff/kva_top.limits.toml"
 design = "designs/kva_top.json"
+# drc and lvs read the flat top with eight partitions
+patience = 4
 
 [vars]
 views = "build/flow/kva_part/views"

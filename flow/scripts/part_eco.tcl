@@ -1,60 +1,42 @@
 # Timing ECO on the routed partition
 
-# Reads the router's database KVA_ECO_IN, times it on extracted parasitics
-# and writes KVA_ECO_OUT. Where setup or hold fails at either corner, the
-# failing endpoints are repaired, the new cells are legalized and the nets
-# that they touch are routed again.
 source [file join [file dirname [info script]] kva_libs.tcl]
 read_db $::env(KVA_ECO_IN)
 source [file join [file dirname [info script]] grt_prepare.tcl]
 source $::env(FLOW_HOME)/platforms/asap7/setRC.tcl
 set_wire_rc -clock -layer M5
+set_dont_use $::env(KVA_DONT_USE)
 set_thread_count $::env(KVA_THREADS)
+set block [ord::get_db_block]
 
-# time the routed block on extracted parasitics
-proc kva_extracted_slack {} {
-    define_process_corner -ext_model_index 0 X
-    extract_parasitics -ext_model_file $::env(FLOW_HOME)/platforms/asap7/rcx_patterns.rules
-    set spef [file join $::env(KVA_ECO_DIR) eco_extracted.spef]
-    write_spef $spef
-    foreach corner {slow fast} {
-        read_spef -corner $corner $spef
-    }
-    set worst {}
-    foreach corner {slow fast} {
-        foreach side {max min} {
-            set slack [worst_slack -$side -corner $corner]
-            puts [format "part_eco: %s %s worst slack %.1f ps" $corner $side $slack]
-            lappend worst $slack
-        }
-    }
-    return [tcl::mathfunc::min {*}$worst]
+# time the routed block on its extracted parasitics
+foreach corner {slow fast} {
+    read_spef -corner $corner $::env(KVA_ECO_SPEF)
 }
-
-set before [kva_extracted_slack]
-if {$before >= 0} {
-    puts "part_eco: no negative slack on the routed block, no change"
-    write_db $::env(KVA_ECO_OUT)
-    exit
+foreach corner {slow fast} {
+    foreach side {max min} {
+        puts [format "part_eco: %s %s worst slack %.1f ps before" $corner $side [worst_slack -$side -corner $corner]]
+    }
 }
-report_checks -path_delay max -group_path_count 5 -format end
-report_checks -path_delay min -group_path_count 5 -format end
+report_check_types -max_slew -max_capacitance -violators
 
-# Repair on the extracted parasitics, in an incremental global route. A full
-# route after the repair crashed the router on broken connections around the
-# moved cells (run part-route-9), so the unchanged cells stay locked and only
-# the nets whose pins changed lose their wires.
+# note every cell as it is before the repair
 set before_cells [dict create]
-foreach inst [[ord::get_db_block] getInsts] {
+foreach inst [$block getInsts] {
     dict set before_cells [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
 }
+
+# Repair in an incremental global route. Slew gets a 10% margin, because
+# sign-off found 330 ps against its 320 ps limit where the flow saw none.
 remove_fillers
 global_route -start_incremental -allow_congestion
+repair_design -slew_margin 10
 repair_timing -setup -setup_margin 5 -skip_pin_swap
 repair_timing -hold -hold_margin 5 -allow_setup_violations
 
-# legalize the new and resized cells only
-set block [ord::get_db_block]
+# Legalize the new and resized cells only. A full route after a repair
+# crashed the router on broken connections around moved cells (run
+# part-route-9), so the unchanged cells stay locked.
 set locked {}
 foreach inst [$block getInsts] {
     set name [$inst getName]
@@ -71,7 +53,7 @@ foreach inst $locked {
 check_placement -verbose
 global_connect
 
-# take the wires off every net with a new, resized or moved cell on it
+# collect the nets of new, resized or moved cells
 set touched [dict create]
 foreach inst [$block getInsts] {
     set name [$inst getName]
@@ -82,24 +64,43 @@ foreach inst [$block getInsts] {
     foreach iterm [$inst getITerms] {
         set net [$iterm getNet]
         if {$net ne "NULL" && ![$net isSpecial]} {
-            dict set touched $net 1
+            dict set touched [$net getName] 1
         }
     }
 }
-set cleared 0
-foreach net [dict keys $touched] {
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-        odb::dbWire_destroy $wire
-        incr cleared
+set repaired [dict size $touched]
+
+# add the nets at the router's markers
+set report [open $::env(KVA_ECO_DRC)]
+foreach line [split [read $report] "\n"] {
+    if {![regexp {^\s*srcs:} $line]} {
+        continue
+    }
+    foreach source [lrange $line 1 end] {
+        if {[string match net:* $source]} {
+            set name [string map {\\ ""} [string range $source 4 end]]
+            set net [$block findNet $name]
+            if {$net ne "NULL" && ![$net isSpecial]} {
+                dict set touched $name 1
+            }
+        }
     }
 }
-puts "part_eco: [dict size $touched] nets touched, $cleared wires removed"
+close $report
+puts "part_eco: $repaired nets at repaired cells, [expr {[dict size $touched] - $repaired}] more at router markers"
 
-# route the touched nets again and fill the block
+# take their wires off and route them again
+foreach name [dict keys $touched] {
+    set wire [[$block findNet $name] getWire]
+    if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+    }
+}
 global_route -end_incremental -allow_congestion
 detailed_route -droute_end_iter $::env(KVA_ROUTE_ITERATIONS) -verbose 1 \
     -output_drc [file join $::env(KVA_ECO_DIR) eco_route_drc.rpt]
+
+# fill the block
 set fillers {}
 foreach vt {R L SL} {
     foreach base {FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10} {
@@ -111,5 +112,16 @@ global_connect
 write_db $::env(KVA_ECO_OUT)
 
 # time the result
-set after [kva_extracted_slack]
-puts [format "part_eco: worst slack %.1f ps before, %.1f ps after" $before $after]
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::env(FLOW_HOME)/platforms/asap7/rcx_patterns.rules
+set spef [file join $::env(KVA_ECO_DIR) eco_extracted.spef]
+write_spef $spef
+foreach corner {slow fast} {
+    read_spef -corner $corner $spef
+}
+foreach corner {slow fast} {
+    foreach side {max min} {
+        puts [format "part_eco: %s %s worst slack %.1f ps after" $corner $side [worst_slack -$side -corner $corner]]
+    }
+}
+report_check_types -max_slew -max_capacitance -violators
