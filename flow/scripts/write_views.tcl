@@ -44,6 +44,31 @@ set corner $::env(KVA_CORNER)
 write_timing_model -scene $corner $::env(KVA_VIEWS)/kva_part_$corner.lib
 puts "Wrote $::env(KVA_VIEWS)/kva_part_$corner.lib"
 if {$corner eq "slow"} {
-    write_abstract_lef -bloat_occupied_layers $::env(KVA_VIEWS)/kva_part.lef
-    puts "Wrote $::env(KVA_VIEWS)/kva_part.lef"
+    set lef_path $::env(KVA_VIEWS)/kva_part.lef
+    write_abstract_lef -bloat_occupied_layers $lef_path
+
+    # Obstruct the whole die on every layer the partition can use. The
+    # writer's obstructions follow the occupied shapes, so the placed and the
+    # routed partition gave different abstracts, and the top kept the placed
+    # one (sign-off macros check, run top-route-3).
+    set die [[ord::get_db_block] getDieArea]
+    set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+    set box [format "%.3f %.3f %.3f %.3f" [expr {double([$die xMin]) / $dbu}] [expr {double([$die yMin]) / $dbu}] \
+        [expr {double([$die xMax]) / $dbu}] [expr {double([$die yMax]) / $dbu}]]
+    set source [open $lef_path]
+    set text [read $source]
+    close $source
+    set start [string first "  OBS\n" $text]
+    set end [string first "  END\nEND kva_part" $text]
+    if {$start < 0 || $end < 0} {
+        error "no obstruction section in $lef_path"
+    }
+    set obstructions "  OBS\n"
+    foreach layer {LVTN LVTP RVTN RVTP SLVTN SLVTP M1 M2 M3 M4 M5} {
+        append obstructions "    LAYER $layer ;\n     RECT  $box ;\n"
+    }
+    set lef [open $lef_path w]
+    puts -nonewline $lef "[string range $text 0 [expr {$start - 1}]]$obstructions[string range $text $end end]"
+    close $lef
+    puts "Wrote $lef_path"
 }
