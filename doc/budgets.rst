@@ -91,11 +91,56 @@ The budgets above, as entries of the partition's sign-off configuration::
 Rebudgeting from flat timing
 ----------------------------
 
-The budgets above are the first budgets. They are to be set again from ``scripts/flat_timing.sh``,
-which links the final netlists of both levels in OpenSTA, reads each level's extracted
-parasitics (the partition's once per instance) and reports, for every partition pin, the worst
-arrival at its inputs and the required time at its outputs against the partition's own mean clock
-arrival, at SS and FF. That needs the routed top, which does not exist yet, so the figures in
-this page still rest on estimates. The routed partition alone (run *part-route-4*) meets its
-400 ps input budgets with one exception: ``bc_addr[2]`` misses hold by 7.2 ps at SS and 1.8 ps at
-FF, which the hold repair of the routed database is to mend.
+``scripts/flat_timing.sh`` links the final netlists of both levels in OpenSTA, reads the sign-off
+command's extracted parasitics of each level (the partition's once for each instance) and reports,
+for every partition pin, the latest and the earliest arrival at its inputs and the required time
+at its outputs, measured from that partition's mean clock arrival. It ran on run *top-route-3*
+with the partitions of run *part-eco-2*. The top in that run has only one detailed-route pass and
+no slew repair, so its wires are slower than a finished top's, and the budgets below lean to the
+top's side.
+
+Every crossing between the top and a partition meets setup and hold in both modes at both corners.
+The tightest are 77.8 ps of setup at SS (``bc_data`` into ``u_pc0``) and 30.9 ps of hold at FF
+(``po_data`` out of ``u_pc3``). The external delays, worst partition of each group, in mode
+``func``:
+
+===============  ===  ===========  ==============  ===========  =======================
+group            dir  budget, ps   latest SS, ps   earliest FF  new budget, ps
+===============  ===  ===========  ==============  ===========  =======================
+``bc_data``      in   400          801.0           12.4         840
+``bc_addr``      in   400          621.4           23.3         840
+``bc_valid``     in   400          629.9           100.0        840
+``bc_sel``       in   400          508.0           49.5         840
+``rd_data``      in   400          345.0           -2.5         400, minimum -10
+``rd_tag``       in   400          189.9           3.4          400
+``rd_valid``     in   400          294.5           4.6          400
+``req_ready``    in   400          343.1           61.7         400
+``po_ready``     in   400          258.4           32.3         400
+``rst_n``        in   400          434.0           27.4         480
+``req_valid``    out  400          436.2                        480
+``po_valid``     out  400          420.4                        480
+``part_busy``    out  400          413.1                        480
+``part_err``     out  400          355.7                        400
+``req_data``     out  400          198.3                        400
+``po_data``      out  400          221.8                        400
+``scan_en``      in   400          989.4           149.9        see below
+``scan_in``      in   400          1,028.2         67.6         see below
+``scan_out``     out  400          1,127.0                      see below
+===============  ===  ===========  ==============  ===========  =======================
+
+The broadcast groups come from the south strip and cross up to four partition rows, so their
+external delay is about twice the first budget. Inside the partition they need little: the worst
+``bc_data`` path spends about 90 ps from the pin to its register (970 ps less about 800 ps
+outside and the 77.8 ps of slack). An 840 ps budget leaves the partition 130 ps. ``rst_n``, ``req_valid``,
+``po_valid`` and ``part_busy`` run to or from the spine's stations at the far end of a row, and
+480 ps leaves the partition 490 ps, which its flop and port buffer use less than a fifth of.
+``rd_data`` arrives 2.5 ps ahead of the partition's mean clock at FF, so its minimum input delay
+becomes -10 ps, which gives the partition's hold repair that margin.
+
+The scan ports keep 40% of the shift period. In mode ``func`` their wires from the west edge are
+as long as a row and carry no repeater yet, so the flat figures there say more about the top's
+missing slew repair than about a budget. The top's own sign-off ``slack`` check reads the same
+paths (``scan_in[15]`` to ``u_pc3/scan_in[3]``).
+
+The new budgets are for the next build of the partition. The partition of run *part-eco-2* was
+built and signed off with the first budgets above.

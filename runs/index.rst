@@ -70,6 +70,8 @@ top-grt-4      kva_top   global routing         -296.6     -989          -57.8  
 top-route-2    kva_top   detailed routing (e)   n/a        n/a           n/a        0          52,830  n/a          kva full pass
 top-cts-5      kva_top   clock tree             -142.5     -2,305        -61.7      n/a        n/a     8,825 um2    kva full pass
 top-cts-6      kva_top   clock tree             -144.1     -2,480        -60.1      n/a        n/a     8,827 um2    kva full pass
+part-eco-2     kva_part  timing ECO, final (i)  +12.0      0             +0.3       n/a        7       6,717 um2    kva ECO and routed top
+top-route-3    kva_top   final, GDS (j)         -287.4     -3,217        -32.7      0          52,830  8,825 um2    kva ECO and routed top
 =============  ========  =====================  =========  ============  =========  =========  ======  ===========  ============================
 
 The cell area leaves out the macros, taps and, at the top, the partitions. Run *part-repair-1*
@@ -88,6 +90,8 @@ count is after its sixth and last pass; it reuses the clock tree and global rout
 *part-route-7*. The top's cell area at global placement includes the placer's inflation.
 (g) Timed on extracted parasitics after the 20th pass; its timing ECO crashed, see the record.
 (h) Three passes only, then the final database and GDS; timed on extracted parasitics.
+(i) Timed on extracted parasitics after the ECO's route. (j) One detailed-route pass only, then
+the final database and GDS; timed on extracted parasitics.
 
 Cell counts at synthesis
 ------------------------

@@ -45,3 +45,24 @@ scheme = "synchroniser"
 from = ["rst_n", "reg_rst_n"]
 modes = ["func"]
 reason = "asynchronous reset pins, each passed as data through a two-stage synchronizer in its own domain"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_reg_port.req_level", "u_reg_port.ack_level", "u_reg_port.core_reset_flag"]
+reason = "register handshake levels and the core-reset flag, each through a two-stage synchronizer into the other clock"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_reg_port.access_wdata", "u_reg_port.access_index", "u_reg_port.access_write"]
+reason = "access held on reg_clk from the request until the acknowledge, and taken on clk only while the synchronized request is high"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_reg_port.hold_rdata"]
+reason = "read data held on clk until the next access, and taken on reg_clk only once the synchronized acknowledge is high"
+
+[[allow]]
+what = "unread_input"
+names = ["reg_addr[0]", "reg_addr[1]", "reg_wdata[23]", "reg_wdata[24]", "reg_wdata[25]", "reg_wdata[26]",
+         "reg_wdata[27]", "reg_wdata[28]", "reg_wdata[29]", "reg_wdata[30]", "reg_wdata[31]"]
+reason = "registers sit at word addresses with address bits [1:0] ignored, and no register field reaches above bit 22"
