@@ -93,15 +93,16 @@ Bench runs are named by their plusargs (for example ``test=lengths``). A row who
      - The SRAM views are derated by 50% each way at every corner. Read data is captured in a flop
        with nothing in front.
      - Placed timing of ``kva_part`` at SS with the derate in, and the sign-off ``slack`` check of
-       the routed partition with the derate in (run *part-route-4*: setup -18.7 ps at SS on SRAM
-       write-data endpoints, open)
+       the routed partition with the derate in: setup +12.0 ps and hold +6.1 ps at every corner and
+       mode (run *part-eco-2*; -18.7 ps at SS on SRAM write-data endpoints in run *part-route-4*)
    * - R10
      - The top outline was 414 um tall before margins, and the pin order put ``clk`` 15 um west of
        the spine.
      - low
-     - Outline 414.072 by 448.2 um, ``clk`` and ``rst_n`` at the middle of the south edge.
-     - ``scripts/check_floorplan.tcl`` on ``kva_top`` (pin sides and the clock pin at the middle
-       of the south edge), run in ``make top-place``
+     - Outline 414.072 by 467.64 um, ``clk`` and ``rst_n`` at the middle of the south edge.
+     - ``scripts/check_floorplan.tcl`` on ``kva_top``, run in ``make top-place`` (run
+       *top-place-15*: 2,630 signal pins on their edges, ``clk`` 0.000 um and ``rst_n`` 0.144 um
+       from the middle of the south edge)
    * - N1
      - The last tile of a step has no key pass after it, so a gap left at issue before its value
        requests can be closed by the controller (a refresh stall, then both groups returned back

@@ -149,9 +149,9 @@ Mutants
 -------
 
 ``signoff run --only mutants`` draws 30 mutants over all modules and 20 more in control logic at
-each level. With the bench of this revision it catches 28 of 30 and 19 of 20 at ``kva_part``, and
-27 of 30 and 17 of 20 at ``kva_top``. The survivors below were each traced by reading the RTL
-against the specification. None was proved.
+each level. With the bench of this revision it catches 27 of 30 and 19 of 20 at ``kva_part``, and
+27 of 30 and 17 of 20 at ``kva_top`` (sign-off runs on runs *part-eco-2* and *top-route-3*). The
+survivors below were each traced by reading the RTL against the specification. None was proved.
 
 ===============================================  ==============================================================
 survivor                                         why no short run catches it
@@ -172,6 +172,10 @@ survivor                                         why no short run catches it
                                                  head sets every register it guards before use
 ``po_tx`` empty record while draining            no output differs as far as was traced: a copy in use
                                                  cannot be reloaded
+``softmax`` exponent bit 4 after the rank carry  no output differs as far as was traced: the exponent lies in
+                                                 -16 to 1, where bit 4 is already set below 0, and the code
+                                                 keeps only the low four bits of the exponent plus 7, so 16
+                                                 and 17 give the codes of 0 and 1
 ``bc_rx`` gate of query slot 2                   no output differs for any input at ``kva_top``, because
                                                  ``bc_tx`` numbers the query words from a counter
 ``req_station`` load of the output register      changes the station's data only while it is not valid

@@ -57,8 +57,8 @@ KVA_TOP_DEPS ?= part-views-placed
 KVA_ROUTE_ITERATIONS ?= 20
 KVA_TOP_ROUTE_ITERATIONS ?= $(KVA_ROUTE_ITERATIONS)
 
-# The partition's timing ECO, off unless 1 (see part-eco)
-KVA_PART_ECO ?= 0
+# The partition's timing ECO on the routed database, on unless 0 (see part-eco)
+KVA_PART_ECO ?= 1
 
 # Stages that run a recipe of several steps call this file again, so the
 # settings travel in the environment.
@@ -275,8 +275,8 @@ kva-part-route-run:
 	cp $(KVA_PART_RESULTS)/5_route.odb $(KVA_PART_RESULTS)/5_route_drt.odb
 
 # kva_part timing ECO on the routed database: repair on extracted
-# parasitics, and a new route of the nets at the router's markers. Without
-# KVA_PART_ECO=1 the final stage reads the router's database.
+# parasitics, and a new route of the nets at the router's markers. With
+# KVA_PART_ECO=0 the final stage reads the router's database.
 .PHONY: part-eco kva-part-eco-run
 part-eco: part-route
 	$(KVA_RUN_STAGE) $(KVA_PART_STAMPS)/eco.key $(KVA_PART_STAMPS)/route.key \

@@ -23,25 +23,24 @@ the top-level testbench, with 100% of lines and over 99% of branches covered at 
 Nothing is signed off: every miss of the sign-off command and of the project's own checks stands
 in `signoff/pending`.
 
-`kva_part` has been routed to a GDS with 20 router passes, which leave 10 markers at the tile
-buffer's pins (run part-route-11). Its full sign-off run on that database says SIGNOFF OPEN: it
-passes 24 checks, slack among them (setup +3.7 ps, hold +0.4 ps), and leaves routing, DRC, LVS
-and one slew pin open, all at or next to those markers. Its figures are in `runs/signoff.csv`,
-written by `signoff run --record`. The timing ECO stage is off unless `KVA_PART_ECO=1`, because
-its detailed route lost the routed wires (run part-eco-1).
+`kva_part` has been routed to a GDS with 20 router passes (run part-route-11) and then taken
+through its timing ECO (run part-eco-2), which repairs hold and slew on extracted parasitics and
+routes again the nets at the router's last markers. Its full sign-off run passes slack (setup
++12.0 ps, hold +6.1 ps), electrical and DRC, and leaves routing (7 router markers) and LVS (2
+shorts) open, all at the tile buffer's read-data pins, which fill every M4 track of the SRAM's
+edge. Its figures are in `runs/signoff.csv`, written by `signoff run --record`.
 
-`kva_top` is placed with 6.48 um channels between the partition rows, where each bus gets one
-repeater a channel on its way north (runs top-place-14 and top-place-15). Its H-tree holds the
-eight taps within 0.6 ps at SS and FF on estimated wires (run top-cts-4), but the skew through
-the hierarchy (196.9 ps), the latest register (642.6 ps, the strip's clock gates) and the hold
-buffers (10.04%) miss. Its global route converges with no overflow (run top-grt-4). The only
-top routed to the end is run top-route-1, on an earlier build tree: three router passes, 26,479
-markers (95% of them in the south strip), a final database and the assembled GDS with the eight
-partitions, setup -139.3 ps at SS and hold -48.0 ps at FF on extracted parasitics, and only the
-sign-off command's timing group run on it (setup -74.2 ps at SS, hold -88.5 ps at FF on the
-read-beat inputs). The detailed route of the latest pass (run top-route-2) was stopped after its
-first pass. The top's full sign-off run, flat timing and the top's own checks on a final netlist
-have not run. Its gate-level simulation of the synthesized netlist passes from every start.
+`kva_top` is placed with 6.48 um channels between the partition rows (runs top-place-14 and
+top-place-15), its H-tree holds the eight taps within 0.6 ps at SS and 0.5 ps at FF, and its
+global route has no overflow (run top-grt-4). Its detailed route ran one pass only, which takes
+1 h 30 min on this machine, and left 52,830 markers, most in the south strip and the spine (run
+top-route-3). The final database and the assembled GDS with the eight partitions come from that
+pass, and the top's full sign-off run on them leaves routing, DRC, LVS, slack, electrical, clocks,
+IR drop, levels and macros open (see `signoff/pending`). Flat timing of both levels passes every
+crossing between the top and a partition, and misses on the top's own paths, core skew (142.6 ps
+at SS) and insertion delay (679.4 ps at SS). The top's own checks on its final netlist pass except
+the hold-buffer share (10.04%). The partition abstract now obstructs its whole die, so that the
+placed and routed partitions give the same LEF, and the top needs a new build to take it.
 
 RTL freeze is declared at this commit. The last changes were each named by a failing check: the
 partition's `po_last` gets a reset (`scripts/reset_x_sim.py`), the read-request sequencer's
@@ -59,21 +58,22 @@ which the floorplan's 6,213.9 um2 of cells (scan flops included) and 3,473.4 um2
 | line and branch coverage | at least 90% | top 100% and 99.3%, partition 100% and 99.5% | sign-off `coverage` |
 | partition cells at synthesis | about 26,000 (planned), at most 78,000 | 49,064 | sign-off `size`, part-route-11 |
 | top cells at synthesis, partitions aside | about 17,000 (planned), at most 51,000 | 42,559 | sign-off `size` |
-| partition utilization | 53% | 53.03% with scan flops | `scripts/check_utilization.tcl`, part-route-11 |
-| plain channels between partitions | at most 12 um | 6.48 um by construction (top-place-14); not measured on a final database | `scripts/check_channels.tcl` |
-| SLVT share at each level | at most 32% | partition 0.26% routed, top 1.0% after global routing | `scripts/check_vt_share.tcl`, part-route-11, top-grt-4 |
-| hold-buffer area at each level | under 8% of cell area | partition 5.50% routed; top 10.04% after global routing (miss) | `scripts/check_hold_buffers.tcl`, part-route-11, top-grt-4 |
-| read latency, pin to farthest partition's first register | at most 5 cycles | 3 cycles on every channel, on the previous floorplan's netlists | `scripts/check_read_latency.tcl` |
-| H-tree tap skew at SS and FF | at most 15 ps | 0.6 ps at SS, 0.6 ps at FF, on estimated wires | top-cts-4, `flow/scripts/report_tap_skew.tcl` |
-| core skew, insertion delay | 100 ps, 595 ps | 196.9 ps and 303 to 643 ps at SS through the hierarchy, on estimated wires (miss, the strip's gated trees); partition alone 122.2 ps | top-cts-4, part-route-11 |
-| partition setup and hold, extracted, every mode and corner | no negative slack | setup +3.7 ps, hold +0.4 ps | sign-off `slack`, part-route-11 |
-| partition detailed route | no marker | 10 markers after 20 passes, at the tile buffer's pins (miss) | part-route-11 |
+| partition utilization | 53% | 53.03% with scan flops | `scripts/check_utilization.tcl`, part-eco-2 |
+| plain channels between partitions | at most 12 um | 6.48 um on the final database | `scripts/check_channels.tcl`, top-route-3 |
+| SLVT share at each level | at most 32% | partition 0.26%, top 0.95% | `scripts/check_vt_share.tcl`, part-eco-2, top-route-3 |
+| hold-buffer area at each level | under 8% of cell area | partition 5.65%; top 10.04% (miss) | `scripts/check_hold_buffers.tcl`, part-eco-2, top-route-3 |
+| read latency, pin to farthest partition's first register | at most 5 cycles | 3 cycles on every channel, final netlists | `scripts/check_read_latency.tcl`, top-route-3 |
+| H-tree tap skew at SS and FF | at most 15 ps | 0.6 ps at SS, 0.5 ps at FF on the final database | `flow/scripts/report_tap_skew.tcl`, top-route-3 |
+| core skew, insertion delay | 100 ps, 595 ps | func: 142.6 ps and 679.4 ps at SS, 108.4 ps and 463.8 ps at FF (miss, the strip's gated trees); shift: 68.3 ps and 613.1 ps at SS | `scripts/flat_timing.sh`, top-route-3 |
+| partition setup and hold, extracted, every mode and corner | no negative slack | setup +12.0 ps, hold +6.1 ps | sign-off `slack`, part-eco-2 |
+| partition detailed route | no marker | 7 markers, at the tile buffer's read-data pins (miss) | part-eco-2 |
 | `kva_top` global route | no overflow | 0 overflow, setup -296.6 ps at SS (unbuffered scan-input wires), hold -57.8 ps at FF | top-grt-4 |
-| `kva_top` detailed route | no marker | 26,479 markers after three passes (miss), 95% in the south strip | top-route-1 |
-| static IR drop | 1.0% partition, 2.0% top | partition 0.26% (1.8 mV on VSS); top not run | sign-off `ir`, part-route-11 |
-| setup and hold in `func` and `shift` at SS, TT and FF, extracted | no negative slack | partition setup +3.7 ps, hold +0.4 ps; top setup -74.2 ps (SS), hold -88.5 ps (FF) on an unfinished route, sign-off `--only timing` on top-route-1 | sign-off `slack`, part-route-11, top-route-1 |
-| scan shift through every chain | every bit | partition 4 chains pass on the final netlist (part-route-11); top 41 chains pass on the previous floorplan's netlists | `scripts/scan_shift_sim.py` |
-| no control output unknown after reset | none | partition passes on the final netlist (part-route-11); top passes on the previous floorplan's netlists | `scripts/reset_x_sim.py` |
+| `kva_top` detailed route | no marker | 52,830 markers after one pass (miss), most in the south strip and the spine | top-route-3 |
+| static IR drop | 1.0% partition, 2.0% top | partition 0.26% (1.8 mV on VSS); top 2.20% (15.4 mV on VSS, miss) | sign-off `ir`, part-eco-2, top-route-3 |
+| setup and hold in `func` and `shift` at SS, TT and FF, extracted | no negative slack | partition setup +12.0 ps, hold +6.1 ps; top setup -228.7 ps (SS, scan input), hold -39.6 ps (FF, read-beat inputs) | sign-off `slack`, part-eco-2, top-route-3 |
+| flat timing across both levels, both corners and modes | every crossing meets | every top-to-partition crossing meets (setup 77.8 ps at SS, hold 30.9 ps at FF at the least); the top's own paths miss | `scripts/flat_timing.sh`, top-route-3 |
+| scan shift through every chain | every bit | partition 4 chains, top 41 chains, on the final netlists | `scripts/scan_shift_sim.py`, part-eco-2, top-route-3 |
+| no control output unknown after reset | none | passes on the final netlists of both levels | `scripts/reset_x_sim.py`, part-eco-2, top-route-3 |
 
 ## Tools
 
@@ -97,7 +97,7 @@ The project needs these tools, all installed on the build machine:
 | `make cases` | regenerates the case files in `tests/cases/` from the model |
 | `make part-place` | synthesis, floorplan and placement of `kva_part` |
 | `make top-gpl` | `kva_top` through global placement with the partitions as blocks |
-| `make part-eco` | the partition through clock tree and routing, then its timing ECO on the routed database when `KVA_PART_ECO=1` (off by default, see run part-eco-1) |
+| `make part-eco` | the partition through clock tree and routing, then its timing ECO on the routed database (`KVA_PART_ECO=0` leaves it out) |
 | `make part-views` | the partition through clock tree, routing, ECO, GDS and its views for the top |
 | `make part-views-cts` | the partition's views after its clock tree, on estimated parasitics; given as `KVA_VIEWS`, they let the top's tree start while the partition routes |
 | `make top-place` | `kva_top` through detailed placement with the partitions as blocks |
@@ -121,8 +121,9 @@ figure and fails on a miss or when it cannot measure:
 The build folder is `build/`. Every stage reruns when the content of its inputs changes. A run
 uses `KVA_CPUS` (cores, default 0-7) and `KVA_THREADS` (default 8). `KVA_ROUTE_ITERATIONS` sets
 the partition's detailed-route passes (default 20) and `KVA_TOP_ROUTE_ITERATIONS` the top's
-(default the same); on an 8-thread build machine the partition's 20 passes took 2 h 57 min and
-the top's first pass 1 h 47 min (runs part-route-11 and top-route-2). Note that
+(default the same; run top-route-3 used 0, the first pass alone). On an 8-thread build machine
+the partition's 20 passes took 2 h 57 min, its ECO 70 minutes and the top's first pass 1 h 30 min
+to 1 h 47 min (runs part-route-11, part-eco-2, top-route-3 and top-route-2). Note that
 `make -n` on a flow target is not a dry run: its recipes call make again, so the stage runner runs
 and records the stage as done without building it.
 
