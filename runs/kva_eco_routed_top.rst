@@ -127,4 +127,80 @@ script                              figure                                      
 ``scripts/check_read_latency.tcl``  3 cycles on every channel                    pass
 ``report_tap_skew.tcl``             0.6 ps at SS, 0.5 ps at FF                   pass
 ``scripts/reset_x_sim.py``          no control output unknown after reset        pass
+``scripts/scan_shift_sim.py``       flush and pattern through all 41 chains      pass
 ==================================  ===========================================  ========
+
+``scripts/scan_shift_sim.py`` shifted a flush and a pattern through all 41 chains of the top's
+final netlist with the partitions' final netlists in 87 minutes (4,038 shift cycles in Icarus).
+
+Top sign-off
+------------
+
+The first ``signoff run signoff/kva_top.toml --record`` on this database was stopped by the
+kernel's memory limit 26 minutes in (the sign-off process held 10 GB while the partition's
+sign-off, flat timing and the scan simulation ran beside it). Run again on 12 cores with
+``patience = 4``, beside the flat timing on three cores, it took 1 h 17 min, of which DRC took about 50 minutes over 395 windows::
+
+    SIGNOFF FAIL kva_top (not signed off): 18 passed; failed: gatesim, macros, power;
+      open: routing, ir, drc, lvs, slack, clocks, electrical, levels
+
+``gatesim`` and ``power`` failed only on pending rows with nothing left under them, which were
+removed. ``structure`` and ``crossings`` pass after the register port's crossings were listed (the
+two handshake levels and the core-reset flag through their synchronizers, the held access and
+the held read data as qualified groups) and the unread register inputs were allowed
+(``reg_addr[1:0]`` and ``reg_wdata[31:23]``, which the interface ignores). The misses:
+
+=============  ==================================================================================
+check          first items
+=============  ==================================================================================
+slack          setup -228.7 ps at SS (``scan_in[15]`` to ``u_pc3/scan_in[3]``, 107 endpoints),
+               output setup -218.1 ps (``u_pc4/scan_out[0]`` to ``scan_out[16]``), hold -39.6 ps
+               at FF (``pc7_rd_data[253]`` to its south station, 1,286 endpoints)
+electrical     slew over 320 ps on 1,086 pins at SS (796.2 ps at a channel repeater), 32
+               ``scan_out`` ports with no buffer
+clocks         port skew 51.9 ps against 50 ps at SS, clock slew 75.9 ps against 60 ps at TT
+ir             2.17% on VDD and 2.20% on VSS against 2%, at ``u_pc5``
+routing, drc   the router's markers, M4 spacing and bends where the spine meets the strip
+lvs            2,269 shorts
+macros         the partition's abstract differs from the one the top was built with (11 layers)
+levels         the partition's own verdict is not a pass
+=============  ==================================================================================
+
+The macros check found a fault of the flow. The top is synthesized and placed on the placed
+partition's abstract, and ``write_abstract_lef -bloat_occupied_layers`` obstructs what the
+partition occupies, so the routed partition's abstract reaches 0.9 um lower and adds the SLVT
+layers. The views now obstruct the whole die on every layer the partition can use, and the
+placed and the routed partition then give the same LEF (both written and compared). The top
+needs a new build to take it.
+
+Flat timing
+-----------
+
+``scripts/flat_timing.sh`` read both levels' final netlists and the sign-off command's
+parasitics (the partition's SPEF once for each instance), one session a mode and corner:
+
+========  =============  ============  =============  =============
+session   setup WNS, ps  hold WNS, ps  core skew, ps  insertion, ps
+========  =============  ============  =============  =============
+func SS   -476.1         -17.8         142.6          679.4
+func FF   -276.7         -46.1         108.4          463.8
+shift SS  +5,017.7       -12.7         68.3           613.1
+shift FF  +5,188.7       -44.9         60.7           419.0
+========  =============  ============  =============  =============
+
+Every crossing between the top and a partition meets. The least setup slack is 77.8 ps at SS
+(``bc_data`` from the strip's ``u_bc_tx`` into ``u_pc0``) and the least hold slack 30.9 ps at FF
+(``po_data`` out of ``u_pc3`` into its spine station). The hold misses at FF are the read-beat
+inputs at the strip's south stations, as in the top's own sign-off, and the setup misses are
+the top's own paths. The partitions' registers spread 71.4 ps each at SS in func, and the top's
+own 132.6 ps, so the strip's gated trees set the core skew. The port budgets that follow from
+these figures are in the budget document.
+
+What failed or was not checked
+------------------------------
+
+The partition keeps 7 router markers and 2 LVS shorts at the tile buffer's pins. The top's
+detailed route ran one pass, so its routing, DRC and LVS figures describe an unfinished route,
+and its slew repair at global route is still left out. The flat timing script reports the worst
+slack of the whole design but prints its path only for the crossings, so the path of the -476.1
+ps setup miss was not read. The cause of the top's IR drop at ``u_pc5`` was not looked into.
