@@ -82,8 +82,13 @@ cores)::
 
 Both failures are pending rows with nothing left to fail under them (``kva_part:drc`` and
 ``kva_part:electrical``), since the ECO mended the one DRC fault and the one slew pin. The rows
-were removed. Slack passes at every corner and mode with setup +12.0 ps and hold +6.1 ps. LVS
-finds 2 shorts and routing the 7 markers, both at the tile buffer's pins.
+were removed, and the run was repeated on the same database (about 40 minutes on 6 cores)::
+
+    SIGNOFF OPEN kva_part (not signed off): 25 passed; open: routing, lvs
+
+Slack passes at every corner and mode with setup +12.0 ps and hold +6.1 ps, IR drop is 0.26% (1.8
+mV on VSS) and power 36.4 mW. LVS finds 2 shorts and routing the 7 markers, both at the tile
+buffer's pins.
 
 Top route
 ---------
@@ -145,7 +150,10 @@ sign-off, flat timing and the scan simulation ran beside it). Run again on 12 co
       open: routing, ir, drc, lvs, slack, clocks, electrical, levels
 
 ``gatesim`` and ``power`` failed only on pending rows with nothing left under them, which were
-removed. ``structure`` and ``crossings`` pass after the register port's crossings were listed (the
+removed. A second full run with the corrected list was started beside the partition's repeated
+run and stopped after 43 minutes: the partition's run empties its folder first, so the top's
+power check found no partition report and counted the partitions by their Liberty alone, which
+made its IR drop pass. Its figures were not recorded, and the IR drop of the first run stands. ``structure`` and ``crossings`` pass after the register port's crossings were listed (the
 two handshake levels and the core-reset flag through their synchronizers, the held access and
 the held read data as qualified groups) and the unread register inputs were allowed
 (``reg_addr[1:0]`` and ``reg_wdata[31:23]``, which the interface ignores). The misses:

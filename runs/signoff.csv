@@ -15,3 +15,21 @@ kva_part,setup_slack_ns,0.01199
 kva_part,synth_cells,49064
 kva_part,timed_endpoints,28381
 kva_part,wire_length_um,286837
+kva_top,bench_cycles,68763
+kva_top,bench_lanes,32
+kva_top,bench_step_cycles,40181
+kva_top,bench_token_head_cycles,8
+kva_top,cell_area_um2,8825.24
+kva_top,core_area_um2,191737
+kva_top,die_area_um2,193637
+kva_top,excepted_endpoints,12596
+kva_top,exceptions,18
+kva_top,hold_slack_ns,-0.039556
+kva_top,lane_cycles_per_token_head,256
+kva_top,max_delays_ns,15
+kva_top,period_ns,1
+kva_top,power_mw,340.045
+kva_top,setup_slack_ns,-0.228741
+kva_top,synth_cells,42559
+kva_top,timed_endpoints,55332
+kva_top,wire_length_um,1.56815e+06

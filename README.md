@@ -25,18 +25,18 @@ in `signoff/pending`.
 
 `kva_part` has been routed to a GDS with 20 router passes (run part-route-11) and then taken
 through its timing ECO (run part-eco-2), which repairs hold and slew on extracted parasitics and
-routes again the nets at the router's last markers. Its full sign-off run passes slack (setup
-+12.0 ps, hold +6.1 ps), electrical and DRC, and leaves routing (7 router markers) and LVS (2
-shorts) open, all at the tile buffer's read-data pins, which fill every M4 track of the SRAM's
-edge. Its figures are in `runs/signoff.csv`, written by `signoff run --record`.
+routes again the nets at the router's last markers. Its full sign-off run says SIGNOFF OPEN: it
+passes 25 checks, among them slack (setup +12.0 ps, hold +6.1 ps), electrical and DRC, and leaves
+routing (7 router markers) and LVS (2 shorts) open, all at the tile buffer's read-data pins, which
+fill every M4 track of the SRAM's edge. Its figures are in `runs/signoff.csv`, written by `signoff run --record`.
 
 `kva_top` is placed with 6.48 um channels between the partition rows (runs top-place-14 and
 top-place-15), its H-tree holds the eight taps within 0.6 ps at SS and 0.5 ps at FF, and its
 global route has no overflow (run top-grt-4). Its detailed route ran one pass only, which takes
 1 h 30 min on this machine, and left 52,830 markers, most in the south strip and the spine (run
 top-route-3). The final database and the assembled GDS with the eight partitions come from that
-pass, and the top's full sign-off run on them leaves routing, DRC, LVS, slack, electrical, clocks,
-IR drop, levels and macros open (see `signoff/pending`). Flat timing of both levels passes every
+pass. The top's full sign-off run on them passes 18 checks and leaves routing, DRC, LVS, slack,
+electrical, clocks, IR drop, levels and macros open, each in `signoff/pending` with its figure. Flat timing of both levels passes every
 crossing between the top and a partition, and misses on the top's own paths, core skew (142.6 ps
 at SS) and insertion delay (679.4 ps at SS). The top's own checks on its final netlist pass except
 the hold-buffer share (10.04%). The partition abstract now obstructs its whole die, so that the
