@@ -153,7 +153,10 @@ sign-off, flat timing and the scan simulation ran beside it). Run again on 12 co
 removed. A second full run with the corrected list was started beside the partition's repeated
 run and stopped after 43 minutes: the partition's run empties its folder first, so the top's
 power check found no partition report and counted the partitions by their Liberty alone, which
-made its IR drop pass. Its figures were not recorded, and the IR drop of the first run stands. ``structure`` and ``crossings`` pass after the register port's crossings were listed (the
+made its IR drop pass. Its figures were not recorded. Once the partition's run had ended, ``signoff run
+signoff/kva_top.toml --only power,ir,levels`` (12 minutes, a folder of its own) counted each
+partition with its 36.41 mW again and read the first run's IR drop (2.17% on VDD, 2.20% on VSS),
+with power passing and levels open on the partition's SIGNOFF OPEN. ``structure`` and ``crossings`` pass after the register port's crossings were listed (the
 two handshake levels and the core-reset flag through their synchronizers, the held access and
 the held read data as qualified groups) and the unread register inputs were allowed
 (``reg_addr[1:0]`` and ``reg_wdata[31:23]``, which the interface ignores). The misses:
