@@ -95,9 +95,10 @@ then reports the skew across the eight taps at SS and FF (``report_tap_skew.tcl`
 
 The spine stations of a partition hang on that partition's own tap, through a leaf tree whose
 delay is balanced to the partition's own insertion delay, so that a station register and the
-partition's port register see the same clock. A return branch comes back down the spine from the
-middle and splits across the strip into four zones, each with a leaf tree of its own, so that the
-strip's registers start as late as the taps at every corner. Delay stages in front of each leaf
+partition's port register see the same clock. A return branch leaves the trunk at its first repeater, comes back down
+beside it and splits across the strip into four zones, each with a leaf tree of its own. The strip
+then starts ahead of the taps, so that its gated registers, which come a clock gate and a tree
+after their ungated neighbours, can still reach the target. Delay stages in front of each leaf
 tree bring the groups to a common target (``top_leaves.tcl``).
 
 ================================  ========================================================

@@ -41,9 +41,15 @@ proc kva_origin {iterm} {
     }
     return ""
 }
+# Keep the port buffers. Removed with the rest, they left 32 scan_out ports
+# driven straight from a partition pin (sign-off electrical, run top-route-3).
 set repeaters {}
 foreach inst [$block getInsts] {
     if {[string match BUF* [[$inst getMaster] getName]] && ![$inst isFixed]} {
+        set output [[$inst findITerm Y] getNet]
+        if {$output ne "NULL" && [llength [$output getBTerms]] > 0} {
+            continue
+        }
         set origin [kva_origin [$inst findITerm A]]
         if {[regexp {^u_pc\d$|g_channel\\?\[|g_input\\?\[} $origin]} {
             lappend repeaters [$inst getName]

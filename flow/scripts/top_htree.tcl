@@ -384,29 +384,37 @@ proc kva_htree_net {name} {
 
 set input [kva_htree_net clk_htree_trunk_0]
 kva_buffer clkbuf_htree_root $::kva_htree_buffer $clock_net $input $port_x $root_y
+set return_net $input
+set return_top $root_y
 for {set segment 1} {$segment < $segments} {incr segment} {
     set output [kva_htree_net clk_htree_trunk_$segment]
     set y [expr {$root_y + $segment * ($center_y - $root_y) / $segments}]
     kva_buffer clkbuf_htree_trunk_$segment $::kva_htree_buffer $input $output $spine_x $y
+    if {$segment == 1} {
+        set return_net $output
+        set return_top $y
+    }
     set input $output
 }
 set center [kva_htree_net clk_htree_center]
 kva_buffer clkbuf_htree_center $::kva_htree_buffer $input $center $spine_x $center_y
 
-# Return branch from the middle back down to the south strip, beside the
-# trunk, then one level across the strip to the middle of each half, with
-# as many buffers as a tap's path below the trunk. The strip's trees then
-# start as late as the taps at every corner. Taken off the root, the strip
-# needed about 220 ps of delay stages, whose cells speed up at the fast
-# corner by far more than the H-tree's wire, and the strip then clocked
-# 60 ps ahead of the stations there.
+# Return branch from the trunk's first repeater back down to the south
+# strip, beside the trunk, then one level across the strip to the middle of
+# each half. The strip's trees then start ahead of the taps, and their leaf
+# roots get delay stages like the stations'. Taken off the root, the strip
+# needed about 220 ps of stages, whose cells speed up at the fast corner by
+# far more than the H-tree's wire, and the strip then clocked 60 ps ahead of
+# the stations there. Taken from the middle of the array, the strip started
+# 105 ps after the taps (130 ps in the last stage alone, 190 um of wire), and
+# its gated registers came 100 ps after the stations' target with no stage
+# to remove (run top-route-3).
 set strip_y [expr {$root_y + 4.0}]
 set return_x [expr {$spine_x + $::env(KVA_TAP_OFFSET)}]
-set return_net $input
 for {set level 0} {$level < 3} {incr level} {
     set output [kva_htree_net clk_htree_return_$level]
     kva_buffer clkbuf_htree_return_$level $::kva_htree_buffer $return_net $output \
-        $return_x [expr {$center_y - $level * ($center_y - $strip_y) / 3}]
+        $return_x [expr {$return_top - $level * ($return_top - $strip_y) / 2}]
     set return_net $output
 }
 set half_nets {}
