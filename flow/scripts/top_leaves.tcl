@@ -151,6 +151,12 @@ dict for {name group} $::kva_groups {
         [tcl::mathfunc::min {*}$times] [tcl::mathfunc::max {*}$times] [kva_mean $times]]
 }
 
+# Free the hold-buffer cells (HB*xp67), which the platform's *xp* pattern
+# bars. Each read-beat input needs about 50 ps of hold at SS, most of it the
+# 5% derate on about 490 ps of clock on both sides, and BUFx2 cells gave
+# 10,094 hold buffers and 8.45% of the cell area.
+unset_dont_use [get_lib_cells {*/HB1xp67_ASAP7_75t_* */HB2xp67_ASAP7_75t_* */HB3xp67_ASAP7_75t_* */HB4xp67_ASAP7_75t_*}]
+
 # Repair setup and hold against the built tree. Hold repair can run out of
 # buffers (RSZ-0060) while the port budgets and scan links still miss, and
 # the stage then goes on, so that its timing report shows what is left.
