@@ -98,41 +98,9 @@ if {$x > $die_west + $die_width - 1.0} {
     utl::error FLW 943 "south edge too short east of the middle"
 }
 
-# Partition scan pins on the west edge at the height of the partition's own
-# scan pins, so that each wire runs straight across on M6. Centered on the
-# edge, the wires ran up to 320 um with repeaters only at the partitions'
-# edges, and missed setup by 229 ps at SS (run top-route-3). The rows follow
-# top_macros.tcl, and an east partition's pins go 1.44 um above its west
-# neighbour's.
-set master [[ord::get_db] findMaster kva_part]
-set height [expr {double([$master getHeight]) / $dbu}]
-set core_north [expr {double([[$block getCoreArea] yMax]) / $dbu}]
-set channel 6.48
-set partition_pins {}
-for {set k 0} {$k < 8} {incr k} {
-    set row [expr {$k < 4 ? 3 - $k : $k - 4}]
-    set base [expr {$core_north - (4 - $row) * $height - (3 - $row) * $channel + ($k < 4 ? 0.0 : 1.44)}]
-    for {set chain 0} {$chain < 4} {incr chain} {
-        foreach port {scan_in scan_out} {
-            set box [[$master findMTerm "$port\[$chain\]"] getBBox]
-            set y [expr {$base + double([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
-            set name "$port\[[expr {4 * $k + $chain}]\]"
-            place_pin -pin_name $name -layer M4 -location [list $die_west [on_track $y]] \
-                -pin_size {0.240 0.024} -force_to_die_boundary
-            lappend partition_pins $name
-        }
-    }
-}
-
-# top scan pins, centered on the west edge
-set top_scan_pins {}
+# scan pins, centered on the west edge
+set y [expr {$die_south + ($die_height - [llength $west_edge_pins] * $pin_pitch) / 2.0}]
 foreach name $west_edge_pins {
-    if {$name ni $partition_pins} {
-        lappend top_scan_pins $name
-    }
-}
-set y [expr {$die_south + ($die_height - [llength $top_scan_pins] * $pin_pitch) / 2.0}]
-foreach name $top_scan_pins {
     place_pin -pin_name $name -layer M4 -location [list $die_west [on_track $y]] \
         -pin_size {0.240 0.024} -force_to_die_boundary
     set y [expr {$y + $pin_pitch}]
