@@ -5,8 +5,8 @@
 include $(dir $(DESIGN_CONFIG))config.mk
 
 # Repair hold to 10 ps, not the placement setting's 20. Every read-beat and
-# request input needs its hold buffers, and at 20 ps the tree stage put in
-# 10,630 of them, two on each of 5,315 endpoints.
+# request input needs hold buffers, and at 20 ps the repair reported 10,630
+# of them on 5,315 endpoints.
 export HOLD_SLACK_MARGIN = 10
 
 # The first hook draws the H-tree and the roots of the leaf trees, and
