@@ -72,6 +72,11 @@ top-cts-5      kva_top   clock tree             -142.5     -2,305        -61.7  
 top-cts-6      kva_top   clock tree             -144.1     -2,480        -60.1      n/a        n/a     8,827 um2    kva full pass
 part-eco-2     kva_part  timing ECO, final (i)  +12.0      0             +0.3       n/a        7       6,717 um2    kva ECO and routed top
 top-route-3    kva_top   final, GDS (j)         -287.4     -3,217        -32.7      0          52,830  8,825 um2    kva ECO and routed top
+top-place-16   kva_top   detailed placement     -10.3      -38.6         +1.4       n/a        n/a     7,635 um2    kva_top strip clock
+top-cts-7      kva_top   clock tree (e)         n/a        n/a           n/a        n/a        n/a     n/a          kva_top strip clock
+top-cts-8      kva_top   clock tree (e)         n/a        n/a           n/a        n/a        n/a     8,709 um2    kva_top strip clock
+top-cts-9      kva_top   clock tree             -14.2      -39.5         -1.6       n/a        n/a     8,330 um2    kva_top strip clock
+top-grt-5      kva_top   global route (failed)  n/a        n/a           n/a        25         n/a     n/a          kva_top strip clock
 =============  ========  =====================  =========  ============  =========  =========  ======  ===========  ============================
 
 The cell area leaves out the macros, taps and, at the top, the partitions. Run *part-repair-1*

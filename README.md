@@ -35,12 +35,21 @@ top-place-15), its H-tree holds the eight taps within 0.6 ps at SS and 0.5 ps at
 global route has no overflow (run top-grt-4). Its detailed route ran one pass only, which takes
 1 h 30 min on this machine, and left 52,830 markers, most in the south strip and the spine (run
 top-route-3). The final database and the assembled GDS with the eight partitions come from that
-pass. The top's full sign-off run on them passes 18 checks and leaves routing, DRC, LVS, slack,
-electrical, clocks, IR drop, levels and macros open, each in `signoff/pending` with its figure. Flat timing of both levels passes every
-crossing between the top and a partition, and misses on the top's own paths, core skew (142.6 ps
-at SS) and insertion delay (679.4 ps at SS). The top's own checks on its final netlist pass except
-the hold-buffer share (10.04%). The partition abstract now obstructs its whole die, so that the
-placed and routed partitions give the same LEF, and the top needs a new build to take it.
+pass. The top's full sign-off run on them, repeated with every miss listed, says SIGNOFF OPEN: it passes 21 checks and leaves
+routing, DRC, LVS, slack, electrical, clocks, IR drop, levels and macros open, each in
+`signoff/pending` with its figure. Flat timing of both levels passes every crossing between the
+top and a partition, and misses on the top's own paths, core skew (142.6 ps at SS) and insertion
+delay (679.4 ps at SS). The top's own checks on its final netlist pass except the hold-buffer
+share (10.04%).
+
+Since that run the top's flow takes the south strip's clock branch from the trunk's first
+repeater, keeps the port buffers and repairs hold with the kit's hold cells, on a partition
+abstract that obstructs its whole die (the placed and routed partitions now give the same LEF).
+Through the tree stage (run top-cts-9) that brings every top register within 473.8 to 529.9 ps
+at SS, against up to 642.6 ps before, and the hold buffers to 4.28% of the cell area. That build
+also moved the partition scan pins, and its global route then ended with 25 overflows (run
+top-grt-5), so the pins went back. The committed flow has been run through the tree stage and
+not routed (see [runs/kva_top_strip_clock.rst](runs/kva_top_strip_clock.rst)).
 
 RTL freeze is declared at this commit. The last changes were each named by a failing check: the
 partition's `po_last` gets a reset (`scripts/reset_x_sim.py`), the read-request sequencer's
@@ -61,10 +70,10 @@ which the floorplan's 6,213.9 um2 of cells (scan flops included) and 3,473.4 um2
 | partition utilization | 53% | 53.03% with scan flops | `scripts/check_utilization.tcl`, part-eco-2 |
 | plain channels between partitions | at most 12 um | 6.48 um on the final database | `scripts/check_channels.tcl`, top-route-3 |
 | SLVT share at each level | at most 32% | partition 0.26%, top 0.95% | `scripts/check_vt_share.tcl`, part-eco-2, top-route-3 |
-| hold-buffer area at each level | under 8% of cell area | partition 5.65%; top 10.04% (miss) | `scripts/check_hold_buffers.tcl`, part-eco-2, top-route-3 |
+| hold-buffer area at each level | under 8% of cell area | partition 5.65%; top 10.04% on the final database (miss), 4.28% after the tree with the hold cells | `scripts/check_hold_buffers.tcl`, part-eco-2, top-route-3, top-cts-9 |
 | read latency, pin to farthest partition's first register | at most 5 cycles | 3 cycles on every channel, final netlists | `scripts/check_read_latency.tcl`, top-route-3 |
 | H-tree tap skew at SS and FF | at most 15 ps | 0.6 ps at SS, 0.5 ps at FF on the final database | `flow/scripts/report_tap_skew.tcl`, top-route-3 |
-| core skew, insertion delay | 100 ps, 595 ps | func: 142.6 ps and 679.4 ps at SS, 108.4 ps and 463.8 ps at FF (miss, the strip's gated trees); shift: 68.3 ps and 613.1 ps at SS | `scripts/flat_timing.sh`, top-route-3 |
+| core skew, insertion delay | 100 ps, 595 ps | func: 142.6 ps and 679.4 ps at SS, 108.4 ps and 463.8 ps at FF (miss, the strip's gated trees); shift: 68.3 ps and 613.1 ps at SS. After the new strip branch, on estimated wires: 133.6 ps and 557.7 ps at SS, 89.1 ps at FF (the partition's own spread sets the SS skew) | `scripts/flat_timing.sh`, top-route-3; `flow/scripts/report_tap_skew.tcl`, top-cts-9 |
 | partition setup and hold, extracted, every mode and corner | no negative slack | setup +12.0 ps, hold +6.1 ps | sign-off `slack`, part-eco-2 |
 | partition detailed route | no marker | 7 markers, at the tile buffer's read-data pins (miss) | part-eco-2 |
 | `kva_top` global route | no overflow | 0 overflow, setup -296.6 ps at SS (unbuffered scan-input wires), hold -57.8 ps at FF | top-grt-4 |
