@@ -36,6 +36,14 @@ the flop's clock-to-output and the wire to the pin (about 150 ps). Both fit well
 The minimum external delay is 0 on every port, so hold is checked as if the far flop changed its
 output at the very clock edge, which covers any skew between the two sides.
 
+At the top's south edge the same minimum of 0 costs hold delay on every read-beat and request
+input. The budget counts from the register nearest the mean clock arrival, about 490 ps at SS,
+and the 5% derate then sets the capture clock about 50 ps after the launch, so each input needs
+about 50 ps of data delay at SS. The top's hold repair uses the kit's hold cells (``HB1xp67`` to
+``HB4xp67``) for it, which the platform bars by default. With ``BUFx2`` the read beats took about
+four buffers a bit and 8.45% of the top's cell area, against 4.28% with the hold cells (runs
+*top-cts-8* and *top-cts-9*, after the tree).
+
 Port groups
 -----------
 
