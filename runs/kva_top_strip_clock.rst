@@ -115,5 +115,18 @@ all bus repeaters), so the new wires on M6, which end among the bus pins at the 
 spine edges, are taken as the cause. That was not shown by a run without them. The scan pins
 went back to the middle of the west edge, and the scan-input setup miss stays listed.
 
-Run *top-cts-10* rebuilt placement and the tree with the scan pins back in the middle and the
-other changes kept (12 threads). Its figures are in the run table. It was not routed.
+Run *top-place-17* placed the top again with the scan pins back in the middle, and run
+*top-cts-10* built the tree on it with the other changes kept, both on 12 threads. Placement is
+back at -128.3 ps on the scan-input wires, and the tree stage's setup repair brings the worst
+path to -1.3 ps::
+
+    cells 58676, area 8353.8 um2, RVT 36069, LVT 22011, SLVT 596 (1.0%)
+    hold buffers 3501, 357.3 um2 (4.28% of cell area)
+    setup slow: WNS -1.3 ps, TNS -1.3 ps
+    hold  fast: WNS -2.1 ps, TNS -2.9 ps
+    top registers 470.7 to 522.1 ps; with the partitions' registers 424.1 to 557.7 ps, skew 133.6 ps
+    tap skew slow: 0.6 ps (297.6 to 298.2 ps) against 15.0 ps, PASS
+    tap skew fast: 0.5 ps (201.3 to 201.8 ps) against 15.0 ps, PASS
+
+The committed flow therefore reaches the tree stage with the clock, hold and port-buffer changes.
+It has not been routed.

@@ -48,7 +48,8 @@ abstract that obstructs its whole die (the placed and routed partitions now give
 Through the tree stage (run top-cts-9) that brings every top register within 473.8 to 529.9 ps
 at SS, against up to 642.6 ps before, and the hold buffers to 4.28% of the cell area. That build
 also moved the partition scan pins, and its global route then ended with 25 overflows (run
-top-grt-5), so the pins went back. The committed flow has been run through the tree stage and
+top-grt-5), so the pins went back. The committed flow has been run through the tree stage (run
+top-cts-10: setup -1.3 ps at SS, hold -2.1 ps at FF on estimated wires, hold buffers 4.28%) and
 not routed (see [runs/kva_top_strip_clock.rst](runs/kva_top_strip_clock.rst)).
 
 RTL freeze is declared at this commit. The last changes were each named by a failing check: the
