@@ -3,8 +3,8 @@ kva_top strip clock
 
 These runs follow the first full sign-off of run *top-route-3* and attack three of its causes:
 the south strip's late clock, the hold buffers on the read-beat inputs and the unbuffered scan
-wires. Every run starts from synthesis of the top with the partition's views, which now obstruct
-the whole die (the placed and the routed partition give the same LEF, checked with ``diff``).
+wires. Every run starts from synthesis of the top with the partition's views, which obstructed
+the whole die (the placed and the routed partition gave the same LEF, checked with ``diff``).
 No run of this record reached detailed routing, so there is no new layout picture and no new
 sign-off figure of a routed top.
 
@@ -110,10 +110,20 @@ of the spine edge, and the nets there include the new scan-input wires of ``u_pc
     comment: capacity:3 usage:4 overflow:1
     bbox = (188.6700, 344.8500) - (189.2400, 345.4200) on Layer -
 
-The cells in the channels were the same as in run *top-route-3* (2,376, 1,489 and 916, nearly
-all bus repeaters), so the new wires on M6, which end among the bus pins at the partitions'
-spine edges, are taken as the cause. That was not shown by a run without them. The scan pins
-went back to the middle of the west edge, and the scan-input setup miss stays listed.
+The cells in the channels were nearly the same as in run *top-route-3* (2,376, 1,489 and 916,
+nearly all bus repeaters). The new wires on M6, which end among the bus pins at the partitions'
+spine edges, were taken as the cause, and the scan pins went back to the middle of the west
+edge. Run *top-grt-6* (below) showed that this was not the main cause: with the pins back in the
+middle, its global route reported 1,676 congested cells after 5 iterations and 744 after 10,
+against 974 and 823 in run *top-grt-5*.
+
+What both runs share is the new abstract. The one that the routed top was built on obstructed
+1.296 to 190.512 um by 0.139 to 98.303 um (the placed one 0.9 um lower), so the top could route
+on M1 to M5 in a strip of about 1 to 2 um above each partition's core, beside each channel of
+6.48 um. The whole-die box took that strip away, and the overflows sit in the channels. The views
+now obstruct a fixed box, the core widened to the die's south and east edges and 0.1 um above the
+core, which still gives the placed and the routed partition the same abstract. That box has not
+been through a global route yet.
 
 Run *top-place-17* placed the top again with the scan pins back in the middle, and run
 *top-cts-10* built the tree on it with the other changes kept, both on 12 threads. Placement is
@@ -128,5 +138,5 @@ path to -1.3 ps::
     tap skew slow: 0.6 ps (297.6 to 298.2 ps) against 15.0 ps, PASS
     tap skew fast: 0.5 ps (201.3 to 201.8 ps) against 15.0 ps, PASS
 
-The committed flow therefore reaches the tree stage with the clock, hold and port-buffer changes.
-It has not been routed.
+Run *top-grt-6* routed that tree globally. It was stopped at its 20th congestion iteration, to
+land the work, with the abstract's box changed after it (see above).

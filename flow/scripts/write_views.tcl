@@ -47,14 +47,22 @@ if {$corner eq "slow"} {
     set lef_path $::env(KVA_VIEWS)/kva_part.lef
     write_abstract_lef -bloat_occupied_layers $lef_path
 
-    # Obstruct the whole die on every layer the partition can use. The
-    # writer's obstructions follow the occupied shapes, so the placed and the
-    # routed partition gave different abstracts, and the top kept the placed
-    # one (sign-off macros check, run top-route-3).
-    set die [[ord::get_db_block] getDieArea]
-    set dbu [[ord::get_db_block] getDbUnitsPerMicron]
-    set box [format "%.3f %.3f %.3f %.3f" [expr {double([$die xMin]) / $dbu}] [expr {double([$die yMin]) / $dbu}] \
-        [expr {double([$die xMax]) / $dbu}] [expr {double([$die yMax]) / $dbu}]]
+    # Obstruct one fixed box on every layer the partition can use: the core,
+    # widened to the die's south edge and to its east edge, where the pins
+    # are, and 0.1 um above the core. The writer's obstructions follow the
+    # occupied shapes, so the placed and the routed partition gave different
+    # abstracts (sign-off macros check, run top-route-3). The whole die was
+    # obstructed next, which also took from the top the free M1 to M5 strip
+    # above each partition's core, along the channels, and the top's global
+    # routes after that overflowed in the channels (runs top-grt-5 and
+    # top-grt-6). The routed partition's own abstract ended 0.023 um above the
+    # core (run part-eco-2).
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    set die [$block getDieArea]
+    set core [$block getCoreArea]
+    set box [format "%.3f %.3f %.3f %.3f" [expr {double([$core xMin]) / $dbu}] [expr {double([$die yMin]) / $dbu}] \
+        [expr {double([$die xMax]) / $dbu}] [expr {double([$core yMax]) / $dbu + 0.1}]]
     set source [open $lef_path]
     set text [read $source]
     close $source

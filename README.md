@@ -43,14 +43,15 @@ delay (679.4 ps at SS). The top's own checks on its final netlist pass except th
 share (10.04%).
 
 Since that run the top's flow takes the south strip's clock branch from the trunk's first
-repeater, keeps the port buffers and repairs hold with the kit's hold cells, on a partition
-abstract that obstructs its whole die (the placed and routed partitions now give the same LEF).
-Through the tree stage (run top-cts-9) that brings every top register within 473.8 to 529.9 ps
-at SS, against up to 642.6 ps before, and the hold buffers to 4.28% of the cell area. That build
-also moved the partition scan pins, and its global route then ended with 25 overflows (run
-top-grt-5), so the pins went back. The committed flow has been run through the tree stage (run
-top-cts-10: setup -1.3 ps at SS, hold -2.1 ps at FF on estimated wires, hold buffers 4.28%) and
-not routed (see [runs/kva_top_strip_clock.rst](runs/kva_top_strip_clock.rst)).
+repeater, keeps the port buffers and repairs hold with the kit's hold cells. Through the tree
+stage (runs top-cts-9 and top-cts-10) that brings every top register within about 471 to 530 ps
+at SS, against up to 642.6 ps before, and the hold buffers to 4.28% of the cell area (setup
+-1.3 ps at SS and hold -2.1 ps at FF on estimated wires in run top-cts-10). Those builds used a
+partition abstract that obstructed its whole die, and their global routes overflowed in the
+channels (runs top-grt-5 and top-grt-6). The abstract now obstructs a fixed box that leaves the
+strip above each partition's core free, as the earlier abstracts did. That box has not been
+through a global route, and the top has not been routed since run top-route-3 (see
+[runs/kva_top_strip_clock.rst](runs/kva_top_strip_clock.rst)).
 
 RTL freeze is declared at this commit. The last changes were each named by a failing check: the
 partition's `po_last` gets a reset (`scripts/reset_x_sim.py`), the read-request sequencer's
