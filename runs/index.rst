@@ -79,6 +79,7 @@ top-cts-9      kva_top   clock tree             -14.2      -39.5         -1.6   
 top-grt-5      kva_top   global route (failed)  n/a        n/a           n/a        25         n/a     n/a          kva_top strip clock
 top-place-17   kva_top   detailed placement     -128.3     -4,856        +1.7       n/a        n/a     7,661 um2    kva_top strip clock
 top-cts-10     kva_top   clock tree             -1.3       -1.3          -2.1       n/a        n/a     8,354 um2    kva_top strip clock
+top-grt-6      kva_top   global routing (e)     n/a        n/a           n/a        n/a        n/a     n/a          kva_top strip clock
 =============  ========  =====================  =========  ============  =========  =========  ======  ===========  ============================
 
 The cell area leaves out the macros, taps and, at the top, the partitions. Run *part-repair-1*

@@ -138,5 +138,5 @@ path to -1.3 ps::
     tap skew slow: 0.6 ps (297.6 to 298.2 ps) against 15.0 ps, PASS
     tap skew fast: 0.5 ps (201.3 to 201.8 ps) against 15.0 ps, PASS
 
-Run *top-grt-6* routed that tree globally. It was stopped at its 20th congestion iteration, to
-land the work, with the abstract's box changed after it (see above).
+Run *top-grt-6* routed that tree globally. It was stopped in its 11th congestion iteration,
+with 744 congested cells at its 10th, once the abstract's box had been changed (see above).
