@@ -57,19 +57,19 @@ stage's hook now frees them before its repair, and it repairs hold to 10 ps inst
 Runs
 ----
 
-==============================  ============  ============  ============  ============
-figure                          top-cts-4     top-cts-8     top-cts-9     top-place-16
-==============================  ============  ============  ============  ============
-setup SS, WNS ps                -215.7        -2.5 (a)      -14.2         -10.3
-setup SS, TNS ps                -2,553        n/a           -39.5         -38.6
-hold FF, WNS ps                 -46.9         n/a           -1.6          +1.4
-cell area, um2                  8,825         8,709         8,330         7,635
-hold buffers                    n/a           10,094        3,497         n/a
-hold buffer share               10.05%        8.45%         4.28%         n/a
-top registers, SS, ps           up to 642.6   n/a           473.8 to 529.9  n/a
-through the hierarchy, SS, ps   196.9         n/a           133.6         n/a
-tap skew SS, FF, ps             0.6, 0.6      n/a           1.0, 0.7      n/a
-==============================  ============  ============  ============  ============
+==============================  ==============  ==============  ================  ==============
+figure                          top-cts-4       top-cts-8       top-cts-9         top-place-16
+==============================  ==============  ==============  ================  ==============
+setup SS, WNS ps                -215.7          -2.5 (a)        -14.2             -10.3
+setup SS, TNS ps                -2,553          n/a             -39.5             -38.6
+hold FF, WNS ps                 -46.9           n/a             -1.6              +1.4
+cell area, um2                  8,825           8,709           8,330             7,635
+hold buffers                    n/a             10,094          3,497             n/a
+hold buffer share               10.05%          8.45%           4.28%             n/a
+top registers, SS, ps           up to 642.6     n/a             473.8 to 529.9    n/a
+through the hierarchy, SS, ps   196.9           n/a             133.6             n/a
+tap skew SS, FF, ps             0.6, 0.6        n/a             1.0, 0.7          n/a
+==============================  ==============  ==============  ================  ==============
 
 (a) The worst slack that the tree hook reports over both corners.
 
