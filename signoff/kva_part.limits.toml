@@ -25,3 +25,9 @@ name = "clk"
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.010, 0.030]
+
+# outline at RTL freeze: die 190.512 x 99.36 um, core 187.92 x 97.2 um, 53% utilization
+[[goal]]
+figure = "die_area_um2"
+min = 18900.0
+max = 18930.0
