@@ -1,6 +1,13 @@
 # kva_top placement settings
 
-export PLACE_DENSITY = 0.60
+# Pad every cell by a site in global placement and in legalization, and
+# spread to 0.50, so that the strip logic's region (37.6% filled) stays
+# even. At 0.60 with no padding its hottest 10.8 um bins reached 99% and
+# 39 pins per um2 (run top-cts-10), where the first routing pass of run
+# top-route-3 left most of its markers.
+export PLACE_DENSITY = 0.50
+export CELL_PAD_IN_SITES_GLOBAL_PLACEMENT = 1
+export CELL_PAD_IN_SITES_DETAIL_PLACEMENT = 1
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(KVA_ROOT)/flow/scripts/top_stitch.tcl
 export POST_GLOBAL_PLACE_TCL = $(KVA_ROOT)/flow/scripts/connect_supplies.tcl
 export PRE_RESIZE_TCL = $(KVA_ROOT)/flow/scripts/top_buses.tcl
@@ -14,7 +21,17 @@ export HOLD_SLACK_MARGIN = 20
 # 2%. The repeaters that still land over them are moved to the spine or
 # the strip after repair (top_snap.tcl), so legalization only spreads them
 # locally (in um).
-export GLOBAL_PLACEMENT_ARGS = -overflow 0.02
+#
+# The strip logic spreads out from the middle of the core far slower than
+# the other regions, and the wire length grows while it does. With the
+# timing-driven reweights on top of that, the placer took it for
+# divergence: it went back to a snapshot at 75% overflow in the strip
+# (GPL-0999, run top-place-18) or, kept from going back, stopped
+# (GPL-0307, run top-place-19). Place by wire length alone, and let the
+# repair after it take care of timing. A divergence stops the stage
+# rather than leave a half-spread strip.
+export GPL_TIMING_DRIVEN = 0
+export GLOBAL_PLACEMENT_ARGS = -overflow 0.02 -disable_revert_if_diverge
 export DETAIL_PLACEMENT_ARGS = -max_displacement {300 100}
 
 # Legalization then placed every cell, but the region check after the

@@ -4,13 +4,15 @@
 # the port budgets' reference pins.
 source [file join [file dirname [info script]] read_constraints_built.tcl]
 
-# Reserve more of M2, where the rails and most pin access are. The spine
-# buses and the H-tree cross the partitions on M6 and M7, and the clock
-# keeps off the lowest layers.
-set_global_routing_layer_adjustment M2 0.25
-set_global_routing_layer_adjustment M3 0.1
-set_global_routing_layer_adjustment M4 0.1
-set_global_routing_layer_adjustment M5 0.1
-set_global_routing_layer_adjustment M6 0.1
-set_global_routing_layer_adjustment M7 0.1
+# Reserve what pin access and the rails take. With 0.25 on M2 and 0.1
+# above, global routing of run top-grt-4 had no overflow, but the first
+# detailed pass left 13,569 markers on M2 and 14,523 on M3, most in the
+# strip. The spine buses and the H-tree cross the partitions on M6 and M7,
+# where the detailed router kept to the plan.
+set_global_routing_layer_adjustment M2 0.50
+set_global_routing_layer_adjustment M3 0.30
+set_global_routing_layer_adjustment M4 0.20
+set_global_routing_layer_adjustment M5 0.20
+set_global_routing_layer_adjustment M6 0.10
+set_global_routing_layer_adjustment M7 0.10
 set_routing_layers -signal M2-M7 -clock M4-M7
