@@ -51,14 +51,14 @@ top-early: top-synth
 	$(SIGNOFF) run signoff/kva_top.toml --early $(KVA_TOP_SYNTH) -D views=build/flow/kva_part/views_placed \
 	    --out build/signoff/kva_top.early
 
-# Sign-off: both levels built to GDS, the sign-off command at each level,
-# then the checks that it does not make. Every step runs, and the target
-# fails if any of them failed.
+# Sign-off: both levels built to GDS with their hand-off views, the sign-off
+# command at each level, then the checks that it does not make. Every step
+# runs, and the target fails if any of them failed.
 KVA_OWN_OPENROAD := $(KVA_PIN) openroad -no_init -no_splash -exit
 KVA_OWN_STA := $(KVA_PIN) sta -no_init -no_splash -exit
 
 .PHONY: signoff signoff-runs own-checks
-signoff: part-views top-final
+signoff: part-views top-final handoff
 	$(MAKE) -k signoff-runs own-checks
 
 signoff-runs:

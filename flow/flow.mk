@@ -416,3 +416,76 @@ kva-top-final-run:
 	    do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds
 	KVA_ODB=$(KVA_TOP_RESULTS)/6_final.odb KVA_PARASITICS=extraction \
 	    KVA_REPORT=$(KVA_TOP_WORK)/reports/timing_final.log $(KVA_TOP_REPORT_STAGE)
+
+# Hand-off views for the base die, from the final databases of both levels.
+# They are written to a folder of their own and never into the flow's
+# results, so that KVA_BUILD can point at a build that is only read.
+KVA_HANDOFF ?= $(KVA_ROOT)/build/handoff
+KVA_HANDOFF_DEPS ?= part-views top-final
+KVA_HANDOFF_CORNERS := slow typical fast
+KVA_HANDOFF_PART := $(KVA_HANDOFF)/kva_part
+KVA_HANDOFF_TOP := $(KVA_HANDOFF)/kva_top
+KVA_HANDOFF_WORK := $(KVA_HANDOFF)/work
+
+.PHONY: handoff handoff-part handoff-top kva-handoff-part-run kva-handoff-top-run
+handoff: handoff-part handoff-top
+
+# kva_part: layout, abstract, Liberty and parasitics at each corner, netlist
+# and the SDC of each mode
+handoff-part: $(KVA_HANDOFF_DEPS)
+	$(KVA_RUN_STAGE) $(KVA_HANDOFF_WORK)/stamps/part.key \
+	    $(KVA_PART_RESULTS)/6_final.odb $(KVA_PART_RESULTS)/6_final.gds $(KVA_PART_RESULTS)/6_final.v \
+	    $(KVA_ROOT)/constraints/kva_part_func.sdc $(KVA_ROOT)/constraints/kva_part_shift.sdc \
+	    $(KVA_FLOW)/scripts/write_spef.tcl $(KVA_FLOW)/scripts/write_views.tcl $(KVA_FLOW)/scripts/kva_libs.tcl \
+	    "=corners=$(KVA_HANDOFF_CORNERS)" -- \
+	    $(MAKE) -f $(KVA_FLOW)/flow.mk kva-handoff-part-run
+
+kva-handoff-part-run:
+	rm -rf $(KVA_HANDOFF_PART) $(KVA_HANDOFF_WORK)/kva_part
+	mkdir -p $(KVA_HANDOFF_PART) $(KVA_HANDOFF_WORK)/kva_part
+	cp $(KVA_PART_RESULTS)/6_final.gds $(KVA_HANDOFF_PART)/kva_part.gds
+	cp $(KVA_PART_RESULTS)/6_final.v $(KVA_HANDOFF_PART)/kva_part.v
+	cp $(KVA_ROOT)/constraints/kva_part_func.sdc $(KVA_ROOT)/constraints/kva_part_shift.sdc $(KVA_HANDOFF_PART)
+	for corner in $(KVA_HANDOFF_CORNERS); do \
+	    KVA_ODB=$(KVA_PART_RESULTS)/6_final.odb KVA_CORNER=$$corner \
+	    KVA_SPEF=$(KVA_HANDOFF_PART)/kva_part_$$corner.spef \
+	    $(KVA_OPENROAD) $(KVA_FLOW)/scripts/write_spef.tcl || exit 1; \
+	done
+	for corner in $(KVA_HANDOFF_CORNERS); do \
+	    KVA_ODB=$(KVA_PART_RESULTS)/6_final.odb KVA_SPEF=$(KVA_HANDOFF_PART)/kva_part_$$corner.spef \
+	    KVA_SDC=$(KVA_ROOT)/constraints/kva_part_func.sdc KVA_CORNER=$$corner \
+	    KVA_VIEWS=$(KVA_HANDOFF_WORK)/kva_part \
+	    $(KVA_OPENROAD) $(KVA_FLOW)/scripts/write_views.tcl || exit 1; \
+	    cp $(KVA_HANDOFF_WORK)/kva_part/kva_part_$$corner.lib $(KVA_HANDOFF_PART); \
+	done
+	cp $(KVA_HANDOFF_WORK)/kva_part/kva_part.lef $(KVA_HANDOFF_PART)
+
+# kva_top: assembled layout with the eight partitions, netlist, parasitics
+# at each corner, the SDC of each mode and the H-tree's tap skew at SS and
+# FF, timed with the partition's hand-off Liberty
+handoff-top: handoff-part $(KVA_HANDOFF_DEPS)
+	$(KVA_RUN_STAGE) $(KVA_HANDOFF_WORK)/stamps/top.key \
+	    $(KVA_TOP_RESULTS)/6_final.odb $(KVA_TOP_RESULTS)/6_final.gds $(KVA_TOP_RESULTS)/6_final.v \
+	    $(KVA_ROOT)/constraints/kva_top_func.sdc $(KVA_ROOT)/constraints/kva_top_shift.sdc \
+	    $(foreach corner,$(KVA_HANDOFF_CORNERS),$(KVA_HANDOFF_PART)/kva_part_$(corner).lib) \
+	    $(KVA_FLOW)/scripts/write_spef.tcl $(KVA_FLOW)/scripts/kva_libs.tcl $(KVA_FLOW)/scripts/report_tap_skew.tcl \
+	    "=corners=$(KVA_HANDOFF_CORNERS)" -- \
+	    $(MAKE) -f $(KVA_FLOW)/flow.mk kva-handoff-top-run
+
+kva-handoff-top-run:
+	rm -rf $(KVA_HANDOFF_TOP)
+	mkdir -p $(KVA_HANDOFF_TOP)
+	cp $(KVA_TOP_RESULTS)/6_final.gds $(KVA_HANDOFF_TOP)/kva_top.gds
+	cp $(KVA_TOP_RESULTS)/6_final.v $(KVA_HANDOFF_TOP)/kva_top.v
+	cp $(KVA_ROOT)/constraints/kva_top_func.sdc $(KVA_ROOT)/constraints/kva_top_shift.sdc $(KVA_HANDOFF_TOP)
+	for corner in $(KVA_HANDOFF_CORNERS); do \
+	    KVA_ODB=$(KVA_TOP_RESULTS)/6_final.odb KVA_CORNER=$$corner KVA_LEVEL=kva_top KVA_VIEWS=$(KVA_HANDOFF_PART) \
+	    KVA_SPEF=$(KVA_HANDOFF_TOP)/kva_top_$$corner.spef \
+	    $(KVA_OPENROAD) $(KVA_FLOW)/scripts/write_spef.tcl || exit 1; \
+	done
+	for corner in slow fast; do \
+	    KVA_ODB=$(KVA_TOP_RESULTS)/6_final.odb KVA_SDC=$(KVA_ROOT)/constraints/kva_top_func.sdc \
+	    KVA_LEVEL=kva_top KVA_VIEWS=$(KVA_HANDOFF_PART) KVA_CORNER=$$corner \
+	    KVA_REPORT=$(KVA_HANDOFF_TOP)/tap_skew_$$corner.log \
+	    $(KVA_OPENROAD) $(KVA_FLOW)/scripts/report_tap_skew.tcl || exit 1; \
+	done

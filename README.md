@@ -112,7 +112,8 @@ The project needs these tools, all installed on the build machine:
 | `make part-views` | the partition through clock tree, routing, ECO, GDS and its views for the top |
 | `make part-views-cts` | the partition's views after its clock tree, on estimated parasitics; given as `KVA_VIEWS`, they let the top's tree start while the partition routes |
 | `make top-place` | `kva_top` through detailed placement with the partitions as blocks |
-| `make signoff` | both levels to GDS, `signoff run` at each level, then the project's own checks (below) |
+| `make handoff` | the views that the base die takes from the final databases of both levels, in `build/handoff/` (`KVA_HANDOFF`) |
+| `make signoff` | both levels to GDS with their hand-off views, `signoff run` at each level, then the project's own checks (below) |
 
 The project's own checks cover what the sign-off command does not measure. Each prints its
 figure and fails on a miss or when it cannot measure:
