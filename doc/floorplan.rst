@@ -122,4 +122,5 @@ the slow clock-to-output, and a driving cell on the clock port is counted into e
 budgets that the views carry are given in IMPOST-KVA port budgets.
 
 ``make part-views`` writes the partition's views, and ``make top-final`` the assembled top GDS,
-which takes the partition's GDS for each of the eight copies.
+which takes the partition's GDS for each of the eight copies. What the base die takes from both
+levels, and how ``make handoff`` writes it, is given in document *IMPOST-KVA integration*.

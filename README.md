@@ -13,8 +13,9 @@ twice the planned 225,000 cells.
 
 The specification is [doc/spec.rst](doc/spec.rst), the ports and registers are in
 [doc/interface.rst](doc/interface.rst), the review table is in
-[doc/design_review.rst](doc/design_review.rst) and the verification plan is in
-[doc/verification.rst](doc/verification.rst).
+[doc/design_review.rst](doc/design_review.rst), the verification plan is in
+[doc/verification.rst](doc/verification.rst) and what the base die needs from the block, with its
+hand-off views, is in [doc/integration.rst](doc/integration.rst).
 
 ## Status
 
@@ -151,5 +152,5 @@ and records the stage as done without building it.
 | `flow/` | the flow: configuration, stage scripts and Tcl hooks |
 | `signoff/` | sign-off configurations, the locked limits and the pending list |
 | `designs/` | the design descriptions that `signoff` reads |
-| `doc/` | specification, interface, review table, verification plan and budgets |
+| `doc/` | specification, interface, review table, verification plan, budgets, floorplan and integration |
 | `runs/` | the run table and a record of each run that decided something |
