@@ -570,3 +570,62 @@ In the steady state of a step with whole tiles, a partition takes 8 cycles for e
 testbench measures this on every channel from the first beat of the second key pass to the last beat
 of the second-to-last value pass, over the token-heads of the passes between, and prints the worst
 channel as ``FIGURE token_head_cycles``, with ``FIGURE lanes``. Their product must not exceed 256.
+
+Size
+----
+
+The plan estimated 26,000 cells for a partition and 17,000 at the top, partitions aside, which
+is about 225,000 cells for the engine. Both levels came out larger, and the counts below replace
+that estimate. A count holds the standard cells, without the SRAMs, the partitions, the taps and
+the filler cells, and the area in parentheses is theirs.
+
+=============  =======  ================  ================  ================  ================
+level          planned  area-only         flow synthesis    placed            final
+                        mapping
+=============  =======  ================  ================  ================  ================
+``kva_part``   26,000   35,228            49,064            48,872            54,813
+                        (4,329 um2)       (5,833 um2)       (6,190 um2)       (6,717 um2)
+``kva_top``    17,000   35,342            42,559            53,547            66,892
+                        (4,940 um2)       (5,769 um2)       (7,661 um2)       (8,825 um2)
+engine         225,000  317,166           435,071           444,523           505,396
+=============  =======  ================  ================  ================  ================
+
+The flow's synthesis is that of run *part-place-4* for the partition, whose netlist runs
+*part-route-11* and *part-eco-2* carried on, and of run *top-route-3* for the top. The placed
+counts are those of runs *part-place-4* and *top-place-17*, and the final counts those of runs
+*part-eco-2* and *top-route-3*. The engine's row counts eight partitions and the top. The sign-off
+size check allows 1.5 times its cell setting, 78,000 cells for a partition and 51,000 at the top,
+so the flow's synthesis uses 63% and 83% of those.
+
+The area-only mapping reads the same RTL and slow Liberty as the flow's synthesis, bars the same
+cells and keeps the same hierarchy. Only ABC's script differs: it maps for area (``strash``,
+``dch -f``, ``map -a``) with no delay target, buffering or sizing. Both mappings give the same
+flops (5,419 in a partition and 9,853 at the top), so the difference lies in the logic. Of the
+13,836 cells that the flow's speed mapping adds to a partition, about 1,500 are buffers and 1,200
+inverters, and the rest is faster and wider logic. Each level was mapped once, from the
+project's root, on one core::
+
+    KVA_LEVEL=kva_part KVA_OUT=build/synth_area taskset -c 13 yosys -c scripts/synth_area.tcl
+    KVA_LEVEL=kva_top KVA_OUT=build/synth_area KVA_VIEWS=build/flow/kva_part/views \
+        taskset -c 13 yosys -c scripts/synth_area.tcl
+
+The partition took 1 min 40 s and the top 57 s, each under 0.5 GB. The top read the routed
+partition's views of run *part-eco-2* for its black boxes, which have the same pins as the placed
+partition's views that the flow reads.
+
+From synthesis to the final database a partition grows by 12% (the tree, hold and slew repair),
+and the top by 57%: placement adds the bus repeaters and the repair's buffers, and the final
+database of run *top-route-3* holds 12,159 hold buffers. An earlier area-only mapping gave 27,091 and 28,577
+cells (document *IMPOST-KVA runs*, section Cell counts at synthesis). Its command was not
+recorded, and it is not known how it differed from this one.
+
+Lanes
+~~~~~
+
+In the area-only mapping the 32 lanes take 4,576 cells (526 um2) and the aligned adder tree 9,020
+cells (1,082 um2), 39% of a partition's cells. At 16 lanes a beat would take two cycles, and 16
+cycles a token-head still gives the 256 lane-cycles of the throughput goal. Halving the lanes and
+the tree would save about 6,800 cells and 800 um2. The read port would then need a FIFO of about
+23 beats of 262 bits for the longest round trip, about 6,000 flops, which at the 0.29 um2 of a
+``DFFHQNx1`` take about 1,750 um2 before any of their multiplexers. ``LANES`` therefore stays at
+32. No 16-lane build was synthesized.

@@ -121,3 +121,8 @@ the aligned adder tree are 12,300 of the partition's cells in that mapping. ``LA
 32. At 16 lanes the lanes and the tree would halve, but the read port would need a FIFO of about
 23 beats of 262 bits (about 6,000 flops) for the longest round trip, which would take back more
 than the saving. No 16-lane trial was synthesized.
+
+The command of that area-only mapping was not recorded. A recorded one, which keeps the flow's
+hierarchy, gives 35,228 cells for the partition and 35,342 for the top (document *IMPOST-KVA
+specification*, section Size). By that mapping the speed mapping makes up 28% of the flow's count
+in the partition and 17% at the top, not about half, and ``LANES`` still stays at 32.
