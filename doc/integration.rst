@@ -25,7 +25,7 @@ functional pins     south edge, on M5
 scan pins           west edge, on M4, in the middle of the edge
 supply pins         ``VDD`` and ``VSS`` on M9 over the whole core
 signal routing      M1 to M7
-partitions          eight ``kva_part``, 190.512 by 99.36 um each; west column R0,
+partitions          eight ``kva_part`` of 190.512 by 99.36 um, west column R0,
                     east column mirrored (MY)
 ==================  ==============================================================
 
@@ -134,8 +134,8 @@ SDC bounds each reset wire to one period of its clock, with no hold check.
 =============  ====================  ===================================================
 reset          minimum low time      what it clears
 =============  ====================  ===================================================
-``rst_n``      320 ``clk`` cycles    every ``clk`` register, the register file included;
-                                     the step in flight is abandoned
+``rst_n``      320 ``clk`` cycles    every ``clk`` register, the register file included,
+                                     and the step in flight is abandoned
 ``reg_rst_n``  8 ``reg_clk`` cycles  the register port's ``reg_clk`` side only
 =============  ====================  ===================================================
 
@@ -287,14 +287,14 @@ top IR drop                 2.17% on ``VDD``, 2.20% (15.4 mV) on ``VSS``, agains
 top macros                  built with the placed partition's abstract, which differs from  top-route-3
                             the routed one's on 11 layers
 levels                      the partition's own sign-off says SIGNOFF OPEN                  part-eco-2
-hold-buffer share           10.04% of the top's cell area against 8%; 4.28% after the       top-route-3,
+hold-buffer share           10.04% of the top's cell area against 8%, and 4.28% after the  top-route-3,
                             tree with the kit's hold cells                                  top-cts-9
 flat timing                 the top's own paths: setup -476.1 ps at SS, hold -46.1 ps at    top-route-3
-                            FF; every crossing into a partition meets
-core skew                   142.6 ps at SS against 100 ps; 133.6 ps after the new strip     top-route-3,
-                            branch, on estimated wires                                      top-cts-9
-insertion delay             679.4 ps at SS against 595 ps; 557.7 ps after the new strip     top-route-3,
-                            branch, on estimated wires                                      top-cts-9
+                            FF, while every crossing into a partition meets
+core skew                   142.6 ps at SS against 100 ps, and 133.6 ps after the new      top-route-3,
+                            strip branch, on estimated wires                                top-cts-9
+insertion delay             679.4 ps at SS against 595 ps, and 557.7 ps after the new      top-route-3,
+                            strip branch, on estimated wires                                top-cts-9
 ==========================  ==============================================================  =============
 
 The top's flow has changed since run *top-route-3*: the strip's clock branch, the port buffers,
