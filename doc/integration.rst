@@ -264,38 +264,38 @@ Open items
 Nothing is signed off. Each item below stays open in the sign-off configuration or in the
 project's own checks, with the figure and the run that measured it.
 
-==========================  ==============================================================  =============
-item                        figure                                                          run
-==========================  ==============================================================  =============
-partition routing           7 router markers at the tile buffer's read-data pins            part-eco-2
-partition LVS               2 shorts at the same pins                                       part-eco-2
-top routing                 52,830 router markers after one detailed-route pass, most in    top-route-3
-                            the south strip and the spine
-top DRC                     18 of 21 rule items fail, the largest on M4 where the spine     top-route-3
-                            meets the strip
-top LVS                     2,269 shorts                                                    top-route-3
-top setup                   -228.7 ps at SS (``scan_in[15]`` to ``u_pc3/scan_in[3]``), and  top-route-3
-                            output setup -218.1 ps (``u_pc4/scan_out[0]`` to
-                            ``scan_out[16]``)
-top hold                    -39.6 ps at FF on read-beat inputs (1,286 endpoints), -26.0 ps  top-route-3
-                            at TT on a scan path into ``u_merge``
-top clocks                  port skew 51.9 ps against 50 ps at SS, clock slew 75.9 ps       top-route-3
-                            against 60 ps at TT
-top slew and buffers        slew over 320 ps on 1,086 pins at SS (worst 796.2 ps), 32       top-route-3
-                            ``scan_out`` ports with no buffer
-top IR drop                 2.17% on ``VDD``, 2.20% (15.4 mV) on ``VSS``, against 2%         top-route-3
-top macros                  built with the placed partition's abstract, which differs from  top-route-3
-                            the routed one's on 11 layers
-levels                      the partition's own sign-off says SIGNOFF OPEN                  part-eco-2
-hold-buffer share           10.04% of the top's cell area against 8%, and 4.28% after the  top-route-3,
-                            tree with the kit's hold cells                                  top-cts-9
-flat timing                 the top's own paths: setup -476.1 ps at SS, hold -46.1 ps at    top-route-3
-                            FF, while every crossing into a partition meets
-core skew                   142.6 ps at SS against 100 ps, and 133.6 ps after the new      top-route-3,
-                            strip branch, on estimated wires                                top-cts-9
-insertion delay             679.4 ps at SS against 595 ps, and 557.7 ps after the new      top-route-3,
-                            strip branch, on estimated wires                                top-cts-9
-==========================  ==============================================================  =============
+====================  ==============================================================  ============
+item                  figure                                                          run
+====================  ==============================================================  ============
+partition routing     7 router markers at the tile buffer's read-data pins            part-eco-2
+partition LVS         2 shorts at the same pins                                       part-eco-2
+top routing           52,830 router markers after one detailed-route pass, most in    top-route-3
+                      the south strip and the spine
+top DRC               18 of 21 rule items fail, the largest on M4 where the spine     top-route-3
+                      meets the strip
+top LVS               2,269 shorts                                                    top-route-3
+top setup             -228.7 ps at SS (``scan_in[15]`` to ``u_pc3/scan_in[3]``), and  top-route-3
+                      output setup -218.1 ps (``u_pc4/scan_out[0]`` to
+                      ``scan_out[16]``)
+top hold              -39.6 ps at FF on read-beat inputs (1,286 endpoints), and       top-route-3
+                      -26.0 ps at TT on a scan path into ``u_merge``
+top clocks            port skew 51.9 ps against 50 ps at SS, and clock slew 75.9 ps   top-route-3
+                      against 60 ps at TT
+top slew and buffers  slew over 320 ps on 1,086 pins at SS (worst 796.2 ps), and 32   top-route-3
+                      ``scan_out`` ports with no buffer
+top IR drop           2.17% on ``VDD`` and 2.20% (15.4 mV) on ``VSS``, against 2%     top-route-3
+top macros            built with the placed partition's abstract, which differs from  top-route-3
+                      the routed one's on 11 layers
+levels                the partition's own sign-off says SIGNOFF OPEN                  part-eco-2
+hold-buffer share     10.04% of the top's cell area against 8%, and 4.28% after the   top-route-3,
+                      tree with the kit's hold cells                                  top-cts-9
+flat timing           the top's own paths miss (setup -476.1 ps at SS, hold -46.1 ps  top-route-3
+                      at FF), while every crossing into a partition meets
+core skew             142.6 ps at SS against 100 ps, and 133.6 ps after the new       top-route-3,
+                      strip branch, on estimated wires                                top-cts-9
+insertion delay       679.4 ps at SS against 595 ps, and 557.7 ps after the new       top-route-3,
+                      strip branch, on estimated wires                                top-cts-9
+====================  ==============================================================  ============
 
 The top's flow has changed since run *top-route-3*: the strip's clock branch, the port buffers,
 the hold cells and the partition abstract's fixed box. None of these has reached a routed top, so
