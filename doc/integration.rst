@@ -247,7 +247,7 @@ The 24 SRAMs (``fakeram7_64x256`` and ``fakeram7_128x64``) are empty cells in bo
 because the platform has no layout for them.
 
 The views of each level are built in one stage, which reruns when a database, an SDC or a
-script changes. The top's stage waits for the partition's, since the tap-skew report reads the
+script changes. Its stamps and the partition's scratch views are kept in ``build/handoff/work``. The top's stage waits for the partition's, since the tap-skew report reads the
 partition's hand-off Liberty. To take the views of a build that must not be written to, point
 ``KVA_BUILD`` at it (or ``KVA_PART_RESULTS`` and ``KVA_TOP_RESULTS`` at the result folders) and
 leave out the flow's stages::
