@@ -13,8 +13,9 @@ twice the planned 225,000 cells.
 
 The specification is [doc/spec.rst](doc/spec.rst), the ports and registers are in
 [doc/interface.rst](doc/interface.rst), the review table is in
-[doc/design_review.rst](doc/design_review.rst) and the verification plan is in
-[doc/verification.rst](doc/verification.rst).
+[doc/design_review.rst](doc/design_review.rst), the verification plan is in
+[doc/verification.rst](doc/verification.rst) and what the base die needs from the block, with its
+hand-off views, is in [doc/integration.rst](doc/integration.rst).
 
 ## Status
 
@@ -112,7 +113,8 @@ The project needs these tools, all installed on the build machine:
 | `make part-views` | the partition through clock tree, routing, ECO, GDS and its views for the top |
 | `make part-views-cts` | the partition's views after its clock tree, on estimated parasitics; given as `KVA_VIEWS`, they let the top's tree start while the partition routes |
 | `make top-place` | `kva_top` through detailed placement with the partitions as blocks |
-| `make signoff` | both levels to GDS, `signoff run` at each level, then the project's own checks (below) |
+| `make handoff` | the views that the base die takes from the final databases of both levels, in `build/handoff/` (`KVA_HANDOFF`) |
+| `make signoff` | both levels to GDS with their hand-off views, `signoff run` at each level, then the project's own checks (below) |
 
 The project's own checks cover what the sign-off command does not measure. Each prints its
 figure and fails on a miss or when it cannot measure:
@@ -150,5 +152,5 @@ and records the stage as done without building it.
 | `flow/` | the flow: configuration, stage scripts and Tcl hooks |
 | `signoff/` | sign-off configurations, the locked limits and the pending list |
 | `designs/` | the design descriptions that `signoff` reads |
-| `doc/` | specification, interface, review table, verification plan and budgets |
+| `doc/` | specification, interface, review table, verification plan, budgets, floorplan and integration |
 | `runs/` | the run table and a record of each run that decided something |
