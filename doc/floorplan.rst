@@ -55,6 +55,34 @@ channels            6.48 um between rows                     bus repeaters, with
 routing             M1 to M7                                 M8 and M9 carry the grid and the pins
 ==================  =======================================  =========================================
 
+The sizes follow from the cells and wires that each area carries, counted on the tree-stage
+database of run *top-cts-10*. A wire is counted where the box around its pins crosses a cut line.
+The track counts are those of the kit's pitches (36 nm on M2 and M3, 48 nm on M4 and M5, 64 nm on
+M6 and M7) after the global router's reserve (``top_grt_prepare.tcl``).
+
+==================  =============================  ============================  ====================
+area                cells                          wires across the worst cut    tracks on that cut
+==================  =============================  ============================  ====================
+south strip         42,000 cells, 5,474 um2        1,049 east-west (x 173 um)    2,168 on M2, M4, M6
+                    (27% of 20,019 um2)
+spine               11,800 cells, 2,232 um2        997 north-south (y 60 um)     1,549 on M3, M5, M7
+                    (17% of 12,877 um2)
+channel             about 800 cells, 108 um2       92 east-west                  about 400 on M2, M4,
+                    a side (9%)                                                  M6
+==================  =============================  ============================  ====================
+
+No area is short of tracks or of room for its cells. What limits the strip is the density of pins
+where its cells gather. The merge, the register port and the reset synchronizers are held in a
+region above the station band (``top_macros.tcl``) until legalization, and with that band at 24 um
+and a placement density of 0.60 the hottest 10.8 um bins were 99% full with 39 pins per um2, where
+the first routing pass of run *top-route-3* left most of its 52,830 markers. The station band is
+therefore 12 um tall, which leaves the strip logic 34.6 um (37.6% full), and every cell is padded
+by one site in global placement and in legalization at a density of 0.50.
+
+The channels carry the buses north and south, about 2,650 wires across the lowest, so their
+height is set by the repeaters and not by wires. The spine's 30.9 um take the stations of two
+partitions a row and the broadcast fan-out at under a fifth of its area.
+
 From south to north the west column serves PC3, PC2, PC1 and PC0 and the east column PC4 to PC7
 (``top_macros.tcl``). The east column is mirrored (MY), which keeps the order of the spine-edge
 pins. The channel whose pins lie furthest out on the south edge turns highest, so no read bus

@@ -22,16 +22,17 @@ export HOLD_SLACK_MARGIN = 20
 # the strip after repair (top_snap.tcl), so legalization only spreads them
 # locally (in um).
 #
-# The strip logic spreads out from the middle of the core far slower than
-# the other regions, and the wire length grows while it does. With the
-# timing-driven reweights on top of that, the placer took it for
-# divergence: it went back to a snapshot at 75% overflow in the strip
-# (GPL-0999, run top-place-18) or, kept from going back, stopped
-# (GPL-0307, run top-place-19). Place by wire length alone, and let the
-# repair after it take care of timing. A divergence stops the stage
-# rather than leave a half-spread strip.
+# The global placement is the one that the scan stitch is made on
+# (top_stitch.tcl), spread to 10% overflow. The stock step's own placement,
+# which starts again from cells gathered together, left the strip logic at
+# 75% overflow (GPL-0999, run top-place-18) or stopped on divergence
+# (GPL-0307, runs top-place-19 to top-place-22), so it moves no cell
+# (top_gpl_prepare.tcl). Placement is by wire length, and the repair after
+# it takes care of timing. Cells still over a partition are moved off it
+# after repair (top_snap.tcl).
+export PRE_GLOBAL_PLACE_TCL = $(KVA_ROOT)/flow/scripts/top_gpl_prepare.tcl
 export GPL_TIMING_DRIVEN = 0
-export GLOBAL_PLACEMENT_ARGS = -overflow 0.02 -disable_revert_if_diverge
+export GLOBAL_PLACEMENT_ARGS = -overflow 0.02
 export DETAIL_PLACEMENT_ARGS = -max_displacement {300 100}
 
 # Legalization then placed every cell, but the region check after the
