@@ -19,6 +19,8 @@ model-test:
 # Run the unit benches
 unit:
 	bash tests/unit/run_align_tree.sh
+	bash tests/unit/run_acc.sh
+	bash tests/unit/run_pass_walker.sh
 	bash tests/unit/run_merge.sh
 	bash tests/unit/run_reg_port.sh
 	bash tests/unit/run_station.sh

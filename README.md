@@ -103,7 +103,7 @@ The project needs these tools, all installed on the build machine:
 |---|---|
 | `make test` | what CI runs: tool check, model self-test, case files, unit benches, the bench under `signoff` at both levels, `kva_part` through global placement with its checks, and `signoff run --early` at both levels |
 | `make bench` | the twelve runs of the top-level testbench, outside `signoff` |
-| `make unit` | the unit benches of the alignment tree, the merge, the register port and the stations |
+| `make unit` | the unit benches of the alignment tree, the accumulator, the pass walker, the merge, the register port and the stations, and the partition smoke bench |
 | `make model-test` | the reference model against exact arithmetic |
 | `make cases` | regenerates the case files in `tests/cases/` from the model |
 | `make part-place` | synthesis, floorplan and placement of `kva_part` |
