@@ -25,6 +25,7 @@ unit:
 	bash tests/unit/run_reg_port.sh
 	bash tests/unit/run_station.sh
 	bash tests/part/run.sh
+	bash tests/part/run_guard.sh
 
 # Run the top-level bench outside signoff
 bench:

@@ -51,3 +51,9 @@ output_pct = [0.0, 40.0]
 name = "*"
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 10.0
+
+# Partition bench that takes the accumulator to the guard, beyond the top-level bench's run time
+[[extra_bench]]
+top = "kva_part_guard_tb"
+files = ["tests/part/kva_part_guard_tb.sv"]
+plusargs = ["+test=guard"]
