@@ -57,8 +57,11 @@ Bench runs are named by their plusargs (for example ``test=lengths``). A row who
      - At most 65,536 tokens a head. A guard exponent halves the stored sums once they pass 2^29
        and is added to the exponent sent. The merge carries three more integer bits.
      - Reference model self-test at 65,536 tokens (value 448, and small values) against exact
-       arithmetic. The RTL reaches the guard only in the partition bench's ``guard`` runs (1,100
-       tokens). A unit test of the RTL accumulate and merge path at 65,536 tokens: *planned*.
+       arithmetic. The partition reaches the guard in the partition bench's ``guard`` runs (1,100
+       tokens) and in the partition guard bench (20 tiles a head, guard exponent 5). The
+       accumulator unit bench runs 256 tiles of the largest tile sum (65,536 tokens of weight 1 and
+       value 448) to guard exponent 8, and the merge unit bench merges records at both ends of the
+       32-bit range.
    * - R5
      - A reset of one domain alone, with reads outstanding: the tag count restarts and late beats
        of the old step match new tags. Two configuration copies could disagree after one reset,

@@ -408,6 +408,8 @@ module acc_tb;
         expect_guard("negative ramp", 9);
         run_head("partition's largest sums", 20, 1, -469762048, 0);
         expect_guard("partition's largest sums", 5);
+        run_head("65,536 tokens of 448", 256, 1, 469762048, 0);
+        expect_guard("65,536 tokens of 448", 8);
         running_max = (1 << 23) - 1;
         run_head("exponent past 24 bits", 17, 1, 32'h7FFF_FFFF, 0);
         expect_guard("exponent past 24 bits", 6);
