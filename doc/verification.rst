@@ -135,7 +135,22 @@ bench                               what it covers
 ``tests/part/run.sh``               one partition against the model's records, word for word:
                                     lengths 0 to 1,100, random latency and ready, resets, a bad tag,
                                     the guard
+``tests/part/run_guard.sh``         one partition with ``SCALE`` 0 and values of 448 in one block
+                                    of 32 elements a head, so that elements 0 to 31 alone raise the
+                                    guard in some heads: three tiles a head (guard exponent 1), then
+                                    twenty (guard exponent 5), every record word against the
+                                    accumulation rules
 ``tests/unit/run_align_tree.sh``    the lanes and the adder tree against a golden function
+``tests/unit/run_acc.sh``           the accumulator and its partial-output buffer against a golden
+                                    function of the accumulation rules: the 2^29 threshold of both
+                                    signs, guard flags from one element and from each block of 32
+                                    elements alone, guard exponents 1 to 10, 256 tiles of the
+                                    largest tile sum (65,536 tokens of weight 1 and value 448),
+                                    rescales up to 63, the weight-sum guard, value passes back to
+                                    back and a reset within a head
+``tests/unit/run_pass_walker.sh``   the pass walker beat by beat against the pass order, 1 to 256
+                                    tiles a head, partial last tiles, gaps between beats, a start
+                                    with the last beat of a step and a reset within a step
 ``tests/unit/run_merge.sh``         the merge against a golden function, with rounding ties and
                                     empty heads
 ``tests/unit/run_reg_port.sh``      the register port with both resets in every phase of the
@@ -143,44 +158,134 @@ bench                               what it covers
 ``tests/unit/run_station.sh``       the partition-facing stations with the one-cycle ready lag
 ==================================  ================================================================
 
-Each bench was seen to fail on a deliberately broken copy of the unit it tests.
+``make unit`` runs all of them except the model's self-test. The accumulator, pass-walker and
+guard benches simulate in under 5 s each, after a Verilator build of about a minute.
+
+Each bench was seen to fail on a deliberately broken copy of the unit it tests. For the last three
+benches added, each copy was made outside the repository with one change, and each bench was run
+on it with ``RTL_DIR`` pointing at the copy:
+
+.. list-table::
+   :header-rows: 1
+
+   * - change in the copy
+     - bench
+     - result
+   * - ``compute_pair0`` also set by element 33 (``element`` bit 5 read as 0)
+     - ``run_acc.sh``
+     - 140 checks fail
+   * - the same
+     - ``run_guard.sh``
+     - fails at head 0
+   * - ``guard`` bit 2 read as 0 where the guard counts up
+     - ``run_acc.sh``
+     - 35,850 checks fail
+   * - the same
+     - ``run_guard.sh``
+     - fails at guard exponent 5
+   * - ``guard`` bit 2 read as 0 in the record's exponent
+     - ``run_acc.sh``
+     - 6 checks fail
+   * - the same
+     - ``run_guard.sh``
+     - fails at guard exponent 5, sent as 1
+   * - weight-sum term of the guard flag removed
+     - ``run_acc.sh``
+     - 4 checks fail
+   * - ``align_shift`` bit 5 forced to 0
+     - ``run_acc.sh``
+     - passes (see Mutants)
+   * - ``value_tile`` bit 5 forced to 0 where it is loaded
+     - ``run_pass_walker.sh``
+     - 1,012,413 checks fail
+   * - ``value_tile`` bit 5 read as 0 in ``value_first_tile``
+     - ``run_pass_walker.sh``
+     - 21,504 checks fail
+   * - ``value_tile`` bit 5 read as 0 in ``value_next_last``
+     - ``run_pass_walker.sh``
+     - 1,000,125 checks fail
+   * - ``key_tile`` bit 5 read as 0 in ``key_next_last``
+     - ``run_pass_walker.sh``
+     - 1,034,305 checks fail
+   * - ``value_tile`` bit 7 read as 0 in ``value_next_last``
+     - ``run_pass_walker.sh``
+     - 4,096 checks fail
 
 Mutants
 -------
 
 ``signoff run --only mutants`` draws 30 mutants over all modules and 20 more in control logic at
-each level. With the bench of this revision it catches 27 of 30 and 19 of 20 at ``kva_part``, and
-27 of 30 and 17 of 20 at ``kva_top`` (sign-off runs on runs *part-eco-2* and *top-route-3*). The
-survivors below were each traced by reading the RTL against the specification. None was proved.
+each level. It runs the level's bench and, at ``kva_part``, the partition guard bench
+(``tests/part/kva_part_guard_tb.sv``), which ``signoff/kva_part.toml`` gives as an extra bench. An
+extra bench must instantiate the level's own top, so the unit benches of single units cannot take
+part in the mutant check. They run in ``make unit`` and in CI.
 
-===============================================  ==============================================================
-survivor                                         why no short run catches it
-===============================================  ==============================================================
-``acc`` guard shift bit 5 (``align_shift``)      needs a guard exponent of 32, about 2^31 tiles a head, over
-                                                 the 256 allowed
-``acc`` guard exponent bit 2 (``guard``)         needs a guard exponent of 4, about 23,000 tokens a head of
-                                                 class 2 data, some 3 million cycles. ``test=long`` reaches 5
-                                                 on pc0 alone, and the mutant sits in ``u_pc3``
-``acc`` element test in ``compute_pair0``        shows only when a guard flag comes from elements 0 to 31
-                                                 alone, at least 11 tiles a head (about 360,000 cycles)
-``pass_walker`` value tile bit 5                 needs 33 tiles in one head (8,193 tokens, about a million
-                                                 cycles). The mutant sits in ``u_pc0``, which runs 256 tiles a
-                                                 head in ``test=long``
-``softmax`` choice of staging register B         no output differs as far as was traced: both registers
-                                                 write the same word to the same address in that cycle
-``softmax`` reset of ``running_valid``           no output differs for a legal reset: the first tile of a
-                                                 head sets every register it guards before use
-``po_tx`` empty record while draining            no output differs as far as was traced: a copy in use
-                                                 cannot be reloaded
-``softmax`` exponent bit 4 after the rank carry  no output differs as far as was traced: the exponent lies in
-                                                 -16 to 1, where bit 4 is already set below 0, and the code
-                                                 keeps only the low four bits of the exponent plus 7, so 16
-                                                 and 17 give the codes of 0 and 1
-``bc_rx`` gate of query slot 2                   no output differs for any input at ``kva_top``, because
-                                                 ``bc_tx`` numbers the query words from a counter
-``req_station`` load of the output register      changes the station's data only while it is not valid
-===============================================  ==============================================================
+=========  ==============  ==============  =====================================================
+level      all modules     control logic   run
+=========  ==============  ==============  =====================================================
+kva_part   28 of 30        19 of 20        ``signoff run signoff/kva_part.toml --only
+                                           lock,design,bench,mutants`` at this revision, with
+                                           the guard bench
+kva_top    27 of 30        17 of 20        sign-off run on run *top-route-3*, before the guard
+                                           and unit benches, not repeated
+=========  ==============  ==============  =====================================================
 
-The first four would need runs far beyond the bench's 40 s. ``test=long`` takes the top to the
-guard outside the run list, and a partition-level unit test of the accumulator at the guard is
-planned and not written.
+The guard bench catches the element test of ``compute_pair0``, which the partition's own bench
+lets through. At a release only a level's own bench counts, and at ``kva_part`` it catches 27 of
+30. The partition's mutant check took 974 s on two cores (``-j 2``). In that run the bench's twelve
+runs took 57 s in all and the guard bench 6 to 8 s.
+
+The survivors of these runs are listed below. Each was traced by reading the RTL against the
+specification. None was proved, and every one that a short test can reach now has one.
+
+===============================================  =========  =====================================================
+survivor                                         level      caught by, or why no run catches it
+===============================================  =========  =====================================================
+``acc`` guard shift bit 5 (``align_shift``)      top        no input within the specification. The bit is set
+                                                            only at a guard exponent of 32. The guard rises only
+                                                            when an accumulator reaches 2^29, since the weight
+                                                            sum of 256 tiles stays below 2^28. At guard exponent
+                                                            ``g`` every accumulator holds the head's tile sums
+                                                            scaled by 2^-g or less, and those sums are below
+                                                            256 times 469,762,048 in magnitude, so the guard
+                                                            cannot pass 8. ``run_acc.sh`` reaches 10 with tile
+                                                            sums of the full 32-bit range, and passes on a copy
+                                                            with the bit forced to 0.
+``acc`` guard exponent bit 2 (``guard``)         top        ``run_acc.sh`` (guard exponents 4 to 10) and
+                                                            ``run_guard.sh`` (guard exponent 5). The mutant sits
+                                                            in ``u_pc3``, and the top-level bench reaches no
+                                                            guard in its run time, so it stays in the top's count.
+``acc`` element test in ``compute_pair0``        partition  the guard bench in the partition's mutant check, and
+                                                            ``run_acc.sh``. With element 33 taken for pair 0, a
+                                                            guard flag from elements 0 to 31 alone is lost.
+``pass_walker`` value tile bit 5                 top        ``run_pass_walker.sh`` (33 and 34 tiles a head). The
+                                                            mutant sits in ``u_pc0``, and at the top it needs
+                                                            8,193 tokens a head, about a million cycles.
+``softmax`` choice of staging register B         partition  no output differs for a legal input. The mutant puts
+                                                            a new score word into B when A is written in the
+                                                            same cycle, so A would have been free too. B is free
+                                                            then, because a third word cannot be pending, and the
+                                                            conversion waits until both registers are written.
+                                                            The only change is the order of two score writes to
+                                                            different addresses.
+``softmax`` reset of ``running_valid``           top        no output differs for a legal reset: the first tile
+                                                            of a head sets every register it guards before use
+``po_tx`` empty record while draining            top        no output differs as far as was traced: a copy in use
+                                                            cannot be reloaded
+``softmax`` exponent bit 4 after the rank carry  partition  no output differs as far as was traced: the exponent
+                                                            lies in -16 to 1, where bit 4 is already set below
+                                                            0, and the code keeps only the low four bits of the
+                                                            exponent plus 7, so 16 and 17 give the codes of 0
+                                                            and 1
+``bc_rx`` gate of query slot 2                   partition  no output differs for any input at ``kva_top``,
+                                                            because ``bc_tx`` numbers the query words from a
+                                                            counter. At the partition's ports a test would have
+                                                            to send words ``4a`` to ``4a + 2`` out of order, which
+                                                            the top never does.
+``req_station`` load of the output register      top        changes the station's data only while it is not valid
+===============================================  =========  =====================================================
+
+The top's survivors at the guard and in the pass walker are caught only outside the top's mutant
+check. A top-level run that reaches them would take a step of 8,193 tokens a head on ``pc0`` and a
+guard exponent of 4 on ``pc3``, well beyond the bench's 40 s. ``test=long`` takes the top to the
+guard outside the run list.
