@@ -176,7 +176,7 @@ on it with ``RTL_DIR`` pointing at the copy:
      - 140 checks fail
    * - the same
      - ``run_guard.sh``
-     - fails at head 0
+     - fails at the first record
    * - ``guard`` bit 2 read as 0 where the guard counts up
      - ``run_acc.sh``
      - 35,850 checks fail
@@ -189,6 +189,13 @@ on it with ``RTL_DIR`` pointing at the copy:
    * - the same
      - ``run_guard.sh``
      - fails at guard exponent 5, sent as 1
+   * - ``guard`` bit 2 cleared in every cycle without a tile start (the top's mutant in
+       ``u_pc3``)
+     - ``run_acc.sh``
+     - 35,851 checks fail
+   * - the same
+     - ``run_guard.sh``
+     - fails at guard exponent 5
    * - weight-sum term of the guard flag removed
      - ``run_acc.sh``
      - 4 checks fail
@@ -226,14 +233,15 @@ level      all modules     control logic   run
 kva_part   28 of 30        19 of 20        ``signoff run signoff/kva_part.toml --only
                                            lock,design,bench,mutants`` at this revision, with
                                            the guard bench
-kva_top    27 of 30        17 of 20        sign-off run on run *top-route-3*, before the guard
-                                           and unit benches, not repeated
+kva_top    27 of 30        17 of 20        ``signoff run signoff/kva_top.toml --only
+                                           lock,design,bench,mutants`` at this revision, as in
+                                           the sign-off run on run *top-route-3*
 =========  ==============  ==============  =====================================================
 
 The guard bench catches the element test of ``compute_pair0``, which the partition's own bench
 lets through. At a release only a level's own bench counts, and at ``kva_part`` it catches 27 of
 30. The partition's mutant check took 974 s on two cores (``-j 2``). In that run the bench's twelve
-runs took 57 s in all and the guard bench 6 to 8 s.
+runs took 57 s in all and the guard bench 6 to 8 s. The top's check took 1,589 s on two cores.
 
 The survivors of these runs are listed below. Each was traced by reading the RTL against the
 specification. None was proved, and every one that a short test can reach now has one.
@@ -241,26 +249,29 @@ specification. None was proved, and every one that a short test can reach now ha
 ===============================================  =========  =====================================================
 survivor                                         level      caught by, or why no run catches it
 ===============================================  =========  =====================================================
-``acc`` guard shift bit 5 (``align_shift``)      top        no input within the specification. The bit is set
-                                                            only at a guard exponent of 32. The guard rises only
-                                                            when an accumulator reaches 2^29, since the weight
-                                                            sum of 256 tiles stays below 2^28. At guard exponent
+``acc`` guard shift bit 5 (``align_shift``)      top        stuck at 0 in ``u_pc7``. No input within the specification. The bit is set
+                                                            only at a guard exponent of 32. The weight sum of
+                                                            256 tiles stays below 2^28, so the guard rises only
+                                                            when an accumulator reaches 2^29. At guard exponent
                                                             ``g`` every accumulator holds the head's tile sums
                                                             scaled by 2^-g or less, and those sums are below
                                                             256 times 469,762,048 in magnitude, so the guard
                                                             cannot pass 8. ``run_acc.sh`` reaches 10 with tile
                                                             sums of the full 32-bit range, and passes on a copy
                                                             with the bit forced to 0.
-``acc`` guard exponent bit 2 (``guard``)         top        ``run_acc.sh`` (guard exponents 4 to 10) and
-                                                            ``run_guard.sh`` (guard exponent 5). The mutant sits
-                                                            in ``u_pc3``, and the top-level bench reaches no
-                                                            guard in its run time, so it stays in the top's count.
+``acc`` guard exponent bit 2 (``guard``)         top        stuck at 0 where the register holds, in ``u_pc3``.
+                                                            Caught by ``run_acc.sh`` (guard exponents 4 to 10)
+                                                            and ``run_guard.sh`` (guard exponent 5), run on a
+                                                            copy with this change. The top-level bench reaches
+                                                            no guard in its run time, so the mutant stays in the
+                                                            top's count.
 ``acc`` element test in ``compute_pair0``        partition  the guard bench in the partition's mutant check, and
                                                             ``run_acc.sh``. With element 33 taken for pair 0, a
                                                             guard flag from elements 0 to 31 alone is lost.
-``pass_walker`` value tile bit 5                 top        ``run_pass_walker.sh`` (33 and 34 tiles a head). The
-                                                            mutant sits in ``u_pc0``, and at the top it needs
-                                                            8,193 tokens a head, about a million cycles.
+``pass_walker`` value tile bit 5                 top        stuck at 0 in ``u_pc0.u_rd_seq.u_walker``. Caught by
+                                                            ``run_pass_walker.sh`` (33 and 34 tiles a head). At
+                                                            the top it needs 8,193 tokens a head, about a
+                                                            million cycles.
 ``softmax`` choice of staging register B         partition  no output differs for a legal input. The mutant puts
                                                             a new score word into B when A is written in the
                                                             same cycle, so A would have been free too. B is free
@@ -268,10 +279,13 @@ survivor                                         level      caught by, or why no
                                                             conversion waits until both registers are written.
                                                             The only change is the order of two score writes to
                                                             different addresses.
-``softmax`` reset of ``running_valid``           top        no output differs for a legal reset: the first tile
-                                                            of a head sets every register it guards before use
-``po_tx`` empty record while draining            top        no output differs as far as was traced: a copy in use
-                                                            cannot be reloaded
+``softmax`` reset of ``running_valid``           top        lost in ``u_pc0``. No output differs for a legal
+                                                            reset: the flag takes the reset ``peak_valid`` one
+                                                            cycle into the reset, and the first tile of a head
+                                                            sets every register it guards before use
+``po_tx`` empty record while draining            top        in ``u_pc6``. No output differs as far as was traced:
+                                                            a copy in use cannot be reloaded, so the copy being
+                                                            drained is never empty
 ``softmax`` exponent bit 4 after the rank carry  partition  no output differs as far as was traced: the exponent
                                                             lies in -16 to 1, where bit 4 is already set below
                                                             0, and the code keeps only the low four bits of the
@@ -282,10 +296,13 @@ survivor                                         level      caught by, or why no
                                                             counter. At the partition's ports a test would have
                                                             to send words ``4a`` to ``4a + 2`` out of order, which
                                                             the top never does.
-``req_station`` load of the output register      top        changes the station's data only while it is not valid
+``req_station`` load of the output register      top        in the merge's input station of ``pc0``. It changes
+                                                            the station's data only while it is not valid, and
+                                                            the merge reads the data only while it is valid
 ===============================================  =========  =====================================================
 
 The top's survivors at the guard and in the pass walker are caught only outside the top's mutant
-check. A top-level run that reaches them would take a step of 8,193 tokens a head on ``pc0`` and a
-guard exponent of 4 on ``pc3``, well beyond the bench's 40 s. ``test=long`` takes the top to the
-guard outside the run list.
+check. A top-level run that reaches them needs a step of 8,193 tokens a head on ``pc0`` and a
+guard exponent of 4 on ``pc3``. That step takes about a million cycles, close to two minutes at the
+9,000 cycles a second of the top's runs in Verilator, far beyond the bench's 40 s. ``test=long``
+takes the top to the guard outside the run list.

@@ -294,7 +294,6 @@ module acc_tb;
     task automatic run_head(input string name, input int tiles, input int kind, input int value,
                             input int element, input bit complete = 1'b1);
         tile_t tile;
-        int    guard_before = largest_guard;
 
         gold_z = 1'b0;
         for (int j = 0; j < tiles; j++) begin
