@@ -19,10 +19,13 @@ model-test:
 # Run the unit benches
 unit:
 	bash tests/unit/run_align_tree.sh
+	bash tests/unit/run_acc.sh
+	bash tests/unit/run_pass_walker.sh
 	bash tests/unit/run_merge.sh
 	bash tests/unit/run_reg_port.sh
 	bash tests/unit/run_station.sh
 	bash tests/part/run.sh
+	bash tests/part/run_guard.sh
 
 # Run the top-level bench outside signoff
 bench:
