@@ -73,11 +73,12 @@ channel             about 800 cells, 108 um2       92 east-west                 
 
 No area is short of tracks or of room for its cells. What limits the strip is the density of pins
 where its cells gather. The merge, the register port and the reset synchronizers are held in a
-region above the station band (``top_macros.tcl``) until legalization, and with that band at 24 um
-and a placement density of 0.60 the hottest 10.8 um bins were 99% full with 39 pins per um2, where
-the first routing pass of run *top-route-3* left most of its 52,830 markers. The station band is
-therefore 12 um tall, which leaves the strip logic 34.6 um (37.6% full), and every cell is padded
-by one site in global placement and in legalization at a density of 0.50.
+region of the upper 22.6 um of the strip (``top_macros.tcl``) until legalization, where they fill
+57.5% of it, and after repair the hottest 10.8 um bins were 99% full with 39 pins per um2. The
+first routing pass of run *top-route-3* left most of its 52,830 markers there. Every cell is
+therefore legalized with a free site on each side. Spreading the strip logic over a taller region
+at a lower density was tried and failed in global placement (runs *top-place-18* to
+*top-place-24*, see the run record).
 
 The channels carry the buses north and south, about 2,650 wires across the lowest, so their
 height is set by the repeaters and not by wires. The spine's 30.9 um take the stations of two

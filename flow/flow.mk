@@ -199,7 +199,6 @@ top-floorplan: top-synth
 top-gpl: top-floorplan
 	$(KVA_RUN_STAGE) $(KVA_TOP_STAMPS)/gpl.key $(KVA_TOP_STAMPS)/floorplan.key \
 	    $(KVA_FLOW)/kva_top/place.mk $(KVA_FLOW)/scripts/connect_supplies.tcl $(KVA_FLOW)/scripts/top_stitch.tcl \
-	    $(KVA_FLOW)/scripts/top_gpl_prepare.tcl $(KVA_FLOW)/scripts/read_constraints.tcl \
 	    $(KVA_FLOW)/scripts/kva_libs.tcl $(KVA_FLOW)/scripts/scan_stitch.tcl $(KVA_FLOW)/scripts/ci_checks.tcl \
 	    $(KVA_ROOT)/scripts/check_floorplan.tcl $(KVA_FLOW)/scripts/report_timing.tcl -- \
 	    $(MAKE) -f $(KVA_FLOW)/flow.mk kva-top-gpl-run

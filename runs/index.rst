@@ -80,6 +80,15 @@ top-grt-5      kva_top   global route (failed)  n/a        n/a           n/a    
 top-place-17   kva_top   detailed placement     -128.3     -4,856        +1.7       n/a        n/a     7,661 um2    kva_top strip clock
 top-cts-10     kva_top   clock tree             -1.3       -1.3          -2.1       n/a        n/a     8,354 um2    kva_top strip clock
 top-grt-6      kva_top   global routing (e)     n/a        n/a           n/a        n/a        n/a     n/a          kva_top strip clock
+top-place-18   kva_top   global placement (k)   n/a        n/a           n/a        n/a        n/a     n/a          kva_top strip density
+top-place-19   kva_top   global placement (f)   n/a        n/a           n/a        n/a        n/a     n/a          kva_top strip density
+top-place-20   kva_top   global placement (f)   n/a        n/a           n/a        n/a        n/a     n/a          kva_top strip density
+top-place-21   kva_top   global placement (f)   n/a        n/a           n/a        n/a        n/a     n/a          kva_top strip density
+top-place-22   kva_top   global placement (f)   n/a        n/a           n/a        n/a        n/a     n/a          kva_top strip density
+top-place-23   kva_top   global placement (f)   n/a        n/a           n/a        n/a        n/a     n/a          kva_top strip density
+top-place-24   kva_top   detailed placement     -3,094.2   -975,086      -8.5       n/a        n/a     n/a          kva_top strip density
+top-place-25   kva_top   detailed placement     -160.4     -7,533        +1.7       n/a        n/a     n/a          kva_top strip density
+top-cts-11     kva_top   clock tree             -1.9       -3.4          +1.8       n/a        n/a     8,355 um2    kva_top strip density
 =============  ========  =====================  =========  ============  =========  =========  ======  ===========  ============================
 
 The cell area leaves out the macros, taps and, at the top, the partitions. Run *part-repair-1*
@@ -92,7 +101,8 @@ Runs *part-grt-1* and *part-grt-2* were stopped while the router still overflowe
 (a) Stopped in the first pass on SRAM pins off their tracks (DRT-0255). (b) At global route.
 (c) Stopped while the router's markers no longer fell. (d) At global placement; in run *top-place-3* legalization then
 failed (DPL-0036). (e) Stopped by hand, see the record. (f) Global placement diverged (GPL-0305 or
-GPL-0307). Run *part-route-4* is timed on extracted parasitics; its DRC count is after the
+GPL-0307). (k) Global placement went back to a snapshot at 24.9% overflow (GPL-0999) and was
+stopped. Run *part-route-4* is timed on extracted parasitics; its DRC count is after the
 fifth and last pass allowed to it. Run *part-route-8* is timed on extracted parasitics and its DRC
 count is after its sixth and last pass; it reuses the clock tree and global route of run
 *part-route-7*. The top's cell area at global placement includes the placer's inflation.

@@ -92,12 +92,8 @@ set strip_top [$core yMax]
 foreach k {0 1 2 3 4 5 6 7} {
     set strip_top [expr {min($strip_top, [[[$block findInst u_pc$k] getBBox] yMin])}]
 }
-# The band is 12 um tall, which holds a channel's 690 station cells (170 um2)
-# under its 42 um of pins at about a third. At 24 um, the strip logic
-# above it had 22.6 um for 5,350 um2 of cells (57.5%), and its hottest
-# 10.8 um bins reached 99% after repair (run top-cts-10).
 set core_south [$core yMin]
-set band_top [expr {$core_south + round(12.0 * $dbu)}]
+set band_top [expr {$core_south + round(24.0 * $dbu)}]
 foreach k {0 1 2 3 4 5 6 7} {
     set west ""
     set east ""

@@ -4,10 +4,7 @@
 # placement without pins, and the scan stitch needs cell positions. Place
 # with the pins here: without them, the south stations of the outer
 # channels lost their pull to the pins and global placement diverged in
-# their regions (GPL-0307, run top-place-7). This is the design's global
-# placement, and the stock step after it only buffers the ports
-# (top_gpl_prepare.tcl). It stops at the stock 10% overflow: asked for 2%,
-# it failed at a step of NaN (GPL-0305, run top-place-23).
+# their regions (GPL-0307, run top-place-7).
 global_placement -density [place_density_with_lb_addon] \
     -pad_left $::env(CELL_PAD_IN_SITES_GLOBAL_PLACEMENT) \
     -pad_right $::env(CELL_PAD_IN_SITES_GLOBAL_PLACEMENT)
