@@ -89,6 +89,7 @@ top-place-23   kva_top   global placement (f)   n/a        n/a           n/a    
 top-place-24   kva_top   detailed placement     -3,094.2   -975,086      -8.5       n/a        n/a     n/a          kva_top strip density
 top-place-25   kva_top   detailed placement     -160.4     -7,533        +1.7       n/a        n/a     n/a          kva_top strip density
 top-cts-11     kva_top   clock tree             -1.9       -3.4          +1.8       n/a        n/a     8,355 um2    kva_top strip density
+top-grt-7      kva_top   global routing (e)     n/a        n/a           n/a        1,076 (l)  n/a     n/a          kva_top strip density
 =============  ========  =====================  =========  ============  =========  =========  ======  ===========  ============================
 
 The cell area leaves out the macros, taps and, at the top, the partitions. Run *part-repair-1*
@@ -102,7 +103,8 @@ Runs *part-grt-1* and *part-grt-2* were stopped while the router still overflowe
 (c) Stopped while the router's markers no longer fell. (d) At global placement; in run *top-place-3* legalization then
 failed (DPL-0036). (e) Stopped by hand, see the record. (f) Global placement diverged (GPL-0305 or
 GPL-0307). (k) Global placement went back to a snapshot at 24.9% overflow (GPL-0999) and was
-stopped. Run *part-route-4* is timed on extracted parasitics; its DRC count is after the
+stopped. (l) Congested global-route cells at the 20th extra iteration, when the run was stopped.
+Run *part-route-4* is timed on extracted parasitics; its DRC count is after the
 fifth and last pass allowed to it. Run *part-route-8* is timed on extracted parasitics and its DRC
 count is after its sixth and last pass; it reuses the clock tree and global route of run
 *part-route-7*. The top's cell area at global placement includes the placer's inflation.

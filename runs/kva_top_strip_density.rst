@@ -74,3 +74,54 @@ Run *top-place-25* keeps the placement of run *top-place-17* and legalizes every
 site on each side (``CELL_PAD_IN_SITES_DETAIL_PLACEMENT = 1``), and the global router reserves
 0.5 of M2, 0.3 of M3 and 0.2 of M4 and M5, so that the pin access that it left out is counted.
 It is also the first top built on the partition abstract whose obstruction is one fixed box.
+Its own global placement also went back to a snapshot, at 19.2% overflow (GPL-0999, iteration
+290), as the placements of this floorplan before it did, and legalization then moved no cell
+further than 14.4 um. The padding did not spread the strip: after legalization 82 of its 5.4 um
+bins are over 70% full, against 98 after the tree of run *top-cts-10*.
+
+==================================  ==============  ==============
+figure                              top-cts-10      top-cts-11
+==================================  ==============  ==============
+setup at SS, estimated wires        -1.3 ps         -1.9 ps
+hold at FF                          -2.1 ps         +1.8 ps
+cell area                           8,354 um2       8,355 um2
+hold buffers                        4.28%           4.27%
+tap skew, SS and FF                 0.6, 0.5 ps     0.6, 0.6 ps
+top registers at SS                 470.7-522.1 ps  468.5-522.0 ps
+==================================  ==============  ==============
+
+Global route
+------------
+
+Run *top-grt-7* routes run *top-cts-11* with the larger reserves. It no longer finds the strip
+free. The congestion reports list the congested global-route cells at every fifth of the 30 extra
+iterations (``flow/scripts/marker_map.py`` sorts them by area)::
+
+    iteration   congested   over a partition   strip   channels   spine
+    5           2,310       1,351              577     376        6
+    10          1,054       331                333     387        3
+    15          1,312       724                351     235        2
+    20          1,076       496                342     236        2
+
+Runs *top-grt-5* and *top-grt-6*, with the earlier reserves, had 974 and 1,676 at iteration 5.
+The count stopped falling, each iteration took seven minutes by then, and the run was stopped
+after 21 iterations (1 h 20 min), with no timing and no detailed route.
+
+.. image:: kva_top_grt7_congestion.png
+   :alt: congested global-route cells at iteration 20 of run top-grt-7, 10.8 um bins
+
+The picture shows three places. In the strip the congestion lies around the foot of the spine,
+where the query, register and result ports and the strip logic meet (x 170 to 230 um). In the
+channels it lies where a column of buses crosses a channel and the buses of the row above turn
+toward the spine on M6, at about x 146 um (between rows 0 and 1) and x 100 um (between rows 1 and
+2) in the west column and at the mirrored places in the east, and over partition PC1 along the
+height where its buses turn (y about 288 um). The detailed router's
+markers of run *top-route-3* lay in the strip and the spine, and this run's reserves now show the
+strip as congested before any detailed routing.
+
+Not checked
+-----------
+
+No detailed route ran on this placement, so the marker count that the padding and reserves give
+is not known. The marker report of run *top-route-3* was not kept, so the congestion map is not
+set beside that run's markers, only beside its area counts.

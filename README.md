@@ -47,12 +47,17 @@ Since that run the top's flow takes the south strip's clock branch from the trun
 repeater, keeps the port buffers and repairs hold with the kit's hold cells. Through the tree
 stage (runs top-cts-9 and top-cts-10) that brings every top register within about 471 to 530 ps
 at SS, against up to 642.6 ps before, and the hold buffers to 4.28% of the cell area (setup
--1.3 ps at SS and hold -2.1 ps at FF on estimated wires in run top-cts-10). Those builds used a
-partition abstract that obstructed its whole die, and their global routes overflowed in the
-channels (runs top-grt-5 and top-grt-6). The abstract now obstructs a fixed box that leaves the
-strip above each partition's core free, as the earlier abstracts did. That box has not been
-through a global route, and the top has not been routed since run top-route-3 (see
-[runs/kva_top_strip_clock.rst](runs/kva_top_strip_clock.rst)).
+-1.3 ps at SS and hold -2.1 ps at FF on estimated wires in run top-cts-10). Run top-cts-11
+is the first top built on the partition abstract that obstructs one fixed box (setup -1.9 ps at
+SS and hold +1.8 ps at FF on estimated wires, hold buffers 4.27%, tap skew 0.6 ps at SS and FF).
+
+The south strip's markers come from where its cells gather, not from a lack of room or tracks:
+the strip logic is held in the upper half of the strip at 57.5% and its hottest bins reach 99%
+with 39 pins per um2 (see [runs/kva_top_strip_density.rst](runs/kva_top_strip_density.rst)).
+Spreading it in global placement failed in seven runs (top-place-18 to top-place-24). With
+larger global-route reserves for pin access (0.5 on M2, 0.3 on M3), global routing now predicts
+congestion in the strip and in the channels where the buses cross (run top-grt-7), which the
+earlier reserves hid. The top has not been routed since run top-route-3.
 
 RTL freeze is declared at this commit. The last changes were each named by a failing check: the
 partition's `po_last` gets a reset (`scripts/reset_x_sim.py`), the read-request sequencer's
