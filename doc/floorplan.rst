@@ -80,9 +80,40 @@ Power grid
 ~~~~~~~~~~
 
 The top has rails on M1 and M2, straps on M5, M6 and M7 across the whole core, and a mesh on M8
-and M9 with the supply pins (``top_pdn.tcl``). The partitions' M5 straps meet the top's M6 straps.
-The cuts between M6 and M7 and between M8 and M9 are spaced out, because the default arrays break
-the via spacing rules.
+and M9 with the supply pins (``top_pdn.tcl``). Over each partition, a grid of its own replaces the
+core's M6 and M8 and places them from the partition's edge, so every partition sees the same
+grid whatever its row.
+
+=====  ==========================  ===========  ==========================================
+layer  straps                      pitch        where
+=====  ==========================  ===========  ==========================================
+M5     0.12 um                     5.4 um       outside the partitions (their pins inside)
+M6     0.288 um                    5.4 um       whole core, meeting the partitions' M5 pins
+M6     two pairs of 0.288 um       one place    on each partition's centre line
+M7     0.544 um                    10.8 um      whole core
+M8     1.6 um                      21.6 um      whole core, one pair on each centre line
+M9     1.6 um, the supply pins     21.6 um      whole core
+=====  ==========================  ===========  ==========================================
+
+The static drop check gives a partition its own run's power (36.41 mW, 52.0 mA on each supply)
+and feeds all of it into one node joined to the middle of each of its 35 M5 pins. The current then
+rises from the partition's centre line, so the grid must be strongest there. The nearest M6 strap
+of each supply lies 0.224 um from that line and the M8 pair 1.4 um from it. If you move the
+partition's pins or change its height, move these offsets with them. Without them, the current ran
+up to 3.4 um along the 0.12 um pins (3.86 ohm per um) and then up to 7.7 um along M7 to an M8
+strap. That gave 2.16% on VDD and 2.20% on VSS, against the top's share of 2.0% (run
+*top-ir-1*). With them, psm predicts 1.02% on VDD and 0.81% on VSS at the partitions and 1.49% at
+the worst point, a cluster of bus repeaters in a channel whose drop lies in the M2 rails (run
+*top-ir-4*).
+
+The centre pairs take 24 more M6 tracks above a partition, 16.9% of them in all against 15.4%
+before. They lie in the clock gap of the partition's pin field, where no bus turns in. The grid
+takes 13.2% of the M7 tracks above a partition.
+
+The cuts between M6 and M7 and between M8 and M9 are spaced out (0.078 um and 0.114 um), because
+the default arrays break the via spacing rules. Between partition straps drawn by separate
+commands, pdngen drops a strap with less than 0.144 um of M6 to its neighbour, so the four centre
+straps come from one command.
 
 Clock
 ~~~~~

@@ -7,7 +7,7 @@ global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
 # Rails and M5 straps for the top's own cells, M6 and M7 across the whole
-# core (over the partitions too), and a mesh on M8 and M9 with the pins.
+# core, and a mesh on M8 and M9 with the pins.
 define_pdn_grid -name core -voltage_domains CORE -pins M9
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
@@ -26,7 +26,19 @@ add_pdn_connect -grid core -layers {M6 M7} -cut_pitch 0.078
 add_pdn_connect -grid core -layers {M7 M8}
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
-# partitions: their M5 pins meet the M6 straps
+# Partitions. Above each partition this grid replaces the core's M6 and M8,
+# with straps placed from the partition's own edge.
+# The static drop check feeds all of a partition's current into the middle of
+# its M5 pins. Two more M6 pairs straddle that line, with an M8 pair right
+# above them, so the current rises without running along the thin pins. The
+# clock gap in the middle of the pin field keeps these M6 tracks clear of buses.
 define_pdn_grid -name partition -voltage_domains CORE -macro -cells kva_part \
     -orient {R0 MY} -halo {1.0 1.0 1.0 1.0}
+add_pdn_stripe -grid partition -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 3.6
+add_pdn_stripe -grid partition -layer M6 -width 0.288 -spacing 0.096 -pitch 0.832 -offset 49.072 \
+    -number_of_straps 2 -starts_with GROUND
+add_pdn_stripe -grid partition -layer M8 -width 1.6 -spacing 1.2 -pitch 21.6 -offset 5.08
 add_pdn_connect -grid partition -layers {M5 M6}
+add_pdn_connect -grid partition -layers {M6 M7} -cut_pitch 0.078
+add_pdn_connect -grid partition -layers {M7 M8}
+add_pdn_connect -grid partition -layers {M8 M9} -cut_pitch 0.114
