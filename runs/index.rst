@@ -80,6 +80,10 @@ top-grt-5      kva_top   global route (failed)  n/a        n/a           n/a    
 top-place-17   kva_top   detailed placement     -128.3     -4,856        +1.7       n/a        n/a     7,661 um2    kva_top strip clock
 top-cts-10     kva_top   clock tree             -1.3       -1.3          -2.1       n/a        n/a     8,354 um2    kva_top strip clock
 top-grt-6      kva_top   global routing (e)     n/a        n/a           n/a        n/a        n/a     n/a          kva_top strip clock
+top-ir-1       kva_top   static drop (k)        n/a        n/a           n/a        n/a        n/a     n/a          kva_top static IR drop
+top-ir-2       kva_top   static drop (k)        n/a        n/a           n/a        n/a        n/a     n/a          kva_top static IR drop
+top-ir-3       kva_top   static drop (k)        n/a        n/a           n/a        n/a        n/a     n/a          kva_top static IR drop
+top-ir-4       kva_top   static drop (k)        n/a        n/a           n/a        n/a        n/a     n/a          kva_top static IR drop
 =============  ========  =====================  =========  ============  =========  =========  ======  ===========  ============================
 
 The cell area leaves out the macros, taps and, at the top, the partitions. Run *part-repair-1*
@@ -100,6 +104,8 @@ count is after its sixth and last pass; it reuses the clock tree and global rout
 (h) Three passes only, then the final database and GDS; timed on extracted parasitics.
 (i) Timed on extracted parasitics after the ECO's route. (j) One detailed-route pass only, then
 the final database and GDS; timed on extracted parasitics.
+(k) psm on a copy of the final database of run *top-route-3*, with the grid rebuilt from the
+script of its row's change, not a flow stage.
 
 Cell counts at synthesis
 ------------------------
