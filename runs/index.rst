@@ -90,6 +90,10 @@ top-place-24   kva_top   detailed placement     -3,094.2   -975,086      -8.5   
 top-place-25   kva_top   detailed placement     -160.4     -7,533        +1.7       n/a        n/a     n/a          kva_top strip density
 top-cts-11     kva_top   clock tree             -1.9       -3.4          +1.8       n/a        n/a     8,355 um2    kva_top strip density
 top-grt-7      kva_top   global routing (e)     n/a        n/a           n/a        1,076 (l)  n/a     n/a          kva_top strip density
+top-ir-1       kva_top   static drop (m)        n/a        n/a           n/a        n/a        n/a     n/a          kva_top static IR drop
+top-ir-2       kva_top   static drop (m)        n/a        n/a           n/a        n/a        n/a     n/a          kva_top static IR drop
+top-ir-3       kva_top   static drop (m)        n/a        n/a           n/a        n/a        n/a     n/a          kva_top static IR drop
+top-ir-4       kva_top   static drop (m)        n/a        n/a           n/a        n/a        n/a     n/a          kva_top static IR drop
 =============  ========  =====================  =========  ============  =========  =========  ======  ===========  ============================
 
 The cell area leaves out the macros, taps and, at the top, the partitions. Run *part-repair-1*
@@ -112,6 +116,8 @@ count is after its sixth and last pass; it reuses the clock tree and global rout
 (h) Three passes only, then the final database and GDS; timed on extracted parasitics.
 (i) Timed on extracted parasitics after the ECO's route. (j) One detailed-route pass only, then
 the final database and GDS; timed on extracted parasitics.
+(m) psm on a copy of the final database of run *top-route-3*, with the grid rebuilt from the
+script of its row's change, not a flow stage.
 
 Cell counts at synthesis
 ------------------------
