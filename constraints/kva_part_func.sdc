@@ -23,16 +23,35 @@ set_load 10 [all_outputs]
 # port budgets, from the mean clock arrival at the registers
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
-set data_inputs [get_ports {rst_n rd_data[*] rd_valid rd_tag[*] req_ready bc_data[*] bc_addr[*] bc_valid bc_sel po_ready}]
-set data_outputs [get_ports {req_data[*] req_valid po_data[*] po_last po_valid part_busy part_err}]
+set read_inputs [get_ports {rd_data[*]}]
+set station_inputs [get_ports {rd_valid rd_tag[*] req_ready po_ready}]
+set broadcast_inputs [get_ports {bc_data[*] bc_addr[*] bc_valid bc_sel}]
+set far_inputs [get_ports rst_n]
+set station_outputs [get_ports {req_data[*] po_data[*] po_last part_err}]
+set far_outputs [get_ports {req_valid po_valid part_busy}]
 set scan_inputs [get_ports {scan_en scan_in[*]}]
 set scan_outputs [get_ports {scan_out[*]}]
 
 # spine stations, registered on both sides
-set_input_delay {*}$outside -max 400 $data_inputs
-set_input_delay {*}$outside -min 0 $data_inputs
-set_output_delay {*}$outside -max 400 $data_outputs
-set_output_delay {*}$outside -min 0 $data_outputs
+set_input_delay {*}$outside -max 400 $station_inputs
+set_input_delay {*}$outside -min 0 $station_inputs
+set_output_delay {*}$outside -max 400 $station_outputs
+set_output_delay {*}$outside -min 0 $station_outputs
+
+# The read beats reach the pin up to 2.5 ps ahead of the mean clock at FF in
+# flat timing, so hold is repaired against -10 ps.
+set_input_delay {*}$outside -max 400 $read_inputs
+set_input_delay {*}$outside -min -10 $read_inputs
+
+# broadcast from the south strip, across up to four partition rows
+set_input_delay {*}$outside -max 840 $broadcast_inputs
+set_input_delay {*}$outside -min 0 $broadcast_inputs
+
+# stations at the far end of a row
+set_input_delay {*}$outside -max 480 $far_inputs
+set_input_delay {*}$outside -min 0 $far_inputs
+set_output_delay {*}$outside -max 480 $far_outputs
+set_output_delay {*}$outside -min 0 $far_outputs
 
 # scan ports, 40% of the period
 set_input_delay {*}$outside -max 400 $scan_inputs

@@ -47,20 +47,28 @@ four buffers a bit and 8.45% of the top's cell area, against 4.28% with the hold
 Port groups
 -----------
 
-==================================================  ===  ========  =========  =======================
-ports                                               dir  func max  shift max  reason
-==================================================  ===  ========  =========  =======================
-``rd_data``, ``rd_valid``, ``rd_tag``               in   400 ps    4,000 ps   spine read station
-``req_data``, ``req_valid``                         out  400 ps    4,000 ps   spine request station
-``req_ready``                                       in   400 ps    4,000 ps   registered ready
-``bc_data``, ``bc_addr``, ``bc_valid``, ``bc_sel``  in   400 ps    4,000 ps   broadcast station
-``po_data``, ``po_last``, ``po_valid``              out  400 ps    4,000 ps   spine record station
-``po_ready``                                        in   400 ps    4,000 ps   registered ready
-``part_busy``, ``part_err``                         out  400 ps    4,000 ps   status station
-``rst_n``                                           in   400 ps    4,000 ps   reset pipeline flop
-``scan_en``, ``scan_in``                            in   400 ps    4,000 ps   scan, 40% of the period
-``scan_out``                                        out  400 ps    4,000 ps   scan, 40% of the period
-==================================================  ===  ========  =========  =======================
+The external delays of the partition's ports in mode ``func``, as its SDC and its sign-off
+configuration carry them from run *part-route-12* on. The broadcast, ``rst_n`` and three of the
+output groups take the rebudgeted figures of the last section.
+
+==================================================  ===  ========  ========  =========  =======================
+ports                                               dir  func max  func min  shift max  reason
+==================================================  ===  ========  ========  =========  =======================
+``rd_data``                                         in   400 ps    -10 ps    4,000 ps   spine read station
+``rd_valid``, ``rd_tag``                            in   400 ps    0         4,000 ps   spine read station
+``req_data``                                        out  400 ps    0         4,000 ps   spine request station
+``req_valid``                                       out  480 ps    0         4,000 ps   spine request station
+``req_ready``                                       in   400 ps    0         4,000 ps   registered ready
+``bc_data``, ``bc_addr``, ``bc_valid``, ``bc_sel``  in   840 ps    0         4,000 ps   broadcast station
+``po_data``, ``po_last``                            out  400 ps    0         4,000 ps   spine record station
+``po_valid``                                        out  480 ps    0         4,000 ps   spine record station
+``po_ready``                                        in   400 ps    0         4,000 ps   registered ready
+``part_busy``                                       out  480 ps    0         4,000 ps   status station
+``part_err``                                        out  400 ps    0         4,000 ps   status station
+``rst_n``                                           in   480 ps    0         4,000 ps   reset pipeline flop
+``scan_en``, ``scan_in``                            in   400 ps    0         4,000 ps   scan, 40% of the period
+``scan_out``                                        out  400 ps    0         4,000 ps   scan, 40% of the period
+==================================================  ===  ========  ========  =========  =======================
 
 The partition's ``rst_n`` is already synchronized and pipelined by the top, so it is an ordinary
 synchronous input. In mode shift every port gets 40% of the 10 ns period, and ``scan_en`` is held
@@ -75,13 +83,32 @@ Sign-off entries
 The budgets above, as entries of the partition's sign-off configuration::
 
     [[timing.port]]
-    name = ["rd_data*", "rd_valid", "rd_tag*", "req_ready", "bc_data*", "bc_addr*",
-            "bc_valid", "bc_sel", "po_ready", "rst_n"]
+    name = ["bc_data*", "bc_addr*", "bc_valid", "bc_sel"]
+    modes = ["func"]
+    input_ns = [0.0, 0.84]
+
+    [[timing.port]]
+    name = "rd_data*"
+    modes = ["func"]
+    input_ns = [-0.01, 0.40]
+
+    [[timing.port]]
+    name = "rst_n"
+    modes = ["func"]
+    input_ns = [0.0, 0.48]
+
+    [[timing.port]]
+    name = ["rd_valid", "rd_tag*", "req_ready", "po_ready"]
     modes = ["func"]
     input_ns = [0.0, 0.40]
 
     [[timing.port]]
-    name = ["req_data*", "req_valid", "po_data*", "po_last", "po_valid", "part_busy", "part_err"]
+    name = ["req_valid", "po_valid", "part_busy"]
+    modes = ["func"]
+    output_ns = [0.0, 0.48]
+
+    [[timing.port]]
+    name = ["req_data*", "po_data*", "po_last", "part_err"]
     modes = ["func"]
     output_ns = [0.0, 0.40]
 
@@ -150,5 +177,6 @@ as long as a row and carry no repeater yet, so the flat figures there say more a
 missing slew repair than about a budget. The top's own sign-off ``slack`` check reads the same
 paths (``scan_in[15]`` to ``u_pc3/scan_in[3]``).
 
-The new budgets are for the next build of the partition. The partition of run *part-eco-2* was
-built and signed off with the first budgets above.
+The partition's SDC and sign-off configuration carry the new budgets from run *part-route-12*
+on (see Port groups). The partition of run *part-eco-2* was built and signed off with the first
+budget of 400 ps on every port.

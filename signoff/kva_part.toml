@@ -29,15 +29,34 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops and chains are inserted by the flow after synthesis"
 
-# Port budgets of the partition, derived from the spine stations in the port budgets document
+# Port budgets of the partition, rebudgeted from flat timing in the port budgets document
 [[timing.port]]
-name = ["rd_data*", "rd_valid", "rd_tag*", "req_ready", "bc_data*", "bc_addr*",
-        "bc_valid", "bc_sel", "po_ready", "rst_n"]
+name = ["bc_data*", "bc_addr*", "bc_valid", "bc_sel"]
+modes = ["func"]
+input_ns = [0.0, 0.84]
+
+[[timing.port]]
+name = "rd_data*"
+modes = ["func"]
+input_ns = [-0.01, 0.40]
+
+[[timing.port]]
+name = "rst_n"
+modes = ["func"]
+input_ns = [0.0, 0.48]
+
+[[timing.port]]
+name = ["rd_valid", "rd_tag*", "req_ready", "po_ready"]
 modes = ["func"]
 input_ns = [0.0, 0.40]
 
 [[timing.port]]
-name = ["req_data*", "req_valid", "po_data*", "po_last", "po_valid", "part_busy", "part_err"]
+name = ["req_valid", "po_valid", "part_busy"]
+modes = ["func"]
+output_ns = [0.0, 0.48]
+
+[[timing.port]]
+name = ["req_data*", "po_data*", "po_last", "part_err"]
 modes = ["func"]
 output_ns = [0.0, 0.40]
 
