@@ -81,3 +81,44 @@ foreach name [concat $wide $narrow] {
         [expr {double([$box xMin]) / $dbu}] [expr {double([$box yMin]) / $dbu}] \
         [expr {double([$box xMax]) / $dbu}] [expr {double([$box yMax]) / $dbu}] [$inst getOrient]]
 }
+
+# Keep cells out of the strip in front of each 64x256 pin band. A band holds
+# a pin on every M4 track for 12.3 um, so a net whose first load sits a few
+# rows off its pin can only move up or down after its escape. With rows 1 um
+# from the edge the router moved those nets on the M5 track over the pins and
+# came down on a neighbour's track (runs part-route-11 and part-eco-2). The
+# strip reaches to just short of the first M5 strap, whose via stacks hold
+# M4 tracks, and leaves the moves to M3 over empty rows. It starts past the
+# row-end caps, which sit on the rows' first sites.
+set band_start 1.2
+set band_depth 4.5
+foreach name $wide {
+    set inst [$block findInst $name]
+    set box [$inst getBBox]
+    foreach group {rd_out wd_in} {
+        set low ""
+        set high ""
+        foreach pin [$inst getITerms] {
+            if {![string match "${group}\\\[*" [[$pin getMTerm] getName]]} {
+                continue
+            }
+            set pin_box [$pin getBBox]
+            if {$low eq "" || [$pin_box yMin] < $low} {
+                set low [$pin_box yMin]
+            }
+            if {$high eq "" || [$pin_box yMax] > $high} {
+                set high [$pin_box yMax]
+            }
+        }
+        if {$low eq ""} {
+            utl::error FLW 913 "$name has no $group pins"
+        }
+        set margin [expr {round(0.5 * $dbu)}]
+        set x_low [expr {[$box xMax] + round($band_start * $dbu)}]
+        set x_high [expr {[$box xMax] + round($band_depth * $dbu)}]
+        odb::dbBlockage_create $block $x_low [expr {$low - $margin}] $x_high [expr {$high + $margin}]
+        puts [format "Kept cells out of %.3f %.3f to %.3f %.3f in front of %s/%s" \
+            [expr {double($x_low) / $dbu}] [expr {double($low - $margin) / $dbu}] \
+            [expr {double($x_high) / $dbu}] [expr {double($high + $margin) / $dbu}] $name $group]
+    }
+}
