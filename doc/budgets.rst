@@ -70,6 +70,16 @@ ports                                               dir  func max  func min  shi
 ``scan_out``                                        out  400 ps    0         4,000 ps   scan, 40% of the period
 ==================================================  ===  ========  ========  =========  =======================
 
+Note that the 840 ps of the broadcast inputs leaves the partition no window for hold. After the
+tree of run *part-route-12* (placement parasitics), every one of the 74 broadcast inputs has less
+setup slack than its hold miss, by up to 13.9 ps (``bc_valid``, setup +4.5 ps at SS, hold -18.4
+ps at FF), and ``bc_data[2]`` has +33.9 ps of setup against -39.4 ps of hold at SS. The period
+less 840 ps, the uncertainty and the register's setup and hold leaves about 80 ps, and the 5%
+derates take about 50 ps of it on the two clock paths of a port check (the reference register's
+and the port register's, about 260 ps each at SS, with no common path credited through an input
+delay). Hold repair leaves such an endpoint as it is. A budget of at most 800 ps, the latest
+flat arrival of 801 ps rounded down, has not been tried.
+
 The partition's ``rst_n`` is already synchronized and pipelined by the top, so it is an ordinary
 synchronous input. In mode shift every port gets 40% of the 10 ns period, and ``scan_en`` is held
 at 1 by case analysis, so it has no budget there.

@@ -22,6 +22,8 @@ die                 190.512 by 99.36 um                      whole multiples of 
 core                187.92 by 97.2 um (18,266 um2)           53% utilization with the scan flops
 query buffer        ``fakeram7_64x256``, west and south      pins face the core
 tile buffer         ``fakeram7_64x256``, west and north      pins face the core
+pin-band strips     4.5 um deep in front of each 64x256      every pin can move off its track
+                    data band, no cells                      on M3 before its load
 partial-output      ``fakeram7_128x64``, north, east of the  the tile buffer's pins keep an open
 buffer              tile buffer                              field in front of them
 routing             M1 to M5                                 M6 and above belong to the top
@@ -29,7 +31,11 @@ routing             M1 to M5                                 M6 and above belong
 
 Every SRAM is mirrored (MY), because its pins are on the west edge of its LEF. The pins are 36 nm
 stubs on M4, so each SRAM origin is put on an M4 track and on a point where the sites and the M3
-and M5 tracks meet, or the detailed router finds no access (``part_macros.tcl``). The ports are
+and M5 tracks meet, or the detailed router finds no access (``part_macros.tcl``). Each 64x256
+buffer has a read-data and a write-data band with a pin on every M4 track for 12.3 um. The rows
+in front of each band are kept free of cells for 4.5 um from the SRAM edge, up to the first M5
+strap, so that a net can leave its pin on its own track and move up or down on M3 over empty
+rows before it reaches its load. The ports are
 placed on M4 along the spine edge in the order of the partition ports table in the specification,
 three tracks apart, with ``clk`` in the middle of the edge (``part_pins.tcl``).
 
@@ -37,9 +43,19 @@ The grid has rails on M1 and M2, straps on M5 every 5.4 um with the supply pins,
 midway between the M5 pairs (``part_pdn.tcl``). The SRAMs' M4 supply bars meet the M5 straps over
 them.
 
-The partition's own clock tree is built by the flow from ``clk``. Each SRAM clock pin gets its own
-``BUFx12f`` at the pin, fed four levels above the nearest leaf, so that hold repair sees the SRAM
-clock at the time of the registers around it (``cts_repair.tcl``).
+The partition's own clock tree is built by the flow from ``clk``. The tree builder leaves the
+gated branches early and the branches farthest from the clock pin late, so ``cts_repair.tcl``
+then delays every branch that is more than 10 ps ahead of the latest one with clock buffers at
+its head (a clock gate, or a buffer above the leaf buffers). Each SRAM clock pin gets its own
+``BUFx12f`` at the pin, fed two levels above the nearest leaf, which puts it about 45 ps ahead of
+the registers. That offset is wanted, because the SRAM's 50 ps hold on its write pins needs its
+clock early while its read data needs it late.
+
+Core skew counts the registers only. An SRAM clock pin is a timing endpoint inside the SRAM's
+model, and its offset from the registers is set on purpose by the tree and checked by the setup
+and hold of its own paths, so it is no skew. Note that the partition's Liberty view gives the
+earliest SRAM clock pin as its minimum clock tree path, so a report that reads the view sees the
+SRAM offset as spread.
 
 Top level
 ---------
