@@ -80,6 +80,10 @@ top-grt-5      kva_top   global route (failed)  n/a        n/a           n/a    
 top-place-17   kva_top   detailed placement     -128.3     -4,856        +1.7       n/a        n/a     7,661 um2    kva_top strip clock
 top-cts-10     kva_top   clock tree             -1.3       -1.3          -2.1       n/a        n/a     8,354 um2    kva_top strip clock
 top-grt-6      kva_top   global routing (e)     n/a        n/a           n/a        n/a        n/a     n/a          kva_top strip clock
+part-place-5   kva_part  detailed placement     +7.9       0             -8.4       n/a        n/a     6,205 um2    kva_part pin access
+part-cts-4     kva_part  clock tree             +4.0       0             -31.0      n/a        n/a     6,636 um2    kva_part pin access
+part-grt-7     kva_part  global routing         +0.4       0             -34.9      0          n/a     6,637 um2    kva_part pin access
+part-route-12  kva_part  detailed routing (k)   +4.4       0             -33.8      0          0       6,637 um2    kva_part pin access
 =============  ========  =====================  =========  ============  =========  =========  ======  ===========  ============================
 
 The cell area leaves out the macros, taps and, at the top, the partitions. Run *part-repair-1*
@@ -99,7 +103,10 @@ count is after its sixth and last pass; it reuses the clock tree and global rout
 (g) Timed on extracted parasitics after the 20th pass; its timing ECO crashed, see the record.
 (h) Three passes only, then the final database and GDS; timed on extracted parasitics.
 (i) Timed on extracted parasitics after the ECO's route. (j) One detailed-route pass only, then
-the final database and GDS; timed on extracted parasitics.
+the final database and GDS; timed on extracted parasitics. (k) Timed on the extracted parasitics
+of the router's database, ahead of the timing ECO; clean after its seventh pass. Runs
+*part-place-5* to *part-route-12* are one build from synthesis, with the broadcast inputs' 840 ps
+budget, whose hold misses set the hold column.
 
 Cell counts at synthesis
 ------------------------
