@@ -169,3 +169,26 @@ was an M3 spacing at ``u_po_tx`` (x 131.5 um, y 75.9 um)::
     [INFO DRT-0199]   Number of violations = 1.
     [INFO DRT-0199]   Number of violations = 0.
     [INFO DRT-0198] Complete detail routing.
+
+Timing
+------
+
+On the router's extracted parasitics, before the ECO, setup is +4.4 ps at SS and hold -41.7 ps at
+SS and -33.8 ps at FF. Every hold miss (75 endpoints) is a broadcast input with its new 840 ps
+budget, which leaves the port registers less setup slack than their hold miss (see IMPOST-KVA
+port budgets). The ECO (``part_eco.tcl``) repairs hold with setup misses allowed, and inserted 288
+hold buffers there::
+
+    [INFO RSZ-0046] Found 75 endpoints with hold violations.
+        0 |       0 |       0 |            0 |    +0.0% | -41.719 | -2407.815 | u_bc_rx/config_data[2]$_DFF_P_/D
+    final |       0 |     288 |            0 |    +0.2% |   5.124 |   0.000 | u_bc_rx/config_data[40]$_DFF_P_/D
+
+What was not run
+----------------
+
+The sign-off command was not run on this build, so its routing, LVS, DRC and slack checks have
+not judged it. Flat timing through the hierarchy and the top's tap-skew report were not run with
+this partition, so its effect on the top's core skew is not measured. The router's peak memory
+(17.3 GB, 18.2 GB in the ECO's route) is above the 14 GB this run was meant to keep to, and
+fewer threads would not have lowered it much, since pass 0 took 15.6 GB on 5 threads against
+16.5 GB on 8. The M2 share of the global route (45%, against 2% on M5) was left as it was.
