@@ -84,6 +84,7 @@ part-place-5   kva_part  detailed placement     +7.9       0             -8.4   
 part-cts-4     kva_part  clock tree             +4.0       0             -31.0      n/a        n/a     6,636 um2    kva_part pin access
 part-grt-7     kva_part  global routing         +0.4       0             -34.9      0          n/a     6,637 um2    kva_part pin access
 part-route-12  kva_part  detailed routing (k)   +4.4       0             -33.8      0          0       6,637 um2    kva_part pin access
+part-eco-3     kva_part  timing ECO, final (i)  -83.2      -5,234        +5.7       n/a        0       6,659 um2    kva_part pin access
 =============  ========  =====================  =========  ============  =========  =========  ======  ===========  ============================
 
 The cell area leaves out the macros, taps and, at the top, the partitions. Run *part-repair-1*
@@ -106,7 +107,8 @@ count is after its sixth and last pass; it reuses the clock tree and global rout
 the final database and GDS; timed on extracted parasitics. (k) Timed on the extracted parasitics
 of the router's database, ahead of the timing ECO; clean after its seventh pass. Runs
 *part-place-5* to *part-route-12* are one build from synthesis, with the broadcast inputs' 840 ps
-budget, whose hold misses set the hold column.
+budget, whose hold misses set the hold column up to run *part-route-12* and whose setup misses set
+the WNS of run *part-eco-3*.
 
 Cell counts at synthesis
 ------------------------

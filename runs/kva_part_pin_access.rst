@@ -183,6 +183,20 @@ hold buffers there::
         0 |       0 |       0 |            0 |    +0.0% | -41.719 | -2407.815 | u_bc_rx/config_data[2]$_DFF_P_/D
     final |       0 |     288 |            0 |    +0.2% |   5.124 |   0.000 | u_bc_rx/config_data[40]$_DFF_P_/D
 
+The ECO's route ran clean after its fifth pass (493, 165, 158, 1 and 0 markers, 58 minutes),
+and the final stage (run *part-eco-3*) reads on extracted parasitics::
+
+    cells 53908, area 6659.4 um2, RVT 36772, LVT 17005, SLVT 131 (0.2%)
+    hold buffers 4092, 298.3 um2 (4.48% of cell area)
+    setup slow: WNS -83.2 ps, TNS -5233.9 ps
+    hold  slow: WNS 16.7 ps, TNS 0.0 ps
+    hold  fast: WNS 5.7 ps, TNS 0.0 ps
+
+The setup misses are the broadcast inputs behind those hold buffers (``bc_data[48]`` to
+``u_bc_rx/config_data[48]``, -83.2 ps), so this database does not meet timing with the 840 ps
+budget. The partition's slow view now gives 150.2 to 232.2 ps as its clock tree paths, against
+126.2 to 259.8 ps.
+
 What was not run
 ----------------
 
