@@ -94,6 +94,11 @@ top-ir-1       kva_top   static drop (m)        n/a        n/a           n/a    
 top-ir-2       kva_top   static drop (m)        n/a        n/a           n/a        n/a        n/a     n/a          kva_top static IR drop
 top-ir-3       kva_top   static drop (m)        n/a        n/a           n/a        n/a        n/a     n/a          kva_top static IR drop
 top-ir-4       kva_top   static drop (m)        n/a        n/a           n/a        n/a        n/a     n/a          kva_top static IR drop
+part-place-5   kva_part  detailed placement     +7.9       0             -8.4       n/a        n/a     6,205 um2    kva_part pin access
+part-cts-4     kva_part  clock tree             +4.0       0             -31.0      n/a        n/a     6,636 um2    kva_part pin access
+part-grt-7     kva_part  global routing         +0.4       0             -34.9      0          n/a     6,637 um2    kva_part pin access
+part-route-12  kva_part  detailed routing (n)   +4.4       0             -33.8      0          0       6,637 um2    kva_part pin access
+part-eco-3     kva_part  timing ECO, final (i)  -83.2      -5,234        +5.7       n/a        0       6,659 um2    kva_part pin access
 =============  ========  =====================  =========  ============  =========  =========  ======  ===========  ============================
 
 The cell area leaves out the macros, taps and, at the top, the partitions. Run *part-repair-1*
@@ -115,7 +120,11 @@ count is after its sixth and last pass; it reuses the clock tree and global rout
 (g) Timed on extracted parasitics after the 20th pass; its timing ECO crashed, see the record.
 (h) Three passes only, then the final database and GDS; timed on extracted parasitics.
 (i) Timed on extracted parasitics after the ECO's route. (j) One detailed-route pass only, then
-the final database and GDS; timed on extracted parasitics.
+the final database and GDS; timed on extracted parasitics. (n) Timed on the extracted parasitics
+of the router's database, ahead of the timing ECO; clean after its seventh pass. Runs
+*part-place-5* to *part-route-12* are one build from synthesis, with the broadcast inputs' 840 ps
+budget, whose hold misses set the hold column up to run *part-route-12* and whose setup misses set
+the WNS of run *part-eco-3*.
 (m) psm on a copy of the final database of run *top-route-3*, with the grid rebuilt from the
 script of its row's change, not a flow stage.
 
