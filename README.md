@@ -31,6 +31,15 @@ passes 25 checks, among them slack (setup +12.0 ps, hold +6.1 ps), electrical an
 routing (7 router markers) and LVS (2 shorts) open, all at the tile buffer's read-data pins, which
 fill every M4 track of the SRAM's edge. Its figures are in `runs/signoff.csv`, written by `signoff run --record`.
 
+The partition's flow now keeps a 4.5 um strip free of cells in front of each 64x256 SRAM's pin
+band, hangs the SRAM clocks two levels above the leaf and balances its register tree. Built from
+synthesis with these changes and the rebudgeted port budgets (runs part-place-5 to part-eco-3),
+the router is clean after 7 passes in 1 h 42 min on 5 threads (10 markers after 20 passes and
+2 h 51 min before), the registers lie within 30.8 ps at SS (71.5 ps before) and the read side
+needs no hold buffers. The rebudgeted 840 ps on the broadcast inputs leaves no window for hold
+there, and the ECO's hold repair leaves setup at -83.2 ps at SS on those inputs (see
+[runs/kva_part_pin_access.rst](runs/kva_part_pin_access.rst)). That build has not been signed off.
+
 `kva_top` is placed with 6.48 um channels between the partition rows (runs top-place-14 and
 top-place-15), its H-tree holds the eight taps within 0.6 ps at SS and 0.5 ps at FF, and its
 global route has no overflow (run top-grt-4). Its detailed route ran one pass only, which takes
