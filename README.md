@@ -87,7 +87,7 @@ which the floorplan's 6,213.9 um2 of cells (scan flops included) and 3,473.4 um2
 | partition utilization | 53% | 53.03% with scan flops | `scripts/check_utilization.tcl`, part-eco-2 |
 | plain channels between partitions | at most 12 um | 6.48 um on the final database | `scripts/check_channels.tcl`, top-route-3 |
 | SLVT share at each level | at most 32% | partition 0.26%, top 0.95% | `scripts/check_vt_share.tcl`, part-eco-2, top-route-3 |
-| hold-buffer area at each level | under 8% of cell area | partition 5.65%; top 10.04% on the final database (miss), 4.28% after the tree with the hold cells | `scripts/check_hold_buffers.tcl`, part-eco-2, top-route-3, top-cts-9 |
+| hold-buffer area at each level | under 8% of cell area | partition 5.65% (4.48% in run part-eco-3); top 10.04% on the final database (miss), 4.27% after the tree with the hold cells | `scripts/check_hold_buffers.tcl`, part-eco-2, top-route-3; flow report, part-eco-3, top-cts-11 |
 | read latency, pin to farthest partition's first register | at most 5 cycles | 3 cycles on every channel, final netlists | `scripts/check_read_latency.tcl`, top-route-3 |
 | H-tree tap skew at SS and FF | at most 15 ps | 0.6 ps at SS, 0.5 ps at FF on the final database | `flow/scripts/report_tap_skew.tcl`, top-route-3 |
 | core skew, insertion delay | 100 ps, 595 ps | func: 142.6 ps and 679.4 ps at SS, 108.4 ps and 463.8 ps at FF (miss, the strip's gated trees); shift: 68.3 ps and 613.1 ps at SS. After the new strip branch, on estimated wires: 133.6 ps and 557.7 ps at SS, 89.1 ps at FF (the partition's own spread sets the SS skew) | `scripts/flat_timing.sh`, top-route-3; `flow/scripts/report_tap_skew.tcl`, top-cts-9 |
