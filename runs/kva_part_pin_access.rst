@@ -206,3 +206,13 @@ this partition, so its effect on the top's core skew is not measured. The router
 (17.3 GB, 18.2 GB in the ECO's route) is above the 14 GB this run was meant to keep to, and
 fewer threads would not have lowered it much, since pass 0 took 15.6 GB on 5 threads against
 16.5 GB on 8. The M2 share of the global route (45%, against 2% on M5) was left as it was.
+
+Layout
+------
+
+The final database of run *part-eco-3*, drawn by ``flow/scripts/dump_layout.tcl`` and
+``flow/scripts/layout_png.py``. The white strips in front of the two 64x256 buffers' pin bands
+are the cell keep-outs; scan flops are green.
+
+.. image:: kva_part_eco3.png
+   :alt: kva_part after the timing ECO, run part-eco-3
