@@ -43,9 +43,12 @@ set_output_delay {*}$outside -min 0 $station_outputs
 set_input_delay {*}$outside -max 400 $read_inputs
 set_input_delay {*}$outside -min -10 $read_inputs
 
-# broadcast from the south strip, across up to four partition rows
-set_input_delay {*}$outside -max 840 $broadcast_inputs
-set_input_delay {*}$outside -min 0 $broadcast_inputs
+# Broadcast from the south strip, across up to four partition rows. The
+# latest flat arrival was 801 ps at SS and the earliest 12.4 ps at FF, so
+# the budget leaves the partition a window for hold (port budgets document,
+# Port groups).
+set_input_delay {*}$outside -max 800 $broadcast_inputs
+set_input_delay {*}$outside -min 10 $broadcast_inputs
 
 # stations at the far end of a row
 set_input_delay {*}$outside -max 480 $far_inputs

@@ -59,7 +59,7 @@ ports                                               dir  func max  func min  shi
 ``req_data``                                        out  400 ps    0         4,000 ps   spine request station
 ``req_valid``                                       out  480 ps    0         4,000 ps   spine request station
 ``req_ready``                                       in   400 ps    0         4,000 ps   registered ready
-``bc_data``, ``bc_addr``, ``bc_valid``, ``bc_sel``  in   840 ps    0         4,000 ps   broadcast station
+``bc_data``, ``bc_addr``, ``bc_valid``, ``bc_sel``  in   800 ps    10 ps     4,000 ps   broadcast station
 ``po_data``, ``po_last``                            out  400 ps    0         4,000 ps   spine record station
 ``po_valid``                                        out  480 ps    0         4,000 ps   spine record station
 ``po_ready``                                        in   400 ps    0         4,000 ps   registered ready
@@ -70,15 +70,17 @@ ports                                               dir  func max  func min  shi
 ``scan_out``                                        out  400 ps    0         4,000 ps   scan, 40% of the period
 ==================================================  ===  ========  ========  =========  =======================
 
-Note that the 840 ps of the broadcast inputs leaves the partition no window for hold. After the
-tree of run *part-route-12* (placement parasitics), every one of the 74 broadcast inputs has less
-setup slack than its hold miss, by up to 13.9 ps (``bc_valid``, setup +4.5 ps at SS, hold -18.4
-ps at FF), and ``bc_data[2]`` has +33.9 ps of setup against -39.4 ps of hold at SS. The period
-less 840 ps, the uncertainty and the register's setup and hold leaves about 80 ps, and the 5%
-derates take about 50 ps of it on the two clock paths of a port check (the reference register's
-and the port register's, about 260 ps each at SS, with no common path credited through an input
-delay). Hold repair leaves such an endpoint as it is. A budget of at most 800 ps, the latest
-flat arrival of 801 ps rounded down, has not been tried.
+The broadcast inputs were first given 840 ps, which left the partition no window for hold. After
+the tree of run *part-route-12* (placement parasitics), every one of the 74 broadcast inputs had
+less setup slack than its hold miss, by up to 13.9 ps (``bc_valid``, setup +4.5 ps at SS, hold
+-18.4 ps at FF), and ``bc_data[2]`` had +33.9 ps of setup against -39.4 ps of hold at SS. The
+period less 840 ps, the uncertainty and the register's setup and hold leaves about 80 ps, and the
+5% derates take about 50 ps of it on the two clock paths of a port check (the reference
+register's and the port register's, about 260 ps each at SS, with no common path credited through
+an input delay). Hold repair leaves such an endpoint as it is, and after the ECO of run
+*part-eco-3* setup was -83.2 ps at SS on these inputs. The budget is now 800 ps, the latest flat
+arrival of 801 ps rounded down, with a minimum of 10 ps, the earliest flat arrival of 12.4 ps at
+FF rounded down. That gives each input 40 ps more for setup and 10 ps less to repair for hold.
 
 The partition's ``rst_n`` is already synchronized and pipelined by the top, so it is an ordinary
 synchronous input. In mode shift every port gets 40% of the 10 ns period, and ``scan_en`` is held
@@ -95,7 +97,7 @@ The budgets above, as entries of the partition's sign-off configuration::
     [[timing.port]]
     name = ["bc_data*", "bc_addr*", "bc_valid", "bc_sel"]
     modes = ["func"]
-    input_ns = [0.0, 0.84]
+    input_ns = [0.01, 0.80]
 
     [[timing.port]]
     name = "rd_data*"
@@ -152,10 +154,10 @@ The tightest are 77.8 ps of setup at SS (``bc_data`` into ``u_pc0``) and 30.9 ps
 ===============  ===  ===========  ==============  ===========  =======================
 group            dir  budget, ps   latest SS, ps   earliest FF  new budget, ps
 ===============  ===  ===========  ==============  ===========  =======================
-``bc_data``      in   400          801.0           12.4         840
-``bc_addr``      in   400          621.4           23.3         840
-``bc_valid``     in   400          629.9           100.0        840
-``bc_sel``       in   400          508.0           49.5         840
+``bc_data``      in   400          801.0           12.4         800, minimum 10
+``bc_addr``      in   400          621.4           23.3         800, minimum 10
+``bc_valid``     in   400          629.9           100.0        800, minimum 10
+``bc_sel``       in   400          508.0           49.5         800, minimum 10
 ``rd_data``      in   400          345.0           -2.5         400, minimum -10
 ``rd_tag``       in   400          189.9           3.4          400
 ``rd_valid``     in   400          294.5           4.6          400
@@ -176,7 +178,7 @@ group            dir  budget, ps   latest SS, ps   earliest FF  new budget, ps
 The broadcast groups come from the south strip and cross up to four partition rows, so their
 external delay is about twice the first budget. Inside the partition they need little: the worst
 ``bc_data`` path spends about 90 ps from the pin to its register (970 ps less about 800 ps
-outside and the 77.8 ps of slack). An 840 ps budget leaves the partition 130 ps. ``rst_n``, ``req_valid``,
+outside and the 77.8 ps of slack). An 800 ps budget leaves the partition 170 ps. ``rst_n``, ``req_valid``,
 ``po_valid`` and ``part_busy`` run to or from the spine's stations at the far end of a row, and
 480 ps leaves the partition 490 ps, which its flop and port buffer use less than a fifth of.
 ``rd_data`` arrives 2.5 ps ahead of the partition's mean clock at FF, so its minimum input delay

@@ -33,7 +33,7 @@ reason = "scan flops and chains are inserted by the flow after synthesis"
 [[timing.port]]
 name = ["bc_data*", "bc_addr*", "bc_valid", "bc_sel"]
 modes = ["func"]
-input_ns = [0.0, 0.84]
+input_ns = [0.01, 0.80]
 
 [[timing.port]]
 name = "rd_data*"
