@@ -22,10 +22,10 @@ KVA_PART_DIE ?= 0 0 190.512 99.36
 KVA_PART_CORE ?= 1.296 1.08 189.216 98.28
 
 # Top die and core: two columns of four partitions with a 31 um spine and
-# 6.48 um channels between the rows, over a 48.6 um south strip. The die's
+# 10.8 um channels between the rows, over a 48.6 um south strip. The die's
 # width puts its middle on an M5 track, where clk goes.
-KVA_TOP_DIE ?= 0 0 414.072 467.64
-KVA_TOP_CORE ?= 1.08 1.08 412.992 466.56
+KVA_TOP_DIE ?= 0 0 414.072 480.6
+KVA_TOP_CORE ?= 1.08 1.08 412.992 479.52
 
 # The platform sets DONT_USE_CELLS itself, so it is given on the command line.
 # DFFHQx4 has no scan twin. SLVT is kept out of synthesis and left to repair.
@@ -52,6 +52,10 @@ KVA_PLACE_VIEWS ?= $(KVA_PART_WORK)/views_placed
 # The top waits for the partition's views unless given views of its own.
 KVA_TOP_DEPS ?= part-views-placed
 
+# Target density of the strip logic's spread after global placement
+# (top_spread.tcl)
+KVA_TOP_SPREAD_DENSITY ?= 0.45
+
 # Detailed-route passes. The top's count is set apart from the partition's,
 # so that a shorter top route leaves the partition's stages as they are.
 KVA_ROUTE_ITERATIONS ?= 20
@@ -63,7 +67,7 @@ KVA_PART_ECO ?= 1
 # Stages that run a recipe of several steps call this file again, so the
 # settings travel in the environment.
 export KVA_BUILD KVA_THREADS KVA_CPUS KVA_PART_ECO KVA_ROUTE_ITERATIONS KVA_TOP_ROUTE_ITERATIONS KVA_PART_RTL KVA_TOP_RTL KVA_VIEWS KVA_PLACE_VIEWS KVA_TOP_DEPS
-export KVA_PART_DIE KVA_PART_CORE KVA_TOP_DIE KVA_TOP_CORE
+export KVA_PART_DIE KVA_PART_CORE KVA_TOP_DIE KVA_TOP_CORE KVA_TOP_SPREAD_DENSITY
 
 KVA_RUN_STAGE := $(KVA_FLOW)/stage.sh
 KVA_PIN := taskset -c $(KVA_CPUS)
@@ -199,6 +203,7 @@ top-floorplan: top-synth
 top-gpl: top-floorplan
 	$(KVA_RUN_STAGE) $(KVA_TOP_STAMPS)/gpl.key $(KVA_TOP_STAMPS)/floorplan.key \
 	    $(KVA_FLOW)/kva_top/place.mk $(KVA_FLOW)/scripts/connect_supplies.tcl $(KVA_FLOW)/scripts/top_stitch.tcl \
+	    $(KVA_FLOW)/scripts/top_spread.tcl "=spread=$(KVA_TOP_SPREAD_DENSITY)" \
 	    $(KVA_FLOW)/scripts/kva_libs.tcl $(KVA_FLOW)/scripts/scan_stitch.tcl $(KVA_FLOW)/scripts/ci_checks.tcl \
 	    $(KVA_ROOT)/scripts/check_floorplan.tcl $(KVA_FLOW)/scripts/report_timing.tcl -- \
 	    $(MAKE) -f $(KVA_FLOW)/flow.mk kva-top-gpl-run
@@ -207,6 +212,8 @@ top-gpl: top-floorplan
 kva-top-gpl-run:
 	$(KVA_ORFS_TOP) DONT_USE_CELLS="$(KVA_DONT_USE)" \
 	    do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
+	KVA_ODB=$(KVA_TOP_RESULTS)/3_3_place_gp.odb KVA_SPREAD_DENSITY=$(KVA_TOP_SPREAD_DENSITY) \
+	    $(KVA_OPENROAD) $(KVA_FLOW)/scripts/top_spread.tcl
 	KVA_ODB=$(KVA_TOP_RESULTS)/3_3_place_gp.odb KVA_SDC=$(KVA_ROOT)/constraints/kva_top_func.sdc \
 	    KVA_LEVEL=kva_top KVA_STAGE=gpl KVA_VIEWS=$(KVA_PLACE_VIEWS) KVA_REPORT=$(KVA_TOP_WORK)/reports/ci_gpl.log \
 	    $(KVA_OPENROAD) $(KVA_FLOW)/scripts/ci_checks.tcl

@@ -30,8 +30,10 @@ set width [expr {double([$master getWidth]) / $dbu}]
 set height [expr {double([$master getHeight]) / $dbu}]
 
 # Keep the channel a whole number of 2.16 um, like the partition, so that
-# every copy keeps its pins on the tracks.
-set channel 6.48
+# every copy keeps its pins on the tracks. At 6.48 um the buses' repeaters
+# and their via stacks crowded the channels where a column of buses crosses
+# and the row's own buses turn (run top-grt-7).
+set channel 10.8
 
 foreach k {0 1 2 3 4 5 6 7} {
     set row [expr {$k < 4 ? 3 - $k : $k - 4}]
@@ -92,8 +94,10 @@ set strip_top [$core yMax]
 foreach k {0 1 2 3 4 5 6 7} {
     set strip_top [expr {min($strip_top, [[[$block findInst u_pc$k] getBBox] yMin])}]
 }
+# The band is 12 um deep. At 24 um the stations filled it to about a
+# seventh, and the strip logic above it was held in 22.6 um at 57.5%.
 set core_south [$core yMin]
-set band_top [expr {$core_south + round(24.0 * $dbu)}]
+set band_top [expr {$core_south + round(12.0 * $dbu)}]
 foreach k {0 1 2 3 4 5 6 7} {
     set west ""
     set east ""
