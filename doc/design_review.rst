@@ -102,7 +102,8 @@ Bench runs are named by their plusargs (for example ``test=lengths``). A row who
      - The top outline was 414 um tall before margins, and the pin order put ``clk`` 15 um west of
        the spine.
      - low
-     - Outline 414.072 by 467.64 um, ``clk`` and ``rst_n`` at the middle of the south edge.
+     - Outline 414.072 by 480.6 um (10.8 um channels), ``clk`` and ``rst_n`` at the middle of the
+       south edge.
      - ``scripts/check_floorplan.tcl`` on ``kva_top``, run in ``make top-place`` (run
        *top-place-15*: 2,630 signal pins on their edges, ``clk`` 0.000 um and ``rst_n`` 0.144 um
        from the middle of the south edge)

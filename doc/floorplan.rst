@@ -63,11 +63,13 @@ Top level
 ==================  =======================================  =========================================
 item                size                                     reason
 ==================  =======================================  =========================================
-die                 414.072 by 467.64 um                     close to square, ``clk`` on an M5 track
+die                 414.072 by 480.6 um                      close to square, ``clk`` on an M5 track
                                                              at the middle of the south edge
 south strip         48.6 um tall                             pin registers, merge, register port
+station band        the lowest 12 um of the strip            south stations under their pins
 spine               30.9 um wide                             stations, broadcast fan-out, H-tree trunk
-channels            6.48 um between rows                     bus repeaters, within the 12 um limit
+channels            10.8 um between rows                     bus repeaters and their via stacks,
+                                                             within the 12 um limit
 routing             M1 to M7                                 M8 and M9 carry the grid and the pins
 ==================  =======================================  =========================================
 
@@ -89,15 +91,29 @@ channel             about 800 cells, 108 um2       92 east-west                 
 
 No area is short of tracks or of room for its cells. What limits the strip is the density of pins
 where its cells gather. The merge, the register port and the reset synchronizers are held in a
-region of the upper 22.6 um of the strip (``top_macros.tcl``) until legalization, where they fill
-57.5% of it, and after repair the hottest 10.8 um bins were 99% full with 39 pins per um2. The
-first routing pass of run *top-route-3* left most of its 52,830 markers there. Every cell is
-therefore legalized with a free site on each side. Spreading the strip logic over a taller region
-at a lower density was tried and failed in global placement (runs *top-place-18* to
-*top-place-24*, see the run record).
+region of the strip above the station band (``top_macros.tcl``). The flow's global placement of
+the top does not converge: it stops on divergence and goes back to a snapshot (GPL-0999), in which
+the strip's region, whose density penalty starts about a hundred times lower than the other
+regions', has hardly spread. In run *top-place-25* it was still at 48% overflow there, its
+fullest 5.4 um bin held 280% of its area in cells and 106 pins per um2, and after the tree the
+hottest bins were 104% full with 49 pins per um2 (run *top-cts-10*). The first routing pass of
+run *top-route-3* left most of its 52,830 markers in the strip. Lowering the placement density or
+padding the cells in that global placement failed (runs *top-place-18* to *top-place-24*).
+
+So ``top_spread.tcl`` spreads the strip logic alone after global placement, from where the
+timing-driven placement left it: every other cell is fixed, the other regions are released, the
+free cells inside the strip's region join it, and global placement runs again without its initial
+placement to a target density of 0.45 (``KVA_TOP_SPREAD_DENSITY``). The station band is 12 um
+deep, which leaves the strip logic 34.6 um. Every cell is then legalized with a free site on
+each side. After the tree of run *top-cts-12*, 12 of the strip's 5.4 um bins are over 70% (98 in
+run *top-cts-10*), the fullest at 88.6%, with at most 29 pins per um2.
 
 The channels carry the buses north and south, about 2,650 wires across the lowest, so their
-height is set by the repeaters and not by wires. The spine's 30.9 um take the stations of two
+height is set by the repeaters and not by wires. Each repeater takes its wire down from M7 to M1
+and back up, so where a column of buses crosses a channel and the buses of the row above turn
+toward the spine on M6, the channel's lower layers fill up. At 6.48 um the global route of run
+*top-grt-7* found 376 congested cells in the channels at its fifth iteration; at 10.8 um run
+*top-grt-8* found 202. The spine's 30.9 um take the stations of two
 partitions a row and the broadcast fan-out at under a fifth of its area.
 
 From south to north the west column serves PC3, PC2, PC1 and PC0 and the east column PC4 to PC7

@@ -19,8 +19,8 @@ Outline
 ==================  ==============================================================
 item                value
 ==================  ==============================================================
-outline             414.072 by 467.64 um, origin at the south-west corner
-core                1.08 to 412.992 um by 1.08 to 466.56 um
+outline             414.072 by 480.6 um, origin at the south-west corner
+core                1.08 to 412.992 um by 1.08 to 479.52 um
 functional pins     south edge, on M5
 scan pins           west edge, on M4, in the middle of the edge
 supply pins         ``VDD`` and ``VSS`` on M9 over the whole core

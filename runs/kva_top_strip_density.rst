@@ -119,6 +119,74 @@ height where its buses turn (y about 288 um). The detailed router's
 markers of run *top-route-3* lay in the strip and the spine, and this run's reserves now show the
 strip as congested before any detailed routing.
 
+Spreading the strip after global placement
+------------------------------------------
+
+The log of run *top-place-25* shows why the strip stays packed even when global placement ends.
+The strip logic's region starts with a density penalty of about 1e-13 against 1e-11 in the other
+regions and stays above 95% overflow for 150 iterations. At iteration 290 the other cells (the
+top-level region) diverge, and the placer goes back to that iteration with the strip still at
+48% overflow. So the strip was never spread, whatever its density setting.
+
+``flow/scripts/top_spread.tcl`` spreads it afterwards. On a copy of the global-placement database
+of run *top-place-25*, each variant fixed what it did not move and ran global placement without
+its initial placement and without timing weights. Bins are 5.4 um, in the strip; setup is on
+estimated wires with ideal clocks, before any repair:
+
+=============  ====================================================  =========  =========  =====  ======  ==========
+run            what moves, region, density                            bins >50%  bins >70%  worst  pins    setup, ps
+=============  ====================================================  =========  =========  =====  ======  ==========
+top-place-25   global placement's snapshot, as the flow left it       123        80         280%   106.5   -58.0
+top-spread-1   strip logic and every top-level cell, 0.60             160        11         103%   32.7    -264.0
+top-spread-2   strip logic only, 0.60                                 170        21         99%    41.7    -129.6
+top-spread-3   strip logic, region down to 3 um, 0.50                 135        31         140%   46.2    -194.6
+top-spread-4   strip logic, region down to 3 um, 0.40                 81         22         130%   42.7    -127.1
+top-spread-5   as 4, and the free cells inside the region, 0.45       63         28         132%   40.1    -109.7
+top-spread-6   as 5, 0.40                                             65         28         127%   38.8    -120.4
+=============  ====================================================  =========  =========  =====  ======  ==========
+
+In *top-spread-1* the placer's buffers on the bus wires moved with the strip and one wire grew to
+907 ps. Where the region reached down over the station band (3 to 6), the strip logic spread onto
+the fixed stations, and the bins over 100% are those of the stations under PC3's pins
+(x 178 um). The flow therefore takes the station band from 24 to 12 um, so that the region of the
+strip logic (34.6 um) does not overlap the stations, and spreads as in *top-spread-5* at 0.45.
+
+.. image:: kva_top_spread_before.png
+   :alt: cell area share in the south strip, run top-place-25 after global placement
+
+.. image:: kva_top_spread_after.png
+   :alt: cell area share in the south strip, run top-spread-5
+
+Cell area share in the strip (0 to 100%, 5.4 um bins, x 0 to 414 um, y 0 to 54 um), run
+*top-place-25* above and *top-spread-5* below. The spread strip logic forms one even band at
+40 to 50% around the foot of the spine; the dark spots left are the south stations.
+
+Runs *top-place-26*, *top-cts-12* and *top-grt-8* build the top with the spread, the 12 um band
+and 10.8 um channels, on the views of the routed partition of run *part-eco-3*:
+
+==================================  ===================  ===================
+figure                              top-cts-11           top-cts-12
+==================================  ===================  ===================
+strip bins over 70%, after the tree 98 (run top-cts-10)  12
+fullest strip bin                   104% (top-cts-10)    88.6%
+most pins per um2                   48.8 (top-cts-10)    29.1
+setup after placement, SS           -160.4 ps            -205.1 ps
+setup after the tree, SS            -1.9 ps              -12.2 ps
+hold after the tree, FF             +1.8 ps              +9.3 ps
+hold buffers                        4.27%                6.28%
+top registers, SS                   468.5 to 522.0 ps    477.4 to 542.4 ps
+skew through the hierarchy, SS      133.6 ps             88.2 ps
+skew through the hierarchy, FF      89.1 ps              59.0 ps
+tap skew, SS and FF                 0.6 and 0.6 ps       1.6 and 0.7 ps
+==================================  ===================  ===================
+
+The spread costs wire: the merge's stages now reach across up to 80 um (a fan-out net of
+``u_merge/s3_mag[8]`` spans x 67 to 147 um), which is the worse setup after placement and the
+larger share of hold buffers. The skew through the hierarchy of run *top-cts-12* is measured with
+the routed partition's views of run *part-eco-3*, whose registers lie within 30.8 ps.
+
+GLOBAL_ROUTE_RESULTS
+
 Not checked
 -----------
 
