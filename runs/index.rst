@@ -99,6 +99,17 @@ part-cts-4     kva_part  clock tree             +4.0       0             -31.0  
 part-grt-7     kva_part  global routing         +0.4       0             -34.9      0          n/a     6,637 um2    kva_part pin access
 part-route-12  kva_part  detailed routing (n)   +4.4       0             -33.8      0          0       6,637 um2    kva_part pin access
 part-eco-3     kva_part  timing ECO, final (i)  -83.2      -5,234        +5.7       n/a        0       6,659 um2    kva_part pin access
+top-spread-1   kva_top   strip spread (o)       -264.0     -43,204       +1.5       n/a        n/a     7,511 um2    kva_top strip density
+top-spread-2   kva_top   strip spread (o)       -129.6     -4,350        +1.8       n/a        n/a     7,511 um2    kva_top strip density
+top-spread-3   kva_top   strip spread (o)       -194.6     -7,651        +1.8       n/a        n/a     7,511 um2    kva_top strip density
+top-spread-4   kva_top   strip spread (o)       -127.1     -5,271        +1.8       n/a        n/a     7,511 um2    kva_top strip density
+top-spread-5   kva_top   strip spread (o)       -109.7     -4,380        +1.8       n/a        n/a     7,511 um2    kva_top strip density
+top-spread-6   kva_top   strip spread (o)       -120.4     -5,531        +1.8       n/a        n/a     7,511 um2    kva_top strip density
+part-place-6   kva_part  detailed placement     +24.7      0             -8.4       n/a        n/a     6,205 um2    kva_part pin access
+part-cts-5     kva_part  clock tree             +6.9       0             -3.3       n/a        n/a     6,668 um2    kva_part pin access
+part-grt-8     kva_part  global routing         -0.3       -0.6          -8.5       0          n/a     6,669 um2    kva_part pin access
+top-place-26   kva_top   detailed placement     -205.1     -23,600       +1.5       n/a        n/a     7,567 um2    kva_top strip density
+top-cts-12     kva_top   clock tree             -12.2      -16.6         +9.3       n/a        n/a     8,431 um2    kva_top strip density
 =============  ========  =====================  =========  ============  =========  =========  ======  ===========  ============================
 
 The cell area leaves out the macros, taps and, at the top, the partitions. Run *part-repair-1*
@@ -127,6 +138,11 @@ budget, whose hold misses set the hold column up to run *part-route-12* and whos
 the WNS of run *part-eco-3*.
 (m) psm on a copy of the final database of run *top-route-3*, with the grid rebuilt from the
 script of its row's change, not a flow stage.
+(o) Global placement again on a copy of the global-placement database of run *top-place-25*, the
+strip logic alone moving; ideal clocks, before repair. Runs *part-place-6* on are one build from
+synthesis with the broadcast inputs' 800 ps budget and 10 ps minimum. Runs *top-place-26* on are
+one build with 10.8 um channels, a 12 um station band and the strip spread, on the views of the
+routed partition of run *part-eco-3*.
 
 Cell counts at synthesis
 ------------------------

@@ -8,11 +8,14 @@ source [file join [file dirname [info script]] read_constraints_built.tcl]
 # above, global routing of run top-grt-4 had no overflow, but the first
 # detailed pass left 13,569 markers on M2 and 14,523 on M3, most in the
 # strip. The spine buses and the H-tree cross the partitions on M6 and M7,
-# where the detailed router kept to the plan.
+# where the detailed router kept to the plan. With 0.1 on M6, run top-grt-8
+# ended its 30 extra iterations with an overflow of 7 on M6 (13% used), where
+# the buses of a row turn toward the spine over a crossing column, and the
+# stage then stopped in its next incremental route (GRT-0116): M6 keeps 0.05.
 set_global_routing_layer_adjustment M2 0.50
 set_global_routing_layer_adjustment M3 0.30
 set_global_routing_layer_adjustment M4 0.20
 set_global_routing_layer_adjustment M5 0.20
-set_global_routing_layer_adjustment M6 0.10
+set_global_routing_layer_adjustment M6 0.05
 set_global_routing_layer_adjustment M7 0.10
 set_routing_layers -signal M2-M7 -clock M4-M7
