@@ -110,6 +110,7 @@ part-cts-5     kva_part  clock tree             +6.9       0             -3.3   
 part-grt-8     kva_part  global routing         -0.3       -0.6          -8.5       0          n/a     6,669 um2    kva_part pin access
 top-place-26   kva_top   detailed placement     -205.1     -23,600       +1.5       n/a        n/a     7,567 um2    kva_top strip density
 top-cts-12     kva_top   clock tree             -12.2      -16.6         +9.3       n/a        n/a     8,431 um2    kva_top strip density
+top-grt-8      kva_top   global routing (p)     n/a        n/a           n/a        7          n/a     n/a          kva_top strip density
 =============  ========  =====================  =========  ============  =========  =========  ======  ===========  ============================
 
 The cell area leaves out the macros, taps and, at the top, the partitions. Run *part-repair-1*
@@ -142,7 +143,8 @@ script of its row's change, not a flow stage.
 strip logic alone moving; ideal clocks, before repair. Runs *part-place-6* on are one build from
 synthesis with the broadcast inputs' 800 ps budget and 10 ps minimum. Runs *top-place-26* on are
 one build with 10.8 um channels, a 12 um station band and the strip spread, on the views of the
-routed partition of run *part-eco-3*.
+routed partition of run *part-eco-3*. (p) Stopped in the stage's incremental route after the
+global route (GRT-0116), with no database.
 
 Cell counts at synthesis
 ------------------------

@@ -185,7 +185,28 @@ The spread costs wire: the merge's stages now reach across up to 80 um (a fan-ou
 larger share of hold buffers. The skew through the hierarchy of run *top-cts-12* is measured with
 the routed partition's views of run *part-eco-3*, whose registers lie within 30.8 ps.
 
-GLOBAL_ROUTE_RESULTS
+Run *top-grt-8* routes run *top-cts-12* globally with the reserves of run *top-grt-7*. Its
+congested cells, counted by ``flow/scripts/marker_map.py`` at every fifth extra iteration::
+
+    iteration   congested   over a partition   strip   channels   spine
+    5           401         194                0       202        5
+    10          299         100                0       199        0
+    15          215         80                 0       133        2
+    20          224         112                0       111        1
+    25          9           6                  0       3          0
+    30          10          10                 0       0          0
+
+The strip has no congested cell at any iteration (577 at the fifth in run *top-grt-7*), and the
+channels fall from 202 to none. The global route took 1 h 20 min (GRT-0303). It ended with an overflow of 7 on M6 (13% of M6 used), over the
+partitions beside the spine where a row's buses turn toward it over a crossing column
+(x 143 to 190 um), and the stage then stopped in the flow's next incremental route, which allows
+no congestion (GRT-0116), so it has no database and no timing. The M6 reserve is now 0.05.
+
+.. image:: kva_top_grt8_congestion.png
+   :alt: congested global-route cells at iteration 5 of run top-grt-8, 10.8 um bins
+
+Congested cells at the fifth extra iteration of run *top-grt-8* (10.8 um bins, black at 20 or
+more): what is left are the crossings in the lowest channels beside the spine.
 
 Not checked
 -----------
