@@ -200,7 +200,11 @@ The strip has no congested cell at any iteration (577 at the fifth in run *top-g
 channels fall from 202 to none. The global route took 1 h 20 min (GRT-0303). It ended with an overflow of 7 on M6 (13% of M6 used), over the
 partitions beside the spine where a row's buses turn toward it over a crossing column
 (x 143 to 190 um), and the stage then stopped in the flow's next incremental route, which allows
-no congestion (GRT-0116), so it has no database and no timing. The M6 reserve is now 0.05.
+no congestion (GRT-0116), so it has no database and no timing. Run *top-grt-9*, with a reserve of
+0.05 on M6 in place of 0.1, reported the same M6 resources (19.33% below the raw tracks) and the
+same congested cells at iterations 5, 10, 15 and 20, and was stopped. The stage now lets every
+incremental route after the global route end with the overflow that the global route allowed
+(``top_grt_prepare.tcl``), and M6 keeps 0.1.
 
 .. image:: kva_top_grt8_congestion.png
    :alt: congested global-route cells at iteration 5 of run top-grt-8, 10.8 um bins
