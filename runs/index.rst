@@ -108,6 +108,7 @@ top-spread-6   kva_top   strip spread (o)       -120.4     -5,531        +1.8   
 part-place-6   kva_part  detailed placement     +24.7      0             -8.4       n/a        n/a     6,205 um2    kva_part pin access
 part-cts-5     kva_part  clock tree             +6.9       0             -3.3       n/a        n/a     6,668 um2    kva_part pin access
 part-grt-8     kva_part  global routing         -0.3       -0.6          -8.5       0          n/a     6,669 um2    kva_part pin access
+part-route-13  kva_part  detailed routing (n)   -70.6      -2,204        -6.9       0          0       6,669 um2    kva_part ECO parasitics
 top-place-26   kva_top   detailed placement     -205.1     -23,600       +1.5       n/a        n/a     7,567 um2    kva_top strip density
 top-cts-12     kva_top   clock tree             -12.2      -16.6         +9.3       n/a        n/a     8,431 um2    kva_top strip density
 top-grt-8      kva_top   global routing (p)     n/a        n/a           n/a        7          n/a     n/a          kva_top strip density

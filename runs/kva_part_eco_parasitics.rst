@@ -1,0 +1,44 @@
+kva_part ECO parasitics
+=======================
+
+Run *part-route-13* is the partition built from synthesis with the broadcast inputs' budget of
+800 ps and a 10 ps minimum (runs *part-place-6* to *part-route-13*, 6 threads on cores 9 to 14,
+beside the top's runs). The router is clean after its seventh pass (13,591 markers after the
+first, 1,802, 1,635, 65, 14, 14, 0), in 7,719 s.
+
+Setup on extracted parasitics
+-----------------------------
+
+The global-route stage gave setup -0.3 ps at SS on estimated parasitics (run *part-grt-8*). On the
+router's database with its extracted parasitics (the ECO's input SPEF), setup is -70.6 ps at SS,
+TNS -2,204 ps, from ``u_part_ctrl/lane_key`` into the lanes' product registers. The path runs
+through ``place6088`` (``BUFx24``, 62 loads, 139 fF), and the wire from it to the far lane's
+``_1193_`` adds 249 ps, far more than the estimate gave. Run *part-route-12*, with the old budget,
+was at +4.4 ps on its extracted parasitics, so the miss depends on where this build put that
+fan-out.
+
+The timing ECO (``part_eco.tcl``) did not repair it. Three sessions on the router's database,
+one thread on core 8, show why (``worst_slack -max`` at SS):
+
+=====================================================  ==========  =============  ============
+sequence                                               after SPEF  after repair   note
+=====================================================  ==========  =============  ============
+SPEF, incremental route, ``repair_design``             -70.6 ps    +5.0 ps        EST-0027
+GR estimate, SPEF over it, ``repair_design``           -70.6 ps    +5.0 ps
+GR estimate, SPEF over it, ``repair_timing -setup``    -70.6 ps    +5.1 ps        80 endpoints
+                                                                                  seen, 7 cells
+                                                                                  resized
+=====================================================  ==========  =============  ============
+
+In each, the resizer's first change puts every net back on estimated parasitics (wire-load models
+when none were estimated), so the slack it then reads is the estimate's and the setup repair
+finds nothing more to do (RSZ-0098). The ECO's setup repair has therefore worked on estimates in
+every run so far, and its hold repair too. This is not fixed: the ECO needs parasitics that
+follow the routed wires while it edits, or the route must keep the estimate's promise on long
+fan-out nets. Neither was tried in this run.
+
+Not checked
+-----------
+
+The ECO of this build (run *part-eco-4*) ran with the script as it stands. Its final timing, DRC
+and LVS are given in the run index when they exist.
