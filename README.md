@@ -36,9 +36,15 @@ band, hangs the SRAM clocks two levels above the leaf and balances its register 
 synthesis with these changes and the rebudgeted port budgets (runs part-place-5 to part-eco-3),
 the router is clean after 7 passes in 1 h 42 min on 5 threads (10 markers after 20 passes and
 2 h 51 min before), the registers lie within 30.8 ps at SS (71.5 ps before) and the read side
-needs no hold buffers. The rebudgeted 840 ps on the broadcast inputs leaves no window for hold
-there, and the ECO's hold repair leaves setup at -83.2 ps at SS on those inputs (see
-[runs/kva_part_pin_access.rst](runs/kva_part_pin_access.rst)). That build has not been signed off.
+needs no hold buffers. That build has not been signed off. Its 840 ps on the broadcast inputs left
+no window for hold, and the budget is now 800 ps with a 10 ps minimum, the latest and earliest
+flat arrivals ([doc/budgets.rst](doc/budgets.rst)). The partition rebuilt with it (runs
+part-place-6 to part-route-13) routes clean after 7 passes, but its setup on the router's
+extracted parasitics is -70.6 ps at SS, on a 62-load fan-out of `u_part_ctrl/lane_key` whose
+wire came out far slower than the global route's estimate (-0.3 ps). The timing ECO cannot
+repair that: the resizer's first change puts every net back on estimated parasitics, so the ECO's
+setup and hold repairs have always worked on estimates (see
+[runs/kva_part_eco_parasitics.rst](runs/kva_part_eco_parasitics.rst)). This is open.
 
 `kva_top` is placed with 6.48 um channels between the partition rows (runs top-place-14 and
 top-place-15), its H-tree holds the eight taps within 0.6 ps at SS and 0.5 ps at FF, and its
@@ -60,13 +66,21 @@ at SS, against up to 642.6 ps before, and the hold buffers to 4.28% of the cell 
 is the first top built on the partition abstract that obstructs one fixed box (setup -1.9 ps at
 SS and hold +1.8 ps at FF on estimated wires, hold buffers 4.27%, tap skew 0.6 ps at SS and FF).
 
-The south strip's markers come from where its cells gather, not from a lack of room or tracks:
-the strip logic is held in the upper half of the strip at 57.5% and its hottest bins reach 99%
-with 39 pins per um2 (see [runs/kva_top_strip_density.rst](runs/kva_top_strip_density.rst)).
-Spreading it in global placement failed in seven runs (top-place-18 to top-place-24). With
-larger global-route reserves for pin access (0.5 on M2, 0.3 on M3), global routing now predicts
-congestion in the strip and in the channels where the buses cross (run top-grt-7), which the
-earlier reserves hid. The top has not been routed since run top-route-3.
+The south strip's markers came from where its cells gathered, not from a lack of room or tracks.
+The top's global placement stops on divergence and goes back to a snapshot in which the strip
+logic has not spread (48% overflow in its region, up to 280% of a 5.4 um bin). A step after
+global placement (`flow/scripts/top_spread.tcl`) now spreads the strip logic alone to a density
+of 0.45, the south stations keep a 12 um band under their pins, and the channels are 10.8 um
+(outline 414.072 by 480.6 um). After the tree (run top-cts-12, on the views of the routed
+partition of run part-eco-3), 12 of the strip's 5.4 um bins are over 70% (98 before) with at most
+29 pins per um2 (49), setup is -12.2 ps at SS and hold +9.3 ps at FF on estimated wires, the skew
+through the hierarchy 88.2 ps at SS and 59.0 ps at FF, the latest register 542.4 ps, hold
+buffers 6.28% and tap skew 1.6 ps at SS and 0.7 ps at FF. Its global route (run top-grt-8) has
+no congested cell in the strip (577 at the fifth iteration of run top-grt-7) and ends with an
+overflow of 7 on M6 beside the spine, on which the stage stopped; the stage now lets its
+incremental routes end with that allowance (see
+[runs/kva_top_strip_density.rst](runs/kva_top_strip_density.rst)). The top has not been routed
+in detail since run top-route-3.
 
 RTL freeze is declared at this commit. The last changes were each named by a failing check: the
 partition's `po_last` gets a reset (`scripts/reset_x_sim.py`), the read-request sequencer's
@@ -85,12 +99,12 @@ which the floorplan's 6,213.9 um2 of cells (scan flops included) and 3,473.4 um2
 | partition cells at synthesis | about 26,000 (planned), at most 78,000 | 49,064 | sign-off `size`, part-route-11 |
 | top cells at synthesis, partitions aside | about 17,000 (planned), at most 51,000 | 42,559 | sign-off `size` |
 | partition utilization | 53% | 53.03% with scan flops | `scripts/check_utilization.tcl`, part-eco-2 |
-| plain channels between partitions | at most 12 um | 6.48 um on the final database | `scripts/check_channels.tcl`, top-route-3 |
+| plain channels between partitions | at most 12 um | 6.48 um on the final database; 10.8 um in the floorplan since run top-place-26 | `scripts/check_channels.tcl`, top-route-3 |
 | SLVT share at each level | at most 32% | partition 0.26%, top 0.95% | `scripts/check_vt_share.tcl`, part-eco-2, top-route-3 |
-| hold-buffer area at each level | under 8% of cell area | partition 5.65% (4.48% in run part-eco-3); top 10.04% on the final database (miss), 4.27% after the tree with the hold cells | `scripts/check_hold_buffers.tcl`, part-eco-2, top-route-3; flow report, part-eco-3, top-cts-11 |
+| hold-buffer area at each level | under 8% of cell area | partition 5.65% (4.48% in run part-eco-3); top 10.04% on the final database (miss), 4.27% after the tree with the hold cells, 6.28% with the spread strip | `scripts/check_hold_buffers.tcl`, part-eco-2, top-route-3; flow report, part-eco-3, top-cts-11, top-cts-12 |
 | read latency, pin to farthest partition's first register | at most 5 cycles | 3 cycles on every channel, final netlists | `scripts/check_read_latency.tcl`, top-route-3 |
 | H-tree tap skew at SS and FF | at most 15 ps | 0.6 ps at SS, 0.5 ps at FF on the final database | `flow/scripts/report_tap_skew.tcl`, top-route-3 |
-| core skew, insertion delay | 100 ps, 595 ps | func: 142.6 ps and 679.4 ps at SS, 108.4 ps and 463.8 ps at FF (miss, the strip's gated trees); shift: 68.3 ps and 613.1 ps at SS. After the new strip branch, on estimated wires: 133.6 ps and 557.7 ps at SS, 89.1 ps at FF (the partition's own spread sets the SS skew) | `scripts/flat_timing.sh`, top-route-3; `flow/scripts/report_tap_skew.tcl`, top-cts-9 |
+| core skew, insertion delay | 100 ps, 595 ps | func: 142.6 ps and 679.4 ps at SS, 108.4 ps and 463.8 ps at FF (miss, the strip's gated trees); shift: 68.3 ps and 613.1 ps at SS. After the new strip branch, on estimated wires: 133.6 ps and 557.7 ps at SS, 89.1 ps at FF (the partition's own spread sets the SS skew); with the partition's balanced tree (part-eco-3) and the spread strip: 88.2 ps and 542.4 ps at SS, 59.0 ps at FF | `scripts/flat_timing.sh`, top-route-3; `flow/scripts/report_tap_skew.tcl`, top-cts-9, top-cts-12 |
 | partition setup and hold, extracted, every mode and corner | no negative slack | setup +12.0 ps, hold +6.1 ps | sign-off `slack`, part-eco-2 |
 | partition detailed route | no marker | 7 markers, at the tile buffer's read-data pins (miss) | part-eco-2 |
 | `kva_top` global route | no overflow | 0 overflow, setup -296.6 ps at SS (unbuffered scan-input wires), hold -57.8 ps at FF | top-grt-4 |
