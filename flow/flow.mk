@@ -281,8 +281,10 @@ kva-part-route-run:
 	    do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 	cp $(KVA_PART_RESULTS)/5_route.odb $(KVA_PART_RESULTS)/5_route_drt.odb
 
-# kva_part timing ECO on the routed database: repair on extracted
-# parasitics, and a new route of the nets at the router's markers. With
+# kva_part timing ECO on the routed database: repair after reading the
+# extracted parasitics, and a new route of the nets at the router's markers.
+# The resizer's first change puts every net back on estimated parasitics, so
+# the repairs themselves work on estimates (run part-route-13). With
 # KVA_PART_ECO=0 the final stage reads the router's database.
 .PHONY: part-eco kva-part-eco-run
 part-eco: part-route

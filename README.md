@@ -25,7 +25,8 @@ Nothing is signed off: every miss of the sign-off command and of the project's o
 in `signoff/pending`.
 
 `kva_part` has been routed to a GDS with 20 router passes (run part-route-11) and then taken
-through its timing ECO (run part-eco-2), which repairs hold and slew on extracted parasitics and
+through its timing ECO (run part-eco-2), which repairs hold and slew after reading the extracted
+parasitics (the repairs themselves then work on estimates, as found later) and
 routes again the nets at the router's last markers. Its full sign-off run says SIGNOFF OPEN: it
 passes 25 checks, among them slack (setup +12.0 ps, hold +6.1 ps), electrical and DRC, and leaves
 routing (7 router markers) and LVS (2 shorts) open, all at the tile buffer's read-data pins, which
