@@ -37,8 +37,18 @@ every run so far, and its hold repair too. This is not fixed: the ECO needs para
 follow the routed wires while it edits, or the route must keep the estimate's promise on long
 fan-out nets. Neither was tried in this run.
 
+The ECO's route
+---------------
+
+The ECO of this build (run *part-eco-4*) inserted 5 slew buffers and 63 hold buffers (hold -6.9 ps
+to +5.4 ps on its estimates) and took 135 nets to the router. Its detailed route stopped 50 s into
+the third pass with 148 markers (DRT-1231: pin ``u_po_tx/queue_entry[0].entry[22]$_DFF_P_/D`` has
+no access point), a pin on a net that the ECO had not touched. The final database of this build
+is therefore the router's own (``KVA_PART_ECO=0``, run *part-final-5*), without the ECO's hold
+buffers.
+
 Not checked
 -----------
 
-The ECO of this build (run *part-eco-4*) ran with the script as it stands. Its final timing, DRC
-and LVS are given in the run index when they exist.
+Destroying the wires of the nets at pins without access and routing again, as the ECO would need
+after DRT-1231, was not tried.
