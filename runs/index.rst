@@ -109,6 +109,8 @@ part-place-6   kva_part  detailed placement     +24.7      0             -8.4   
 part-cts-5     kva_part  clock tree             +6.9       0             -3.3       n/a        n/a     6,668 um2    kva_part pin access
 part-grt-8     kva_part  global routing         -0.3       -0.6          -8.5       0          n/a     6,669 um2    kva_part pin access
 part-route-13  kva_part  detailed routing (n)   -70.6      -2,204        -6.9       0          0       6,669 um2    kva_part ECO parasitics
+part-eco-4     kva_part  timing ECO (r)         n/a        n/a           n/a        n/a        148     n/a          kva_part ECO parasitics
+part-final-5   kva_part  final, GDS (r)         -70.6      -2,235        -4.7       n/a        0       6,669 um2    kva_part ECO parasitics
 top-place-26   kva_top   detailed placement     -205.1     -23,600       +1.5       n/a        n/a     7,567 um2    kva_top strip density
 top-cts-12     kva_top   clock tree             -12.2      -16.6         +9.3       n/a        n/a     8,431 um2    kva_top strip density
 top-grt-8      kva_top   global routing (p)     n/a        n/a           n/a        7          n/a     n/a          kva_top strip density
@@ -146,7 +148,9 @@ strip logic alone moving; ideal clocks, before repair. Runs *part-place-6* on ar
 synthesis with the broadcast inputs' 800 ps budget and 10 ps minimum. Runs *top-place-26* on are
 one build with 10.8 um channels, a 12 um station band and the strip spread, on the views of the
 routed partition of run *part-eco-3*. (p) Stopped in the stage's incremental route after the
-global route (GRT-0116), with no database.
+global route (GRT-0116), with no database. (r) The router's database without the ECO
+(``KVA_PART_ECO=0``), timed by the sign-off command on its extraction; its routing, DRC and LVS
+pass there. Run *part-eco-4* stopped on DRT-1231 in its route's third pass with 148 markers.
 
 Cell counts at synthesis
 ------------------------

@@ -44,8 +44,11 @@ part-place-6 to part-route-13) routes clean after 7 passes, but its setup on the
 extracted parasitics is -70.6 ps at SS, on a 62-load fan-out of `u_part_ctrl/lane_key` whose
 wire came out far slower than the global route's estimate (-0.3 ps). The timing ECO cannot
 repair that: the resizer's first change puts every net back on estimated parasitics, so the ECO's
-setup and hold repairs have always worked on estimates (see
-[runs/kva_part_eco_parasitics.rst](runs/kva_part_eco_parasitics.rst)). This is open.
+setup and hold repairs have always worked on estimates. That build's ECO then stopped in its
+route on a pin without access (DRT-1231), so its final database is the router's own (run
+part-final-5). There the sign-off command's routing, DRC and LVS checks pass, which closes the
+tile buffer's pin access, while slack (-70.6 ps at SS, hold -14.7 ps at FF in shift) and slew
+(55 pins over 320 ps) fail (see [runs/kva_part_eco_parasitics.rst](runs/kva_part_eco_parasitics.rst)).
 
 `kva_top` is placed with 6.48 um channels between the partition rows (runs top-place-14 and
 top-place-15), its H-tree holds the eight taps within 0.6 ps at SS and 0.5 ps at FF, and its
@@ -106,8 +109,8 @@ which the floorplan's 6,213.9 um2 of cells (scan flops included) and 3,473.4 um2
 | read latency, pin to farthest partition's first register | at most 5 cycles | 3 cycles on every channel, final netlists | `scripts/check_read_latency.tcl`, top-route-3 |
 | H-tree tap skew at SS and FF | at most 15 ps | 0.6 ps at SS, 0.5 ps at FF on the final database | `flow/scripts/report_tap_skew.tcl`, top-route-3 |
 | core skew, insertion delay | 100 ps, 595 ps | func: 142.6 ps and 679.4 ps at SS, 108.4 ps and 463.8 ps at FF (miss, the strip's gated trees); shift: 68.3 ps and 613.1 ps at SS. After the new strip branch, on estimated wires: 133.6 ps and 557.7 ps at SS, 89.1 ps at FF (the partition's own spread sets the SS skew); with the partition's balanced tree (part-eco-3) and the spread strip: 88.2 ps and 542.4 ps at SS, 59.0 ps at FF | `scripts/flat_timing.sh`, top-route-3; `flow/scripts/report_tap_skew.tcl`, top-cts-9, top-cts-12 |
-| partition setup and hold, extracted, every mode and corner | no negative slack | setup +12.0 ps, hold +6.1 ps | sign-off `slack`, part-eco-2 |
-| partition detailed route | no marker | 7 markers, at the tile buffer's read-data pins (miss) | part-eco-2 |
+| partition setup and hold, extracted, every mode and corner | no negative slack | setup +12.0 ps, hold +6.1 ps (part-eco-2); setup -70.6 ps at SS, hold -14.7 ps at FF in shift without an ECO (miss, part-final-5) | sign-off `slack`, part-eco-2, part-final-5 |
+| partition detailed route | no marker | none after 7 passes; sign-off routing, DRC and LVS pass | part-route-13, part-final-5 |
 | `kva_top` global route | no overflow | 0 overflow, setup -296.6 ps at SS (unbuffered scan-input wires), hold -57.8 ps at FF | top-grt-4 |
 | `kva_top` detailed route | no marker | 52,830 markers after one pass (miss), most in the south strip and the spine | top-route-3 |
 | static IR drop | 1.0% partition, 2.0% top | partition 0.26% (1.8 mV on VSS); top 2.20% (15.4 mV on VSS, miss) | sign-off `ir`, part-eco-2, top-route-3 |
