@@ -47,6 +47,33 @@ no access point), a pin on a net that the ECO had not touched. The final databas
 is therefore the router's own (``KVA_PART_ECO=0``, run *part-final-5*), without the ECO's hold
 buffers.
 
+Sign-off checks on the router's database
+----------------------------------------
+
+``signoff run signoff/kva_part.toml --only routing,drc,lvs,slack,electrical,ir`` on the final
+database of run *part-final-5* (7 cores, about 21 minutes), with the pending rows of the tile
+buffer's pin access still in place. Excerpt::
+
+    FAIL  electrical   7 of 13 items passed, 192 s
+            fail slew/func/SS: 55 pins over; worst _1307_/B 0.4786 ns (at most 0.32)
+    FAIL  slack        31 of 36 items passed, 193 s
+            fail setup/func/SS: -0.070618 ns (at least 0), u_part_ctrl/lane_key$_DFF_P_/QN to
+                 lanes[7].u_lane/product_sig[7]$_DFF_P_/D; 71 of 16792 endpoints miss
+            fail hold/func/FF: -0.004666 ns (at least 0), bc_data[54] to u_bc_rx/config_data[54]$_DFF_P_/D
+            fail hold/shift/FF: -0.014666 ns (at least 0), bc_data[54] to u_bc_rx/config_data[54]$_DFF_P_/D
+    FAIL  lvs          7 of 8 items passed, 273 s
+            fail pending/*: nothing fails under the pending row kva_part:lvs: remove the row
+    FAIL  routing      5 of 6 items passed, 740 s
+            fail pending/*: nothing fails under the pending row kva_part:routing: remove the row
+    PASS  drc          3 of 3 items passed, 954 s
+    PASS  ir           2 of 2 items passed, 1262 s
+
+Routing and LVS fail only on their stale pending rows, which are now taken out: the strip in
+front of each pin band and the SRAM clocks above the leaf fix the tile buffer's shorts at the
+sign-off command too. The static drop is 0.27% (1.9 mV). The broadcast inputs still miss hold by
+up to 14.7 ps at FF in shift, where the ECO's hold repair would have acted, and the slew misses
+lie on the same long fan-out nets as the setup miss.
+
 Not checked
 -----------
 
