@@ -71,8 +71,8 @@ buffer's pin access still in place. Excerpt::
 Routing and LVS fail only on their stale pending rows, which are now taken out: the strip in
 front of each pin band and the SRAM clocks above the leaf fix the tile buffer's shorts at the
 sign-off command too. The static drop is 0.27% (1.9 mV). The broadcast inputs still miss hold by
-up to 14.7 ps at FF in shift, where the ECO's hold repair would have acted, and the slew misses
-lie on the same long fan-out nets as the setup miss.
+up to 14.7 ps at FF in shift, where the ECO's hold repair would have acted. The slew misses
+(``_1307_/B``, ``_1301_/B`` and others) were not traced to their nets.
 
 Not checked
 -----------
