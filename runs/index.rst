@@ -115,6 +115,7 @@ top-place-26   kva_top   detailed placement     -205.1     -23,600       +1.5   
 top-cts-12     kva_top   clock tree             -12.2      -16.6         +9.3       n/a        n/a     8,431 um2    kva_top strip density
 top-grt-8      kva_top   global routing (p)     n/a        n/a           n/a        7          n/a     n/a          kva_top strip density
 top-grt-9      kva_top   global routing (e)     n/a        n/a           n/a        224 (l)    n/a     n/a          kva_top strip density
+top-grt-10     kva_top   global routing (e)     -1,297.2   n/a           n/a        n/a        n/a     n/a          kva_top strip density
 =============  ========  =====================  =========  ============  =========  =========  ======  ===========  ============================
 
 The cell area leaves out the macros, taps and, at the top, the partitions. Run *part-repair-1*

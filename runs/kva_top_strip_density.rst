@@ -212,6 +212,16 @@ incremental route after the global route end with the overflow that the global r
 Congested cells at the fifth extra iteration of run *top-grt-8* (10.8 um bins, black at 20 or
 more): what is left are the crossings in the lowest channels beside the spine.
 
+Run *top-grt-10* routes the same tree-stage database with the stage's incremental routes allowed
+to end congested. Its global route took 1 h 10 min (GRT-0303). The stage's timing repair then
+read setup -1,297.2 ps at SS on global-route parasitics, on 812 endpoints, the worst at
+``u_merge/g_input[0].u_station/out_data[51]``, the merge's input station for PC0's partial
+outputs. On placement parasitics the same path, from PC0's spine station down the spine through
+seven buffers and repeaters, meets by +26.0 ps. So the global route gives these spine wires far
+more delay than the placement estimate; whether they took low layers or detours was not read.
+The repair had not moved the worst slack after 1,410 iterations (TNS -110.6 ns at the endpoints)
+when the run was stopped, with no database and no detailed route.
+
 Not checked
 -----------
 
