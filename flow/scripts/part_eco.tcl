@@ -97,8 +97,41 @@ foreach name [dict keys $touched] {
     }
 }
 global_route -end_incremental -allow_congestion
-detailed_route -droute_end_iter $::env(KVA_ROUTE_ITERATIONS) -verbose 1 \
-    -output_drc [file join $::env(KVA_ECO_DIR) eco_route_drc.rpt]
+
+# Route. A cell that the repair placed can leave a pin of an untouched net
+# without an access point, and the router then stops (DRT-1231, run
+# part-eco-4). Take that net's wires off too and route again.
+set route_log [file join $::env(KVA_ECO_DIR) eco_route.log]
+set attempt 0
+while 1 {
+    incr attempt
+    utl::teeFileBegin $route_log
+    set failed [catch {
+        detailed_route -droute_end_iter $::env(KVA_ROUTE_ITERATIONS) -verbose 1 \
+            -output_drc [file join $::env(KVA_ECO_DIR) eco_route_drc.rpt]
+    } message]
+    utl::teeFileEnd
+    if {!$failed} {
+        break
+    }
+    set channel [open $route_log]
+    set pins [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} [read $channel]]
+    close $channel
+    if {$attempt >= 4 || [llength $pins] == 0} {
+        error "part_eco: detailed route failed ($message)"
+    }
+    foreach {match pin} $pins {
+        set pin [string map {\\ ""} $pin]
+        set slash [string last / $pin]
+        set inst [$block findInst [string range $pin 0 [expr {$slash - 1}]]]
+        set net [[$inst findITerm [string range $pin [expr {$slash + 1}] end]] getNet]
+        puts "part_eco: no access point at $pin, routing [$net getName] again"
+        set wire [$net getWire]
+        if {$wire ne "NULL"} {
+            odb::dbWire_destroy $wire
+        }
+    }
+}
 
 # fill the block
 set fillers {}
