@@ -116,6 +116,7 @@ top-cts-12     kva_top   clock tree             -12.2      -16.6         +9.3   
 top-grt-8      kva_top   global routing (p)     n/a        n/a           n/a        7          n/a     n/a          kva_top strip density
 top-grt-9      kva_top   global routing (e)     n/a        n/a           n/a        224 (l)    n/a     n/a          kva_top strip density
 top-grt-10     kva_top   global routing (e)     -1,297.2   n/a           n/a        n/a        n/a     n/a          kva_top strip density
+top-grt-11     kva_top   global routing (s)     -1,475.6   n/a           n/a        7          n/a     n/a          kva_top channel detours
 =============  ========  =====================  =========  ============  =========  =========  ======  ===========  ============================
 
 The cell area leaves out the macros, taps and, at the top, the partitions. Run *part-repair-1*
@@ -152,6 +153,8 @@ routed partition of run *part-eco-3*. (p) Stopped in the stage's incremental rou
 global route (GRT-0116), with no database. (r) The router's database without the ECO
 (``KVA_PART_ECO=0``), timed by the sign-off command on its extraction; its routing, DRC and LVS
 pass there. Run *part-eco-4* stopped on DRT-1231 in its route's third pass with 148 markers.
+(s) The global route alone, in a session of its own on the tree-stage database of run
+*top-cts-12*, timed on its parasitics before any repair.
 
 Cell counts at synthesis
 ------------------------
