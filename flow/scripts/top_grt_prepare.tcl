@@ -22,40 +22,6 @@ set_global_routing_layer_adjustment M6 0.10
 set_global_routing_layer_adjustment M7 0.10
 set_routing_layers -signal M2-M7 -clock M4-M7
 
-# Keep the horizontal layers of the channels for the repeaters' own wires.
-# With the layer adjustments alone, the global route took the last segment
-# of each bus, from its repeater in the channel below the row to the spine
-# station, along the channel, where the rows' buses meet at the spine's
-# edge, instead of up over the row on M7 and across on M6 as planned. Of 427
-# two-pin nets routed at over twice their length, 348 ran between a channel
-# and the spine, and a 170 um segment of PC0's partial output took 1.2 ns
-# (run top-grt-11). Over the rows, M6 carried 5 to 15 wires in 5.7 um
-# and the channels' M6 over 120 in 10.8 um.
-set block [ord::get_db_block]
-set dbu [$block getDbUnitsPerMicron]
-set partition_boxes {}
-foreach inst [$block getInsts] {
-    if {[[$inst getMaster] isBlock]} {
-        lappend partition_boxes [$inst getBBox]
-    }
-}
-set channels 0
-foreach lower $partition_boxes {
-    foreach upper $partition_boxes {
-        set gap [expr {[$upper yMin] - [$lower yMax]}]
-        if {[$upper xMin] != [$lower xMin] || $gap <= 0 || $gap > 12 * $dbu} {
-            continue
-        }
-        set area [list [expr {[$lower xMin] / double($dbu)}] [expr {[$lower yMax] / double($dbu)}] \
-            [expr {[$lower xMax] / double($dbu)}] [expr {[$upper yMin] / double($dbu)}]]
-        foreach layer {M2 M4 M6} {
-            set_global_routing_region_adjustment $area -layer $layer -adjustment 0.8
-        }
-        incr channels
-    }
-}
-puts "top_grt_prepare: horizontal layers reserved in $channels channel sections"
-
 # The global route may end with a few overflowing cells (-allow_congestion in
 # GLOBAL_ROUTE_ARGS), which the detailed router then resolves. The flow's
 # incremental routes after it (power recovery, the repair in
