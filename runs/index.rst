@@ -117,6 +117,10 @@ top-grt-8      kva_top   global routing (p)     n/a        n/a           n/a    
 top-grt-9      kva_top   global routing (e)     n/a        n/a           n/a        224 (l)    n/a     n/a          kva_top strip density
 top-grt-10     kva_top   global routing (e)     -1,297.2   n/a           n/a        n/a        n/a     n/a          kva_top strip density
 top-grt-11     kva_top   global routing (s)     -1,475.6   n/a           n/a        7          n/a     n/a          kva_top channel detours
+top-grt-12     kva_top   global routing (e)     n/a        n/a           n/a        10,260 (t) n/a     n/a          kva_top channel detours
+top-grt-13     kva_top   global routing (u)     n/a        n/a           n/a        2,425      n/a     n/a          kva_top channel detours
+top-grt-14     kva_top   global routing (u)     n/a        n/a           n/a        589        n/a     n/a          kva_top channel detours
+top-grt-15     kva_top   global routing (u)     n/a        n/a           n/a        465        n/a     n/a          kva_top channel detours
 =============  ========  =====================  =========  ============  =========  =========  ======  ===========  ============================
 
 The cell area leaves out the macros, taps and, at the top, the partitions. Run *part-repair-1*
@@ -155,6 +159,9 @@ global route (GRT-0116), with no database. (r) The router's database without the
 pass there. Run *part-eco-4* stopped on DRT-1231 in its route's third pass with 148 markers.
 (s) The global route alone, in a session of its own on the tree-stage database of run
 *top-cts-12*, timed on its parasitics before any repair.
+(t) Congested global-route cells at the fifth extra iteration, when the run was stopped.
+(u) The global route alone on one thread, on the tree-stage database of run *top-cts-12*, with
+no Liberty loaded, so no timing: 0, 5 and 10 extra iterations.
 
 Cell counts at synthesis
 ------------------------

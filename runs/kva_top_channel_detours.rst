@@ -24,15 +24,16 @@ and the spine. Over the whole top, 427 two-pin nets longer than 20 um have guide
 long as their pins' spread, and 348 of those join a channel to the spine. They are the last
 segments of the buses, from the repeater in the channel below a row to that row's spine
 station, and the broadcast and status wires that take the same way. The floorplan plans these
-segments up over the row on M7 and across on M6 to the spine's edge. The global router took
-the other corner instead, along the channel, because the channel has every layer and that
-corner is as short. With every lane doing the same, the channels filled near the spine and the
-later nets detoured through the channels above and below.
+segments up over the row on M7 and across on M6 to the spine's edge. The global router's first
+routing takes many of them along the channel instead, since the channel has every layer and that
+corner is as short, and it overflows there and where the rows' buses turn into the spine. Its 30
+extra iterations then push nets out of the overflowing gcells into long detours through the
+channels above and below and the spine (see the probes below).
 
 Counting guide crossings in 5.7 um bins shows it. At x = 185 um, just west of the spine, M6
 carries 59 to 69 wires a bin in each channel (about 130 tracks in its 10.8 um after the
-straps and the reserve) and 5 to 15 a bin over the rows. M7 over the columns carries at most 59
-a bin, against about 78.
+straps and the reserve) and 5 to 15 a bin over the rows (about 30 tracks). M7 over the
+columns carries at most 59 a bin, against about 78.
 
 .. image:: kva_top_grt11_m6.png
    :width: 45%
@@ -45,17 +46,54 @@ channels of rows 0 to 2 and the spine between them. Both pictures were drawn by
 ``flow/scripts/heat_png.py --add`` from the run's guide file, each guide box a rectangle of
 value 1, with the partitions outlined from a layout dump of run *top-cts-12*.
 
+Reserving the channels
+----------------------
+
+The first fix tried to make the global router follow the plan by reserving 80% of M2, M4 and M6
+in each channel section over the columns (``set_global_routing_region_adjustment``, run
+*top-grt-12*, same database). It made things worse. A region adjustment on M3 or M4 wraps the
+layer's capacity around (M4 showed 44,561,137 resources, -2,426% of a reduction), and at the fifth
+extra iteration 10,260 gcells were congested (320 in run *top-grt-11*), 8,306 of them over the
+rows, where M6 offers 3 tracks in a 0.57 um gcell. The run was stopped. Short probes of the first
+routing alone, one thread each, gave a total overflow of 5,969 with 80% of M6 reserved in the
+channels, 3,544 with 30% and 6,972 with half of M2 and M6, against 2,425 with no reserve. The
+channels' horizontal tracks are needed, and the reserve is taken out again.
+
+Where the overflow starts
+-------------------------
+
+The same probes show that the detours come from the extra iterations, not from the first routing.
+With no extra iteration (run *top-grt-13*) no two-pin net is over twice its pins' spread and the
+guides total 1,563 mm. The overflow of 2,425 sits where the rows' buses turn into the spine over
+the west column at rows 0 and 1 (capacity 3, usage 4 to 7 on M6), in the channel between those
+rows, and on one net that a gcell column under an M7 strap carries across row 0 of the east
+column (172 gcells of capacity 0).
+
+.. image:: kva_top_grt13_overflow.png
+   :width: 45%
+
+=====================  ==========  =======================  =======================  ==========
+run                    extra       overflow                 two-pin nets over 2x     guides,
+                       iterations                           (over 1.5x)              mm
+=====================  ==========  =======================  =======================  ==========
+top-grt-13             0           2,425                    0 (12)                   1,563
+top-grt-14             5           589                      1 (88)                   1,590
+top-grt-15             10          465                      17 (265)                 1,617
+top-grt-11             30          7                        427 (919)                1,748
+=====================  ==========  =======================  =======================  ==========
+
 Fix
 ---
 
-``top_grt_prepare.tcl`` now reserves 80% of M2, M4 and M6 in each channel section over the
-columns (found from the partition instances' outlines), which leaves the channels to the
-repeaters and the buses' crossings. The spine's own layers keep their adjustments. The first run
-with it is *top-grt-12*, on the same database.
+The top's global route now runs five extra iterations (``GLOBAL_ROUTE_ARGS`` in
+``flow/kva_top/route.mk``) and leaves the remaining overflow to the detailed router. Runs
+*top-grt-13* to *top-grt-15* ran the global route alone, without the flow's Liberty, so they have
+no timing. The overflow picture was drawn by ``heat_png.py --add`` from the probe's congestion
+report, each gcell's overflow as a rectangle widened by 1 um to show.
 
 Not checked
 -----------
 
-The timing of other paths after repair was not read in this run, and no detailed route ran.
-The guide lengths count each box's long side, so a route's joints add up to one gcell (0.57 um)
-a box.
+Whether the detailed router resolves the overflow of 589 is for the next detailed route. The
+guide lengths count each box's long side, so a route's joints add up to one gcell (0.57 um) a
+box.
