@@ -116,6 +116,15 @@ toward the spine on M6, the channel's lower layers fill up. At 6.48 um the globa
 *top-grt-8* found 202. The spine's 30.9 um take the stations of two
 partitions a row and the broadcast fan-out at under a fifth of its area.
 
+The global router's first routing still overflows by about 2,400 gcell edges, mostly on M6 and
+M4 where the rows' buses turn into the spine over the west column at rows 0 and 1 (run
+*top-grt-13*). Thirty extra iterations removed almost all of it, but only by stretching 427
+two-pin nets to over twice their length, which cost one spine wire 1.2 ns (run *top-grt-11*). The
+top's global route therefore runs five extra iterations and leaves the remaining overflow (589
+in run *top-grt-14*) to the detailed router. Reserving the channels' horizontal layers for the
+repeaters, so that the buses turn over the rows as planned, raised the overflow instead (run
+*top-grt-12*).
+
 From south to north the west column serves PC3, PC2, PC1 and PC0 and the east column PC4 to PC7
 (``top_macros.tcl``). The east column is mirrored (MY), which keeps the order of the spine-edge
 pins. The channel whose pins lie furthest out on the south edge turns highest, so no read bus
