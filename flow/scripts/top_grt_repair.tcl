@@ -1,6 +1,6 @@
 # Top global route repair
 
-# The partition's grt_repair.tcl with two changes. Slew repair is left out:
+# The partition's grt_repair.tcl with three changes. Slew repair is left out:
 # on the routed estimate it took 56 minutes for 364 slew violations, and one
 # of its 529 repeaters then found no site (DPL-0036, run top-grt-3). New
 # repeaters over the partitions are moved to the nearest open edge before
@@ -15,6 +15,19 @@ source $snap
 detailed_placement -max_displacement {300 100}
 global_route -end_incremental -allow_congestion \
     -congestion_report_file $::env(REPORTS_DIR)/congestion_post_repair_timing.rpt
+
+# Repair hold on the routed estimate too, with the kit's hold cells as in the
+# tree stage. Read on the global route's parasitics, the query inputs and the
+# register port missed hold by up to 21.6 ps at FF after the setup repair
+# (run top-grt-16), which the tree stage had met with 10 ps to spare.
+unset_dont_use [get_lib_cells {*/HB1xp67_ASAP7_75t_* */HB2xp67_ASAP7_75t_* */HB3xp67_ASAP7_75t_* */HB4xp67_ASAP7_75t_*}]
+estimate_parasitics -global_routing
+repair_timing_helper -hold
+global_route -start_incremental
+source $snap
+detailed_placement -max_displacement {300 100}
+global_route -end_incremental -allow_congestion \
+    -congestion_report_file $::env(REPORTS_DIR)/congestion_post_repair_hold.rpt
 
 # connect new buffers and show the result
 global_connect
