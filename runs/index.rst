@@ -121,6 +121,7 @@ top-grt-12     kva_top   global routing (e)     n/a        n/a           n/a    
 top-grt-13     kva_top   global routing (u)     n/a        n/a           n/a        2,425      n/a     n/a          kva_top channel detours
 top-grt-14     kva_top   global routing (u)     n/a        n/a           n/a        589        n/a     n/a          kva_top channel detours
 top-grt-15     kva_top   global routing (u)     n/a        n/a           n/a        465        n/a     n/a          kva_top channel detours
+top-grt-16     kva_top   global routing         -0.3       -0.6          -21.6      504        n/a     8,441 um2    kva_top channel detours
 =============  ========  =====================  =========  ============  =========  =========  ======  ===========  ============================
 
 The cell area leaves out the macros, taps and, at the top, the partitions. Run *part-repair-1*

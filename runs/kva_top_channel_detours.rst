@@ -91,6 +91,21 @@ The top's global route now runs five extra iterations (``GLOBAL_ROUTE_ARGS`` in
 no timing. The overflow picture was drawn by ``heat_png.py --add`` from the probe's congestion
 report, each gcell's overflow as a rectangle widened by 1 um to show.
 
+Result
+------
+
+Run *top-grt-16* is the flow's global-route stage with five extra iterations, on the same
+tree-stage database (8 threads). The stage took 915 s, against 1 h 10 min to 1 h 20 min for the
+global route alone with 30 iterations, and ended with an overflow of 504. Before repair, setup
+was -105.8 ps at SS on 327 endpoints in the merge unit (-1,297.2 ps in run *top-grt-10*), and
+after the setup repair -0.3 ps (TNS -0.6 ps). Hold was -21.6 ps at FF on the query inputs and
+the register port, as the stage repaired setup only, so the stage now repairs hold as well::
+
+    setup slow: WNS -0.3 ps, TNS -0.6 ps
+    hold  slow: WNS -15.6 ps, TNS -55.0 ps
+    hold  fast: WNS -21.6 ps, TNS -227.3 ps
+    hold buffers 5190, 529.7 um2 (6.28% of cell area)
+
 Not checked
 -----------
 
