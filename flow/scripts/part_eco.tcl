@@ -32,7 +32,10 @@ remove_fillers
 global_route -start_incremental -allow_congestion
 repair_design -slew_margin 10
 repair_timing -setup -setup_margin 5 -skip_pin_swap
-repair_timing -hold -hold_margin 5 -allow_setup_violations
+# Hold repair may not cost setup. Allowed to, it put a hold buffer on a
+# broadcast input that met hold by 0.2 ps and took setup from +1.2 ps to
+# -2.7 ps at SS (run part-eco-5).
+repair_timing -hold -hold_margin 5
 
 # Legalize the new and resized cells only. A full route after a repair
 # crashed the router on broken connections around moved cells (run
