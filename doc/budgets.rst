@@ -88,7 +88,7 @@ synchronous input. In mode shift every port gets 40% of the 10 ns period, and ``
 at 1 by case analysis, so it has no budget there. The earliest arrival in mode shift is 0, except
 on the broadcast inputs, which keep func's 10 ps: they arrive from the same stations over the
 same wires and clock tree in both modes. With 0 there, the ECO's hold repair in func left them
-2.1 ps short in shift at FF (run *part-final-6*).
+2.1 ps short in shift at FF (run *part-eco-5*).
 
 Every input is driven by a ``BUFx4_ASAP7_75t_R`` and every output drives 10 fF, which stands for
 the wire to the spine station and the station flop's pin.

@@ -24,7 +24,7 @@ setup to +0.2 ps (+24.7 ps without the limit, ideal clocks).
 Build
 -----
 
-Runs *part-place-7* to *part-final-6* are one build from synthesis with the limit (7 threads on
+Runs *part-place-7* to *part-eco-5* are one build from synthesis with the limit (7 threads on
 cores 8 to 14, beside the top's runs).
 
 =============  ==========  ==========  ==========  =========================================
@@ -46,7 +46,7 @@ Sign-off on the ECO's database
 ------------------------------
 
 ``signoff run signoff/kva_part.toml --only slack,electrical`` on the final database of run
-*part-final-6* (7 cores)::
+*part-eco-5* (7 cores)::
 
     FAIL  electrical   13 of 14 items passed, 134 s
             fail pending/*: nothing fails under the pending row kva_part:electrical: remove the row
@@ -65,5 +65,5 @@ violations, and the shift SDC gives the broadcast inputs func's 10 ps minimum (d
 Not checked
 -----------
 
-The other sign-off checks did not run on run *part-final-6*. The ECO still repairs on estimated
+The other sign-off checks did not run on run *part-eco-5*. The ECO still repairs on estimated
 parasitics (record *kva_part ECO parasitics*).
