@@ -127,6 +127,7 @@ top-grt-13     kva_top   global routing (u)     n/a        n/a           n/a    
 top-grt-14     kva_top   global routing (u)     n/a        n/a           n/a        589        n/a     n/a          kva_top channel detours
 top-grt-15     kva_top   global routing (u)     n/a        n/a           n/a        465        n/a     n/a          kva_top channel detours
 top-grt-16     kva_top   global routing         -0.3       -0.6          -21.6      504        n/a     8,441 um2    kva_top channel detours
+top-route-4    kva_top   detailed routing (v)   n/a        n/a           n/a        n/a        1,816   8,441 um2    kva_top channel detours
 =============  ========  =====================  =========  ============  =========  =========  ======  ===========  ============================
 
 The cell area leaves out the macros, taps and, at the top, the partitions. Run *part-repair-1*
@@ -168,6 +169,7 @@ pass there. Run *part-eco-4* stopped on DRT-1231 in its route's third pass with 
 (t) Congested global-route cells at the fifth extra iteration, when the run was stopped.
 (u) The global route alone on one thread, on the tree-stage database of run *top-cts-12*, with
 no Liberty loaded, so no timing: 0, 5 and 10 extra iterations.
+(v) Two passes only (15,355 markers after the first), stopped there by its setting; no timing.
 
 Cell counts at synthesis
 ------------------------

@@ -106,9 +106,29 @@ the register port, as the stage repaired setup only, so the stage now repairs ho
     hold  fast: WNS -21.6 ps, TNS -227.3 ps
     hold buffers 5190, 529.7 um2 (6.28% of cell area)
 
+Detailed route
+--------------
+
+Run *top-route-4* routed the database of run *top-grt-16* in detail with two passes
+(``KVA_TOP_ROUTE_ITERATIONS=1``, 8 threads), to judge the floorplan before a full route. The
+first pass left 15,355 markers (52,830 in run *top-route-3*), the second 1,816, and the stage
+took 9,126 s with pin access. ``marker_map.py`` sorts the second pass's markers::
+
+    by area:   strip 813, spine 692, channel 294, over partition 17
+    by layer:  M3 739, M2 517, M4 308, V3 64, M1 51, M6 46, M5 40, V4 31
+    by kind:   Metal Spacing 544, Lef58EolKeepOut 464, Recheck 435, Short 142,
+               Lef58SpacingEndOfLine 119, Lef58CutSpacingTable 109
+
+.. image:: kva_top_route4_markers.png
+   :width: 45%
+
+Markers per 5.4 um bin (darkest 10 or more), drawn by ``heat_png.py`` from the bins that
+``marker_map.py --bin 5.4`` wrote. They lie along both spine edges, where the top's wires reach
+the partitions' pins, and in the strip at the foot of the spine. The channels are nearly clean.
+
 Not checked
 -----------
 
-Whether the detailed router resolves the overflow of 589 is for the next detailed route. The
-guide lengths count each box's long side, so a route's joints add up to one gcell (0.57 um) a
+The route was not taken beyond its second pass, so whether it converges is open. No timing was
+read on the routed wires. The guide lengths count each box's long side, so a route's joints add up to one gcell (0.57 um) a
 box.
