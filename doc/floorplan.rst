@@ -43,6 +43,13 @@ The grid has rails on M1 and M2, straps on M5 every 5.4 um with the supply pins,
 midway between the M5 pairs (``part_pdn.tcl``). The SRAMs' M4 supply bars meet the M5 straps over
 them.
 
+The partition's repairs keep every signal net to 24 loads (``KVA_MAX_FANOUT``, a flow setting that
+the sign-off SDC does not carry). The lane select, which drives operand muxes in all 32 lanes, was
+once one 62-load net over 40 by 30 um. The router threaded it through its loads' pins on M2 and
+M3, 3.4 kohm from the driver to the farthest load, so its extracted slew was 468 ps where the
+estimate gave 55 ps, and setup missed by 70.6 ps (run *part-route-13*; +1.2 ps with the limit in
+run *part-route-14*).
+
 The partition's own clock tree is built by the flow from ``clk``. The tree builder leaves the
 gated branches early and the branches farthest from the clock pin late, so ``cts_repair.tcl``
 then delays every branch that is more than 10 ps ahead of the latest one with clock buffers at

@@ -116,6 +116,7 @@ part-cts-6     kva_part  clock tree             +0.3       0             +0.3   
 part-grt-9     kva_part  global routing         0.0        0             -2.1       0          n/a     6,676 um2    kva_part fan-out limit
 part-route-14  kva_part  detailed routing (n)   +1.2       0             +0.2       0          0       6,676 um2    kva_part fan-out limit
 part-eco-5     kva_part  timing ECO, final (i)  -2.7       -3.1          +5.3       n/a        0       6,677 um2    kva_part fan-out limit
+part-eco-6     kva_part  timing ECO, final (i)  +5.3       0             +0.0       n/a        0       6,676 um2    kva_part fan-out limit
 top-place-26   kva_top   detailed placement     -205.1     -23,600       +1.5       n/a        n/a     7,567 um2    kva_top strip density
 top-cts-12     kva_top   clock tree             -12.2      -16.6         +9.3       n/a        n/a     8,431 um2    kva_top strip density
 top-grt-8      kva_top   global routing (p)     n/a        n/a           n/a        7          n/a     n/a          kva_top strip density

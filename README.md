@@ -21,70 +21,31 @@ hand-off views, is in [doc/integration.rst](doc/integration.rst).
 
 At the commit that carries this file, the RTL of both levels is complete and passes every run of
 the top-level testbench, with 100% of lines and over 99% of branches covered at both levels.
-Nothing is signed off: every miss of the sign-off command and of the project's own checks stands
-in `signoff/pending`.
+Nothing is signed off as a whole: every miss of the sign-off command and of the project's own
+checks stands in `signoff/pending`, and no `make signoff` from an empty build tree has run on
+the present flow.
 
-`kva_part` has been routed to a GDS with 20 router passes (run part-route-11) and then taken
-through its timing ECO (run part-eco-2), which repairs hold and slew after reading the extracted
-parasitics (the repairs themselves then work on estimates, as found later) and
-routes again the nets at the router's last markers. Its full sign-off run says SIGNOFF OPEN: it
-passes 25 checks, among them slack (setup +12.0 ps, hold +6.1 ps), electrical and DRC, and leaves
-routing (7 router markers) and LVS (2 shorts) open, all at the tile buffer's read-data pins, which
-fill every M4 track of the SRAM's edge. Its figures are in `runs/signoff.csv`, written by `signoff run --record`.
+`kva_part` is built from synthesis by the present flow (runs part-place-7 to part-eco-6). A
+flow-only fan-out limit of 24 keeps wide nets such as the lane select local: on extracted
+parasitics setup went from -70.6 ps to +1.2 ps at SS before the ECO, and the 55 slew misses are
+gone. The router is clean after 12 passes (1 h 37 min on 7 threads), and after the timing ECO
+(67 min) setup is +5.3 ps at SS and hold 0.0 ps at FF on the flow's extraction. Its full sign-off
+run is recorded in `runs/signoff.csv` (see [runs/kva_part_fanout.rst](runs/kva_part_fanout.rst)).
+The ECO's resizer still repairs on estimated parasitics, since its first change puts every net
+back on estimates ([runs/kva_part_eco_parasitics.rst](runs/kva_part_eco_parasitics.rst)).
 
-The partition's flow now keeps a 4.5 um strip free of cells in front of each 64x256 SRAM's pin
-band, hangs the SRAM clocks two levels above the leaf and balances its register tree. Built from
-synthesis with these changes and the rebudgeted port budgets (runs part-place-5 to part-eco-3),
-the router is clean after 7 passes in 1 h 42 min on 5 threads (10 markers after 20 passes and
-2 h 51 min before), the registers lie within 30.8 ps at SS (71.5 ps before) and the read side
-needs no hold buffers. That build has not been signed off. Its 840 ps on the broadcast inputs left
-no window for hold, and the budget is now 800 ps with a 10 ps minimum, the latest and earliest
-flat arrivals ([doc/budgets.rst](doc/budgets.rst)). The partition rebuilt with it (runs
-part-place-6 to part-route-13) routes clean after 7 passes, but its setup on the router's
-extracted parasitics is -70.6 ps at SS, on a 62-load fan-out of `u_part_ctrl/lane_key` whose
-wire came out far slower than the global route's estimate (-0.3 ps). The timing ECO cannot
-repair that: the resizer's first change puts every net back on estimated parasitics, so the ECO's
-setup and hold repairs have always worked on estimates. That build's ECO then stopped in its
-route on a pin without access (DRT-1231), so its final database is the router's own (run
-part-final-5). There the sign-off command's routing, DRC and LVS checks pass, which closes the
-tile buffer's pin access, while slack (-70.6 ps at SS, hold -14.7 ps at FF in shift) and slew
-(55 pins over 320 ps) fail (see [runs/kva_part_eco_parasitics.rst](runs/kva_part_eco_parasitics.rst)).
-
-`kva_top` is placed with 6.48 um channels between the partition rows (runs top-place-14 and
-top-place-15), its H-tree holds the eight taps within 0.6 ps at SS and 0.5 ps at FF, and its
-global route has no overflow (run top-grt-4). Its detailed route ran one pass only, which takes
-1 h 30 min on this machine, and left 52,830 markers, most in the south strip and the spine (run
-top-route-3). The final database and the assembled GDS with the eight partitions come from that
-pass. The top's full sign-off run on them, repeated with every miss listed, says SIGNOFF OPEN: it passes 21 checks and leaves
-routing, DRC, LVS, slack, electrical, clocks, IR drop, levels and macros open, each in
-`signoff/pending` with its figure. Flat timing of both levels passes every crossing between the
-top and a partition, and misses on the top's own paths, core skew (142.6 ps at SS) and insertion
-delay (679.4 ps at SS). The top's own checks on its final netlist pass except the hold-buffer
-share (10.04%).
-
-Since that run the top's flow takes the south strip's clock branch from the trunk's first
-repeater, keeps the port buffers and repairs hold with the kit's hold cells. Through the tree
-stage (runs top-cts-9 and top-cts-10) that brings every top register within about 471 to 530 ps
-at SS, against up to 642.6 ps before, and the hold buffers to 4.28% of the cell area (setup
--1.3 ps at SS and hold -2.1 ps at FF on estimated wires in run top-cts-10). Run top-cts-11
-is the first top built on the partition abstract that obstructs one fixed box (setup -1.9 ps at
-SS and hold +1.8 ps at FF on estimated wires, hold buffers 4.27%, tap skew 0.6 ps at SS and FF).
-
-The south strip's markers came from where its cells gathered, not from a lack of room or tracks.
-The top's global placement stops on divergence and goes back to a snapshot in which the strip
-logic has not spread (48% overflow in its region, up to 280% of a 5.4 um bin). A step after
-global placement (`flow/scripts/top_spread.tcl`) now spreads the strip logic alone to a density
-of 0.45, the south stations keep a 12 um band under their pins, and the channels are 10.8 um
-(outline 414.072 by 480.6 um). After the tree (run top-cts-12, on the views of the routed
-partition of run part-eco-3), 12 of the strip's 5.4 um bins are over 70% (98 before) with at most
-29 pins per um2 (49), setup is -12.2 ps at SS and hold +9.3 ps at FF on estimated wires, the skew
-through the hierarchy 88.2 ps at SS and 59.0 ps at FF, the latest register 542.4 ps, hold
-buffers 6.28% and tap skew 1.6 ps at SS and 0.7 ps at FF. Its global route (run top-grt-8) has
-no congested cell in the strip (577 at the fifth iteration of run top-grt-7) and ends with an
-overflow of 7 on M6 beside the spine, on which the stage stopped; the stage now lets its
-incremental routes end with that allowance (see
-[runs/kva_top_strip_density.rst](runs/kva_top_strip_density.rst)). The top has not been routed
-in detail since run top-route-3.
+`kva_top` has reached two detailed-route passes on the present floorplan (10.8 um channels, a
+12 um station band and the spread strip logic, on the views of the routed partition of run
+part-eco-3). Its global route now stops after five extra iterations: thirty removed the last
+overflow only by stretching 427 two-pin nets to over twice their length, which cost a spine wire
+1.2 ns. The global-route stage takes 15 minutes, ends at an overflow of 504 and setup -0.3 ps at
+SS after repair (run top-grt-16), and the detailed route leaves 15,355 markers after its first
+pass and 1,816 after its second, along the spine edges and at the spine's foot in the strip (run
+top-route-4; [runs/kva_top_channel_detours.rst](runs/kva_top_channel_detours.rst)). The top's
+last final database and full sign-off run are still those of run top-route-3 (one pass, 52,830
+markers, SIGNOFF OPEN), whose misses are listed. On the tree stage of the present floorplan (run
+top-cts-12, estimated wires) the skew through the hierarchy is 88.2 ps at SS and 59.0 ps at FF,
+the latest register 542.4 ps, tap skew 1.6 ps at SS and 0.7 ps at FF, and hold buffers 6.28%.
 
 RTL freeze is declared at this commit. The last changes were each named by a failing check: the
 partition's `po_last` gets a reset (`scripts/reset_x_sim.py`), the read-request sequencer's
