@@ -30,9 +30,5 @@ set inputs [get_ports {rst_n rd_data[*] rd_valid rd_tag[*] req_ready bc_data[*] 
 set outputs [all_outputs]
 set_input_delay {*}$outside -max 4000 $inputs
 set_input_delay {*}$outside -min 0 $inputs
-
-# The broadcast inputs arrive over the same stations, wires and clock tree as
-# in func, so their earliest arrival is func's 10 ps (see the budgets).
-set_input_delay {*}$outside -min 10 [get_ports {bc_data[*] bc_addr[*] bc_valid bc_sel}]
 set_output_delay {*}$outside -max 4000 $outputs
 set_output_delay {*}$outside -min 0 $outputs

@@ -59,8 +59,7 @@ ports                                               dir  func max  func min  shi
 ``req_data``                                        out  400 ps    0         4,000 ps   spine request station
 ``req_valid``                                       out  480 ps    0         4,000 ps   spine request station
 ``req_ready``                                       in   400 ps    0         4,000 ps   registered ready
-``bc_data``, ``bc_addr``, ``bc_valid``, ``bc_sel``  in   800 ps    10 ps     4,000 ps   broadcast station, 10 ps
-                                                                                    minimum in shift too
+``bc_data``, ``bc_addr``, ``bc_valid``, ``bc_sel``  in   800 ps    10 ps     4,000 ps   broadcast station
 ``po_data``, ``po_last``                            out  400 ps    0         4,000 ps   spine record station
 ``po_valid``                                        out  480 ps    0         4,000 ps   spine record station
 ``po_ready``                                        in   400 ps    0         4,000 ps   registered ready
@@ -85,10 +84,13 @@ FF rounded down. That gives each input 40 ps more for setup and 10 ps less to re
 
 The partition's ``rst_n`` is already synchronized and pipelined by the top, so it is an ordinary
 synchronous input. In mode shift every port gets 40% of the 10 ns period, and ``scan_en`` is held
-at 1 by case analysis, so it has no budget there. The earliest arrival in mode shift is 0, except
-on the broadcast inputs, which keep func's 10 ps: they arrive from the same stations over the
-same wires and clock tree in both modes. With 0 there, the ECO's hold repair in func left them
-2.1 ps short in shift at FF (run *part-eco-5*).
+at 1 by case analysis, so it has no budget there. The earliest arrival in mode shift is 0 on
+every input, as the sign-off limits require, although the broadcast inputs arrive over the same
+stations, wires and clock tree as in func. Their hold at FF in shift is therefore about 10 ps
+below func's, and with the 800 ps budget the window has no room for that: the ECO's hold repair
+in func cannot add delay there without costing setup (run *part-eco-6*). A 10 ps minimum in shift
+passed the slack check and failed the SDC check, so it was taken out. The window can only grow
+from the top's side, with an earlier latest arrival on the broadcast wires.
 
 Every input is driven by a ``BUFx4_ASAP7_75t_R`` and every output drives 10 fF, which stands for
 the wire to the spine station and the station flop's pin.

@@ -59,11 +59,44 @@ are on the broadcast inputs. The ECO's hold repair, allowed to cost setup, put a
 ``bc_data[47]``, whose hold at FF was already +0.2 ps, and took its setup from +1.2 ps to
 -2.7 ps. In shift, the broadcast inputs had a 0 ps minimum, 10 ps below func's, though they
 arrive over the same stations, wires and clock tree. The ECO's hold repair no longer allows setup
-violations, and the shift SDC gives the broadcast inputs func's 10 ps minimum (document
-*IMPOST-KVA port budgets*). Run *part-eco-6* repeats the ECO with both changes.
+violations (run *part-eco-6*).
+
+A 10 ps minimum on the broadcast inputs in the shift SDC was tried with it, since they arrive over
+the same stations, wires and clock tree in both modes. It is taken out again: the sign-off
+limits want every input's earliest arrival in shift at 0 or below (see below).
+
+Full sign-off of run part-eco-6
+-------------------------------
+
+Run *part-eco-6* repeats the ECO on the router's database of run *part-route-14* with hold repair
+that may not cost setup: 5 cells swapped to a faster threshold voltage, no hold buffer (RSZ-0064:
+the 13 endpoints under its 5 ps margin could not be repaired within it), and 10 nets routed again in
+4,028 s, then setup +5.3 ps at SS and hold 0.0 ps at FF on the flow's extraction. ``signoff run
+signoff/kva_part.toml --record`` on its final database (7 cores, 1,686 s), with the 10 ps shift
+minimum still in the SDC, passed 27 checks, among them slack, electrical, routing, DRC, LVS, IR,
+gatesim, mutants and coverage, and failed one::
+
+    PASS  electrical   13 of 13 items passed, 180 s
+    PASS  slack        36 of 36 items passed, 185 s
+    PASS  routing      5 of 5 items passed, 930 s
+    FAIL  sdc          19 of 20 items passed, 1085 s
+            fail input_delay/shift: bc_addr[0], bc_addr[1], bc_addr[2] and 71 more: [0.01, 4] ns against the mean clock arrival at SS (min at most 0, max at least 4)
+    SIGNOFF FAIL kva_part (not signed off): 27 passed; failed: sdc
+
+With the shift SDC as before (``--only slack``), hold misses in shift on the broadcast inputs::
+
+    fail hold/shift/TT: -0.004837 ns (at least 0), bc_data[42] to u_bc_rx/config_data[42]$_DFF_P_/D; 12 of 11387 endpoints miss
+    fail hold/shift/FF: -0.007514 ns (at least 0), bc_data[32] to u_bc_rx/config_data[32]$_DFF_P_/D; 18 of 11387 endpoints miss
+
+Every other item of the slack check passes. That miss stays in ``signoff/pending``. With the
+800 ps budget the broadcast inputs' window between setup at SS and hold at FF is used up, so the
+hold repair cannot add the 10 ps that shift needs there without a setup miss. The window can only
+grow from the top's side, with an earlier latest arrival on the broadcast wires (document
+*IMPOST-KVA port budgets*). The figures in ``runs/signoff.csv`` come from the full run, and its
+slack figures from the ``--only slack --record`` run with the shift SDC as committed.
 
 Not checked
 -----------
 
-The other sign-off checks did not run on run *part-eco-5*. The ECO still repairs on estimated
-parasitics (record *kva_part ECO parasitics*).
+The ECO still repairs on estimated parasitics (record *kva_part ECO parasitics*). The ECO's new
+retry after DRT-1231 has not been exercised, since neither ECO route met it.
