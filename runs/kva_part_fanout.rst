@@ -83,7 +83,8 @@ gatesim, mutants and coverage, and failed one::
             fail input_delay/shift: bc_addr[0], bc_addr[1], bc_addr[2] and 71 more: [0.01, 4] ns against the mean clock arrival at SS (min at most 0, max at least 4)
     SIGNOFF FAIL kva_part (not signed off): 27 passed; failed: sdc
 
-With the shift SDC as before (``--only slack``), hold misses in shift on the broadcast inputs::
+With the shift SDC as before (``--only slack,sdc``), the SDC check passes (20 of 20 items) and hold
+misses in shift on the broadcast inputs::
 
     fail hold/shift/TT: -0.004837 ns (at least 0), bc_data[42] to u_bc_rx/config_data[42]$_DFF_P_/D; 12 of 11387 endpoints miss
     fail hold/shift/FF: -0.007514 ns (at least 0), bc_data[32] to u_bc_rx/config_data[32]$_DFF_P_/D; 18 of 11387 endpoints miss
