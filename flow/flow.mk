@@ -49,6 +49,15 @@ KVA_PLACE_VIEWS ?= $(KVA_VIEWS)
 endif
 KVA_PLACE_VIEWS ?= $(KVA_PART_WORK)/views_placed
 
+# The top's tree, global route and detailed route read views of the
+# partition after its tree, so that they run while the partition routes; the
+# top's final stage reads the routed partition's views. Views given on the
+# command line serve every stage.
+ifeq ($(origin KVA_VIEWS),command line)
+KVA_TREE_VIEWS ?= $(KVA_VIEWS)
+endif
+KVA_TREE_VIEWS ?= $(KVA_PART_WORK)/views_cts
+
 # The top waits for the partition's views unless given views of its own.
 KVA_TOP_DEPS ?= part-views-placed
 
@@ -66,7 +75,7 @@ KVA_PART_ECO ?= 1
 
 # Stages that run a recipe of several steps call this file again, so the
 # settings travel in the environment.
-export KVA_BUILD KVA_THREADS KVA_CPUS KVA_PART_ECO KVA_ROUTE_ITERATIONS KVA_TOP_ROUTE_ITERATIONS KVA_PART_RTL KVA_TOP_RTL KVA_VIEWS KVA_PLACE_VIEWS KVA_TOP_DEPS
+export KVA_BUILD KVA_THREADS KVA_CPUS KVA_PART_ECO KVA_ROUTE_ITERATIONS KVA_TOP_ROUTE_ITERATIONS KVA_PART_RTL KVA_TOP_RTL KVA_VIEWS KVA_PLACE_VIEWS KVA_TREE_VIEWS KVA_TOP_DEPS
 export KVA_PART_DIE KVA_PART_CORE KVA_TOP_DIE KVA_TOP_CORE KVA_TOP_SPREAD_DENSITY
 
 KVA_RUN_STAGE := $(KVA_FLOW)/stage.sh
@@ -253,7 +262,7 @@ part-views-cts: part-cts
 	$(KVA_RUN_STAGE) $(KVA_PART_STAMPS)/views_cts.key $(KVA_PART_STAMPS)/cts.key \
 	    $(KVA_FLOW)/scripts/write_views.tcl $(KVA_FLOW)/scripts/kva_libs.tcl "=corners=$(KVA_VIEW_CORNERS)" -- \
 	    env KVA_TREE=1 $(MAKE) -f $(KVA_FLOW)/flow.mk kva-part-views-run \
-	    KVA_VIEW_ODB=$(KVA_PART_RESULTS)/4_cts.odb KVA_VIEW_SPEF= KVA_VIEW_DIR=$(KVA_PART_WORK)/views_cts
+	    KVA_VIEW_ODB=$(KVA_PART_RESULTS)/4_cts.odb KVA_VIEW_SPEF= KVA_VIEW_DIR=$(KVA_TREE_VIEWS)
 
 # kva_part global routing with incremental repair
 part-grt: part-cts
@@ -351,17 +360,19 @@ kva-top-place-run:
 	    KVA_LEVEL=kva_top KVA_VIEWS=$(KVA_PLACE_VIEWS) KVA_REPORT=$(KVA_TOP_WORK)/reports/timing_place.log \
 	    $(KVA_OPENROAD) $(KVA_FLOW)/scripts/report_timing.tcl
 
-# kva_top stages from the clock tree on read the tree's configuration and
-# the views of the routed partition.
-KVA_ORFS_TOP_CTS = $(subst kva_top/config.mk,kva_top/cts.mk,$(subst KVA_VIEWS=$(KVA_PLACE_VIEWS),KVA_VIEWS=$(KVA_VIEWS),$(KVA_ORFS_TOP)))
-KVA_TOP_REPORT_STAGE = KVA_SDC=$(KVA_ROOT)/constraints/kva_top_func.sdc KVA_LEVEL=kva_top KVA_VIEWS=$(KVA_VIEWS) \
+# kva_top stages from the clock tree on read the tree's configuration; the
+# tree and both routes read the partition's views after its tree, the final
+# stage those of the routed partition.
+KVA_ORFS_TOP_CTS = $(subst kva_top/config.mk,kva_top/cts.mk,$(subst KVA_VIEWS=$(KVA_PLACE_VIEWS),KVA_VIEWS=$(KVA_TREE_VIEWS),$(KVA_ORFS_TOP)))
+KVA_TOP_REPORT_STAGE = KVA_SDC=$(KVA_ROOT)/constraints/kva_top_func.sdc KVA_LEVEL=kva_top KVA_VIEWS=$(KVA_TREE_VIEWS) \
     $(KVA_OPENROAD) $(KVA_FLOW)/scripts/report_stage.tcl
+KVA_TOP_REPORT_FINAL = $(subst KVA_VIEWS=$(KVA_TREE_VIEWS),KVA_VIEWS=$(KVA_VIEWS),$(KVA_TOP_REPORT_STAGE))
 
 # kva_top H-tree to the partition taps, leaf trees balanced to the
 # partitions' insertion delay, and repair; then tap skew at each corner.
-# The tree waits for the routed partition's views unless given views of its
-# own.
-KVA_TOP_CTS_DEPS ?= $(if $(KVA_TOP_DEPS),part-views)
+# The tree waits for the partition's views after its tree unless given views
+# of its own.
+KVA_TOP_CTS_DEPS ?= $(if $(KVA_TOP_DEPS),part-views-cts)
 
 .PHONY: top-cts kva-top-cts-run
 top-cts: top-place $(KVA_TOP_CTS_DEPS)
@@ -369,7 +380,7 @@ top-cts: top-place $(KVA_TOP_CTS_DEPS)
 	    $(KVA_FLOW)/kva_top/cts.mk $(KVA_FLOW)/scripts/top_htree.tcl $(KVA_FLOW)/scripts/top_leaves.tcl \
 	    $(KVA_FLOW)/scripts/report_tap_skew.tcl \
 	    $(KVA_FLOW)/scripts/read_constraints.tcl $(KVA_FLOW)/scripts/read_constraints_built.tcl \
-	    $(KVA_FLOW)/scripts/report_stage.tcl $(KVA_VIEWS)/kva_part_slow.lib $(KVA_VIEWS)/kva_part_fast.lib \
+	    $(KVA_FLOW)/scripts/report_stage.tcl $(KVA_TREE_VIEWS)/kva_part_slow.lib $(KVA_TREE_VIEWS)/kva_part_fast.lib \
 	    "=dont_use=$(KVA_DONT_USE)" -- \
 	    $(MAKE) -f $(KVA_FLOW)/flow.mk kva-top-cts-run
 
@@ -377,7 +388,7 @@ kva-top-cts-run:
 	$(KVA_ORFS_TOP_CTS) DONT_USE_CELLS="$(KVA_DONT_USE)" clean_cts do-4_1_cts do-4_cts
 	for corner in slow fast; do \
 	    KVA_ODB=$(KVA_TOP_RESULTS)/4_cts.odb KVA_SDC=$(KVA_ROOT)/constraints/kva_top_func.sdc \
-	    KVA_LEVEL=kva_top KVA_VIEWS=$(KVA_VIEWS) KVA_CORNER=$$corner \
+	    KVA_LEVEL=kva_top KVA_VIEWS=$(KVA_TREE_VIEWS) KVA_CORNER=$$corner \
 	    KVA_REPORT=$(KVA_TOP_WORK)/reports/tap_skew_$$corner.log \
 	    $(KVA_OPENROAD) $(KVA_FLOW)/scripts/report_tap_skew.tcl || exit 1; \
 	done
@@ -415,16 +426,20 @@ kva-top-route-run:
 
 # kva_top final database and assembled GDS, then timing on extracted
 # parasitics
-top-final: top-route
+KVA_TOP_FINAL_DEPS ?= $(if $(KVA_TOP_DEPS),part-views)
+KVA_ORFS_TOP_FINAL = $(subst KVA_VIEWS=$(KVA_TREE_VIEWS),KVA_VIEWS=$(KVA_VIEWS),$(KVA_ORFS_TOP_BACKEND))
+
+top-final: top-route $(KVA_TOP_FINAL_DEPS)
 	$(KVA_RUN_STAGE) $(KVA_TOP_STAMPS)/final.key $(KVA_TOP_STAMPS)/route.key \
-	    $(KVA_FLOW)/scripts/top_final_prepare.tcl $(KVA_PART_RESULTS)/6_final.gds -- \
+	    $(KVA_FLOW)/scripts/top_final_prepare.tcl $(KVA_PART_RESULTS)/6_final.gds \
+	    $(KVA_VIEWS)/kva_part_slow.lib $(KVA_VIEWS)/kva_part_fast.lib -- \
 	    $(MAKE) -f $(KVA_FLOW)/flow.mk kva-top-final-run
 
 kva-top-final-run:
-	$(KVA_ORFS_TOP_BACKEND) DONT_USE_CELLS="$(KVA_DONT_USE)" \
+	$(KVA_ORFS_TOP_FINAL) DONT_USE_CELLS="$(KVA_DONT_USE)" \
 	    do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds
 	KVA_ODB=$(KVA_TOP_RESULTS)/6_final.odb KVA_PARASITICS=extraction \
-	    KVA_REPORT=$(KVA_TOP_WORK)/reports/timing_final.log $(KVA_TOP_REPORT_STAGE)
+	    KVA_REPORT=$(KVA_TOP_WORK)/reports/timing_final.log $(KVA_TOP_REPORT_FINAL)
 
 # Hand-off views for the base die, from the final databases of both levels.
 # They are written to a folder of their own and never into the flow's
