@@ -298,7 +298,7 @@ kva-part-route-run:
 .PHONY: part-eco kva-part-eco-run
 part-eco: part-route
 	$(KVA_RUN_STAGE) $(KVA_PART_STAMPS)/eco.key $(KVA_PART_STAMPS)/route.key \
-	    $(KVA_FLOW)/scripts/part_eco.tcl $(KVA_FLOW)/scripts/part_eco_extract.tcl $(KVA_FLOW)/scripts/grt_prepare.tcl \
+	    $(KVA_FLOW)/scripts/eco.tcl $(KVA_FLOW)/scripts/eco_extract.tcl $(KVA_FLOW)/scripts/grt_prepare.tcl \
 	    $(KVA_FLOW)/scripts/read_constraints_built.tcl "=iterations=$(KVA_ROUTE_ITERATIONS)" "=eco=$(KVA_PART_ECO)" \
 	    "=dont_use=$(KVA_DONT_USE)" -- \
 	    $(MAKE) -f $(KVA_FLOW)/flow.mk kva-part-eco-run
@@ -307,12 +307,17 @@ KVA_ECO_ENV = KVA_ECO_IN=$(KVA_PART_RESULTS)/5_route_drt.odb KVA_ECO_OUT=$(KVA_P
     KVA_ECO_DIR=$(KVA_PART_WORK)/reports KVA_ECO_SPEF=$(KVA_PART_WORK)/reports/eco_input.spef \
     KVA_ECO_DRC=$(KVA_PART_WORK)/reports/asap7/kva_part/base/5_route_drc.rpt \
     KVA_ROUTE_ITERATIONS=$(KVA_ROUTE_ITERATIONS) KVA_THREADS=$(KVA_THREADS) \
-    KVA_SDC=$(KVA_ROOT)/constraints/kva_part_func.sdc KVA_DONT_USE="$(KVA_DONT_USE)"
+    KVA_SDC=$(KVA_ROOT)/constraints/kva_part_func.sdc KVA_DONT_USE="$(KVA_DONT_USE)" \
+    KVA_ECO_PREPARE=$(KVA_FLOW)/scripts/grt_prepare.tcl KVA_ECO_SHIFT_MIN_PORTS="$(KVA_PART_SHIFT_MIN_PORTS)"
+
+# Inputs whose earliest arrival is 0 in mode shift and 10 ps in func; the
+# ECO repairs hold against the lower one
+KVA_PART_SHIFT_MIN_PORTS := bc_data[*] bc_addr[*] bc_valid bc_sel
 
 kva-part-eco-run:
 ifeq ($(KVA_PART_ECO),1)
-	env $(KVA_ECO_ENV) $(KVA_OPENROAD) $(KVA_FLOW)/scripts/part_eco_extract.tcl
-	env $(KVA_ECO_ENV) $(KVA_OPENROAD) $(KVA_FLOW)/scripts/part_eco.tcl
+	env $(KVA_ECO_ENV) $(KVA_OPENROAD) $(KVA_FLOW)/scripts/eco_extract.tcl
+	env $(KVA_ECO_ENV) $(KVA_OPENROAD) $(KVA_FLOW)/scripts/eco.tcl
 else
 	cp $(KVA_PART_RESULTS)/5_route_drt.odb $(KVA_PART_RESULTS)/5_route.odb
 endif
@@ -423,14 +428,49 @@ top-route: top-grt
 kva-top-route-run:
 	$(KVA_ORFS_TOP_BACKEND) DONT_USE_CELLS="$(KVA_DONT_USE)" DETAILED_ROUTE_END_ITERATION=$(KVA_TOP_ROUTE_ITERATIONS) \
 	    do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	cp $(KVA_TOP_RESULTS)/5_route.odb $(KVA_TOP_RESULTS)/5_route_drt.odb
+
+# kva_top timing ECO on the routed database, as the partition's, on the
+# routed partition's views: repair with the kit's hold cells, new cells moved
+# off the partitions before legalization, and a new route of the nets at the
+# router's markers. With KVA_TOP_ECO=0 the final stage reads the router's
+# database.
+KVA_TOP_ECO ?= 1
+KVA_TOP_ECO_DEPS ?= $(if $(KVA_TOP_DEPS),part-views)
+KVA_TOP_ECO_ENV = KVA_ECO_IN=$(KVA_TOP_RESULTS)/5_route_drt.odb KVA_ECO_OUT=$(KVA_TOP_RESULTS)/5_route.odb \
+    KVA_ECO_DIR=$(KVA_TOP_WORK)/reports KVA_ECO_SPEF=$(KVA_TOP_WORK)/reports/eco_input.spef \
+    KVA_ECO_DRC=$(KVA_TOP_WORK)/reports/asap7/kva_top/base/5_route_drc.rpt \
+    KVA_ROUTE_ITERATIONS=$(KVA_TOP_ROUTE_ITERATIONS) KVA_THREADS=$(KVA_THREADS) \
+    KVA_SDC=$(KVA_ROOT)/constraints/kva_top_func.sdc KVA_DONT_USE="$(KVA_DONT_USE)" \
+    KVA_LEVEL=kva_top KVA_VIEWS=$(KVA_VIEWS) \
+    KVA_ECO_PREPARE=$(KVA_FLOW)/scripts/top_grt_prepare.tcl KVA_ECO_SNAP=$(KVA_FLOW)/scripts/top_snap.tcl \
+    KVA_ECO_DISPLACEMENT="300 100" KVA_ECO_HOLD_CELLS="$(KVA_HOLD_CELLS)"
+KVA_HOLD_CELLS := */HB1xp67_ASAP7_75t_* */HB2xp67_ASAP7_75t_* */HB3xp67_ASAP7_75t_* */HB4xp67_ASAP7_75t_*
+
+.PHONY: top-eco kva-top-eco-run
+top-eco: top-route $(KVA_TOP_ECO_DEPS)
+	$(KVA_RUN_STAGE) $(KVA_TOP_STAMPS)/eco.key $(KVA_TOP_STAMPS)/route.key \
+	    $(KVA_FLOW)/scripts/eco.tcl $(KVA_FLOW)/scripts/eco_extract.tcl $(KVA_FLOW)/scripts/top_grt_prepare.tcl \
+	    $(KVA_FLOW)/scripts/top_snap.tcl $(KVA_FLOW)/scripts/read_constraints_built.tcl \
+	    $(KVA_VIEWS)/kva_part_slow.lib $(KVA_VIEWS)/kva_part_fast.lib \
+	    "=eco=$(KVA_TOP_ECO)" "=dont_use=$(KVA_DONT_USE)" "=hold=$(KVA_HOLD_CELLS)" -- \
+	    $(MAKE) -f $(KVA_FLOW)/flow.mk kva-top-eco-run
+
+kva-top-eco-run:
+ifeq ($(KVA_TOP_ECO),1)
+	env $(KVA_TOP_ECO_ENV) $(KVA_OPENROAD) $(KVA_FLOW)/scripts/eco_extract.tcl
+	env $(KVA_TOP_ECO_ENV) $(KVA_OPENROAD) $(KVA_FLOW)/scripts/eco.tcl
+else
+	cp $(KVA_TOP_RESULTS)/5_route_drt.odb $(KVA_TOP_RESULTS)/5_route.odb
+endif
 
 # kva_top final database and assembled GDS, then timing on extracted
 # parasitics
 KVA_TOP_FINAL_DEPS ?= $(if $(KVA_TOP_DEPS),part-views)
 KVA_ORFS_TOP_FINAL = $(subst KVA_VIEWS=$(KVA_TREE_VIEWS),KVA_VIEWS=$(KVA_VIEWS),$(KVA_ORFS_TOP_BACKEND))
 
-top-final: top-route $(KVA_TOP_FINAL_DEPS)
-	$(KVA_RUN_STAGE) $(KVA_TOP_STAMPS)/final.key $(KVA_TOP_STAMPS)/route.key \
+top-final: top-eco $(KVA_TOP_FINAL_DEPS)
+	$(KVA_RUN_STAGE) $(KVA_TOP_STAMPS)/final.key $(KVA_TOP_STAMPS)/eco.key \
 	    $(KVA_FLOW)/scripts/top_final_prepare.tcl $(KVA_PART_RESULTS)/6_final.gds \
 	    $(KVA_VIEWS)/kva_part_slow.lib $(KVA_VIEWS)/kva_part_fast.lib -- \
 	    $(MAKE) -f $(KVA_FLOW)/flow.mk kva-top-final-run

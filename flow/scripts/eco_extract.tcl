@@ -1,6 +1,6 @@
-# Parasitics of the routed partition for its ECO
+# Parasitics of a routed level for its ECO
 
-# Extraction runs in a session of its own: in the ECO's session the router
+# Extraction runs in a session of its own: in the partition ECO's session the router
 # afterwards met 632,866 markers on unchanged wires (run part-eco-1).
 source [file join [file dirname [info script]] kva_libs.tcl]
 read_db $::env(KVA_ECO_IN)

@@ -1,21 +1,30 @@
-# Timing ECO on the routed partition
+# Timing ECO on a routed level
 
+# The level's own settings come from the environment: KVA_ECO_PREPARE is its
+# global-route preparation (constraints, layer adjustments), KVA_ECO_SNAP a
+# script that moves new cells to open rows before legalization,
+# KVA_ECO_DISPLACEMENT the legalizer's limit, KVA_ECO_HOLD_CELLS the hold
+# cells that the repair may use, and KVA_ECO_SHIFT_MIN_PORTS the inputs whose
+# earliest arrival in mode shift lies below func's.
 source [file join [file dirname [info script]] kva_libs.tcl]
 read_db $::env(KVA_ECO_IN)
-source [file join [file dirname [info script]] grt_prepare.tcl]
+source $::env(KVA_ECO_PREPARE)
 source $::env(FLOW_HOME)/platforms/asap7/setRC.tcl
 set_wire_rc -clock -layer M5
 set_dont_use $::env(KVA_DONT_USE)
+if {[info exists ::env(KVA_ECO_HOLD_CELLS)] && $::env(KVA_ECO_HOLD_CELLS) ne ""} {
+    unset_dont_use [get_lib_cells $::env(KVA_ECO_HOLD_CELLS)]
+}
 set_thread_count $::env(KVA_THREADS)
 set block [ord::get_db_block]
 
-# time the routed block on its extracted parasitics
+# time the routed level on its extracted parasitics
 foreach corner {slow fast} {
     read_spef -corner $corner $::env(KVA_ECO_SPEF)
 }
 foreach corner {slow fast} {
     foreach side {max min} {
-        puts [format "part_eco: %s %s worst slack %.1f ps before" $corner $side [worst_slack -$side -corner $corner]]
+        puts [format "eco: %s %s worst slack %.1f ps before" $corner $side [worst_slack -$side -corner $corner]]
     }
 }
 report_check_types -max_slew -max_capacitance -violators
@@ -32,6 +41,24 @@ remove_fillers
 global_route -start_incremental -allow_congestion
 repair_design -slew_margin 10
 repair_timing -setup -setup_margin 5 -skip_pin_swap
+
+# Hold does not depend on the period, so it is repaired against the earlier
+# of the two modes' earliest arrivals: on the partition's broadcast inputs
+# that is mode shift's 0 ps, 10 ps below func's, and the repair that met func
+# alone left -7.5 ps at FF in shift (run part-eco-6). This is a flow setting;
+# the SDC of each mode stays as it is. The budget keeps the SDC's reference
+# register, since the sign-off SDC helper refuses a second reference on a
+# port.
+if {[info exists ::env(KVA_ECO_SHIFT_MIN_PORTS)] && $::env(KVA_ECO_SHIFT_MIN_PORTS) ne ""} {
+    set ports [get_ports $::env(KVA_ECO_SHIFT_MIN_PORTS)]
+    set references [array names ::clock_arrival::chosen clk,*]
+    if {[llength $references] != 1} {
+        error "eco: expected one reference register for the port budgets, found [llength $references]"
+    }
+    set reference [sta::get_full_name $::clock_arrival::chosen([lindex $references 0])]
+    puts "eco: earliest arrival 0 ps from $reference on [llength $ports] inputs"
+    set_input_delay -clock clk -reference_pin [get_pins $reference] -min 0 $ports
+}
 # Hold repair may not cost setup. Allowed to, it put a hold buffer on a
 # broadcast input that met hold by 0.2 ps and took setup from +1.2 ps to
 # -2.7 ps at SS (run part-eco-5).
@@ -49,7 +76,14 @@ foreach inst [$block getInsts] {
         lappend locked $inst
     }
 }
-detailed_placement
+if {[info exists ::env(KVA_ECO_SNAP)] && $::env(KVA_ECO_SNAP) ne ""} {
+    source $::env(KVA_ECO_SNAP)
+}
+if {[info exists ::env(KVA_ECO_DISPLACEMENT)] && $::env(KVA_ECO_DISPLACEMENT) ne ""} {
+    detailed_placement -max_displacement $::env(KVA_ECO_DISPLACEMENT)
+} else {
+    detailed_placement
+}
 foreach inst $locked {
     $inst setPlacementStatus PLACED
 }
@@ -90,7 +124,7 @@ foreach line [split [read $report] "\n"] {
     }
 }
 close $report
-puts "part_eco: $repaired nets at repaired cells, [expr {[dict size $touched] - $repaired}] more at router markers"
+puts "eco: $repaired nets at repaired cells, [expr {[dict size $touched] - $repaired}] more at router markers"
 
 # take their wires off and route them again
 foreach name [dict keys $touched] {
@@ -121,14 +155,14 @@ while 1 {
     set pins [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} [read $channel]]
     close $channel
     if {$attempt >= 4 || [llength $pins] == 0} {
-        error "part_eco: detailed route failed ($message)"
+        error "eco: detailed route failed ($message)"
     }
     foreach {match pin} $pins {
         set pin [string map {\\ ""} $pin]
         set slash [string last / $pin]
         set inst [$block findInst [string range $pin 0 [expr {$slash - 1}]]]
         set net [[$inst findITerm [string range $pin [expr {$slash + 1}] end]] getNet]
-        puts "part_eco: no access point at $pin, routing [$net getName] again"
+        puts "eco: no access point at $pin, routing [$net getName] again"
         set wire [$net getWire]
         if {$wire ne "NULL"} {
             odb::dbWire_destroy $wire
@@ -157,7 +191,7 @@ foreach corner {slow fast} {
 }
 foreach corner {slow fast} {
     foreach side {max min} {
-        puts [format "part_eco: %s %s worst slack %.1f ps after" $corner $side [worst_slack -$side -corner $corner]]
+        puts [format "eco: %s %s worst slack %.1f ps after" $corner $side [worst_slack -$side -corner $corner]]
     }
 }
 report_check_types -max_slew -max_capacitance -violators
