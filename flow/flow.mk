@@ -299,6 +299,7 @@ kva-part-route-run:
 part-eco: part-route
 	$(KVA_RUN_STAGE) $(KVA_PART_STAMPS)/eco.key $(KVA_PART_STAMPS)/route.key \
 	    $(KVA_FLOW)/scripts/eco.tcl $(KVA_FLOW)/scripts/eco_extract.tcl $(KVA_FLOW)/scripts/grt_prepare.tcl \
+	    $(KVA_FLOW)/scripts/hold_window.tcl "=shift_min=$(KVA_PART_SHIFT_MIN_PORTS)" \
 	    $(KVA_FLOW)/scripts/read_constraints_built.tcl "=iterations=$(KVA_ROUTE_ITERATIONS)" "=eco=$(KVA_PART_ECO)" \
 	    "=dont_use=$(KVA_DONT_USE)" -- \
 	    $(MAKE) -f $(KVA_FLOW)/flow.mk kva-part-eco-run

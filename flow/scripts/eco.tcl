@@ -50,19 +50,22 @@ repair_timing -setup -setup_margin 5 -skip_pin_swap
 # register, since the sign-off SDC helper refuses a second reference on a
 # port.
 if {[info exists ::env(KVA_ECO_SHIFT_MIN_PORTS)] && $::env(KVA_ECO_SHIFT_MIN_PORTS) ne ""} {
-    set ports [get_ports $::env(KVA_ECO_SHIFT_MIN_PORTS)]
+    set shift_min_ports [get_ports $::env(KVA_ECO_SHIFT_MIN_PORTS)]
     set references [array names ::clock_arrival::chosen clk,*]
     if {[llength $references] != 1} {
         error "eco: expected one reference register for the port budgets, found [llength $references]"
     }
     set reference [sta::get_full_name $::clock_arrival::chosen([lindex $references 0])]
-    puts "eco: earliest arrival 0 ps from $reference on [llength $ports] inputs"
-    set_input_delay -clock clk -reference_pin [get_pins $reference] -min 0 $ports
+    puts "eco: earliest arrival 0 ps from $reference on [llength $shift_min_ports] inputs"
+    set_input_delay -clock clk -reference_pin [get_pins $reference] -min 0 $shift_min_ports
 }
 # Hold repair may not cost setup. Allowed to, it put a hold buffer on a
 # broadcast input that met hold by 0.2 ps and took setup from +1.2 ps to
 # -2.7 ps at SS (run part-eco-5).
 repair_timing -hold -hold_margin 5
+if {[info exists shift_min_ports]} {
+    source [file join [file dirname [info script]] hold_window.tcl]
+}
 
 # Legalize the new and resized cells only. A full route after a repair
 # crashed the router on broken connections around moved cells (run
@@ -113,9 +116,11 @@ foreach line [split [read $report] "\n"] {
     if {![regexp {^\s*srcs:} $line]} {
         continue
     }
-    foreach source [lrange $line 1 end] {
+    # The report writes names as the database keeps them, with escaped
+    # brackets, so the line is split on blanks and not read as a Tcl list.
+    foreach source [lrange [regexp -all -inline {\S+} $line] 1 end] {
         if {[string match net:* $source]} {
-            set name [string map {\\ ""} [string range $source 4 end]]
+            set name [string range $source 4 end]
             set net [$block findNet $name]
             if {$net ne "NULL" && ![$net isSpecial]} {
                 dict set touched $name 1
@@ -158,7 +163,6 @@ while 1 {
         error "eco: detailed route failed ($message)"
     }
     foreach {match pin} $pins {
-        set pin [string map {\\ ""} $pin]
         set slash [string last / $pin]
         set inst [$block findInst [string range $pin 0 [expr {$slash - 1}]]]
         set net [[$inst findITerm [string range $pin [expr {$slash + 1}] end]] getNet]
