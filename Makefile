@@ -55,18 +55,29 @@ top-early: top-synth
 	    --out build/signoff/kva_top.early
 
 # Sign-off: both levels built to GDS with their hand-off views, the sign-off
-# command at each level, then the checks that it does not make. Every step
-# runs, and the target fails if any of them failed.
+# command at each level, then the checks that it does not make. The levels
+# build side by side, the partition on 7 cores and the top on the other 8:
+# the top's tree and routes read the partition's tree-stage views, and the
+# partition's sign-off runs while the top routes. Every step runs, and the
+# target fails if any of them failed.
 KVA_OWN_OPENROAD := $(KVA_PIN) openroad -no_init -no_splash -exit
 KVA_OWN_STA := $(KVA_PIN) sta -no_init -no_splash -exit
+KVA_SIGNOFF_LEVELS ?= KVA_PART_CPUS=8-14 KVA_PART_THREADS=7 KVA_TOP_CPUS=0-7 KVA_TOP_THREADS=8
 
-.PHONY: signoff signoff-runs own-checks
-signoff: part-views top-final handoff
-	$(MAKE) -k signoff-runs own-checks
+.PHONY: signoff signoff-levels signoff-part signoff-top own-checks
+signoff:
+	failed=0; \
+	$(MAKE) -j2 -k signoff-levels $(KVA_SIGNOFF_LEVELS) || failed=1; \
+	$(MAKE) -k own-checks || failed=1; \
+	exit $$failed
 
-signoff-runs:
-	$(SIGNOFF) run signoff/kva_part.toml
-	$(SIGNOFF) run signoff/kva_top.toml
+signoff-levels: signoff-part signoff-top handoff
+
+signoff-part: part-views
+	taskset -c $(KVA_PART_CPUS) $(SIGNOFF) run signoff/kva_part.toml
+
+signoff-top: top-final
+	taskset -c $(KVA_TOP_CPUS) $(SIGNOFF) run signoff/kva_top.toml
 
 own-checks:
 	$(KVA_OWN_OPENROAD) scripts/check_utilization.tcl

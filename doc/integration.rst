@@ -252,7 +252,7 @@ partition's hand-off Liberty. To take the views of a build that must not be writ
 ``KVA_BUILD`` at it (or ``KVA_PART_RESULTS`` and ``KVA_TOP_RESULTS`` at the result folders) and
 leave out the flow's stages::
 
-    make handoff KVA_BUILD=/path/to/build/flow KVA_HANDOFF_DEPS=
+    make handoff KVA_BUILD=/path/to/build/flow KVA_HANDOFF_PART_DEPS= KVA_HANDOFF_TOP_DEPS=
 
 On the final databases of runs *part-eco-2* and *top-route-3*, on one thread, the partition's
 stage took 293 s and the top's 379 s, and the hand-off came to 890 MB. There is no LEF abstract

@@ -81,21 +81,31 @@ export KVA_PART_DIE KVA_PART_CORE KVA_TOP_DIE KVA_TOP_CORE KVA_TOP_SPREAD_DENSIT
 KVA_RUN_STAGE := $(KVA_FLOW)/stage.sh
 KVA_PIN := taskset -c $(KVA_CPUS)
 
+# Each level's stages take their own cores and threads, so that the levels
+# can run side by side (make -j2); both default to KVA_CPUS and KVA_THREADS.
+KVA_PART_CPUS ?= $(KVA_CPUS)
+KVA_PART_THREADS ?= $(KVA_THREADS)
+KVA_TOP_CPUS ?= $(KVA_CPUS)
+KVA_TOP_THREADS ?= $(KVA_THREADS)
+export KVA_PART_CPUS KVA_PART_THREADS KVA_TOP_CPUS KVA_TOP_THREADS
+
 # Each ORFS call starts from a clean make environment, so that no variable of
 # the including Makefile leaks into the flow.
-KVA_ORFS_PART = env MAKEFLAGS= MAKELEVEL= $(KVA_PIN) $(MAKE) --no-print-directory \
+KVA_ORFS_PART = env MAKEFLAGS= MAKELEVEL= taskset -c $(KVA_PART_CPUS) $(MAKE) --no-print-directory \
     -C $(FLOW_HOME) -f $(FLOW_HOME)/Makefile \
     DESIGN_CONFIG=$(KVA_FLOW)/kva_part/config.mk WORK_HOME=$(KVA_PART_WORK) \
-    NUM_CORES=$(KVA_THREADS) KVA_ROOT=$(KVA_ROOT) \
+    NUM_CORES=$(KVA_PART_THREADS) KVA_ROOT=$(KVA_ROOT) \
     KVA_PART_RTL="$(KVA_PART_RTL)" KVA_PART_DIE="$(KVA_PART_DIE)" KVA_PART_CORE="$(KVA_PART_CORE)"
 
-KVA_ORFS_TOP = env MAKEFLAGS= MAKELEVEL= $(KVA_PIN) $(MAKE) --no-print-directory \
+KVA_ORFS_TOP = env MAKEFLAGS= MAKELEVEL= taskset -c $(KVA_TOP_CPUS) $(MAKE) --no-print-directory \
     -C $(FLOW_HOME) -f $(FLOW_HOME)/Makefile \
     DESIGN_CONFIG=$(KVA_FLOW)/kva_top/config.mk WORK_HOME=$(KVA_TOP_WORK) \
-    NUM_CORES=$(KVA_THREADS) KVA_ROOT=$(KVA_ROOT) KVA_VIEWS=$(KVA_PLACE_VIEWS) \
+    NUM_CORES=$(KVA_TOP_THREADS) KVA_ROOT=$(KVA_ROOT) KVA_VIEWS=$(KVA_PLACE_VIEWS) \
     KVA_TOP_RTL="$(KVA_TOP_RTL)" KVA_TOP_DIE="$(KVA_TOP_DIE)" KVA_TOP_CORE="$(KVA_TOP_CORE)"
 
 KVA_OPENROAD = $(KVA_PIN) openroad -no_init -no_splash -threads $(KVA_THREADS) -exit
+KVA_OPENROAD_PART = taskset -c $(KVA_PART_CPUS) openroad -no_init -no_splash -threads $(KVA_PART_THREADS) -exit
+KVA_OPENROAD_TOP = taskset -c $(KVA_TOP_CPUS) openroad -no_init -no_splash -threads $(KVA_TOP_THREADS) -exit
 
 .PHONY: part-synth part-floorplan part-gpl part-place part-views-placed top-synth top-floorplan top-gpl
 
@@ -131,10 +141,10 @@ kva-part-gpl-run:
 	    do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
 	KVA_ODB=$(KVA_PART_RESULTS)/3_3_place_gp.odb KVA_SDC=$(KVA_ROOT)/constraints/kva_part_func.sdc \
 	    KVA_LEVEL=kva_part KVA_STAGE=gpl KVA_REPORT=$(KVA_PART_WORK)/reports/ci_gpl.log \
-	    $(KVA_OPENROAD) $(KVA_FLOW)/scripts/ci_checks.tcl
+	    $(KVA_OPENROAD_PART) $(KVA_FLOW)/scripts/ci_checks.tcl
 	KVA_ODB=$(KVA_PART_RESULTS)/3_3_place_gp.odb KVA_CONFIG="$(wildcard $(KVA_FLOW)/kva_part/*.mk)" \
 	    KVA_LEVEL=kva_part KVA_STAGE=gpl \
-	    $(KVA_OPENROAD) $(KVA_ROOT)/scripts/check_floorplan.tcl
+	    $(KVA_OPENROAD_PART) $(KVA_ROOT)/scripts/check_floorplan.tcl
 
 # kva_part repair and detailed placement, then timing at both corners
 part-place: part-gpl
@@ -148,13 +158,13 @@ kva-part-place-run:
 	    do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
 	KVA_ODB=$(KVA_PART_RESULTS)/3_place.odb KVA_SDC=$(KVA_ROOT)/constraints/kva_part_func.sdc \
 	    KVA_LEVEL=kva_part KVA_STAGE=place KVA_REPORT=$(KVA_PART_WORK)/reports/ci_place.log \
-	    $(KVA_OPENROAD) $(KVA_FLOW)/scripts/ci_checks.tcl
+	    $(KVA_OPENROAD_PART) $(KVA_FLOW)/scripts/ci_checks.tcl
 	KVA_ODB=$(KVA_PART_RESULTS)/3_place.odb KVA_CONFIG="$(wildcard $(KVA_FLOW)/kva_part/*.mk)" \
 	    KVA_LEVEL=kva_part KVA_STAGE=place \
-	    $(KVA_OPENROAD) $(KVA_ROOT)/scripts/check_floorplan.tcl
+	    $(KVA_OPENROAD_PART) $(KVA_ROOT)/scripts/check_floorplan.tcl
 	KVA_ODB=$(KVA_PART_RESULTS)/3_place.odb KVA_SDC=$(KVA_ROOT)/constraints/kva_part_func.sdc \
 	    KVA_REPORT=$(KVA_PART_WORK)/reports/timing_place.log \
-	    $(KVA_OPENROAD) $(KVA_FLOW)/scripts/report_timing.tcl
+	    $(KVA_OPENROAD_PART) $(KVA_FLOW)/scripts/report_timing.tcl
 
 # kva_part setup and hold repair on the placed database, then timing again
 .PHONY: part-repair
@@ -168,7 +178,7 @@ kva-part-repair-run:
 	$(KVA_ORFS_PART) DONT_USE_CELLS="$(KVA_DONT_USE)" do-3_6_place_repair_timing
 	KVA_ODB=$(KVA_PART_RESULTS)/3_6_place_repair_timing.odb KVA_SDC=$(KVA_ROOT)/constraints/kva_part_func.sdc \
 	    KVA_REPORT=$(KVA_PART_WORK)/reports/timing_repair.log \
-	    $(KVA_OPENROAD) $(KVA_FLOW)/scripts/report_timing.tcl
+	    $(KVA_OPENROAD_PART) $(KVA_FLOW)/scripts/report_timing.tcl
 
 # kva_part abstract of the placed partition: LEF once, Liberty in one
 # session a corner, on estimated parasitics
@@ -186,7 +196,7 @@ kva-part-views-run:
 	for corner in $(KVA_VIEW_CORNERS); do \
 	    KVA_ODB=$(KVA_VIEW_ODB) KVA_SPEF=$(KVA_VIEW_SPEF) KVA_SDC=$(KVA_ROOT)/constraints/kva_part_func.sdc \
 	    KVA_CORNER=$$corner KVA_VIEWS=$(KVA_VIEW_DIR) \
-	    $(KVA_OPENROAD) $(KVA_FLOW)/scripts/write_views.tcl || exit 1; \
+	    $(KVA_OPENROAD_PART) $(KVA_FLOW)/scripts/write_views.tcl || exit 1; \
 	done
 
 # kva_top synthesis, with the partition as a block
@@ -222,21 +232,21 @@ kva-top-gpl-run:
 	$(KVA_ORFS_TOP) DONT_USE_CELLS="$(KVA_DONT_USE)" \
 	    do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
 	KVA_ODB=$(KVA_TOP_RESULTS)/3_3_place_gp.odb KVA_SPREAD_DENSITY=$(KVA_TOP_SPREAD_DENSITY) \
-	    $(KVA_OPENROAD) $(KVA_FLOW)/scripts/top_spread.tcl
+	    $(KVA_OPENROAD_TOP) $(KVA_FLOW)/scripts/top_spread.tcl
 	KVA_ODB=$(KVA_TOP_RESULTS)/3_3_place_gp.odb KVA_SDC=$(KVA_ROOT)/constraints/kva_top_func.sdc \
 	    KVA_LEVEL=kva_top KVA_STAGE=gpl KVA_VIEWS=$(KVA_PLACE_VIEWS) KVA_REPORT=$(KVA_TOP_WORK)/reports/ci_gpl.log \
-	    $(KVA_OPENROAD) $(KVA_FLOW)/scripts/ci_checks.tcl
+	    $(KVA_OPENROAD_TOP) $(KVA_FLOW)/scripts/ci_checks.tcl
 	KVA_ODB=$(KVA_TOP_RESULTS)/3_3_place_gp.odb KVA_CONFIG="$(wildcard $(KVA_FLOW)/kva_top/*.mk)" \
 	    KVA_LEVEL=kva_top KVA_STAGE=gpl \
-	    $(KVA_OPENROAD) $(KVA_ROOT)/scripts/check_floorplan.tcl
+	    $(KVA_OPENROAD_TOP) $(KVA_ROOT)/scripts/check_floorplan.tcl
 	KVA_ODB=$(KVA_TOP_RESULTS)/3_3_place_gp.odb KVA_SDC=$(KVA_ROOT)/constraints/kva_top_func.sdc \
 	    KVA_LEVEL=kva_top KVA_VIEWS=$(KVA_PLACE_VIEWS) KVA_REPORT=$(KVA_TOP_WORK)/reports/timing_gpl.log \
-	    $(KVA_OPENROAD) $(KVA_FLOW)/scripts/report_timing.tcl
+	    $(KVA_OPENROAD_TOP) $(KVA_FLOW)/scripts/report_timing.tcl
 
 # kva_part stages from the clock tree on read the backend configuration, which
 # adds the tree and routing settings to the partition's own.
 KVA_ORFS_PART_BACKEND = $(subst kva_part/config.mk,kva_part/backend.mk,$(KVA_ORFS_PART))
-KVA_PART_REPORT_STAGE = KVA_SDC=$(KVA_ROOT)/constraints/kva_part_func.sdc $(KVA_OPENROAD) $(KVA_FLOW)/scripts/report_stage.tcl
+KVA_PART_REPORT_STAGE = KVA_SDC=$(KVA_ROOT)/constraints/kva_part_func.sdc $(KVA_OPENROAD_PART) $(KVA_FLOW)/scripts/report_stage.tcl
 
 .PHONY: part-cts part-grt part-route part-eco part-final
 
@@ -307,7 +317,7 @@ part-eco: part-route
 KVA_ECO_ENV = KVA_ECO_IN=$(KVA_PART_RESULTS)/5_route_drt.odb KVA_ECO_OUT=$(KVA_PART_RESULTS)/5_route.odb \
     KVA_ECO_DIR=$(KVA_PART_WORK)/reports KVA_ECO_SPEF=$(KVA_PART_WORK)/reports/eco_input.spef \
     KVA_ECO_DRC=$(KVA_PART_WORK)/reports/asap7/kva_part/base/5_route_drc.rpt \
-    KVA_ROUTE_ITERATIONS=$(KVA_ROUTE_ITERATIONS) KVA_THREADS=$(KVA_THREADS) \
+    KVA_ROUTE_ITERATIONS=$(KVA_ROUTE_ITERATIONS) KVA_THREADS=$(KVA_PART_THREADS) \
     KVA_SDC=$(KVA_ROOT)/constraints/kva_part_func.sdc KVA_DONT_USE="$(KVA_DONT_USE)" \
     KVA_ECO_PREPARE=$(KVA_FLOW)/scripts/grt_prepare.tcl KVA_ECO_SHIFT_MIN_PORTS="$(KVA_PART_SHIFT_MIN_PORTS)"
 
@@ -317,8 +327,8 @@ KVA_PART_SHIFT_MIN_PORTS := bc_data[*] bc_addr[*] bc_valid bc_sel
 
 kva-part-eco-run:
 ifeq ($(KVA_PART_ECO),1)
-	env $(KVA_ECO_ENV) $(KVA_OPENROAD) $(KVA_FLOW)/scripts/eco_extract.tcl
-	env $(KVA_ECO_ENV) $(KVA_OPENROAD) $(KVA_FLOW)/scripts/eco.tcl
+	env $(KVA_ECO_ENV) $(KVA_OPENROAD_PART) $(KVA_FLOW)/scripts/eco_extract.tcl
+	env $(KVA_ECO_ENV) $(KVA_OPENROAD_PART) $(KVA_FLOW)/scripts/eco.tcl
 else
 	cp $(KVA_PART_RESULTS)/5_route_drt.odb $(KVA_PART_RESULTS)/5_route.odb
 endif
@@ -358,20 +368,20 @@ kva-top-place-run:
 	    do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
 	KVA_ODB=$(KVA_TOP_RESULTS)/3_place.odb KVA_SDC=$(KVA_ROOT)/constraints/kva_top_func.sdc \
 	    KVA_LEVEL=kva_top KVA_STAGE=place KVA_VIEWS=$(KVA_PLACE_VIEWS) KVA_REPORT=$(KVA_TOP_WORK)/reports/ci_place.log \
-	    $(KVA_OPENROAD) $(KVA_FLOW)/scripts/ci_checks.tcl
+	    $(KVA_OPENROAD_TOP) $(KVA_FLOW)/scripts/ci_checks.tcl
 	KVA_ODB=$(KVA_TOP_RESULTS)/3_place.odb KVA_CONFIG="$(wildcard $(KVA_FLOW)/kva_top/*.mk)" \
 	    KVA_LEVEL=kva_top KVA_STAGE=place \
-	    $(KVA_OPENROAD) $(KVA_ROOT)/scripts/check_floorplan.tcl
+	    $(KVA_OPENROAD_TOP) $(KVA_ROOT)/scripts/check_floorplan.tcl
 	KVA_ODB=$(KVA_TOP_RESULTS)/3_place.odb KVA_SDC=$(KVA_ROOT)/constraints/kva_top_func.sdc \
 	    KVA_LEVEL=kva_top KVA_VIEWS=$(KVA_PLACE_VIEWS) KVA_REPORT=$(KVA_TOP_WORK)/reports/timing_place.log \
-	    $(KVA_OPENROAD) $(KVA_FLOW)/scripts/report_timing.tcl
+	    $(KVA_OPENROAD_TOP) $(KVA_FLOW)/scripts/report_timing.tcl
 
 # kva_top stages from the clock tree on read the tree's configuration; the
 # tree and both routes read the partition's views after its tree, the final
 # stage those of the routed partition.
 KVA_ORFS_TOP_CTS = $(subst kva_top/config.mk,kva_top/cts.mk,$(subst KVA_VIEWS=$(KVA_PLACE_VIEWS),KVA_VIEWS=$(KVA_TREE_VIEWS),$(KVA_ORFS_TOP)))
 KVA_TOP_REPORT_STAGE = KVA_SDC=$(KVA_ROOT)/constraints/kva_top_func.sdc KVA_LEVEL=kva_top KVA_VIEWS=$(KVA_TREE_VIEWS) \
-    $(KVA_OPENROAD) $(KVA_FLOW)/scripts/report_stage.tcl
+    $(KVA_OPENROAD_TOP) $(KVA_FLOW)/scripts/report_stage.tcl
 KVA_TOP_REPORT_FINAL = $(subst KVA_VIEWS=$(KVA_TREE_VIEWS),KVA_VIEWS=$(KVA_VIEWS),$(KVA_TOP_REPORT_STAGE))
 
 # kva_top H-tree to the partition taps, leaf trees balanced to the
@@ -396,7 +406,7 @@ kva-top-cts-run:
 	    KVA_ODB=$(KVA_TOP_RESULTS)/4_cts.odb KVA_SDC=$(KVA_ROOT)/constraints/kva_top_func.sdc \
 	    KVA_LEVEL=kva_top KVA_VIEWS=$(KVA_TREE_VIEWS) KVA_CORNER=$$corner \
 	    KVA_REPORT=$(KVA_TOP_WORK)/reports/tap_skew_$$corner.log \
-	    $(KVA_OPENROAD) $(KVA_FLOW)/scripts/report_tap_skew.tcl || exit 1; \
+	    $(KVA_OPENROAD_TOP) $(KVA_FLOW)/scripts/report_tap_skew.tcl || exit 1; \
 	done
 	KVA_ODB=$(KVA_TOP_RESULTS)/4_cts.odb KVA_PARASITICS=placement \
 	    KVA_REPORT=$(KVA_TOP_WORK)/reports/timing_cts.log $(KVA_TOP_REPORT_STAGE)
@@ -441,7 +451,7 @@ KVA_TOP_ECO_DEPS ?= $(if $(KVA_TOP_DEPS),part-views)
 KVA_TOP_ECO_ENV = KVA_ECO_IN=$(KVA_TOP_RESULTS)/5_route_drt.odb KVA_ECO_OUT=$(KVA_TOP_RESULTS)/5_route.odb \
     KVA_ECO_DIR=$(KVA_TOP_WORK)/reports KVA_ECO_SPEF=$(KVA_TOP_WORK)/reports/eco_input.spef \
     KVA_ECO_DRC=$(KVA_TOP_WORK)/reports/asap7/kva_top/base/5_route_drc.rpt \
-    KVA_ROUTE_ITERATIONS=$(KVA_TOP_ROUTE_ITERATIONS) KVA_THREADS=$(KVA_THREADS) \
+    KVA_ROUTE_ITERATIONS=$(KVA_TOP_ROUTE_ITERATIONS) KVA_THREADS=$(KVA_TOP_THREADS) \
     KVA_SDC=$(KVA_ROOT)/constraints/kva_top_func.sdc KVA_DONT_USE="$(KVA_DONT_USE)" \
     KVA_LEVEL=kva_top KVA_VIEWS=$(KVA_VIEWS) \
     KVA_ECO_PREPARE=$(KVA_FLOW)/scripts/top_grt_prepare.tcl KVA_ECO_SNAP=$(KVA_FLOW)/scripts/top_snap.tcl \
@@ -459,8 +469,8 @@ top-eco: top-route $(KVA_TOP_ECO_DEPS)
 
 kva-top-eco-run:
 ifeq ($(KVA_TOP_ECO),1)
-	env $(KVA_TOP_ECO_ENV) $(KVA_OPENROAD) $(KVA_FLOW)/scripts/eco_extract.tcl
-	env $(KVA_TOP_ECO_ENV) $(KVA_OPENROAD) $(KVA_FLOW)/scripts/eco.tcl
+	env $(KVA_TOP_ECO_ENV) $(KVA_OPENROAD_TOP) $(KVA_FLOW)/scripts/eco_extract.tcl
+	env $(KVA_TOP_ECO_ENV) $(KVA_OPENROAD_TOP) $(KVA_FLOW)/scripts/eco.tcl
 else
 	cp $(KVA_TOP_RESULTS)/5_route_drt.odb $(KVA_TOP_RESULTS)/5_route.odb
 endif
@@ -486,7 +496,8 @@ kva-top-final-run:
 # They are written to a folder of their own and never into the flow's
 # results, so that KVA_BUILD can point at a build that is only read.
 KVA_HANDOFF ?= $(KVA_ROOT)/build/handoff
-KVA_HANDOFF_DEPS ?= part-views top-final
+KVA_HANDOFF_PART_DEPS ?= part-views
+KVA_HANDOFF_TOP_DEPS ?= top-final
 KVA_HANDOFF_CORNERS := slow typical fast
 KVA_HANDOFF_PART := $(KVA_HANDOFF)/kva_part
 KVA_HANDOFF_TOP := $(KVA_HANDOFF)/kva_top
@@ -497,7 +508,7 @@ handoff: handoff-part handoff-top
 
 # kva_part: layout, abstract, Liberty and parasitics at each corner, netlist
 # and the SDC of each mode
-handoff-part: $(KVA_HANDOFF_DEPS)
+handoff-part: $(KVA_HANDOFF_PART_DEPS)
 	$(KVA_RUN_STAGE) $(KVA_HANDOFF_WORK)/stamps/part.key \
 	    $(KVA_PART_RESULTS)/6_final.odb $(KVA_PART_RESULTS)/6_final.gds $(KVA_PART_RESULTS)/6_final.v \
 	    $(KVA_ROOT)/constraints/kva_part_func.sdc $(KVA_ROOT)/constraints/kva_part_shift.sdc \
@@ -514,13 +525,13 @@ kva-handoff-part-run:
 	for corner in $(KVA_HANDOFF_CORNERS); do \
 	    KVA_ODB=$(KVA_PART_RESULTS)/6_final.odb KVA_CORNER=$$corner \
 	    KVA_SPEF=$(KVA_HANDOFF_PART)/kva_part_$$corner.spef \
-	    $(KVA_OPENROAD) $(KVA_FLOW)/scripts/write_spef.tcl || exit 1; \
+	    $(KVA_OPENROAD_PART) $(KVA_FLOW)/scripts/write_spef.tcl || exit 1; \
 	done
 	for corner in $(KVA_HANDOFF_CORNERS); do \
 	    KVA_ODB=$(KVA_PART_RESULTS)/6_final.odb KVA_SPEF=$(KVA_HANDOFF_PART)/kva_part_$$corner.spef \
 	    KVA_SDC=$(KVA_ROOT)/constraints/kva_part_func.sdc KVA_CORNER=$$corner \
 	    KVA_VIEWS=$(KVA_HANDOFF_WORK)/kva_part \
-	    $(KVA_OPENROAD) $(KVA_FLOW)/scripts/write_views.tcl || exit 1; \
+	    $(KVA_OPENROAD_PART) $(KVA_FLOW)/scripts/write_views.tcl || exit 1; \
 	    cp $(KVA_HANDOFF_WORK)/kva_part/kva_part_$$corner.lib $(KVA_HANDOFF_PART); \
 	done
 	cp $(KVA_HANDOFF_WORK)/kva_part/kva_part.lef $(KVA_HANDOFF_PART)
@@ -528,7 +539,7 @@ kva-handoff-part-run:
 # kva_top: assembled layout with the eight partitions, netlist, parasitics
 # at each corner, the SDC of each mode and the H-tree's tap skew at SS and
 # FF, timed with the partition's hand-off Liberty
-handoff-top: handoff-part $(KVA_HANDOFF_DEPS)
+handoff-top: handoff-part $(KVA_HANDOFF_TOP_DEPS)
 	$(KVA_RUN_STAGE) $(KVA_HANDOFF_WORK)/stamps/top.key \
 	    $(KVA_TOP_RESULTS)/6_final.odb $(KVA_TOP_RESULTS)/6_final.gds $(KVA_TOP_RESULTS)/6_final.v \
 	    $(KVA_ROOT)/constraints/kva_top_func.sdc $(KVA_ROOT)/constraints/kva_top_shift.sdc \
@@ -546,11 +557,11 @@ kva-handoff-top-run:
 	for corner in $(KVA_HANDOFF_CORNERS); do \
 	    KVA_ODB=$(KVA_TOP_RESULTS)/6_final.odb KVA_CORNER=$$corner KVA_LEVEL=kva_top KVA_VIEWS=$(KVA_HANDOFF_PART) \
 	    KVA_SPEF=$(KVA_HANDOFF_TOP)/kva_top_$$corner.spef \
-	    $(KVA_OPENROAD) $(KVA_FLOW)/scripts/write_spef.tcl || exit 1; \
+	    $(KVA_OPENROAD_TOP) $(KVA_FLOW)/scripts/write_spef.tcl || exit 1; \
 	done
 	for corner in slow fast; do \
 	    KVA_ODB=$(KVA_TOP_RESULTS)/6_final.odb KVA_SDC=$(KVA_ROOT)/constraints/kva_top_func.sdc \
 	    KVA_LEVEL=kva_top KVA_VIEWS=$(KVA_HANDOFF_PART) KVA_CORNER=$$corner \
 	    KVA_REPORT=$(KVA_HANDOFF_TOP)/tap_skew_$$corner.log \
-	    $(KVA_OPENROAD) $(KVA_FLOW)/scripts/report_tap_skew.tcl || exit 1; \
+	    $(KVA_OPENROAD_TOP) $(KVA_FLOW)/scripts/report_tap_skew.tcl || exit 1; \
 	done

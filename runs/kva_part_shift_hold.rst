@@ -1,0 +1,52 @@
+kva_part hold in shift on the broadcast inputs
+==============================================
+
+Run *part-eco-6* missed hold in mode shift on the broadcast inputs: -7.5 ps at FF and -4.8 ps at
+TT, 18 endpoints, all ``bc_data`` to ``u_bc_rx/config_data`` (sign-off ``slack``). The SDC gives
+these inputs an earliest arrival of 10 ps in func and 0 ps in shift, and the flow's repairs read
+func only.
+
+The window
+----------
+
+The worst paths of that sign-off run, read from its timing reports (``bc_data[32]`` at FF in
+shift, ``bc_data[61]`` at SS in func)::
+
+    hold, FF, shift: the reference register's clock (early)   140.4 ps
+                     port to pin, hold10338 and input40         26.2 ps  (2 x BUFx2)
+                     config_data[32] clock (late) + 10 + 3.4   174.2 ps
+                     slack                                      -7.5 ps
+    setup, SS, func: reference (late) + 800 ps                1077.7 ps
+                     port to pin, three BUFx2                   82.9 ps
+                     config_data[61] clock (early) - 30 - 36  1166.1 ps
+                     slack                                      +5.4 ps
+
+So a path from a broadcast input must take at least 32.8 ps at FF and at most 86.4 ps at SS. One
+``BUFx2`` takes about 12.5 ps at FF and 26 ps at SS, so three of them (about 37 ps and 81 ps) fit,
+and two (about 25 ps at FF) do not. Hold does not depend on the period, so the fix is on the
+flow's side: the repair must see shift's 0 ps.
+
+Run *part-eco-7* (stopped during its route)
+-------------------------------------------
+
+The ECO set the broadcast inputs' earliest arrival to 0 ps (keeping the SDC's reference register)
+before its hold repair. The resizer then found 73 endpoints under the 5 ps margin, worst -9.8 ps
+on estimated wires, and inserted no buffer (RSZ-0064), since its one step, a buffer, would cost
+more setup than any of these paths had. With the setup margin at -20 ps in a probe on the same
+database, it inserted 39 buffers and left setup at -15.9 ps and hold at -2.2 ps.
+
+Hold window repair
+------------------
+
+``flow/scripts/hold_window.tcl`` runs after the resizer in the partition's ECO. For each endpoint
+that misses hold from a broadcast input, it takes the cells on the earliest path that drive that
+path alone (a net of one load), tries every threshold voltage of each, then, where that is not
+enough, one more ``BUFx2`` ahead of the pin with every threshold voltage again, and keeps the
+choice with the most hold up to a 1 ps margin among those that leave at least 4 ps of setup. Probes
+on the router's database of run *part-route-14*, estimated wires, 7 threads:
+
+- A first version swapped masters and read the slacks at once. The same choice then read up to
+  12 ps apart at different times: the swap leaves the cell's nets without parasitics until they
+  are estimated again. Each swap now estimates the cell's nets again.
+- With that, all 59 endpoints met hold and setup (40 buffers, none taken out); worst hold +0.01 ps
+  and worst setup +1.95 ps over the block on estimates, with margins of 2 ps each.

@@ -106,10 +106,13 @@ The project needs these tools, all installed on the build machine:
 | `make cases` | regenerates the case files in `tests/cases/` from the model |
 | `make part-place` | synthesis, floorplan and placement of `kva_part` |
 | `make top-gpl` | `kva_top` through global placement with the partitions as blocks |
-| `make part-eco` | the partition through clock tree and routing, then its timing ECO on the routed database (`KVA_PART_ECO=0` leaves it out) |
+| `make part-eco` | the partition through clock tree and routing, then its timing ECO on the routed database, with the hold repair of the broadcast inputs' narrow window (`KVA_PART_ECO=0` leaves the ECO out) |
 | `make part-views` | the partition through clock tree, routing, ECO, GDS and its views for the top |
-| `make part-views-cts` | the partition's views after its clock tree, on estimated parasitics; given as `KVA_VIEWS`, they let the top's tree start while the partition routes |
+| `make part-views-cts` | the partition's views after its clock tree, on estimated parasitics, which the top's tree, global route and detailed route read (`KVA_TREE_VIEWS`), so that they run while the partition routes |
 | `make top-place` | `kva_top` through detailed placement with the partitions as blocks |
+| `make top-route` | `kva_top` through its clock tree, global route with repair, and detailed route |
+| `make top-eco` | the top's timing ECO on its routed database, on the routed partition's views (`KVA_TOP_ECO=0` leaves it out) |
+| `make top-final` | the top's final database and the assembled GDS, timed with the routed partition's views |
 | `make handoff` | the views that the base die takes from the final databases of both levels, in `build/handoff/` (`KVA_HANDOFF`) |
 | `make signoff` | both levels to GDS with their hand-off views, `signoff run` at each level, then the project's own checks (below) |
 
@@ -129,7 +132,10 @@ figure and fails on a miss or when it cannot measure:
 | `scripts/reset_x_sim.py` | a four-state Icarus simulation of the final netlists after reset |
 
 The build folder is `build/`. Every stage reruns when the content of its inputs changes. A run
-uses `KVA_CPUS` (cores, default 0-7) and `KVA_THREADS` (default 8). `KVA_ROUTE_ITERATIONS` sets
+uses `KVA_CPUS` (cores, default 0-7) and `KVA_THREADS` (default 8); `KVA_PART_CPUS`,
+`KVA_PART_THREADS`, `KVA_TOP_CPUS` and `KVA_TOP_THREADS` set them for one level, and `make
+signoff` builds the partition on cores 8-14 with 7 threads beside the top on cores 0-7 with 8
+(`make -j2`). `KVA_ROUTE_ITERATIONS` sets
 the partition's detailed-route passes (default 20) and `KVA_TOP_ROUTE_ITERATIONS` the top's
 (default the same; run top-route-3 used 0, the first pass alone). On an 8-thread build machine
 the partition's 20 passes took 2 h 57 min, its ECO 70 minutes and the top's first pass 1 h 30 min
