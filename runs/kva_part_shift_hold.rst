@@ -50,3 +50,32 @@ on the router's database of run *part-route-14*, estimated wires, 7 threads:
   are estimated again. Each swap now estimates the cell's nets again.
 - With that, all 59 endpoints met hold and setup (40 buffers, none taken out); worst hold +0.01 ps
   and worst setup +1.95 ps over the block on estimates, with margins of 2 ps each.
+
+Run *part-eco-8*
+----------------
+
+The partition's ECO with the window repair, on the router's database of run *part-route-14*
+(7 threads, cores 8 to 14, beside the top's route). The resizer swapped 5 cells for setup and
+again inserted no hold buffer. The window repair then found 50 endpoints under its margin with
+the 0 ps arrival, kept 31 new buffers and left 14 endpoints short of hold on estimated wires, by
+0.0 to 1.5 ps, each with every cell on its path already at the slowest threshold voltage and too
+little setup for one more buffer (about 5 to 12 ps against the 14 ps or more that a ``BUFx2``
+costs at SS)::
+
+    config_data[30]  hold -3.4 -> -1.4 ps, setup 21.9 -> 11.7 ps
+    config_data[60]  hold -0.0 -> -1.5 ps, setup 10.6 -> 11.3 ps
+    port_addr[4]     hold -1.3 -> -1.2 ps, setup 14.8 ->  9.1 ps
+    ... 11 more between -0.9 and -0.0 ps
+
+Two of them read less hold after the repair than before: their paths share a driver with paths
+that were changed later, whose new input pins load it differently.
+
+==========  ==========  ==========  ==========  ==========================================
+stage       setup, SS   hold, FF    time        note
+==========  ==========  ==========  ==========  ==========================================
+ECO         +0.9 ps     -1.4 ps     4,048 s     the ECO's own extraction, hold read with
+                                                the 0 ps arrival; route clean after 7 passes
+final       +0.9 ps     +5.3 ps     409 s       mode func; 54,312 cells, 6,678.6 um2, hold
+                                                buffers 4.48%, SLVT 0.4%
+views       n/a         n/a         157 s       SS, TT and FF, one session each
+==========  ==========  ==========  ==========  ==========================================
