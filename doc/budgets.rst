@@ -87,10 +87,13 @@ synchronous input. In mode shift every port gets 40% of the 10 ns period, and ``
 at 1 by case analysis, so it has no budget there. The earliest arrival in mode shift is 0 on
 every input, as the sign-off limits require, although the broadcast inputs arrive over the same
 stations, wires and clock tree as in func. Their hold at FF in shift is therefore about 10 ps
-below func's, and with the 800 ps budget the window has no room for that: the ECO's hold repair
-in func cannot add delay there without costing setup (run *part-eco-6*). A 10 ps minimum in shift
-passed the slack check and failed the SDC check, so it was taken out. The window can only grow
-from the top's side, with an earlier latest arrival on the broadcast wires.
+below func's, and with the 800 ps budget the window is narrow: a path from a broadcast input must
+take at least 32.8 ps at FF and at most 86.4 ps at SS (run *part-eco-6*). The resizer's one step,
+a buffer, costs more setup than these paths have, so the partition's ECO repairs hold against
+the lower of the two modes' earliest arrivals with a repair of its own
+(``flow/scripts/hold_window.tcl``), which chooses threshold voltages on each path and at most one
+small buffer. Since run *part-eco-8* hold and setup meet in both modes at every corner (record
+*kva_part hold in shift on the broadcast inputs*).
 
 Every input is driven by a ``BUFx4_ASAP7_75t_R`` and every output drives 10 fF, which stands for
 the wire to the spine station and the station flop's pin.

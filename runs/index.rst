@@ -117,6 +117,8 @@ part-grt-9     kva_part  global routing         0.0        0             -2.1   
 part-route-14  kva_part  detailed routing (n)   +1.2       0             +0.2       0          0       6,676 um2    kva_part fan-out limit
 part-eco-5     kva_part  timing ECO, final (i)  -2.7       -3.1          +5.3       n/a        0       6,677 um2    kva_part fan-out limit
 part-eco-6     kva_part  timing ECO, final (i)  +5.3       0             +0.0       n/a        0       6,676 um2    kva_part fan-out limit
+part-eco-7     kva_part  timing ECO (w)         n/a        n/a           -9.8       n/a        n/a     n/a          kva_part shift hold
+part-eco-8     kva_part  timing ECO, final (x)  +0.9       0             +1.3       n/a        0       6,679 um2    kva_part shift hold
 top-place-26   kva_top   detailed placement     -205.1     -23,600       +1.5       n/a        n/a     7,567 um2    kva_top strip density
 top-cts-12     kva_top   clock tree             -12.2      -16.6         +9.3       n/a        n/a     8,431 um2    kva_top strip density
 top-grt-8      kva_top   global routing (p)     n/a        n/a           n/a        7          n/a     n/a          kva_top strip density
@@ -171,6 +173,9 @@ pass there. Run *part-eco-4* stopped on DRT-1231 in its route's third pass with 
 (u) The global route alone on one thread, on the tree-stage database of run *top-cts-12*, with
 no Liberty loaded, so no timing: 0, 5 and 10 extra iterations.
 (v) Two passes only (15,355 markers after the first), stopped there by its setting; no timing.
+(w) Stopped during its route: the resizer added no hold buffer under shift's 0 ps arrival (hold
+-9.8 ps on estimated wires). (x) Setup and hold from the full sign-off run (SIGNOFF PASS), hold
+in mode shift.
 
 Cell counts at synthesis
 ------------------------

@@ -3,18 +3,18 @@ kva_part,bench_cycles,68763
 kva_part,bench_lanes,32
 kva_part,bench_step_cycles,40181
 kva_part,bench_token_head_cycles,8
-kva_part,cell_area_um2,6676.37
+kva_part,cell_area_um2,6678.63
 kva_part,core_area_um2,18265.8
 kva_part,die_area_um2,18929.3
 kva_part,excepted_endpoints,0
 kva_part,exceptions,1
-kva_part,hold_slack_ns,-0.007514
+kva_part,hold_slack_ns,0.001291
 kva_part,period_ns,1
-kva_part,power_mw,36.8596
-kva_part,setup_slack_ns,0.005399
+kva_part,power_mw,36.8734
+kva_part,setup_slack_ns,0.000915
 kva_part,synth_cells,49064
 kva_part,timed_endpoints,28381
-kva_part,wire_length_um,284022
+kva_part,wire_length_um,284058
 kva_top,bench_cycles,68763
 kva_top,bench_lanes,32
 kva_top,bench_step_cycles,40181

@@ -21,22 +21,22 @@ hand-off views, is in [doc/integration.rst](doc/integration.rst).
 
 At the commit that carries this file, the RTL of both levels is complete and passes every run of
 the top-level testbench, with 100% of lines and over 99% of branches covered at both levels.
-Nothing is signed off as a whole: every miss of the sign-off command and of the project's own
-checks stands in `signoff/pending`, and no `make signoff` from an empty build tree has run on
-the present flow.
+The design is not signed off as a whole: `kva_top` is not, every miss of the sign-off command and
+of the project's own checks stands in `signoff/pending`, and no `make signoff` from an empty build
+tree has run on the present flow.
 
-`kva_part` is built from synthesis by the present flow (runs part-place-7 to part-eco-6). A
-flow-only fan-out limit of 24 keeps wide nets such as the lane select local: on extracted
-parasitics setup went from -70.6 ps to +1.2 ps at SS before the ECO, and the 55 slew misses are
-gone. The router is clean after 12 passes (1 h 37 min on 7 threads), and after the timing ECO
-(67 min) setup is +5.3 ps at SS and hold 0.0 ps at FF on the flow's extraction (run part-eco-6).
-Its full sign-off run passes 27 checks, among them electrical, routing, DRC, LVS, IR, gatesim and
-mutants. The one miss is hold in mode shift on the broadcast inputs (-7.5 ps at FF, 18
-endpoints): shift's earliest arrival of 0 lies 10 ps below func's, and with the 800 ps latest
-arrival the window has no room left for hold buffers (see
-[runs/kva_part_fanout.rst](runs/kva_part_fanout.rst) and [doc/budgets.rst](doc/budgets.rst)).
-The ECO's resizer still repairs on estimated parasitics, since its first change puts every net
-back on estimates ([runs/kva_part_eco_parasitics.rst](runs/kva_part_eco_parasitics.rst)).
+`kva_part` is signed off: its full `signoff run` on the build of run part-eco-8 ends in SIGNOFF
+PASS (28 checks passed, figures in [runs/signoff.csv](runs/signoff.csv)), with setup +0.9 ps at
+SS and hold +1.3 ps in both modes at every corner. The build runs from synthesis by the present
+flow (runs part-place-7 to part-eco-8). A flow-only fan-out limit of 24 keeps wide nets such as
+the lane select local ([runs/kva_part_fanout.rst](runs/kva_part_fanout.rst)), the router is clean
+after 12 passes (1 h 37 min on 7 threads), and the timing ECO (67 min) repairs hold against the
+lower of the two modes' earliest arrivals: a path from a broadcast input must take at least
+32.8 ps at FF and at most 86.4 ps at SS, a window that the resizer's one step (a buffer) misses,
+so a repair of the flow's own picks threshold voltages and at most one small buffer per path
+([runs/kva_part_shift_hold.rst](runs/kva_part_shift_hold.rst)). The ECO's resizer still repairs on
+estimated parasitics, since its first change puts every net back on estimates
+([runs/kva_part_eco_parasitics.rst](runs/kva_part_eco_parasitics.rst)).
 
 `kva_top` has reached two detailed-route passes on the present floorplan (10.8 um channels, a
 12 um station band and the spread strip logic, on the views of the routed partition of run
@@ -70,16 +70,16 @@ which the floorplan's 6,213.9 um2 of cells (scan flops included) and 3,473.4 um2
 | partition utilization | 53% | 53.03% with scan flops | `scripts/check_utilization.tcl`, part-eco-2 |
 | plain channels between partitions | at most 12 um | 6.48 um on the final database; 10.8 um in the floorplan since run top-place-26 | `scripts/check_channels.tcl`, top-route-3 |
 | SLVT share at each level | at most 32% | partition 0.26%, top 0.95% | `scripts/check_vt_share.tcl`, part-eco-2, top-route-3 |
-| hold-buffer area at each level | under 8% of cell area | partition 5.65% (part-eco-2), 4.48% in the final report of run part-eco-6; top 10.04% on the final database (miss), 4.27% after the tree with the hold cells, 6.28% with the spread strip | `scripts/check_hold_buffers.tcl`, part-eco-2, top-route-3; flow report, part-eco-6, top-cts-11, top-cts-12 |
+| hold-buffer area at each level | under 8% of cell area | partition 5.65% (part-eco-2), 4.48% in the final report of run part-eco-8; top 10.04% on the final database (miss), 4.27% after the tree with the hold cells, 6.28% with the spread strip | `scripts/check_hold_buffers.tcl`, part-eco-2, top-route-3; flow report, part-eco-8, top-cts-11, top-cts-12 |
 | read latency, pin to farthest partition's first register | at most 5 cycles | 3 cycles on every channel, final netlists | `scripts/check_read_latency.tcl`, top-route-3 |
 | H-tree tap skew at SS and FF | at most 15 ps | 0.6 ps at SS, 0.5 ps at FF on the final database | `flow/scripts/report_tap_skew.tcl`, top-route-3 |
 | core skew, insertion delay | 100 ps, 595 ps | func: 142.6 ps and 679.4 ps at SS, 108.4 ps and 463.8 ps at FF (miss, the strip's gated trees); shift: 68.3 ps and 613.1 ps at SS. After the new strip branch, on estimated wires: 133.6 ps and 557.7 ps at SS, 89.1 ps at FF (the partition's own spread sets the SS skew); with the partition's balanced tree (part-eco-3) and the spread strip: 88.2 ps and 542.4 ps at SS, 59.0 ps at FF | `scripts/flat_timing.sh`, top-route-3; `flow/scripts/report_tap_skew.tcl`, top-cts-9, top-cts-12 |
-| partition setup and hold, extracted, every mode and corner | no negative slack | setup +5.3 ps at SS, hold met in func at every corner; hold -7.5 ps at FF and -4.8 ps at TT in shift on the broadcast inputs (miss) | sign-off `slack`, part-eco-6 |
-| partition detailed route | no marker | none after 12 passes; sign-off routing, DRC and LVS pass | part-route-14, part-eco-6 |
+| partition setup and hold, extracted, every mode and corner | no negative slack | setup +0.9 ps at SS, hold +1.3 ps, in func and shift at SS, TT and FF | sign-off `slack`, part-eco-8 |
+| partition detailed route | no marker | none after 12 passes, none after the ECO's route; sign-off routing, DRC and LVS pass | part-route-14, part-eco-8 |
 | `kva_top` global route | no overflow | overflow 504 left to the detailed router after five extra iterations, setup -0.3 ps at SS after repair, hold -21.6 ps at FF (no hold repair then) | top-grt-16 |
 | `kva_top` detailed route | no marker | 15,355 markers after the first pass and 1,816 after the second (miss, not yet routed to the end); the last final database has 52,830 after one pass | top-route-4, top-route-3 |
-| static IR drop | 1.0% partition, 2.0% top | partition passes (sign-off `ir`, part-eco-6; 0.26% in part-eco-2); top 2.20% (15.4 mV on VSS, miss) | sign-off `ir`, part-eco-6, part-eco-2, top-route-3 |
-| setup and hold in `func` and `shift` at SS, TT and FF, extracted | no negative slack | partition setup +5.3 ps, hold -7.5 ps at FF in shift on the broadcast inputs (miss); top setup -228.7 ps (SS, scan input), hold -39.6 ps (FF, read-beat inputs) | sign-off `slack`, part-eco-6, top-route-3 |
+| static IR drop | 1.0% partition, 2.0% top | partition passes (sign-off `ir`, part-eco-8; 0.26% in part-eco-2); top 2.20% (15.4 mV on VSS, miss) | sign-off `ir`, part-eco-8, part-eco-2, top-route-3 |
+| setup and hold in `func` and `shift` at SS, TT and FF, extracted | no negative slack | partition setup +0.9 ps, hold +1.3 ps; top setup -228.7 ps (SS, scan input), hold -39.6 ps (FF, read-beat inputs) | sign-off `slack`, part-eco-8, top-route-3 |
 | flat timing across both levels, both corners and modes | every crossing meets | every top-to-partition crossing meets (setup 77.8 ps at SS, hold 30.9 ps at FF at the least); the top's own paths miss | `scripts/flat_timing.sh`, top-route-3 |
 | scan shift through every chain | every bit | partition 4 chains, top 41 chains, on the final netlists | `scripts/scan_shift_sim.py`, part-eco-2, top-route-3 |
 | no control output unknown after reset | none | passes on the final netlists of both levels | `scripts/reset_x_sim.py`, part-eco-2, top-route-3 |
