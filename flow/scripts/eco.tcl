@@ -12,9 +12,6 @@ source $::env(KVA_ECO_PREPARE)
 source $::env(FLOW_HOME)/platforms/asap7/setRC.tcl
 set_wire_rc -clock -layer M5
 set_dont_use $::env(KVA_DONT_USE)
-if {[info exists ::env(KVA_ECO_HOLD_CELLS)] && $::env(KVA_ECO_HOLD_CELLS) ne ""} {
-    unset_dont_use [get_lib_cells $::env(KVA_ECO_HOLD_CELLS)]
-}
 set_thread_count $::env(KVA_THREADS)
 set block [ord::get_db_block]
 
@@ -61,8 +58,19 @@ if {[info exists ::env(KVA_ECO_SHIFT_MIN_PORTS)] && $::env(KVA_ECO_SHIFT_MIN_POR
 }
 # Hold repair may not cost setup. Allowed to, it put a hold buffer on a
 # broadcast input that met hold by 0.2 ps and took setup from +1.2 ps to
-# -2.7 ps at SS (run part-eco-5).
+# -2.7 ps at SS (run part-eco-5). The level's hold cells serve this repair
+# only: free from the start, they became repeaters of the slew repair on
+# long bus wires (an HB1xp67 with 490 ps of slew, top ECO probe on run
+# top-route-4).
+set hold_cells {}
+if {[info exists ::env(KVA_ECO_HOLD_CELLS)] && $::env(KVA_ECO_HOLD_CELLS) ne ""} {
+    set hold_cells [get_lib_cells $::env(KVA_ECO_HOLD_CELLS)]
+    unset_dont_use $hold_cells
+}
 repair_timing -hold -hold_margin 5
+if {[llength $hold_cells]} {
+    set_dont_use $hold_cells
+}
 if {[info exists shift_min_ports]} {
     source [file join [file dirname [info script]] hold_window.tcl]
 }

@@ -9,8 +9,9 @@
 # threshold voltage of the cells on its path that drive it alone, and with
 # one more small buffer ahead of its pin, and takes the choice that meets
 # hold by the most, up to the margin, of those that keep setup at or above
-# its margin. An endpoint where no choice does so keeps its best choice and
-# is listed. The margins lean toward setup: on the broadcast inputs the
+# its margin. An endpoint where no choice keeps that setup is left as it
+# was, and every endpoint that still misses is listed. The margins lean
+# toward setup: on the broadcast inputs the
 # estimated wires gave 2.3 ps less hold slack than the sign-off extraction
 # (run part-eco-6), so the extracted paths are likely a little slower.
 
