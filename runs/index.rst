@@ -131,6 +131,10 @@ top-grt-14     kva_top   global routing (u)     n/a        n/a           n/a    
 top-grt-15     kva_top   global routing (u)     n/a        n/a           n/a        465        n/a     n/a          kva_top channel detours
 top-grt-16     kva_top   global routing         -0.3       -0.6          -21.6      504        n/a     8,441 um2    kva_top channel detours
 top-route-4    kva_top   detailed routing (v)   n/a        n/a           n/a        n/a        1,816   8,441 um2    kva_top channel detours
+top-place-27   kva_top   detailed placement     -174.0     -14,726       +1.3       n/a        n/a     7,562 um2    kva_top routed to completion
+top-cts-13     kva_top   clock tree             -35.4      -137.5        +9.2       n/a        n/a     8,433 um2    kva_top routed to completion
+top-grt-17     kva_top   global routing         -117.0     -197.4        -3.1       468        n/a     8,456 um2    kva_top routed to completion
+top-route-5    kva_top   detailed routing (y)   -73.9      -1,308        -13.5      n/a        0       8,456 um2    kva_top routed to completion
 =============  ========  =====================  =========  ============  =========  =========  ======  ===========  ============================
 
 The cell area leaves out the macros, taps and, at the top, the partitions. Run *part-repair-1*
@@ -176,6 +180,8 @@ no Liberty loaded, so no timing: 0, 5 and 10 extra iterations.
 (w) Stopped during its route: the resizer added no hold buffer under shift's 0 ps arrival (hold
 -9.8 ps on estimated wires). (x) Setup and hold from the full sign-off run (SIGNOFF PASS), hold
 in mode shift.
+(y) Timed on the flow's extraction of the router's database in the final stage, with the top's
+ECO left out (``KVA_TOP_ECO=0``).
 
 Cell counts at synthesis
 ------------------------

@@ -38,18 +38,21 @@ so a repair of the flow's own picks threshold voltages and at most one small buf
 estimated parasitics, since its first change puts every net back on estimates
 ([runs/kva_part_eco_parasitics.rst](runs/kva_part_eco_parasitics.rst)).
 
-`kva_top` has reached two detailed-route passes on the present floorplan (10.8 um channels, a
-12 um station band and the spread strip logic, on the views of the routed partition of run
-part-eco-3). Its global route now stops after five extra iterations: thirty removed the last
-overflow only by stretching 427 two-pin nets to over twice their length, which cost a spine wire
-1.2 ns. The global-route stage takes 15 minutes, ends at an overflow of 504 and setup -0.3 ps at
-SS after repair (run top-grt-16), and the detailed route leaves 15,355 markers after its first
-pass and 1,816 after its second, along the spine edges and at the spine's foot in the strip (run
-top-route-4; [runs/kva_top_channel_detours.rst](runs/kva_top_channel_detours.rst)). The top's
-last final database and full sign-off run are still those of run top-route-3 (one pass, 52,830
-markers, SIGNOFF OPEN), whose misses are listed. On the tree stage of the present floorplan (run
-top-cts-12, estimated wires) the skew through the hierarchy is 88.2 ps at SS and 59.0 ps at FF,
-the latest register 542.4 ps, tap skew 1.6 ps at SS and 0.7 ps at FF, and hold buffers 6.28%.
+`kva_top` routes to completion on the present floorplan (10.8 um channels, a 12 um station band,
+the spread strip logic) and the partition of run part-eco-8: its detailed route ends with no
+marker after ten passes (run top-route-5, 3 h 39 min on 8 threads, 14,328 markers after the
+first pass and 1,636 after the second; [runs/kva_top_route5.rst](runs/kva_top_route5.rst)), and
+the sign-off routing check passes on it. Its
+global route stops after five extra iterations, since thirty removed the last overflow only by
+stretching 427 two-pin nets to over twice their length
+([runs/kva_top_channel_detours.rst](runs/kva_top_channel_detours.rst)), and now repairs hold too
+(-3.1 ps at FF, run top-grt-17). On the router's database the flow's extraction gives setup
+-73.9 ps at SS (a scan-input wire and the partial-output bus into the merge unit) and hold
+-13.5 ps at FF, and the sign-off slack check -60.4 ps and -18.3 ps; the top's timing ECO (`make top-eco`), whose repair part was tried on run
+top-route-4, has not yet run on it. The top's last full sign-off run is still that of run
+top-route-3 (one pass, 52,830 markers, SIGNOFF OPEN), whose misses are listed. On the tree stage
+of run top-cts-13 the skew through the hierarchy is 83.3 ps at SS and 69.2 ps at FF, the latest
+register 568.5 ps, tap skew 1.4 ps at SS and 0.6 ps at FF, and hold buffers 6.43%.
 
 RTL freeze is declared at this commit. The last changes were each named by a failing check: the
 partition's `po_last` gets a reset (`scripts/reset_x_sim.py`), the read-request sequencer's
@@ -76,10 +79,10 @@ which the floorplan's 6,213.9 um2 of cells (scan flops included) and 3,473.4 um2
 | core skew, insertion delay | 100 ps, 595 ps | func: 142.6 ps and 679.4 ps at SS, 108.4 ps and 463.8 ps at FF (miss, the strip's gated trees); shift: 68.3 ps and 613.1 ps at SS. After the new strip branch, on estimated wires: 133.6 ps and 557.7 ps at SS, 89.1 ps at FF (the partition's own spread sets the SS skew); with the partition's balanced tree (part-eco-3) and the spread strip: 88.2 ps and 542.4 ps at SS, 59.0 ps at FF | `scripts/flat_timing.sh`, top-route-3; `flow/scripts/report_tap_skew.tcl`, top-cts-9, top-cts-12 |
 | partition setup and hold, extracted, every mode and corner | no negative slack | setup +0.9 ps at SS, hold +1.3 ps, in func and shift at SS, TT and FF | sign-off `slack`, part-eco-8 |
 | partition detailed route | no marker | none after 12 passes, none after the ECO's route; sign-off routing, DRC and LVS pass | part-route-14, part-eco-8 |
-| `kva_top` global route | no overflow | overflow 504 left to the detailed router after five extra iterations, setup -0.3 ps at SS after repair, hold -21.6 ps at FF (no hold repair then) | top-grt-16 |
-| `kva_top` detailed route | no marker | 15,355 markers after the first pass and 1,816 after the second (miss, not yet routed to the end); the last final database has 52,830 after one pass | top-route-4, top-route-3 |
+| `kva_top` global route | no overflow | overflow 468 left to the detailed router after five extra iterations (miss), which clears it; setup -117.0 ps at SS after repair (a scan-input wire, repaired only by the ECO's slew repair), hold -3.1 ps at FF | top-grt-17 |
+| `kva_top` detailed route | no marker | none after ten passes (3 h 39 min); sign-off `routing` passes on that database before the ECO | top-route-5 |
 | static IR drop | 1.0% partition, 2.0% top | partition passes (sign-off `ir`, part-eco-8; 0.26% in part-eco-2); top 2.20% (15.4 mV on VSS, miss) | sign-off `ir`, part-eco-8, part-eco-2, top-route-3 |
-| setup and hold in `func` and `shift` at SS, TT and FF, extracted | no negative slack | partition setup +0.9 ps, hold +1.3 ps; top setup -228.7 ps (SS, scan input), hold -39.6 ps (FF, read-beat inputs) | sign-off `slack`, part-eco-8, top-route-3 |
+| setup and hold in `func` and `shift` at SS, TT and FF, extracted | no negative slack | partition setup +0.9 ps, hold +1.3 ps; top setup -60.4 ps (SS, the partial-output bus into the merge unit), hold -18.3 ps (FF, query inputs), before the top's ECO (miss) | sign-off `slack`, part-eco-8, top-route-5 |
 | flat timing across both levels, both corners and modes | every crossing meets | every top-to-partition crossing meets (setup 77.8 ps at SS, hold 30.9 ps at FF at the least); the top's own paths miss | `scripts/flat_timing.sh`, top-route-3 |
 | scan shift through every chain | every bit | partition 4 chains, top 41 chains, on the final netlists | `scripts/scan_shift_sim.py`, part-eco-2, top-route-3 |
 | no control output unknown after reset | none | passes on the final netlists of both levels | `scripts/reset_x_sim.py`, part-eco-2, top-route-3 |
