@@ -119,6 +119,7 @@ part-eco-5     kva_part  timing ECO, final (i)  -2.7       -3.1          +5.3   
 part-eco-6     kva_part  timing ECO, final (i)  +5.3       0             +0.0       n/a        0       6,676 um2    kva_part fan-out limit
 part-eco-7     kva_part  timing ECO (w)         n/a        n/a           -9.8       n/a        n/a     n/a          kva_part shift hold
 part-eco-8     kva_part  timing ECO, final (x)  +0.9       0             +1.3       n/a        0       6,679 um2    kva_part shift hold
+part-eco-9     kva_part  timing ECO, final (z)  +0.9       0             +5.3       n/a        0       6,679 um2    kva_part shift hold
 top-place-26   kva_top   detailed placement     -205.1     -23,600       +1.5       n/a        n/a     7,567 um2    kva_top strip density
 top-cts-12     kva_top   clock tree             -12.2      -16.6         +9.3       n/a        n/a     8,431 um2    kva_top strip density
 top-grt-8      kva_top   global routing (p)     n/a        n/a           n/a        7          n/a     n/a          kva_top strip density
@@ -182,6 +183,8 @@ no Liberty loaded, so no timing: 0, 5 and 10 extra iterations.
 in mode shift.
 (y) Timed on the flow's extraction of the router's database in the final stage, with the top's
 ECO left out (``KVA_TOP_ECO=0``).
+(z) Run *part-eco-8* again after a change to the ECO script that the partition does not use (the
+top's hold cells); the flow's timing, with hold in mode func, and the final netlist are the same.
 
 Cell counts at synthesis
 ------------------------

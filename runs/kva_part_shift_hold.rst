@@ -79,3 +79,9 @@ final       +0.9 ps     +5.3 ps     409 s       mode func; 54,312 cells, 6,678.6
                                                 buffers 4.48%, SLVT 0.4%
 views       n/a         n/a         157 s       SS, TT and FF, one session each
 ==========  ==========  ==========  ==========  ==========================================
+
+Run *part-eco-9* repeated the ECO, final and views stages after a change to ``eco.tcl`` that the
+partition does not use (the top's hold cells are freed for the hold repair only), on the same
+7 threads: the window repair's lines, the router's marker counts (228, 121, 120, 10, 6, 6, 0),
+the timing and the final netlist are the same as in run *part-eco-8*, whose sign-off stands for
+it (ECO 3,387 s, final 349 s, views 137 s, beside the top's final stage and sign-off run).
