@@ -29,10 +29,13 @@ if [ "$source_kind" = orfs ]; then
     top_spef=${results//NAME/kva_top}/6_final.spef
     part_spef=${results//NAME/kva_part}/6_final.spef
 else
-    export KVA_TOP_NETLIST=${KVA_TOP_NETLIST:-build/signoff/kva_top/layout/final.v}
-    export KVA_PART_NETLIST=${KVA_PART_NETLIST:-build/signoff/kva_part/layout/final.v}
-    top_spef=build/signoff/kva_top/parasitics/CORNER.spef
-    part_spef=build/signoff/kva_part/parasitics/CORNER.spef
+    # a sign-off run's folder, by default the one that a whole run writes
+    top_signoff=${KVA_SIGNOFF_TOP:-build/signoff/kva_top}
+    part_signoff=${KVA_SIGNOFF_PART:-build/signoff/kva_part}
+    export KVA_TOP_NETLIST=${KVA_TOP_NETLIST:-$top_signoff/layout/final.v}
+    export KVA_PART_NETLIST=${KVA_PART_NETLIST:-$part_signoff/layout/final.v}
+    top_spef=$top_signoff/parasitics/CORNER.spef
+    part_spef=$part_signoff/parasitics/CORNER.spef
 fi
 if [ "$spef" = no ]; then
     top_spef=none

@@ -41,8 +41,40 @@ if {$routed} {
 set_clock_latency -source 0 [all_clocks]
 
 set corner $::env(KVA_CORNER)
-write_timing_model -scene $corner $::env(KVA_VIEWS)/kva_part_$corner.lib
-puts "Wrote $::env(KVA_VIEWS)/kva_part_$corner.lib"
+set lib_path $::env(KVA_VIEWS)/kva_part_$corner.lib
+write_timing_model -scene $corner $lib_path
+
+# Give every input pin the slew limit of the kit's cells that it drives. The
+# model's checks and arcs are scalars taken with a sharp input edge, so a
+# slower edge at the pin is outside what the view was made for; without a
+# limit neither the top's repair nor a slew check looks at these pins, and
+# the top's router database left 84 partition inputs over 320 ps at SS (a
+# scan input at 1,082 ps, broadcast data up to 624 ps; run top-route-5). The
+# kit's Liberty gives 320 ps to every cell input (default_max_transition) at
+# each corner.
+set kit_input_slew_limit 320
+set source [open $lib_path]
+set text [read $source]
+close $source
+if {![regexp {time_unit\s*:\s*"1ps"} $text]} {
+    error "write_views: $lib_path does not give its times in ps"
+}
+set limited 0
+set lines {}
+foreach line [split $text "\n"] {
+    lappend lines $line
+    if {[regexp {^(\s*)direction\s*:\s*input\s*;\s*$} $line -> indent]} {
+        lappend lines "${indent}max_transition : $kit_input_slew_limit;"
+        incr limited
+    }
+}
+if {$limited == 0} {
+    error "write_views: no input pin found in $lib_path"
+}
+set sink [open $lib_path w]
+puts -nonewline $sink [join $lines "\n"]
+close $sink
+puts "Wrote $lib_path, $limited input pins limited to $kit_input_slew_limit ps of slew"
 if {$corner eq "slow"} {
     set lef_path $::env(KVA_VIEWS)/kva_part.lef
     write_abstract_lef -bloat_occupied_layers $lef_path
