@@ -455,7 +455,10 @@ KVA_TOP_ECO_ENV = KVA_ECO_IN=$(KVA_TOP_RESULTS)/5_route_drt.odb KVA_ECO_OUT=$(KV
     KVA_SDC=$(KVA_ROOT)/constraints/kva_top_func.sdc KVA_DONT_USE="$(KVA_DONT_USE)" \
     KVA_LEVEL=kva_top KVA_VIEWS=$(KVA_VIEWS) \
     KVA_ECO_PREPARE=$(KVA_FLOW)/scripts/top_grt_prepare.tcl KVA_ECO_SNAP=$(KVA_FLOW)/scripts/top_snap.tcl \
-    KVA_ECO_DISPLACEMENT="300 100" KVA_ECO_HOLD_CELLS="$(KVA_HOLD_CELLS)"
+    KVA_ECO_DISPLACEMENT="300 100" KVA_ECO_HOLD_CELLS="$(KVA_HOLD_CELLS)" \
+    KVA_ECO_CONGESTION_ITERATIONS=$(KVA_TOP_CONGESTION_ITERATIONS)
+# the top's overflow iterations in global routing, as in kva_top/route.mk
+KVA_TOP_CONGESTION_ITERATIONS := 5
 KVA_HOLD_CELLS := */HB1xp67_ASAP7_75t_* */HB2xp67_ASAP7_75t_* */HB3xp67_ASAP7_75t_* */HB4xp67_ASAP7_75t_*
 
 .PHONY: top-eco kva-top-eco-run
@@ -464,7 +467,8 @@ top-eco: top-route $(KVA_TOP_ECO_DEPS)
 	    $(KVA_FLOW)/scripts/eco.tcl $(KVA_FLOW)/scripts/eco_extract.tcl $(KVA_FLOW)/scripts/top_grt_prepare.tcl \
 	    $(KVA_FLOW)/scripts/top_snap.tcl $(KVA_FLOW)/scripts/read_constraints_built.tcl \
 	    $(KVA_VIEWS)/kva_part_slow.lib $(KVA_VIEWS)/kva_part_fast.lib \
-	    "=eco=$(KVA_TOP_ECO)" "=dont_use=$(KVA_DONT_USE)" "=hold=$(KVA_HOLD_CELLS)" -- \
+	    "=eco=$(KVA_TOP_ECO)" "=dont_use=$(KVA_DONT_USE)" "=hold=$(KVA_HOLD_CELLS)" \
+    "=congestion=$(KVA_TOP_CONGESTION_ITERATIONS)" -- \
 	    $(MAKE) -f $(KVA_FLOW)/flow.mk kva-top-eco-run
 
 kva-top-eco-run:

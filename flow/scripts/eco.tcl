@@ -146,7 +146,16 @@ foreach name [dict keys $touched] {
         odb::dbWire_destroy $wire
     }
 }
-global_route -end_incremental -allow_congestion
+# The incremental route's repair of overflow takes the level's own number of
+# iterations where it gives one (KVA_ECO_CONGESTION_ITERATIONS). The top's
+# global route leaves some overflow to the detailed router, and with the
+# default count the top's incremental route spent over 15 minutes in maze
+# routing before it was stopped (run top-eco-2).
+set incremental_args {-end_incremental -allow_congestion}
+if {[info exists ::env(KVA_ECO_CONGESTION_ITERATIONS)] && $::env(KVA_ECO_CONGESTION_ITERATIONS) ne ""} {
+    lappend incremental_args -congestion_iterations $::env(KVA_ECO_CONGESTION_ITERATIONS)
+}
+global_route {*}$incremental_args
 
 # Route. A cell that the repair placed can leave a pin of an untouched net
 # without an access point, and the router then stops (DRT-1231, run
