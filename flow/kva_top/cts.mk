@@ -27,6 +27,10 @@ export KVA_TAP_OFFSET = 2.5
 # nearer by more than this, in um.
 export KVA_STATION_REACH = 60
 
+# A register farther than this from its leaf buffer, in um, moves to the
+# nearest leaf of the south strip.
+export KVA_LEAF_REACH = 60
+
 # leaf trees and the delay stages in front of them
 export CTS_BUF_LIST = BUFx12f_ASAP7_75t_L
 export KVA_STAGE_BUFFER = BUFx4_ASAP7_75t_L

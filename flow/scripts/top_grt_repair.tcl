@@ -1,11 +1,25 @@
 # Top global route repair
 
-# The partition's grt_repair.tcl with three changes. Slew repair is left out:
-# on the routed estimate it took 56 minutes for 364 slew violations, and one
-# of its 529 repeaters then found no site (DPL-0036, run top-grt-3). New
-# repeaters over the partitions are moved to the nearest open edge before
-# each legalization, which may move cells as far as in placement.
+# The partition's grt_repair.tcl with two changes. New repeaters over the
+# partitions are moved to the nearest open edge before each legalization,
+# which may move cells as far as in placement, and hold is repaired too.
+# Slew is repaired here with the ECO's 10% margin. Left out of this stage
+# after run top-grt-3 (56 minutes for 364 slew violations, and one of its
+# 529 repeaters found no site, DPL-0036, before repeaters were moved off the
+# partitions), it fell to the routed top's ECO: 1,255 slew misses and 1,433
+# repeaters on the router's database of run top-route-5, after which the
+# ECO's router held 16,758 markers halfway through its first pass (run
+# top-eco-3), a route as long as the top's own.
 set snap [file join [file dirname [info script]] top_snap.tcl]
+
+# repair slew and capacitance on the routed estimate
+estimate_parasitics -global_routing
+repair_design -slew_margin 10
+global_route -start_incremental
+source $snap
+detailed_placement -max_displacement {300 100}
+global_route -end_incremental -allow_congestion \
+    -congestion_report_file $::env(REPORTS_DIR)/congestion_post_repair_design.rpt
 
 # repair setup on the routed estimate
 estimate_parasitics -global_routing

@@ -100,6 +100,82 @@ proc kva_balance {target} {
     }
 }
 
+# Registers far from their leaf buffer. The leaf trees cluster each tree's
+# sinks, and placement put two broadcast registers of PC3's and PC4's
+# stations in the south strip, 127 and 136 um from the leaf buffers of their
+# partition's tree in the spine: the clock slew at one read 142.6 ps at TT
+# against 60 ps (sign-off clocks check on the router's database of run
+# top-route-5), and flat timing found the latest register there (603.9 ps at
+# SS against 595 ps). A register farther than KVA_LEAF_REACH from its leaf
+# buffer moves to the nearest leaf of the strip's ungated trees where that
+# leaf is nearer. Those trees end at the same target.
+set leaf_reach [expr {$::env(KVA_LEAF_REACH) * $::kva_dbu}]
+proc kva_leaf_driver {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return [$iterm getInst]
+        }
+    }
+    return ""
+}
+set strip_leaves {}
+set leaf_nets {}
+foreach net [$::kva_block getNets] {
+    if {![string match clknet_leaf_* [$net getName]]} {
+        continue
+    }
+    set driver [kva_leaf_driver $net]
+    if {$driver eq ""} {
+        continue
+    }
+    lappend leaf_nets [list $net {*}[$driver getLocation]]
+    if {[string match clknet_leaf_*_clk_strip_* [$net getName]]} {
+        lappend strip_leaves [list $net {*}[$driver getLocation]]
+    }
+}
+set far {}
+foreach entry $leaf_nets {
+    lassign $entry net driver_x driver_y
+    foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {![$iterm isInputSignal] || ![[$inst getMaster] isSequential]} {
+            continue
+        }
+        lassign [$inst getLocation] x y
+        set distance [expr {abs($x - $driver_x) + abs($y - $driver_y)}]
+        if {$distance > $leaf_reach} {
+            lappend far [list $iterm $x $y $distance]
+        }
+    }
+}
+set rehomed 0
+foreach entry $far {
+    lassign $entry iterm x y distance
+    set best ""
+    set best_distance $distance
+    foreach leaf $strip_leaves {
+        lassign $leaf net leaf_x leaf_y
+        set leaf_distance [expr {abs($x - $leaf_x) + abs($y - $leaf_y)}]
+        if {$leaf_distance < $best_distance} {
+            set best $net
+            set best_distance $leaf_distance
+        }
+    }
+    set name "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+    if {$best eq ""} {
+        puts [format "top_leaves: %s is %.1f um from its leaf buffer, and no strip leaf is nearer" \
+            $name [expr {$distance / double($::kva_dbu)}]]
+        continue
+    }
+    puts [format "top_leaves: %s moved from %s (%.1f um) to %s (%.1f um)" $name [[$iterm getNet] getName] \
+        [expr {$distance / double($::kva_dbu)}] [$best getName] [expr {$best_distance / double($::kva_dbu)}]]
+    $iterm disconnect
+    $iterm connect $best
+    incr rehomed
+}
+puts "top_leaves: [llength $far] registers over $::env(KVA_LEAF_REACH) um from their leaf buffer, $rehomed moved to a strip leaf"
+estimate_parasitics -placement
+
 set tap_arrivals [lmap entry $::kva_taps {kva_arrival [sta::find_pin "[lindex $entry 0]/clk"]}]
 set target [expr {[kva_mean $tap_arrivals] + $::kva_insertion}]
 puts [format "top_leaves: taps at %.1f to %.1f ps, leaves to %.1f ps" \
