@@ -9,9 +9,11 @@ you what the block needs from the die and what it gives back. The ports and regi
 described in the interface description (document *IMPOST-KVA interface*), and the floorplan
 inside the block in document *Floorplan and clocking*.
 
-The hand-off views come from the final databases of runs *part-eco-2* (the partition) and
-*top-route-3* (the top). Both are still open at sign-off, and the items that stay open are listed
-at the end of this page.
+The hand-off views come from the final databases of run *part-eco-9* (the partition, with the
+same netlist and timing as its signed-off run *part-eco-8*) and run *top-route-5* (the top, the
+router's database with the top's ECO left out, built with ``KVA_TOP_ECO=0``). The partition is
+signed off, since its sign-off run on the build of run *part-eco-8* ends in SIGNOFF PASS. The top
+is not signed off, and the items that keep it open are listed at the end of this page.
 
 Outline
 -------
@@ -29,8 +31,9 @@ partitions          eight ``kva_part`` of 190.512 by 99.36 um, west column R0,
                     east column mirrored (MY)
 ==================  ==============================================================
 
-You see only the outline and the pins. The partitions, the spine and the strip are inside the
-block and need nothing from the die.
+The outline and the core were read from the final database of run *top-route-5*. You see only
+the outline and the pins. The partitions, the spine and the strip are inside the block and need
+nothing from the die.
 
 South edge
 ----------
@@ -38,7 +41,7 @@ South edge
 Every functional pin is a 0.024 by 0.240 um rectangle on M5 that touches the south edge (y 0 to
 0.24 um). Pins are 0.144 um apart, three M5 tracks, and each group runs west to east in the order
 given here. ``clk`` is at the exact middle of the edge, with a gap of about 2 um on each side.
-The positions were read from the final database of run *top-route-3*, and the committed pin
+The positions were read from the final database of run *top-route-5*, and the committed pin
 script gives the same ones.
 
 ===========================================  ====  ==================  ==============
@@ -71,8 +74,9 @@ West edge
 ---------
 
 The scan pins are 0.240 by 0.024 um rectangles on M4 that touch the west edge (x 0 to 0.24 um),
-0.144 um apart from y 227.868 to 239.676 um. From south to north they are ``scan_en``, then
+0.144 um apart from y 234.348 to 246.156 um. From south to north they are ``scan_en``, then
 ``scan_in[0]``, ``scan_out[0]``, ``scan_in[1]``, ``scan_out[1]`` and so on to ``scan_out[40]``.
+These positions come from the same database as the south edge's.
 
 Power grid
 ----------
@@ -80,49 +84,64 @@ Power grid
 The block has rails on M1 and M2, straps on M5, M6 and M7 across the whole core, and a mesh on
 M8 and M9. Its supply pins are the M9 straps, and the die's grid must connect to them from above.
 
-=======  ======  ====================================  =========  ==============
+=======  ======  ====================================  =========  ================
 net      straps  x of centres, um                      width, um  y, um
-=======  ======  ====================================  =========  ==============
-``VSS``  19      3.080 + 21.6 ``n`` (``n`` = 0 to 18)  1.6        1.07 to 466.57
-``VDD``  19      6.280 + 21.6 ``n`` (``n`` = 0 to 18)  1.6        1.07 to 466.57
-=======  ======  ====================================  =========  ==============
+=======  ======  ====================================  =========  ================
+``VSS``  19      3.080 + 21.6 ``n`` (``n`` = 0 to 18)  1.6        1.071 to 479.529
+``VDD``  19      6.280 + 21.6 ``n`` (``n`` = 0 to 18)  1.6        1.071 to 479.529
+=======  ======  ====================================  =========  ================
 
-The static drop was judged with every M9 strap fed along its whole length. The limit is 2% for
-the top and 1% for a partition, their shares of 3% on each rail. The top reads 2.17% on ``VDD``
-and 2.20% (15.4 mV) on ``VSS``, at ``u_pc5``, and the partition 0.26% (runs *top-route-3* and
-*part-eco-2*). The sign-off power check gave 340.0 mW for the block, with 36.4 mW in each
-partition, at TT (run *top-route-3*). Feed every strap, because the figures above do not hold
-for fewer feed points. The drop in the die's own grid up to the M9 straps is not part of them.
+The straps were read from the final database of run *top-route-5*.
+
+The static drop is judged with every M9 strap fed along its whole length. The limit is 2% for
+the top and 1% for a partition, their shares of 3% on each rail. The partition passes in its
+sign-off (run *part-eco-8*, 0.26% in run *part-eco-2*). The top's drop is still open. Its last
+valid figure is 2.17% on ``VDD`` and 2.20% (15.4 mV) on ``VSS``, at ``u_pc5``, with 340.0 mW for
+the block and 36.4 mW in each partition at TT (run *top-route-3*). The check on the router's
+database of run *top-route-5* passed, but it gave each partition 0 mW and so took the drop at a
+fraction of the block's power, which makes it no evidence. Feed every strap, because the figures
+above do not hold for fewer feed points. The drop in the die's own grid up to the M9 straps is
+not part of them.
 
 Clocks
 ------
 
 ``clk`` enters at the middle of the south edge. A root buffer over the pin drives an H-tree up
 the spine to a tap buffer beside each partition's clock pin, and the spine stations hang on their
-partition's tap. In the top of run *top-route-3* the south strip's branch comes back down from
-the middle of the array. The committed flow takes it from the trunk's first repeater instead,
-but no top with that branch has been routed. ``reg_clk`` has its own pin and the flow's own
-tree, and clocks only the register port in the strip.
+partition's tap. The south strip's branch leaves the trunk at its first repeater and comes back
+down beside it. The top of run *top-route-5* has this branch, which its tree stage (run
+*top-cts-13*) built. ``reg_clk`` has its own pin and the flow's own tree, and clocks only the
+register port in the strip.
 
 The port budgets count from the mean clock arrival at the registers, about 490 ps after the
-``clk`` pin at SS (document *IMPOST-KVA port budgets*, section Budget of one crossing). Expect
-these delays from the ``clk`` pin:
+``clk`` pin at SS (document *IMPOST-KVA port budgets*, section Budget of one crossing). The top
+of run *top-route-5* gives these figures, counted from the ``clk`` pin:
 
-=====================================================  =================  =================  ===========
-figure                                                 SS                 FF                 run
-=====================================================  =================  =================  ===========
-pin to the eight partition taps, estimated wires       300.7 to 301.4 ps  204.8 to 205.3 ps  top-route-3
-pin to the eight partition taps, extracted             306.5 to 316.0 ps  not measured       top-route-3
-latest register, extracted, flat timing (func)         679.4 ps           463.8 ps           top-route-3
-skew through the hierarchy, extracted (func)           142.6 ps           108.4 ps           top-route-3
-latest register after the new strip branch, estimated  557.7 ps           374.6 ps           top-cts-9
-=====================================================  =================  =================  ===========
+=============================================  ======================  ======================
+figure                                         SS                      FF
+=============================================  ======================  ======================
+pin to the eight partition taps                303.5 to 305.0 ps       206.2 to 206.8 ps
+tap skew                                       1.4 ps                  0.6 ps
+register latency, both levels (func)           492.8 to 564.9 ps,      309.7 to 382.7 ps,
+                                               mean 527.1 ps           mean 350.0 ps
+core skew, both levels (func)                  72.1 ps                 73.0 ps
+core skew, both levels (shift)                 68.0 ps                 68.6 ps
+latest register (func and shift)               603.9 ps                408.5 ps
+=============================================  ======================  ======================
 
-The taps on estimated wires come from the tap-skew report that ``make handoff`` runs, the
-extracted taps from the flow's final timing, and the flat figures from ``scripts/flat_timing.sh``.
-The limits are 595 ps for the insertion delay and 100 ps for the skew. Both misses of run
-*top-route-3* come from the strip's gated trees, which the new branch brings earlier. A partition adds 126.2 to 259.8 ps from its own clock pin to its
-registers at SS (its hand-off Liberty, run *part-eco-2*).
+The taps are timed on estimated wires by the tap-skew report
+(``flow/scripts/report_tap_skew.tcl``), and the rest by ``scripts/flat_timing.sh`` on the
+sign-off parasitics of the final database, with the partition's sign-off parasitics of run
+*part-eco-8*. A register's latency is the arrival midway between the early and the late edge,
+as the port budgets count it, while the latest register is a late arrival.
+
+The limits are 595 ps for the insertion delay and 100 ps for the core skew. The skew meets at
+both corners. The insertion delay misses by 8.9 ps at SS on one register,
+``u_bc_tx/bc_data[271]``. Placement put this broadcast register in the south strip, and the tree
+hung it 136 um from its leaf buffer in the spine. The tree stage now moves any register over
+60 um from its leaf buffer to the nearest strip leaf (run *top-cts-14*), but no top with that
+move has been routed. A partition adds 166.5 to 247.3 ps from its own clock pin to its registers
+at SS (the clock tree paths of its SS Liberty view, run *part-eco-9*).
 
 Resets
 ------
@@ -150,7 +169,7 @@ Scan
 The block has 41 scan chains, each from ``scan_in[c]`` to ``scan_out[c]``. Mode ``shift`` holds
 ``scan_en`` at 1 and runs ``clk`` and ``reg_clk`` at 10 ns (100 MHz). The kit's scan flop has only
 an inverting output, so some chains come out inverted. The lengths were traced on the final
-netlists of runs *part-eco-2* and *top-route-3*.
+netlists of runs *part-eco-2* and *top-route-3*, and have not been traced again since.
 
 ==================  ============================  ======  ===========  ========
 chain               flops                         length  clock        output
@@ -166,8 +185,8 @@ Here ``k`` runs from 0 to 7, so chains 0 to 31 are the partitions' (document *IM
 interface*, section Ports).
 
 A full load therefore takes 1,346 shift cycles. A flush and a random pattern passed through all
-41 chains of the final netlists in an Icarus simulation (``scripts/scan_shift_sim.py``, run
-*top-route-3*).
+41 chains in an Icarus simulation (``scripts/scan_shift_sim.py``) on the final netlists of run
+*top-route-3*. The simulation has not been run on the netlists of run *top-route-5*.
 
 Port budgets
 ------------
@@ -196,9 +215,10 @@ ports                                                    dir   clock        func
 =======================================================  ====  ===========  =======================
 
 ``scan_en`` is also bounded to 4,000 ps in mode ``func``, because its tree spans the whole block
-and it changes only between shift and capture. Note that the read-beat inputs miss hold by
-39.6 ps at FF in run *top-route-3* (see Open items). Until that is repaired, the read beats need
-a minimum external delay of 39.6 ps at FF, not 0.
+and it changes only between shift and capture. Note that the query inputs miss hold on the
+router's database of run *top-route-5*, before the top's ECO. The sign-off reads -18.3 ps at FF
+from ``q_data`` into the broadcast unit, at 55 endpoints (see Open items). Until that is
+repaired, ``q_data`` needs a minimum external delay of 18.3 ps at FF, not 0.
 
 Keep-outs and layers
 --------------------
@@ -241,14 +261,18 @@ Each SPEF is extracted by ``extract_parasitics`` with the platform's rules
 Those rules hold one model, so the three SPEF files of a level carry the same values. Each
 partition Liberty view is written in a session of its own from its corner's SPEF and from the
 partition's ``func`` SDC without its driving cells (document *Floorplan and clocking*, section
-Integration), and the LEF comes from the SS session. The SDC files source the sign-off tool's
-``sdc.tcl`` for the mean clock arrival, so read them where the ``signoff`` command is installed.
+Integration), and the LEF comes from the SS session. Each input pin of the partition's Liberty
+view carries a ``max_transition`` of 320 ps, the kit's limit for a cell input, so that the die's
+tools keep the slew at the partition's pins within what the view was made for. The SDC files
+source the sign-off tool's ``sdc.tcl`` for the mean clock arrival, so read them where the
+``signoff`` command is installed.
 The 24 SRAMs (``fakeram7_64x256`` and ``fakeram7_128x64``) are empty cells in both GDS files,
 because the platform has no layout for them.
 
 The views of each level are built in one stage, which reruns when a database, an SDC or a
-script changes. Its stamps and the partition's scratch views are kept in ``build/handoff/work``. The top's stage waits for the partition's, since the tap-skew report reads the
-partition's hand-off Liberty. To take the views of a build that must not be written to, point
+script changes. Its stamps and the partition's scratch views are kept in ``build/handoff/work``.
+The top's stage waits for the partition's, since the tap-skew report reads the partition's
+hand-off Liberty. To take the views of a build that must not be written to, point
 ``KVA_BUILD`` at it (or ``KVA_PART_RESULTS`` and ``KVA_TOP_RESULTS`` at the result folders) and
 leave out the flow's stages::
 
@@ -261,42 +285,42 @@ or Liberty view of ``kva_top`` in the hand-off, since ``make handoff`` does not 
 Open items
 ----------
 
-Nothing is signed off. Each item below stays open in the sign-off configuration or in the
-project's own checks, with the figure and the run that measured it.
+The partition is signed off (run *part-eco-8*). Each item below keeps the top open, in the
+sign-off configuration or in the project's own checks, with the figure and the run that measured
+it. The top's figures of run *top-route-5* were taken on the router's database before the top's
+ECO.
 
 ====================  ==============================================================  ============
 item                  figure                                                          run
 ====================  ==============================================================  ============
-partition routing     7 router markers at the tile buffer's read-data pins            part-eco-2
-partition LVS         2 shorts at the same pins                                       part-eco-2
-top routing           52,830 router markers after one detailed-route pass, most in    top-route-3
-                      the south strip and the spine
-top DRC               18 of 21 rule items fail, the largest on M4 where the spine     top-route-3
-                      meets the strip
-top LVS               2,269 shorts                                                    top-route-3
-top setup             -228.7 ps at SS (``scan_in[15]`` to ``u_pc3/scan_in[3]``), and  top-route-3
-                      output setup -218.1 ps (``u_pc4/scan_out[0]`` to
-                      ``scan_out[16]``)
-top hold              -39.6 ps at FF on read-beat inputs (1,286 endpoints), and       top-route-3
-                      -26.0 ps at TT on a scan path into ``u_merge``
-top clocks            port skew 51.9 ps against 50 ps at SS, and clock slew 75.9 ps   top-route-3
-                      against 60 ps at TT
-top slew and buffers  slew over 320 ps on 1,086 pins at SS (worst 796.2 ps), and 32   top-route-3
-                      ``scan_out`` ports with no buffer
-top IR drop           2.17% on ``VDD`` and 2.20% (15.4 mV) on ``VSS``, against 2%     top-route-3
-top macros            built with the placed partition's abstract, which differs from  top-route-3
-                      the routed one's on 11 layers
-levels                the partition's own sign-off says SIGNOFF OPEN                  part-eco-2
-hold-buffer share     10.04% of the top's cell area against 8%, and 4.28% after the   top-route-3,
-                      tree with the kit's hold cells                                  top-cts-9
-flat timing           the top's own paths miss (setup -476.1 ps at SS, hold -46.1 ps  top-route-3
-                      at FF), while every crossing into a partition meets
-core skew             142.6 ps at SS against 100 ps, and 133.6 ps after the new       top-route-3,
-                      strip branch, on estimated wires                                top-cts-9
-insertion delay       679.4 ps at SS against 595 ps, and 557.7 ps after the new       top-route-3,
-                      strip branch, on estimated wires                                top-cts-9
+top setup             -60.4 ps at SS in func (51 endpoints), worst on the             top-route-5
+                      partial-output bus from PC0's spine station to the merge unit
+top hold              -18.3 ps at FF (55 endpoints), ``q_data`` into the broadcast    top-route-5
+                      unit
+top timing ECO        not applied, since every run of it was stopped before its       top-eco-1 to
+                      route finished                                                  top-eco-3
+top clock slew        142.6 ps at TT against 60 ps on 2 pins                          top-route-5
+                      (``u_bc_tx/bc_data[271]``, func and shift)
+top slew              1,962 pins over 320 ps at SS (worst 529.6 ps at                 top-route-5
+                      ``g_channel[3].u_req_south/_192_/A2``), 654 at TT, 555 at FF
+top IR drop           2.17% on ``VDD`` and 2.20% (15.4 mV) on ``VSS``, against 2%,    top-route-3
+                      with no valid figure since
+levels                no run of the partition's own has judged its present GDS,       part-eco-9,
+                      and the top's whole sign-off has not run on this top            top-route-5
+flat timing           func setup -245.7 ps at SS and -52.1 ps at FF (``scan_in[14]``  top-route-5
+                      into ``u_pc3``), hold -11.2 ps at FF in func and shift (PC3's
+                      read beat from its south register to its spine station),
+                      while every crossing meets (setup 122.5 ps at SS, hold
+                      86.9 ps at SS and 37.5 ps at FF at the least)
+insertion delay       603.9 ps at SS against 595 ps (``u_bc_tx/bc_data[271]``)        top-route-5
 ====================  ==============================================================  ============
 
-The top's flow has changed since run *top-route-3*: the strip's clock branch, the port buffers,
-the hold cells and the partition abstract's fixed box. None of these has reached a routed top, so
-the hand-off views still show the top of run *top-route-3*.
+On the top of run *top-route-5*, routing, DRC, LVS and macros pass in the sign-off. The core
+skew is within 100 ps, the hold buffers take 6.53% of the cell area against 8%, and the channels
+between partitions are 10.8 um wide, so these items are no longer open.
+
+The top's flow has changed since run *top-route-5*. Every input pin of the partition's views
+carries the 320 ps slew limit, the tree stage moves a register far from its leaf buffer to a strip
+leaf (run *top-cts-14*), and the global route repairs slew before setup and hold (run
+*top-grt-18*). No routed top has these changes yet, so the hand-off views still show the top of
+run *top-route-5*.
