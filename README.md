@@ -40,19 +40,24 @@ estimated parasitics, since its first change puts every net back on estimates
 
 `kva_top` routes to completion on the present floorplan (10.8 um channels, a 12 um station band,
 the spread strip logic) and the partition of run part-eco-8: its detailed route ends with no
-marker after ten passes (run top-route-5, 3 h 39 min on 8 threads, 14,328 markers after the
-first pass and 1,636 after the second; [runs/kva_top_route5.rst](runs/kva_top_route5.rst)), and
-the sign-off routing check passes on it. Its
-global route stops after five extra iterations, since thirty removed the last overflow only by
-stretching 427 two-pin nets to over twice their length
-([runs/kva_top_channel_detours.rst](runs/kva_top_channel_detours.rst)), and now repairs hold too
-(-3.1 ps at FF, run top-grt-17). On the router's database the flow's extraction gives setup
--73.9 ps at SS (a scan-input wire and the partial-output bus into the merge unit) and hold
--13.5 ps at FF, and the sign-off slack check -60.4 ps and -18.3 ps; the top's timing ECO (`make top-eco`), whose repair part was tried on run
-top-route-4, has not yet run on it. The top's last full sign-off run is still that of run
-top-route-3 (one pass, 52,830 markers, SIGNOFF OPEN), whose misses are listed. On the tree stage
-of run top-cts-13 the skew through the hierarchy is 83.3 ps at SS and 69.2 ps at FF, the latest
-register 568.5 ps, tap skew 1.4 ps at SS and 0.6 ps at FF, and hold buffers 6.43%.
+marker after ten passes (run top-route-5, 3 h 39 min on 8 threads;
+[runs/kva_top_route5.rst](runs/kva_top_route5.rst)). On that router's database, with the top's
+ECO left out, the sign-off command's layout checks pass for the first time: routing, DRC, LVS,
+macros, grid and placement, with structure, crossings and equivalence
+([runs/kva_top_eco.rst](runs/kva_top_eco.rst)). What keeps the top open on it is timing and
+slew: setup -60.4 ps at SS (the partial-output bus into the merge unit), hold -18.3 ps at FF
+(query inputs), slew over 320 ps on 1,962 pins at SS, and clock slew 142.6 ps at TT on two
+broadcast registers that placement put in the south strip. Flat timing on its sign-off
+parasitics gives core skew of 72.1 ps at SS and 73.0 ps at FF (within 100 ps for the first time),
+meets every crossing into a partition, and misses on the scan inputs, whose wires had up to
+1,082 ps of slew at the partitions' pins. The partition's views had no slew limit on their inputs,
+so nothing saw those wires; every input pin of the views now carries the kit's 320 ps. The top's
+timing ECO repaired slew, setup and hold on that database, but its 1,433 repeaters made its
+router's first pass as heavy as the top's own (16,758 markers halfway, run top-eco-3), and it was
+stopped. Slew is now repaired in the top's global route, and the tree moves a register far from
+its leaf buffer to a strip leaf (runs top-cts-14 and top-grt-18); no top has been routed on
+these. The power and IR figures of the run on the router's database lack the partitions' power,
+so the top's IR drop stays open from run top-route-3.
 
 RTL freeze is declared at this commit. The last changes were each named by a failing check: the
 partition's `po_last` gets a reset (`scripts/reset_x_sim.py`), the read-request sequencer's
@@ -71,19 +76,19 @@ which the floorplan's 6,213.9 um2 of cells (scan flops included) and 3,473.4 um2
 | partition cells at synthesis | about 26,000 (planned), at most 78,000 | 49,064 | sign-off `size`, part-route-11 |
 | top cells at synthesis, partitions aside | about 17,000 (planned), at most 51,000 | 42,559 | sign-off `size` |
 | partition utilization | 53% | 53.03% with scan flops | `scripts/check_utilization.tcl`, part-eco-2 |
-| plain channels between partitions | at most 12 um | 6.48 um on the final database; 10.8 um in the floorplan since run top-place-26 | `scripts/check_channels.tcl`, top-route-3 |
-| SLVT share at each level | at most 32% | partition 0.26%, top 0.95% | `scripts/check_vt_share.tcl`, part-eco-2, top-route-3 |
-| hold-buffer area at each level | under 8% of cell area | partition 5.65% (part-eco-2), 4.48% in the final report of run part-eco-8; top 10.04% on the final database (miss), 4.27% after the tree with the hold cells, 6.28% with the spread strip | `scripts/check_hold_buffers.tcl`, part-eco-2, top-route-3; flow report, part-eco-8, top-cts-11, top-cts-12 |
-| read latency, pin to farthest partition's first register | at most 5 cycles | 3 cycles on every channel, final netlists | `scripts/check_read_latency.tcl`, top-route-3 |
-| H-tree tap skew at SS and FF | at most 15 ps | 0.6 ps at SS, 0.5 ps at FF on the final database | `flow/scripts/report_tap_skew.tcl`, top-route-3 |
-| core skew, insertion delay | 100 ps, 595 ps | func: 142.6 ps and 679.4 ps at SS, 108.4 ps and 463.8 ps at FF (miss, the strip's gated trees); shift: 68.3 ps and 613.1 ps at SS. After the new strip branch, on estimated wires: 133.6 ps and 557.7 ps at SS, 89.1 ps at FF (the partition's own spread sets the SS skew); with the partition's balanced tree (part-eco-3) and the spread strip: 88.2 ps and 542.4 ps at SS, 59.0 ps at FF | `scripts/flat_timing.sh`, top-route-3; `flow/scripts/report_tap_skew.tcl`, top-cts-9, top-cts-12 |
+| plain channels between partitions | at most 12 um | 10.8 um on the final database | `scripts/check_channels.tcl`, top-route-5 |
+| SLVT share at each level | at most 32% | partition 0.36% (part-eco-9), top 1.78% | `scripts/check_vt_share.tcl`, part-eco-9, top-route-5 |
+| hold-buffer area at each level | under 8% of cell area | partition 4.48%, top 6.53% (5,412 cells) on the final databases | `scripts/check_hold_buffers.tcl`, part-eco-9, top-route-5 |
+| read latency, pin to farthest partition's first register | at most 5 cycles | 3 cycles on every channel, final netlists | `scripts/check_read_latency.tcl`, top-route-5 |
+| H-tree tap skew at SS and FF | at most 15 ps | 1.4 ps at SS, 0.6 ps at FF on the final database | `flow/scripts/report_tap_skew.tcl`, top-route-5 |
+| core skew, insertion delay | 100 ps, 595 ps | core skew 72.1 ps at SS and 73.0 ps at FF in func, 68.0 ps and 68.6 ps in shift; latest register 603.9 ps at SS (miss, a broadcast register in the strip 136 um from its leaf buffer, moved to a strip leaf since run top-cts-14) and 408.5 ps at FF | `scripts/flat_timing.sh` on the sign-off parasitics, top-route-5 |
 | partition setup and hold, extracted, every mode and corner | no negative slack | setup +0.9 ps at SS, hold +1.3 ps, in func and shift at SS, TT and FF | sign-off `slack`, part-eco-8 |
 | partition detailed route | no marker | none after 12 passes, none after the ECO's route; sign-off routing, DRC and LVS pass | part-route-14, part-eco-8 |
 | `kva_top` global route | no overflow | overflow 468 left to the detailed router after five extra iterations (miss), which clears it; setup -117.0 ps at SS after repair (a scan-input wire, repaired only by the ECO's slew repair), hold -3.1 ps at FF | top-grt-17 |
-| `kva_top` detailed route | no marker | none after ten passes (3 h 39 min); sign-off `routing` passes on that database before the ECO | top-route-5 |
-| static IR drop | 1.0% partition, 2.0% top | partition passes (sign-off `ir`, part-eco-8; 0.26% in part-eco-2); top 2.20% (15.4 mV on VSS, miss) | sign-off `ir`, part-eco-8, part-eco-2, top-route-3 |
+| `kva_top` detailed route | no marker | none after ten passes (3 h 39 min); sign-off `routing`, `drc` and `lvs` pass on that database before the ECO | top-route-5 |
+| static IR drop | 1.0% partition, 2.0% top | partition passes (sign-off `ir`, part-eco-8); top 2.20% (15.4 mV on VSS, miss); the check on top-route-5 ran without the partitions' power and is no evidence | sign-off `ir`, part-eco-8, top-route-3 |
 | setup and hold in `func` and `shift` at SS, TT and FF, extracted | no negative slack | partition setup +0.9 ps, hold +1.3 ps; top setup -60.4 ps (SS, the partial-output bus into the merge unit), hold -18.3 ps (FF, query inputs), before the top's ECO (miss) | sign-off `slack`, part-eco-8, top-route-5 |
-| flat timing across both levels, both corners and modes | every crossing meets | every top-to-partition crossing meets (setup 77.8 ps at SS, hold 30.9 ps at FF at the least); the top's own paths miss | `scripts/flat_timing.sh`, top-route-3 |
+| flat timing across both levels, both corners and modes | every crossing meets | every top-to-partition crossing meets (setup 122.5 ps at SS, hold 86.9 ps at SS and 37.5 ps at FF at the least); the top's own paths miss (setup -245.7 ps at SS on a scan input, hold -11.2 ps at FF) | `scripts/flat_timing.sh`, top-route-5 |
 | scan shift through every chain | every bit | partition 4 chains, top 41 chains, on the final netlists | `scripts/scan_shift_sim.py`, part-eco-2, top-route-3 |
 | no control output unknown after reset | none | passes on the final netlists of both levels | `scripts/reset_x_sim.py`, part-eco-2, top-route-3 |
 
@@ -136,13 +141,15 @@ figure and fails on a miss or when it cannot measure:
 
 The build folder is `build/`. Every stage reruns when the content of its inputs changes. A run
 uses `KVA_CPUS` (cores, default 0-7) and `KVA_THREADS` (default 8); `KVA_PART_CPUS`,
-`KVA_PART_THREADS`, `KVA_TOP_CPUS` and `KVA_TOP_THREADS` set them for one level, and `make
-signoff` builds the partition on cores 8-14 with 7 threads beside the top on cores 0-7 with 8
-(`make -j2`). `KVA_ROUTE_ITERATIONS` sets
-the partition's detailed-route passes (default 20) and `KVA_TOP_ROUTE_ITERATIONS` the top's
-(default the same; run top-route-3 used 0, the first pass alone). On an 8-thread build machine
-the partition's 20 passes took 2 h 57 min, its ECO 70 minutes and the top's first pass 1 h 30 min
-to 1 h 47 min (runs part-route-11, part-eco-2, top-route-3 and top-route-2). Note that
+`KVA_PART_THREADS`, `KVA_TOP_CPUS` and `KVA_TOP_THREADS` set them for one level. `make signoff`
+builds the partition on cores 8-14 with 7 threads beside the top on cores 0-7 with 8, and starts
+each of the project's own checks as soon as what it reads exists: the partition's after its
+sign-off, the top's simulations on the partition's cores while the top's sign-off runs, and flat
+timing after both sign-offs. `KVA_ROUTE_ITERATIONS` sets the partition's detailed-route passes
+(default 20) and `KVA_TOP_ROUTE_ITERATIONS` the top's (default the same). On 7 threads the
+partition's route took 1 h 37 min and its ECO 67 min (runs part-route-14 and part-eco-8), and on
+8 threads the top's route took 3 h 39 min (run top-route-5). No `make signoff` has yet run from
+an empty build tree on this flow, and the sum of its stages does not yet fit in 6 hours. Note that
 `make -n` on a flow target is not a dry run: its recipes call make again, so the stage runner runs
 and records the stage as done without building it.
 
