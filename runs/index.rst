@@ -136,6 +136,11 @@ top-place-27   kva_top   detailed placement     -174.0     -14,726       +1.3   
 top-cts-13     kva_top   clock tree             -35.4      -137.5        +9.2       n/a        n/a     8,433 um2    kva_top routed to completion
 top-grt-17     kva_top   global routing         -117.0     -197.4        -3.1       468        n/a     8,456 um2    kva_top routed to completion
 top-route-5    kva_top   detailed routing (y)   -73.9      -1,308        -13.5      n/a        0       8,456 um2    kva_top routed to completion
+top-eco-1      kva_top   timing ECO (aa)        -73.9      n/a           n/a        n/a        n/a     n/a          kva_top ECO on the routed top
+top-eco-2      kva_top   timing ECO (aa)        -36.0      n/a           n/a        n/a        n/a     n/a          kva_top ECO on the routed top
+top-eco-3      kva_top   timing ECO (ab)        n/a        n/a           n/a        n/a        16,758  n/a          kva_top ECO on the routed top
+top-cts-14     kva_top   clock tree             -34.2      -132.9        +8.4       n/a        n/a     8,432 um2    kva_top ECO on the routed top
+top-grt-18     kva_top   global routing         -3.8       -16.5         +4.3       477        n/a     8,613 um2    kva_top ECO on the routed top
 =============  ========  =====================  =========  ============  =========  =========  ======  ===========  ============================
 
 The cell area leaves out the macros, taps and, at the top, the partitions. Run *part-repair-1*
@@ -185,6 +190,10 @@ in mode shift.
 ECO left out (``KVA_TOP_ECO=0``).
 (z) Run *part-eco-8* again after a change to the ECO script that the partition does not use (the
 top's hold cells); the flow's timing, with hold in mode func, and the final netlist are the same.
+(aa) Stopped in the ECO's incremental global route, after its repair, on the router's database
+of run *top-route-5*; setup after the repair on estimated wires. (ab) The same repair as run
+*top-eco-2*, stopped halfway through the router's first pass; the DRC column is the markers at
+that point.
 
 Cell counts at synthesis
 ------------------------

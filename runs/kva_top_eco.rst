@@ -138,11 +138,41 @@ Changes tried at the tree and global route
 ------------------------------------------
 
 - Views after the tree regenerated with the input slew limit (71 s).
-- Tree stage (run *top-cts-14*): both registers moved, to ``clk_strip_1`` leaves 7.7 and 18.3 um
-  away.
+- Tree stage (run *top-cts-14*, 702 s): both registers moved, to ``clk_strip_1`` leaves 7.7 and
+  18.3 um away. Against run *top-cts-13* on the same placement:
+
+  ====================================  ============  ============
+  figure                                top-cts-13    top-cts-14
+  ====================================  ============  ============
+  setup at SS, estimated wires          -35.4 ps      -34.2 ps
+  hold at FF                            +9.2 ps       +8.4 ps
+  hold buffers                          6.43%         6.42%
+  tap skew, SS and FF                   1.4, 0.6 ps   1.4, 0.6 ps
+  skew with the partitions, SS and FF   83.3, 69.2    79.1, 55.9
+  latest register at SS                 568.5 ps      564.3 ps
+  ====================================  ============  ============
 - Global route (run *top-grt-18*): ``flow/scripts/top_grt_repair.tcl`` repairs slew and
   capacitance with the ECO's 10% margin before its setup and hold repairs, with new cells moved
-  off the partitions and an incremental reroute.
+  off the partitions and an incremental reroute. The slew repair found 431 misses on the global
+  route's parasitics and inserted 656 buffers on 429 nets (48 cells resized). Each repeater
+  updates the global route of its nets, so the stage took 2,414 s against 1,183 s:
+
+  ======================  ============  ============
+  figure                  top-grt-17    top-grt-18
+  ======================  ============  ============
+  setup at SS             -117.0 ps     -3.8 ps
+  setup TNS at SS         -197.4 ps     -16.5 ps
+  hold at FF              -3.1 ps       +4.3 ps
+  hold buffers            6.53%         6.40%
+  overflow                468           477
+  cell area               8,456 um2     8,613 um2
+  ======================  ============  ============
+
+  The scan-input wire that set run *top-grt-17*'s worst path is now buffered. The global route
+  still counts 431 slew misses where the router's database of run *top-route-5* had 1,255 at
+  the ECO, so the routed top will still leave some slew to its ECO. The latest top register
+  on the global route's parasitics is ``u_bc_tx/bc_data[331]`` at 592.3 ps at SS, 2.7 ps under
+  the insertion-delay limit.
 
 Not checked
 -----------

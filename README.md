@@ -5,8 +5,8 @@ serves eight pseudo-channels. The top level (`kva_top`) holds eight identical ha
 (`kva_part`), each of which streams FP8 keys and values from its own pseudo-channel through 32
 multiply lanes, turns scores into base-2 softmax weights and accumulates 32-bit fixed-point partial
 outputs. The top broadcasts the query, merges the eight partial results of each head by shift and
-add and returns BF16 results. It is about 500,000 cells as placed and routed (eight partitions of
-54,670 in run part-route-11 and 66,892 at the top in run top-grt-4) and 24 SRAMs, about
+add and returns BF16 results. It is about 490,000 cells as placed and routed (eight partitions of
+54,312 in run part-eco-8 and 58,250 at the top in run top-route-5) and 24 SRAMs, about
 twice the planned 225,000 cells.
 
 ![kva_top after placement: eight partitions, the spine, the channels and the south strip (run top-place-14)](runs/kva_top_place14.png)
@@ -73,8 +73,8 @@ which the floorplan's 6,213.9 um2 of cells (scan flops included) and 3,473.4 um2
 | throughput, lane-cycles a token-head | at most 256 | 8.0000 x 32 = 256 | bench `test=workload` |
 | step time against its formula | within 16 cycles | 40,181 against 40,181 | bench `test=step_time` |
 | line and branch coverage | at least 90% | top 100% and 99.3%, partition 100% and 99.5% | sign-off `coverage` |
-| partition cells at synthesis | about 26,000 (planned), at most 78,000 | 49,064 | sign-off `size`, part-route-11 |
-| top cells at synthesis, partitions aside | about 17,000 (planned), at most 51,000 | 42,559 | sign-off `size` |
+| partition cells at synthesis | about 26,000 (planned), at most 78,000 | 49,064 | sign-off `size`, part-eco-8 |
+| top cells at synthesis, partitions aside | about 17,000 (planned), at most 51,000 | 42,559 | sign-off `size`, top-route-5 |
 | partition utilization | 53% | 53.03% with scan flops | `scripts/check_utilization.tcl`, part-eco-2 |
 | plain channels between partitions | at most 12 um | 10.8 um on the final database | `scripts/check_channels.tcl`, top-route-5 |
 | SLVT share at each level | at most 32% | partition 0.36% (part-eco-9), top 1.78% | `scripts/check_vt_share.tcl`, part-eco-9, top-route-5 |
