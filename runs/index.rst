@@ -120,6 +120,7 @@ part-eco-6     kva_part  timing ECO, final (i)  +5.3       0             +0.0   
 part-eco-7     kva_part  timing ECO (w)         n/a        n/a           -9.8       n/a        n/a     n/a          kva_part shift hold
 part-eco-8     kva_part  timing ECO, final (x)  +0.9       0             +1.3       n/a        0       6,679 um2    kva_part shift hold
 part-eco-9     kva_part  timing ECO, final (z)  +0.9       0             +5.3       n/a        0       6,679 um2    kva_part shift hold
+part-eco-10    kva_part  ECO and final (ac)     +0.9       0             +1.3       n/a        0       6,679 um2    kva_top ECO on the routed top
 top-place-26   kva_top   detailed placement     -205.1     -23,600       +1.5       n/a        n/a     7,567 um2    kva_top strip density
 top-cts-12     kva_top   clock tree             -12.2      -16.6         +9.3       n/a        n/a     8,431 um2    kva_top strip density
 top-grt-8      kva_top   global routing (p)     n/a        n/a           n/a        7          n/a     n/a          kva_top strip density
@@ -193,7 +194,8 @@ top's hold cells); the flow's timing, with hold in mode func, and the final netl
 (aa) Stopped in the ECO's incremental global route, after its repair, on the router's database
 of run *top-route-5*; setup after the repair on estimated wires. (ab) The same repair as run
 *top-eco-2*, stopped halfway through the router's first pass; the DRC column is the markers at
-that point.
+that point. (ac) Run *part-eco-8* again after the top's ECO settings were added to the ECO
+script; setup and hold from its full sign-off run (SIGNOFF PASS), the same as run *part-eco-8*.
 
 Cell counts at synthesis
 ------------------------

@@ -134,6 +134,18 @@ leaf buffer on the tree-stage database of run *top-cts-13*. ``flow/scripts/top_l
 moves any register farther than ``KVA_LEAF_REACH`` (60 um) from its leaf buffer to the nearest
 leaf of the strip's ungated trees, which end at the same target.
 
+Partition sign-off again
+------------------------
+
+A full run of the top's ``levels`` check on the final database above failed with "no run of its
+own has judged this GDS": run *part-eco-9* had written a new partition GDS file after the
+partition's signed-off run. The ECO script's change above also changed the partition's ECO
+stage key, so the partition's ECO and final stage ran again (run *part-eco-10*, 7 threads on cores
+8 to 14), with the same ECO figures as runs *part-eco-8* and *part-eco-9* (176 nets repaired, no
+marker after its route). Its full sign-off run on that build (``signoff run signoff/kva_part.toml
+-j 7 --record``, 2,136 s) ends in SIGNOFF PASS, 28 checks, with the figures already in
+``runs/signoff.csv``. The top's ``levels`` check then passes (``--only levels`` on the same top).
+
 Changes tried at the tree and global route
 ------------------------------------------
 

@@ -27,7 +27,10 @@ tree has run on the present flow.
 
 `kva_part` is signed off: its full `signoff run` on the build of run part-eco-8 ends in SIGNOFF
 PASS (28 checks passed, figures in [runs/signoff.csv](runs/signoff.csv)), with setup +0.9 ps at
-SS and hold +1.3 ps in both modes at every corner. The build runs from synthesis by the present
+SS and hold +1.3 ps in both modes at every corner. Its ECO and final stage ran again after a
+change to the ECO script (run part-eco-10), with the same figures, and the full run on that
+build passes again, since a new final stage writes a new GDS file that the top's `levels` check
+wants judged by a run of the partition's own. The build runs from synthesis by the present
 flow (runs part-place-7 to part-eco-8). A flow-only fan-out limit of 24 keeps wide nets such as
 the lane select local ([runs/kva_part_fanout.rst](runs/kva_part_fanout.rst)), the router is clean
 after 12 passes (1 h 37 min on 7 threads), and the timing ECO (67 min) repairs hold against the
