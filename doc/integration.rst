@@ -169,7 +169,7 @@ Scan
 The block has 41 scan chains, each from ``scan_in[c]`` to ``scan_out[c]``. Mode ``shift`` holds
 ``scan_en`` at 1 and runs ``clk`` and ``reg_clk`` at 10 ns (100 MHz). The kit's scan flop has only
 an inverting output, so some chains come out inverted. The lengths were traced on the final
-netlists of runs *part-eco-2* and *top-route-3*, and have not been traced again since.
+netlists of runs *part-eco-10* and *top-route-5*.
 
 ==================  ============================  ======  ===========  ========
 chain               flops                         length  clock        output
@@ -185,8 +185,7 @@ Here ``k`` runs from 0 to 7, so chains 0 to 31 are the partitions' (document *IM
 interface*, section Ports).
 
 A full load therefore takes 1,346 shift cycles. A flush and a random pattern passed through all
-41 chains in an Icarus simulation (``scripts/scan_shift_sim.py``) on the final netlists of run
-*top-route-3*. The simulation has not been run on the netlists of run *top-route-5*.
+41 chains in an Icarus simulation (``scripts/scan_shift_sim.py``) on those netlists.
 
 Port budgets
 ------------

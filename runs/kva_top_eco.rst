@@ -93,8 +93,9 @@ On the same final database, with the partition of run *part-eco-8*: channels 10.
 SLVT 1.78% of the top's cell area, hold buffers 6.53% (5,412 cells, 552.3 um2 of 8,456.2 um2,
 pass), read latency 3 cycles on every channel, tap skew 1.4 ps at SS and 0.6 ps at FF, and the
 skew over the top's and the partitions' registers on estimated wires 95.6 ps at SS and 68.1 ps
-at FF (``flow/scripts/report_tap_skew.tcl``). The scan shift and reset simulations were not run
-on it.
+at FF (``flow/scripts/report_tap_skew.tcl``). The scan shift simulation passes through all 41 chains
+of its final netlist with the partition's (5,742 s on one core, 5,667 s of it in Icarus), and the
+reset simulation passes at both levels (200 s and 25 s).
 
 ECO on the router's database
 ----------------------------

@@ -92,8 +92,8 @@ which the floorplan's 6,213.9 um2 of cells (scan flops included) and 3,473.4 um2
 | static IR drop | 1.0% partition, 2.0% top | partition passes (sign-off `ir`, part-eco-8); top 2.20% (15.4 mV on VSS, miss); the check on top-route-5 ran without the partitions' power and is no evidence | sign-off `ir`, part-eco-8, top-route-3 |
 | setup and hold in `func` and `shift` at SS, TT and FF, extracted | no negative slack | partition setup +0.9 ps, hold +1.3 ps; top setup -60.4 ps (SS, the partial-output bus into the merge unit), hold -18.3 ps (FF, query inputs), before the top's ECO (miss) | sign-off `slack`, part-eco-8, top-route-5 |
 | flat timing across both levels, both corners and modes | every crossing meets | every top-to-partition crossing meets (setup 122.5 ps at SS, hold 86.9 ps at SS and 37.5 ps at FF at the least); the top's own paths miss (setup -245.7 ps at SS on a scan input, hold -11.2 ps at FF) | `scripts/flat_timing.sh`, top-route-5 |
-| scan shift through every chain | every bit | partition 4 chains, top 41 chains, on the final netlists | `scripts/scan_shift_sim.py`, part-eco-2, top-route-3 |
-| no control output unknown after reset | none | passes on the final netlists of both levels | `scripts/reset_x_sim.py`, part-eco-2, top-route-3 |
+| scan shift through every chain | every bit | partition 4 chains, top 41 chains, on the final netlists (96 min for the top) | `scripts/scan_shift_sim.py`, part-eco-10, top-route-5 |
+| no control output unknown after reset | none | passes on the final netlists of both levels | `scripts/reset_x_sim.py`, part-eco-10, top-route-5 |
 
 ## Tools
 
