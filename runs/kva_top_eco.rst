@@ -93,7 +93,20 @@ On the same final database, with the partition of run *part-eco-8*: channels 10.
 SLVT 1.78% of the top's cell area, hold buffers 6.53% (5,412 cells, 552.3 um2 of 8,456.2 um2,
 pass), read latency 3 cycles on every channel, tap skew 1.4 ps at SS and 0.6 ps at FF, and the
 skew over the top's and the partitions' registers on estimated wires 95.6 ps at SS and 68.1 ps
-at FF (``flow/scripts/report_tap_skew.tcl``). The scan shift simulation passes through all 41 chains
+at FF (``flow/scripts/report_tap_skew.tcl``). The head of its SS report::
+
+    partition driver                     net                    arrival ps
+    u_pc0  clkbuf_htree_tap_u_pc0     clk_tap_u_pc0               304.5
+    u_pc3  clkbuf_htree_tap_u_pc3     clk_tap_u_pc3               303.5
+    u_pc5  clkbuf_htree_tap_u_pc5     clk_tap_u_pc5               305.0
+    leaf target: taps 304.2 ps plus insertion 206.9 ps = 511.1 ps
+    group                  registers    min ps   mean ps    max ps  mean-target
+    station_u_pc3                434     505.5     511.7     557.8         +0.6
+    station_u_pc4                357     505.8     515.6     566.3         +4.5
+    tap skew slow: 1.4 ps (303.5 to 305.0 ps) against 15.0 ps, PASS
+
+The PC3 and PC4 station groups, with the latest maxima, hold the two strip registers of the
+Clock section below; which register sets each maximum was not read. The scan shift simulation passes through all 41 chains
 of its final netlist with the partition's (5,742 s on one core, 5,667 s of it in Icarus), and the
 reset simulation passes at both levels (200 s and 25 s).
 
