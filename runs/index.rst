@@ -142,6 +142,7 @@ top-eco-2      kva_top   timing ECO (aa)        -36.0      n/a           n/a    
 top-eco-3      kva_top   timing ECO (ab)        n/a        n/a           n/a        n/a        16,758  n/a          kva_top ECO on the routed top
 top-cts-14     kva_top   clock tree             -34.2      -132.9        +8.4       n/a        n/a     8,432 um2    kva_top ECO on the routed top
 top-grt-18     kva_top   global routing         -3.8       -16.5         +4.3       477        n/a     8,613 um2    kva_top ECO on the routed top
+top-route-6    kva_top   detailed routing (ad)  n/a        n/a           n/a        n/a        14,839  8,613 um2    kva_top ECO on the routed top
 =============  ========  =====================  =========  ============  =========  =========  ======  ===========  ============================
 
 The cell area leaves out the macros, taps and, at the top, the partitions. Run *part-repair-1*
@@ -196,6 +197,7 @@ of run *top-route-5*; setup after the repair on estimated wires. (ab) The same r
 *top-eco-2*, stopped halfway through the router's first pass; the DRC column is the markers at
 that point. (ac) Run *part-eco-8* again after the top's ECO settings were added to the ECO
 script; setup and hold from its full sign-off run (SIGNOFF PASS), the same as run *part-eco-8*.
+(ad) One detailed-route pass only (``KVA_TOP_ROUTE_ITERATIONS=0``), on 7 threads; no timing.
 
 Cell counts at synthesis
 ------------------------

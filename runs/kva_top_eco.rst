@@ -200,9 +200,20 @@ Changes tried at the tree and global route
   on the global route's parasitics is ``u_bc_tx/bc_data[331]`` at 592.3 ps at SS, 2.7 ps under
   the insertion-delay limit.
 
+First detailed-route pass on these changes (run *top-route-6*)
+---------------------------------------------------------------
+
+The route stage ran with one pass (``KVA_TOP_ROUTE_ITERATIONS=0``) on the database of run
+*top-grt-18*, on 7 threads (cores 0 to 6) beside the partition's runs, to judge the floorplan with
+the new repeaters before a full route. The pass left 14,839 markers after 89.6 minutes (peak
+23.1 GB), against 14,328 after 67 minutes on 8 threads in run *top-route-5*. The 656 slew
+repeaters therefore neither eased nor crowded the first pass noticeably, and the marker count
+still asks for the 2 h 38 min of the next two passes seen in run *top-route-5*. The markers were
+not mapped by region.
+
 Not checked
 -----------
 
-No top has been routed on these changes. The sign-off run above left out the function, project
+No top has been routed to completion on these changes. The sign-off run above left out the function, project
 and constraint checks, and its power and IR drop lack the partitions' power. The ECO's repair
 figures are on estimated wires.

@@ -58,8 +58,9 @@ so nothing saw those wires; every input pin of the views now carries the kit's 3
 timing ECO repaired slew, setup and hold on that database, but its 1,433 repeaters made its
 router's first pass as heavy as the top's own (16,758 markers halfway, run top-eco-3), and it was
 stopped. Slew is now repaired in the top's global route, and the tree moves a register far from
-its leaf buffer to a strip leaf (runs top-cts-14 and top-grt-18); no top has been routed on
-these. The power and IR figures of the run on the router's database lack the partitions' power,
+its leaf buffer to a strip leaf (runs top-cts-14 and top-grt-18). On these the router's first
+pass leaves 14,839 markers (run top-route-6, one pass only), about as many as before, and no top
+has been routed to completion on them. The power and IR figures of the run on the router's database lack the partitions' power,
 so the top's IR drop stays open from run top-route-3.
 
 RTL freeze is declared at this commit. The last changes were each named by a failing check: the
