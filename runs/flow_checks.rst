@@ -83,3 +83,12 @@ placement) in every run.
 The shift-mode SDC of either level still reports unconstrained endpoints in this check (1,276 in
 the partition), because OpenSTA passes no clock edge through a clock gate whose ``SE`` is held at
 1. CI therefore checks the functional SDC only, which is the one the flow uses.
+
+Port budget table
+-----------------
+
+``scripts/budget_table.py`` reads the port-group summary of flat timing in mode func at SS and FF
+and the partition's budgets from its sign-off configuration. On the flat timing of run
+*top-route-5* with one summary line replaced by ``bc_data garbage``, it failed as it should::
+
+    budget_table: FAIL: can't read the summary line 'bc_data garbage' of /tmp/bt/func_SS.rpt

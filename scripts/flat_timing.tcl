@@ -33,7 +33,6 @@ if {$with_spef != ($part_spef ne "none")} {
 
 set skew_limit 100.0
 set insertion_limit 595.0
-set port_budget 400.0
 set setup_uncertainty 30.0
 set sram_cells {fakeram7_64x256 fakeram7_128x64}
 
@@ -274,6 +273,14 @@ proc port_figures {partition} {
                 continue
             }
             set vertex [lindex [$leaf vertices] end]
+            if {($direction eq "input" && [$leaf is_load]) || ($direction eq "output" && [$leaf is_driver])} {
+                foreach {min_max check} {max setup min hold} {
+                    set path [sta::vertex_worst_slack_path $vertex $min_max]
+                    if {$path ne "NULL"} {
+                        dict lappend figures "$group $check" [ps [$path slack]]
+                    }
+                }
+            }
             if {$direction eq "input" && [$leaf is_load]} {
                 foreach min_max {max min} {
                     set path [sta::vertex_worst_arrival_path $vertex $min_max]
@@ -296,39 +303,44 @@ if {$mode eq "func" && [dict exists $latencies clk]} {
     sta::find_requireds
     set period [get_property [get_clocks clk] period]
     puts $report ""
-    puts $report [format "%-9s %-10s %3s %10s %10s %10s" partition group dir latest earliest external]
+    puts $report [format "%-9s %-10s %3s %10s %10s %10s %10s %10s" partition group dir latest earliest external setup hold]
     set rows {}
     foreach partition $partitions {
         set mean [dict get $means clk $partition]
         set figures [port_figures $partition]
         foreach group [lsort -unique [lmap key [dict keys $figures] {lindex $key 0}]] {
+            foreach check {setup hold} {
+                if {![dict exists $figures "$group $check"]} {
+                    give_up "no $check path through a pin of $partition's port group $group"
+                }
+                set $check [tcl::mathfunc::min {*}[dict get $figures "$group $check"]]
+            }
             if {[dict exists $figures "$group required"]} {
                 set required [expr {[tcl::mathfunc::min {*}[dict get $figures "$group required"]] - $mean}]
-                set row [list $group out "" "" [expr {$period - $setup_uncertainty - $required}] $partition]
+                set row [list $group out "" "" [expr {$period - $setup_uncertainty - $required}] $partition $setup $hold]
             } else {
                 set latest [expr {[tcl::mathfunc::max {*}[dict get $figures "$group max"]] - $mean}]
                 set earliest [expr {[tcl::mathfunc::min {*}[dict get $figures "$group min"]] - $mean}]
-                set row [list $group in $latest $earliest $latest $partition]
+                set row [list $group in $latest $earliest $latest $partition $setup $hold]
             }
             lappend rows $row
             lassign $row group direction latest earliest external
-            puts $report [format "%-9s %-10s %3s %10s %10s %10.1f" $partition $group $direction \
+            puts $report [format "%-9s %-10s %3s %10s %10s %10.1f %10.1f %10.1f" $partition $group $direction \
                 [expr {$latest eq "" ? "" : [format %.1f $latest]}] \
-                [expr {$earliest eq "" ? "" : [format %.1f $earliest]}] $external]
+                [expr {$earliest eq "" ? "" : [format %.1f $earliest]}] $external $setup $hold]
         }
     }
 
     # summarize each group by its worst partition
     line ""
-    line "port budgets from each partition's mean clk arrival, worst partition of each group, budget $port_budget ps"
-    line [format "%-10s %3s %10s %-7s %10s  %s" group dir external at earliest note]
+    line "port groups from each partition's mean clk arrival, worst partition of each group, with the worst setup and hold slack through the group's pins"
+    line [format "%-10s %3s %10s %-7s %10s %10s %10s  %s" group dir external at earliest setup hold note]
     foreach group [lsort -unique [lmap row $rows {lindex $row 0}]] {
         set members [lsearch -all -inline -index 0 -exact $rows $group]
         lassign [lindex [lsort -real -decreasing -index 4 $members] 0] group direction latest earliest external at
+        set setup [tcl::mathfunc::min {*}[lmap row $members {lindex $row 6}]]
+        set hold [tcl::mathfunc::min {*}[lmap row $members {lindex $row 7}]]
         set note {}
-        if {$external > $port_budget} {
-            lappend note "over budget"
-        }
         if {$direction eq "in"} {
             set earliest [tcl::mathfunc::min {*}[lmap row $members {lindex $row 3}]]
             if {$earliest < 0} {
@@ -336,7 +348,7 @@ if {$mode eq "func" && [dict exists $latencies clk]} {
             }
             set earliest [format %.1f $earliest]
         }
-        line [format "%-10s %3s %10.1f %-7s %10s  %s" $group $direction $external $at $earliest [join $note ", "]]
+        line [format "%-10s %3s %10.1f %-7s %10s %10.1f %10.1f  %s" $group $direction $external $at $earliest $setup $hold [join $note ", "]]
     }
 }
 
