@@ -125,4 +125,6 @@ own-top: $(KVA_OWN_TOP_DEPS)
 # flat timing on the parasitics of both sign-off runs, two sessions at a time
 # on the partition's cores
 own-flat: $(KVA_OWN_FLAT_DEPS)
-	KVA_CPUS=$(KVA_PART_CPUS) scripts/flat_timing.sh
+	KVA_CPUS=$(KVA_PART_CPUS) scripts/flat_timing.sh; status=$$?; \
+	    $(PYTHON) scripts/budget_table.py build/flat_timing > build/flat_timing/budgets.rst || status=1; \
+	    exit $$status
