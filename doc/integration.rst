@@ -9,11 +9,12 @@ you what the block needs from the die and what it gives back. The ports and regi
 described in the interface description (document *IMPOST-KVA interface*), and the floorplan
 inside the block in document *Floorplan and clocking*.
 
-The hand-off views come from the final databases of run *part-eco-9* (the partition, with the
-same netlist and timing as its signed-off run *part-eco-8*) and run *top-route-5* (the top, the
-router's database with the top's ECO left out, built with ``KVA_TOP_ECO=0``). The partition is
-signed off, since its sign-off run on the build of run *part-eco-8* ends in SIGNOFF PASS. The top
-is not signed off, and the items that keep it open are listed at the end of this page.
+The hand-off views come from the final databases of run *part-eco-10* (the partition, with the
+same netlist and timing as its signed-off run *part-eco-8*) and run *top-final-7* (the top, the
+router's database of run *top-route-7* with the top's ECO left out, built with
+``KVA_TOP_ECO=0``). The partition is signed off, since its sign-off run on the build of run
+*part-eco-10* ends in SIGNOFF PASS. The top is not signed off, and the items that keep it open
+are listed at the end of this page.
 
 Outline
 -------
@@ -31,7 +32,8 @@ partitions          eight ``kva_part`` of 190.512 by 99.36 um, west column R0,
                     east column mirrored (MY)
 ==================  ==============================================================
 
-The outline and the core were read from the final database of run *top-route-5*. You see only
+The outline and the core were read from the final database of run *top-route-5*; run
+*top-final-7* has the same floorplan stage and the same die area in its DEF. You see only
 the outline and the pins. The partitions, the spine and the strip are inside the block and need
 nothing from the die.
 
@@ -42,7 +44,8 @@ Every functional pin is a 0.024 by 0.240 um rectangle on M5 that touches the sou
 0.24 um). Pins are 0.144 um apart, three M5 tracks, and each group runs west to east in the order
 given here. ``clk`` is at the exact middle of the edge, with a gap of about 2 um on each side.
 The positions were read from the final database of run *top-route-5*, and the committed pin
-script gives the same ones.
+script gives the same ones. The PINS section of the final DEF of run *top-final-7* is the same,
+byte for byte.
 
 ===========================================  ====  ==================  ==============
 group, west to east                          pins  x of centres, um    side of middle
@@ -91,16 +94,16 @@ net      straps  x of centres, um                      width, um  y, um
 ``VDD``  19      6.280 + 21.6 ``n`` (``n`` = 0 to 18)  1.6        1.071 to 479.529
 =======  ======  ====================================  =========  ================
 
-The straps were read from the final database of run *top-route-5*.
+The straps were read from the final database of run *top-route-5*, whose floorplan stage run
+*top-final-7* shares.
 
 The static drop is judged with every M9 strap fed along its whole length. The limit is 2% for
 the top and 1% for a partition, their shares of 3% on each rail. The partition passes in its
-sign-off (run *part-eco-8*, 0.26% in run *part-eco-2*). The top's drop is still open. Its last
-valid figure is 2.17% on ``VDD`` and 2.20% (15.4 mV) on ``VSS``, at ``u_pc5``, with 340.0 mW for
-the block and 36.4 mW in each partition at TT (run *top-route-3*). The check on the router's
-database of run *top-route-5* passed, but it gave each partition 0 mW and so took the drop at a
-fraction of the block's power, which makes it no evidence. Feed every strap, because the figures
-above do not hold for fewer feed points. The drop in the die's own grid up to the M9 straps is
+sign-off (run *part-eco-8*, 0.26% in run *part-eco-2*). The top passes in its whole sign-off
+run on run *top-final-7*: 1.03% on ``VDD`` and 0.82% on ``VSS``, with 340.5 mW for the block, the
+partitions' power included (2.17% and 2.20% in run *top-route-3*, before the M6 and M8 pairs on
+each partition's centre line). Feed every strap, because the figures above do not hold for fewer
+feed points. The drop in the die's own grid up to the M9 straps is
 not part of them.
 
 Clocks
@@ -109,38 +112,38 @@ Clocks
 ``clk`` enters at the middle of the south edge. A root buffer over the pin drives an H-tree up
 the spine to a tap buffer beside each partition's clock pin, and the spine stations hang on their
 partition's tap. The south strip's branch leaves the trunk at its first repeater and comes back
-down beside it. The top of run *top-route-5* has this branch, which its tree stage (run
-*top-cts-13*) built. ``reg_clk`` has its own pin and the flow's own tree, and clocks only the
+down beside it. The top of run *top-final-7* has this branch, which its tree stage (run
+*top-cts-14*) built. ``reg_clk`` has its own pin and the flow's own tree, and clocks only the
 register port in the strip.
 
 The port budgets count from the mean clock arrival at the registers, about 490 ps after the
 ``clk`` pin at SS (document *IMPOST-KVA port budgets*, section Budget of one crossing). The top
-of run *top-route-5* gives these figures, counted from the ``clk`` pin:
+of run *top-final-7* gives these figures, counted from the ``clk`` pin:
 
 =============================================  ======================  ======================
 figure                                         SS                      FF
 =============================================  ======================  ======================
 pin to the eight partition taps                303.5 to 305.0 ps       206.2 to 206.8 ps
 tap skew                                       1.4 ps                  0.6 ps
-register latency, both levels (func)           492.8 to 564.9 ps,      309.7 to 382.7 ps,
-                                               mean 527.1 ps           mean 350.0 ps
-core skew, both levels (func)                  72.1 ps                 73.0 ps
-core skew, both levels (shift)                 68.0 ps                 68.6 ps
-latest register (func and shift)               603.9 ps                408.5 ps
+register latency, both levels (func)           489.5 to 544.2 ps,      311.5 to 364.5 ps,
+                                               mean 522.7 ps           mean 346.4 ps
+core skew, both levels (func)                  54.7 ps                 53.0 ps
+core skew, both levels (shift)                 47.8 ps                 46.1 ps
+latest register (func)                         585.6 ps                390.8 ps
+latest register (shift)                        580.0 ps                388.3 ps
 =============================================  ======================  ======================
 
 The taps are timed on estimated wires by the tap-skew report
 (``flow/scripts/report_tap_skew.tcl``), and the rest by ``scripts/flat_timing.sh`` on the
 sign-off parasitics of the final database, with the partition's sign-off parasitics of run
-*part-eco-8*. A register's latency is the arrival midway between the early and the late edge,
+*part-eco-10*. A register's latency is the arrival midway between the early and the late edge,
 as the port budgets count it, while the latest register is a late arrival.
 
-The limits are 595 ps for the insertion delay and 100 ps for the core skew. The skew meets at
-both corners. The insertion delay misses by 8.9 ps at SS on one register,
-``u_bc_tx/bc_data[271]``. Placement put this broadcast register in the south strip, and the tree
-hung it 136 um from its leaf buffer in the spine. The tree stage now moves any register over
-60 um from its leaf buffer to the nearest strip leaf (run *top-cts-14*), but no top with that
-move has been routed. A partition adds 166.5 to 247.3 ps from its own clock pin to its registers
+The limits are 595 ps for the insertion delay and 100 ps for the core skew, and both meet at
+both corners and in both modes. The latest register is inside ``u_pc5``. The broadcast register
+that missed in run *top-route-5* (603.9 ps, 136 um from its leaf buffer) now hangs on a strip
+leaf, since the tree stage moves any register over 60 um from its leaf buffer to the nearest
+strip leaf (run *top-cts-14*). A partition adds 166.5 to 247.3 ps from its own clock pin to its registers
 at SS (the clock tree paths of its SS Liberty view, run *part-eco-9*).
 
 Resets
@@ -215,9 +218,10 @@ ports                                                    dir   clock        func
 
 ``scan_en`` is also bounded to 4,000 ps in mode ``func``, because its tree spans the whole block
 and it changes only between shift and capture. Note that the query inputs miss hold on the
-router's database of run *top-route-5*, before the top's ECO. The sign-off reads -18.3 ps at FF
-from ``q_data`` into the broadcast unit, at 55 endpoints (see Open items). Until that is
-repaired, ``q_data`` needs a minimum external delay of 18.3 ps at FF, not 0.
+top of run *top-final-7*, which has no top ECO. The sign-off reads -4.1 ps at FF from ``q_data``
+into the broadcast unit, at 8 endpoints (see Open items). Until that is repaired, ``q_data``
+needs a minimum external delay of 4.1 ps at FF, not 0. ``q_valid`` misses setup by 38.9 ps at SS
+against its 550 ps, so until the top is built again it needs 511 ps at most.
 
 Keep-outs and layers
 --------------------
@@ -284,42 +288,30 @@ or Liberty view of ``kva_top`` in the hand-off, since ``make handoff`` does not 
 Open items
 ----------
 
-The partition is signed off (run *part-eco-8*). Each item below keeps the top open, in the
+The partition is signed off (run *part-eco-10*). Each item below keeps the top open, in the
 sign-off configuration or in the project's own checks, with the figure and the run that measured
-it. The top's figures of run *top-route-5* were taken on the router's database before the top's
-ECO.
+it. The top of run *top-final-7* has no top ECO.
 
 ====================  ==============================================================  ============
 item                  figure                                                          run
 ====================  ==============================================================  ============
-top setup             -60.4 ps at SS in func (51 endpoints), worst on the             top-route-5
-                      partial-output bus from PC0's spine station to the merge unit
-top hold              -18.3 ps at FF (55 endpoints), ``q_data`` into the broadcast    top-route-5
+top setup             -38.9 ps at SS in func (35 endpoints): ``q_valid`` into the     top-final-7
+                      broadcast unit, whose input buffer stands 150 um from its pin,
+                      then the broadcast unit's configuration word and query address
+top hold              -4.1 ps at FF (8 endpoints), ``q_data`` into the broadcast       top-final-7
                       unit
 top timing ECO        not applied, since every run of it was stopped before its       top-eco-1 to
-                      route finished                                                  top-eco-3
-top clock slew        142.6 ps at TT against 60 ps on 2 pins                          top-route-5
-                      (``u_bc_tx/bc_data[271]``, func and shift)
-top slew              1,962 pins over 320 ps at SS (worst 529.6 ps at                 top-route-5
-                      ``g_channel[3].u_req_south/_192_/A2``), 654 at TT, 555 at FF
-top IR drop           2.17% on ``VDD`` and 2.20% (15.4 mV) on ``VSS``, against 2%,    top-route-3
-                      with no valid figure since
-levels                no run of the partition's own has judged its present GDS,       part-eco-9,
-                      and the top's whole sign-off has not run on this top            top-route-5
-flat timing           func setup -245.7 ps at SS and -52.1 ps at FF (``scan_in[14]``  top-route-5
-                      into ``u_pc3``), hold -11.2 ps at FF in func and shift (PC3's
-                      read beat from its south register to its spine station),
-                      while every crossing meets (setup 122.5 ps at SS, hold
-                      86.9 ps at SS and 37.5 ps at FF at the least)
-insertion delay       603.9 ps at SS against 595 ps (``u_bc_tx/bc_data[271]``)        top-route-5
+                      route finished                                                  top-eco-4
+top slew              651 pins over 320 ps at SS (worst 505.8 ps at                   top-final-7
+                      ``u_pc0/bc_data[36]``), 164 at TT, 115 at FF
+flat timing           func setup -52.7 ps at SS (``q_valid``, and -51.6 ps on         top-final-7
+                      ``scan_in[3]`` along its chain), hold -3.6 ps at FF in func
+                      and shift on one scan stitch in the strip, while every
+                      crossing meets (setup 111.6 ps at SS, hold 36.5 ps at FF at
+                      the least)
 ====================  ==============================================================  ============
 
-On the top of run *top-route-5*, routing, DRC, LVS and macros pass in the sign-off. The core
-skew is within 100 ps, the hold buffers take 6.53% of the cell area against 8%, and the channels
-between partitions are 10.8 um wide, so these items are no longer open.
-
-The top's flow has changed since run *top-route-5*. Every input pin of the partition's views
-carries the 320 ps slew limit, the tree stage moves a register far from its leaf buffer to a strip
-leaf (run *top-cts-14*), and the global route repairs slew before setup and hold (run
-*top-grt-18*). No routed top has these changes yet, so the hand-off views still show the top of
-run *top-route-5*.
+On the top of run *top-final-7*, routing, DRC, LVS, IR drop, clocks and levels pass in the
+sign-off; core skew and insertion delay are within their limits by flat timing; the hold
+buffers take 6.40% of the cell area against 8%, and the channels between partitions are
+10.8 um wide.

@@ -143,6 +143,9 @@ top-eco-3      kva_top   timing ECO (ab)        n/a        n/a           n/a    
 top-cts-14     kva_top   clock tree             -34.2      -132.9        +8.4       n/a        n/a     8,432 um2    kva_top ECO on the routed top
 top-grt-18     kva_top   global routing         -3.8       -16.5         +4.3       477        n/a     8,613 um2    kva_top ECO on the routed top
 top-route-6    kva_top   detailed routing (ad)  n/a        n/a           n/a        n/a        14,839  8,613 um2    kva_top ECO on the routed top
+top-route-7    kva_top   detailed routing (ae)  -54.2      -622.4        -3.6       n/a        0       8,613 um2    kva_top routed on the slew repair
+top-eco-4      kva_top   timing ECO (af)        -39.3      n/a           n/a        n/a        7,357   n/a          kva_top routed on the slew repair
+top-final-7    kva_top   final, GDS (ag)        -38.9      n/a           -4.1       n/a        0       8,613 um2    kva_top routed on the slew repair
 =============  ========  =====================  =========  ============  =========  =========  ======  ===========  ============================
 
 The cell area leaves out the macros, taps and, at the top, the partitions. Run *part-repair-1*
@@ -198,6 +201,11 @@ of run *top-route-5*; setup after the repair on estimated wires. (ab) The same r
 that point. (ac) Run *part-eco-8* again after the top's ECO settings were added to the ECO
 script; setup and hold from its full sign-off run (SIGNOFF PASS), the same as run *part-eco-8*.
 (ad) One detailed-route pass only (``KVA_TOP_ROUTE_ITERATIONS=0``), on 7 threads; no timing.
+(ae) Full route on 12 threads; timed by the flow's extraction in the final stage, as (y).
+(af) Stopped 14 minutes into the ECO router's first pass, at 30%; setup after the repair on
+estimated wires, and the DRC column is the markers at that point. (ag) The final stage with
+``KVA_TOP_ECO=0`` on the router's database of run *top-route-7*; setup and hold from the sign-off
+command's whole run (35 and 8 endpoints).
 
 Cell counts at synthesis
 ------------------------

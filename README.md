@@ -6,10 +6,10 @@ serves eight pseudo-channels. The top level (`kva_top`) holds eight identical ha
 multiply lanes, turns scores into base-2 softmax weights and accumulates 32-bit fixed-point partial
 outputs. The top broadcasts the query, merges the eight partial results of each head by shift and
 add and returns BF16 results. It is about 490,000 cells as placed and routed (eight partitions of
-54,312 in run part-eco-8 and 58,250 at the top in run top-route-5) and 24 SRAMs, about
+54,312 in run part-eco-8 and 58,850 at the top in run top-final-7) and 24 SRAMs, about
 twice the planned 225,000 cells.
 
-![kva_top after placement: eight partitions, the spine, the channels and the south strip (run top-place-14)](runs/kva_top_place14.png)
+![kva_top routed: eight partitions (orange), the spine, the channels and the south strip, scan flops in green and M5 straps in red (run top-final-7)](runs/kva_top_route7.png)
 
 The specification is [doc/spec.rst](doc/spec.rst), the ports and registers are in
 [doc/interface.rst](doc/interface.rst), the review table is in
@@ -41,27 +41,21 @@ so a repair of the flow's own picks threshold voltages and at most one small buf
 estimated parasitics, since its first change puts every net back on estimates
 ([runs/kva_part_eco_parasitics.rst](runs/kva_part_eco_parasitics.rst)).
 
-`kva_top` routes to completion on the present floorplan (10.8 um channels, a 12 um station band,
-the spread strip logic) and the partition of run part-eco-8: its detailed route ends with no
-marker after ten passes (run top-route-5, 3 h 39 min on 8 threads;
-[runs/kva_top_route5.rst](runs/kva_top_route5.rst)). On that router's database, with the top's
-ECO left out, the sign-off command's layout checks pass for the first time: routing, DRC, LVS,
-macros, grid and placement, with structure, crossings and equivalence
-([runs/kva_top_eco.rst](runs/kva_top_eco.rst)). What keeps the top open on it is timing and
-slew: setup -60.4 ps at SS (the partial-output bus into the merge unit), hold -18.3 ps at FF
-(query inputs), slew over 320 ps on 1,962 pins at SS, and clock slew 142.6 ps at TT on two
-broadcast registers that placement put in the south strip. Flat timing on its sign-off
-parasitics gives core skew of 72.1 ps at SS and 73.0 ps at FF (within 100 ps for the first time),
-meets every crossing into a partition, and misses on the scan inputs, whose wires had up to
-1,082 ps of slew at the partitions' pins. The partition's views had no slew limit on their inputs,
-so nothing saw those wires; every input pin of the views now carries the kit's 320 ps. The top's
-timing ECO repaired slew, setup and hold on that database, but its 1,433 repeaters made its
-router's first pass as heavy as the top's own (16,758 markers halfway, run top-eco-3), and it was
-stopped. Slew is now repaired in the top's global route, and the tree moves a register far from
-its leaf buffer to a strip leaf (runs top-cts-14 and top-grt-18). On these the router's first
-pass leaves 14,839 markers (run top-route-6, one pass only), about as many as before, and no top
-has been routed to completion on them. The power and IR figures of the run on the router's database lack the partitions' power,
-so the top's IR drop stays open from run top-route-3.
+`kva_top` is routed with no marker on the present flow: slew repaired in the global route (run
+top-grt-18), a full detailed route in 2 h 26 min on 12 threads (run top-route-7), and the final
+database without the top's ECO (run top-final-7;
+[runs/kva_top_route7.rst](runs/kva_top_route7.rst)). The sign-off command's whole run on it passes
+DRC, LVS, routing, IR drop (1.03% on VDD with the partitions' power), clocks, levels and every
+function check. What keeps the top open is setup -38.9 ps at SS (35 endpoints) and hold -4.1 ps at
+FF (8 endpoints), and slew over 320 ps on 651 pins at SS, mostly on the broadcast wires into the
+partitions. The worst setup path starts at the query port: its input buffer stands 150 um from
+its south-edge pin, next to the broadcast unit in the spine, and the wire alone takes 96.4 ps.
+The top's timing ECO repairs hold and slew, and setup only to -39.3 ps, on estimated wires. But its
+router's first pass is as heavy as a full route (7,357 markers at 30%, run top-eco-4; the same
+1,099 markers at 10% without the incremental global route's overflow iterations), so it was
+stopped and no routed top carries it.
+Flat timing across both levels gives core skew of 54.7 ps and a latest register at 585.6 ps at SS,
+both within their limits for the first time, and every crossing into a partition meets.
 
 RTL freeze is declared at this commit. The last changes were each named by a failing check: the
 partition's `po_last` gets a reset (`scripts/reset_x_sim.py`), the read-request sequencer's
@@ -78,21 +72,21 @@ which the floorplan's 6,213.9 um2 of cells (scan flops included) and 3,473.4 um2
 | step time against its formula | within 16 cycles | 40,181 against 40,181 | bench `test=step_time` |
 | line and branch coverage | at least 90% | top 100% and 99.3%, partition 100% and 99.5% | sign-off `coverage` |
 | partition cells at synthesis | about 26,000 (planned), at most 78,000 | 49,064 | sign-off `size`, part-eco-8 |
-| top cells at synthesis, partitions aside | about 17,000 (planned), at most 51,000 | 42,559 | sign-off `size`, top-route-5 |
+| top cells at synthesis, partitions aside | about 17,000 (planned), at most 51,000 | 42,559 | sign-off `size`, top-final-7 |
 | partition utilization | 53% | 53.03% with scan flops | `scripts/check_utilization.tcl`, part-eco-2 |
-| plain channels between partitions | at most 12 um | 10.8 um on the final database | `scripts/check_channels.tcl`, top-route-5 |
-| SLVT share at each level | at most 32% | partition 0.36% (part-eco-9), top 1.78% | `scripts/check_vt_share.tcl`, part-eco-9, top-route-5 |
-| hold-buffer area at each level | under 8% of cell area | partition 4.48%, top 6.53% (5,412 cells) on the final databases | `scripts/check_hold_buffers.tcl`, part-eco-9, top-route-5 |
-| read latency, pin to farthest partition's first register | at most 5 cycles | 3 cycles on every channel, final netlists | `scripts/check_read_latency.tcl`, top-route-5 |
-| H-tree tap skew at SS and FF | at most 15 ps | 1.4 ps at SS, 0.6 ps at FF on the final database | `flow/scripts/report_tap_skew.tcl`, top-route-5 |
-| core skew, insertion delay | 100 ps, 595 ps | core skew 72.1 ps at SS and 73.0 ps at FF in func, 68.0 ps and 68.6 ps in shift; latest register 603.9 ps at SS (miss, a broadcast register in the strip 136 um from its leaf buffer, moved to a strip leaf since run top-cts-14) and 408.5 ps at FF | `scripts/flat_timing.sh` on the sign-off parasitics, top-route-5 |
+| plain channels between partitions | at most 12 um | 10.8 um on the final database | `scripts/check_channels.tcl`, top-final-7 |
+| SLVT share at each level | at most 32% | partition 0.36% (part-eco-9), top 1.68% | `scripts/check_vt_share.tcl`, part-eco-9, top-final-7 |
+| hold-buffer area at each level | under 8% of cell area | partition 4.48%, top 6.40% (5,401 cells) on the final databases | `scripts/check_hold_buffers.tcl`, part-eco-9, top-final-7 |
+| read latency, pin to farthest partition's first register | at most 5 cycles | 3 cycles on every channel, final netlists | `scripts/check_read_latency.tcl`, top-final-7 |
+| H-tree tap skew at SS and FF | at most 15 ps | 1.4 ps at SS, 0.6 ps at FF on the final database | `flow/scripts/report_tap_skew.tcl`, top-final-7 |
+| core skew, insertion delay | 100 ps, 595 ps | core skew 54.7 ps at SS and 53.0 ps at FF in func, 47.8 ps and 46.1 ps in shift; latest register 585.6 ps at SS in func and 580.0 ps in shift, 390.8 ps at FF | `scripts/flat_timing.sh` on the sign-off parasitics, top-final-7 |
 | partition setup and hold, extracted, every mode and corner | no negative slack | setup +0.9 ps at SS, hold +1.3 ps, in func and shift at SS, TT and FF | sign-off `slack`, part-eco-8 |
 | partition detailed route | no marker | none after 12 passes, none after the ECO's route; sign-off routing, DRC and LVS pass | part-route-14, part-eco-8 |
-| `kva_top` global route | no overflow | overflow 468 left to the detailed router after five extra iterations (miss), which clears it; setup -117.0 ps at SS after repair (a scan-input wire, repaired only by the ECO's slew repair), hold -3.1 ps at FF | top-grt-17 |
-| `kva_top` detailed route | no marker | none after ten passes (3 h 39 min); sign-off `routing`, `drc` and `lvs` pass on that database before the ECO | top-route-5 |
-| static IR drop | 1.0% partition, 2.0% top | partition passes (sign-off `ir`, part-eco-8); top 2.20% (15.4 mV on VSS, miss); the check on top-route-5 ran without the partitions' power and is no evidence | sign-off `ir`, part-eco-8, top-route-3 |
-| setup and hold in `func` and `shift` at SS, TT and FF, extracted | no negative slack | partition setup +0.9 ps, hold +1.3 ps; top setup -60.4 ps (SS, the partial-output bus into the merge unit), hold -18.3 ps (FF, query inputs), before the top's ECO (miss) | sign-off `slack`, part-eco-8, top-route-5 |
-| flat timing across both levels, both corners and modes | every crossing meets | every top-to-partition crossing meets (setup 122.5 ps at SS, hold 86.9 ps at SS and 37.5 ps at FF at the least); the top's own paths miss (setup -245.7 ps at SS on a scan input, hold -11.2 ps at FF) | `scripts/flat_timing.sh`, top-route-5 |
+| `kva_top` global route | no overflow | overflow 477 left to the detailed router after five extra iterations (miss), which clears it; setup -3.8 ps at SS and hold +4.3 ps at FF after its slew, setup and hold repair | top-grt-18 |
+| `kva_top` detailed route | no marker | none after seven passes (2 h 26 min on 12 threads); sign-off `routing`, `drc` and `lvs` pass on the final database, which has no top ECO | top-route-7, top-final-7 |
+| static IR drop | 1.0% partition, 2.0% top | partition passes (sign-off `ir`, part-eco-8); top 1.03% on VDD and 0.82% on VSS with 340.5 mW, the partitions included | sign-off `ir`, part-eco-8, top-final-7 |
+| setup and hold in `func` and `shift` at SS, TT and FF, extracted | no negative slack | partition setup +0.9 ps, hold +1.3 ps; top setup -38.9 ps (SS, the query input `q_valid` into the broadcast unit), hold -4.1 ps (FF, query inputs), with no top ECO (miss) | sign-off `slack`, part-eco-8, top-final-7 |
+| flat timing across both levels, both corners and modes | every crossing meets | every top-to-partition crossing meets (setup 111.6 ps at SS, hold 36.5 ps at FF at the least); the top's own paths miss (setup -52.7 ps at SS on `q_valid`, -51.6 ps on a scan input along its chain in func, hold -3.6 ps at FF on one scan stitch in the strip) | `scripts/flat_timing.sh`, top-final-7 |
 | scan shift through every chain | every bit | partition 4 chains, top 41 chains, on the final netlists (96 min for the top) | `scripts/scan_shift_sim.py`, part-eco-10, top-route-5 |
 | no control output unknown after reset | none | passes on the final netlists of both levels | `scripts/reset_x_sim.py`, part-eco-10, top-route-5 |
 
@@ -152,7 +146,8 @@ sign-off, the top's simulations on the partition's cores while the top's sign-of
 timing after both sign-offs. `KVA_ROUTE_ITERATIONS` sets the partition's detailed-route passes
 (default 20) and `KVA_TOP_ROUTE_ITERATIONS` the top's (default the same). On 7 threads the
 partition's route took 1 h 37 min and its ECO 67 min (runs part-route-14 and part-eco-8), and on
-8 threads the top's route took 3 h 39 min (run top-route-5). No `make signoff` has yet run from
+8 threads the top's route took 3 h 39 min (run top-route-5), on 12 threads 2 h 26 min (run
+top-route-7). No `make signoff` has yet run from
 an empty build tree on this flow, and the sum of its stages does not yet fit in 6 hours. Note that
 `make -n` on a flow target is not a dry run: its recipes call make again, so the stage runner runs
 and records the stage as done without building it.
