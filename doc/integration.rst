@@ -172,7 +172,7 @@ Scan
 The block has 41 scan chains, each from ``scan_in[c]`` to ``scan_out[c]``. Mode ``shift`` holds
 ``scan_en`` at 1 and runs ``clk`` and ``reg_clk`` at 10 ns (100 MHz). The kit's scan flop has only
 an inverting output, so some chains come out inverted. The lengths were traced on the final
-netlists of runs *part-eco-10* and *top-route-5*.
+netlists of runs *part-eco-10* and *top-final-7*, the same as on run *top-route-5*.
 
 ==================  ============================  ======  ===========  ========
 chain               flops                         length  clock        output
@@ -188,7 +188,8 @@ Here ``k`` runs from 0 to 7, so chains 0 to 31 are the partitions' (document *IM
 interface*, section Ports).
 
 A full load therefore takes 1,346 shift cycles. A flush and a random pattern passed through all
-41 chains in an Icarus simulation (``scripts/scan_shift_sim.py``) on those netlists.
+41 chains in an Icarus simulation (``scripts/scan_shift_sim.py``) on those netlists (6,004 s for
+the top).
 
 Port budgets
 ------------
@@ -281,8 +282,9 @@ leave out the flow's stages::
 
     make handoff KVA_BUILD=/path/to/build/flow KVA_HANDOFF_PART_DEPS= KVA_HANDOFF_TOP_DEPS=
 
-On the final databases of runs *part-eco-2* and *top-route-3*, on one thread, the partition's
-stage took 293 s and the top's 379 s, and the hand-off came to 890 MB. There is no LEF abstract
+On the final databases of runs *part-eco-10* and *top-final-7*, on two threads, the partition's
+stage took 324 s and the top's 276 s, and the hand-off came to 763 MB (293 s, 379 s and 890 MB on
+one thread for runs *part-eco-2* and *top-route-3*). There is no LEF abstract
 or Liberty view of ``kva_top`` in the hand-off, since ``make handoff`` does not write one.
 
 Open items

@@ -148,7 +148,10 @@ flat timing. The 3,001 drivers without parasitics that flat timing reports were 
 
 The own checks on the final database all pass: channels 10.8 um, SLVT 1.68% (991 of 58,850
 cells), hold buffers 6.40% (5,401 cells, 551.2 um2 of 8,613.0 um2), read latency 3 cycles on every
-channel, tap skew 1.4 ps at SS and 0.6 ps at FF (excerpt below).
+channel, tap skew 1.4 ps at SS and 0.6 ps at FF (excerpt below). The scan shift simulation passes
+through all 41 chains at their documented lengths (6,004 s, one core beside the sign-off run), and
+the reset simulation passes (172 s). ``make handoff`` wrote the views of both levels from runs
+*part-eco-10* and *top-final-7* (324 s and 276 s on two threads, 763 MB).
 
 ::
 

@@ -87,8 +87,8 @@ which the floorplan's 6,213.9 um2 of cells (scan flops included) and 3,473.4 um2
 | static IR drop | 1.0% partition, 2.0% top | partition passes (sign-off `ir`, part-eco-8); top 1.03% on VDD and 0.82% on VSS with 340.5 mW, the partitions included | sign-off `ir`, part-eco-8, top-final-7 |
 | setup and hold in `func` and `shift` at SS, TT and FF, extracted | no negative slack | partition setup +0.9 ps, hold +1.3 ps; top setup -38.9 ps (SS, the query input `q_valid` into the broadcast unit), hold -4.1 ps (FF, query inputs), with no top ECO (miss) | sign-off `slack`, part-eco-8, top-final-7 |
 | flat timing across both levels, both corners and modes | every crossing meets | every top-to-partition crossing meets (setup 111.6 ps at SS, hold 36.5 ps at FF at the least); the top's own paths miss (setup -52.7 ps at SS on `q_valid`, -51.6 ps on a scan input along its chain in func, hold -3.6 ps at FF on one scan stitch in the strip) | `scripts/flat_timing.sh`, top-final-7 |
-| scan shift through every chain | every bit | partition 4 chains, top 41 chains, on the final netlists (96 min for the top) | `scripts/scan_shift_sim.py`, part-eco-10, top-route-5 |
-| no control output unknown after reset | none | passes on the final netlists of both levels | `scripts/reset_x_sim.py`, part-eco-10, top-route-5 |
+| scan shift through every chain | every bit | partition 4 chains, top 41 chains, on the final netlists (100 min for the top) | `scripts/scan_shift_sim.py`, part-eco-10, top-final-7 |
+| no control output unknown after reset | none | passes on the final netlists of both levels | `scripts/reset_x_sim.py`, part-eco-10, top-final-7 |
 
 ## Tools
 
