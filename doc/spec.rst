@@ -585,16 +585,16 @@ level          planned  area-only         flow synthesis    placed            fi
 =============  =======  ================  ================  ================  ================
 ``kva_part``   26,000   35,228            49,064            49,400            54,312
                         (4,329 um2)       (5,833 um2)       (6,220 um2)       (6,679 um2)
-``kva_top``    17,000   35,342            42,559            51,135            58,250
-                        (4,940 um2)       (5,769 um2)       (7,562 um2)       (8,456 um2)
-engine         225,000  317,166           435,071           446,335           492,746
+``kva_top``    17,000   35,342            42,559            51,135            58,850
+                        (4,940 um2)       (5,769 um2)       (7,562 um2)       (8,613 um2)
+engine         225,000  317,166           435,071           446,335           493,346
 =============  =======  ================  ================  ================  ================
 
 The flow's synthesis counts are those of the sign-off size check, on the netlists that the
 partition's signed-off build (runs *part-place-7* to *part-eco-8*) and the top of run
-*top-route-5* start from. The placed counts are those of runs *part-place-7* and *top-place-27*,
-and the final counts those of runs *part-eco-8* and *top-route-5* (the router's database, before
-the top's ECO). The engine's row counts eight partitions and the top. The sign-off
+*top-final-7* start from. The placed counts are those of runs *part-place-7* and *top-place-27*,
+and the final counts those of runs *part-eco-8* and *top-final-7* (the router's database of run
+*top-route-7*, with no top ECO). The engine's row counts eight partitions and the top. The sign-off
 size check allows 1.5 times its cell setting, 78,000 cells for a partition and 51,000 at the top,
 so the flow's synthesis uses 63% and 83% of those.
 
@@ -615,8 +615,8 @@ partition's views of run *part-eco-2* for its black boxes, which have the same p
 partition's views that the flow reads.
 
 From synthesis to the final database a partition grows by 11% (the tree, hold and slew repair),
-and the top by 37%: placement adds the bus repeaters and the repair's buffers, and the final
-database of run *top-route-5* holds 5,412 hold buffers. An earlier area-only mapping gave 27,091 and 28,577
+and the top by 38%: placement adds the bus repeaters and the repair's buffers, and the final
+database of run *top-final-7* holds 5,401 hold buffers. An earlier area-only mapping gave 27,091 and 28,577
 cells (document *IMPOST-KVA runs*, section Cell counts at synthesis). Its command was not
 recorded, and it is not known how it differed from this one.
 
