@@ -95,8 +95,12 @@ these:
     *top-route-5* hang on strip leaves since run *top-cts-14*.
 - ``record``: the main figures moved by more than 2% from the last recorded run (run
   *top-route-3*): setup -38.9 ps against -228.7 ps, hold -4.1 ps against -39.6 ps, cell area 8,613
-  against 8,825 um2, the die 199,000 against 193,640 um2. The whole run is repeated with
-  ``--record`` on the same database.
+  against 8,825 um2, the die 199,000 against 193,640 um2.
+
+The whole run was then repeated on the same database with ``--record`` (``-j 15``, cores 0 to
+14), after the pending list was brought up to date: it ends in SIGNOFF OPEN, with 27 checks
+passed and ``slack`` and ``electrical`` open at the same figures, ``ir`` and ``clocks`` passing,
+DRC in 3,854 s, and the figures written to ``runs/signoff.csv``.
 - open under their pending rows:
   - ``slack``: setup -38.9 ps at SS in func (35 endpoints: ``q_valid`` to ``word_last``, the
     configuration word into the ``bc_data`` registers, ``query_addr`` into a register-bank clock

@@ -44,9 +44,10 @@ estimated parasitics, since its first change puts every net back on estimates
 `kva_top` is routed with no marker on the present flow: slew repaired in the global route (run
 top-grt-18), a full detailed route in 2 h 26 min on 12 threads (run top-route-7), and the final
 database without the top's ECO (run top-final-7;
-[runs/kva_top_route7.rst](runs/kva_top_route7.rst)). The sign-off command's whole run on it passes
-DRC, LVS, routing, IR drop (1.03% on VDD with the partitions' power), clocks, levels and every
-function check. What keeps the top open is setup -38.9 ps at SS (35 endpoints) and hold -4.1 ps at
+[runs/kva_top_route7.rst](runs/kva_top_route7.rst)). The sign-off command's whole run on it ends in
+SIGNOFF OPEN (27 checks passed, figures in [runs/signoff.csv](runs/signoff.csv)): DRC, LVS,
+routing, IR drop (1.03% on VDD with the partitions' power), clocks, levels and every function
+check pass. What keeps the top open is setup -38.9 ps at SS (35 endpoints) and hold -4.1 ps at
 FF (8 endpoints), and slew over 320 ps on 651 pins at SS, mostly on the broadcast wires into the
 partitions. The worst setup path starts at the query port: its input buffer stands 150 um from
 its south-edge pin, next to the broadcast unit in the spine, and the wire alone takes 96.4 ps.
