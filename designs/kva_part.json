@@ -36,6 +36,7 @@
   "bench": {
     "top": "kva_top_tb",
     "files": [
+      "rtl/top/bc_station.sv",
       "rtl/top/bc_tx.sv",
       "rtl/top/kva_regs.sv",
       "rtl/top/kva_top.sv",

@@ -18,6 +18,7 @@
     "rtl/part/rd_seq.sv",
     "rtl/part/softmax.sv",
     "rtl/part/tile_buffer_ram.sv",
+    "rtl/top/bc_station.sv",
     "rtl/top/bc_tx.sv",
     "rtl/top/kva_regs.sv",
     "rtl/top/kva_top.sv",

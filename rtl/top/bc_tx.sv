@@ -46,9 +46,10 @@ module bc_tx (
     logic        query_take;
     logic [7:0]  query_addr;
     logic [63:0] query_word;
+    logic        config_next;
     logic        config_word0;
     logic        config_word1;
-
+    logic        start_next;
     logic        loading;
 
     assign accept = q_valid && q_ready;
@@ -110,17 +111,27 @@ module bc_tx (
     end
 
     // Sequence the two configuration words
+    assign config_next = query_take && (query_addr == 8'd255);
+
     always_ff @(posedge clk) begin
         if (rst) begin
             config_word0 <= 1'b0;
             config_word1 <= 1'b0;
         end else begin
-            config_word0 <= query_take && (query_addr == 8'd255);
+            config_word0 <= config_next;
             config_word1 <= config_word0;
         end
     end
 
-    assign step_start = query_take && (query_addr == 8'd0);
+    // Flag word 0 a cycle ahead, at the pins, rather than from query_addr
+    assign start_next = accept && (word_count == 8'd0);
+
+    always_ff @(posedge clk) begin
+        if (rst)
+            step_start <= 1'b0;
+        else
+            step_start <= start_next;
+    end
 
     // Hold register writes from word 0 until the configuration words have left, so the
     // words carry the register contents of the cycle in which word 0 was accepted
@@ -133,36 +144,31 @@ module bc_tx (
             loading <= 1'b0;
     end
 
-    assign config_hold = step_start || loading;
+    // Register the hold itself, so that the register bank's gates see it straight from a
+    // flop. It is step_start || loading one cycle on.
+    always_ff @(posedge clk) begin
+        if (rst)
+            config_hold <= 1'b0;
+        else
+            config_hold <= start_next || step_start || (loading && !config_word1);
+    end
 
     // Spine stations
     for (genvar k = 0; k < 8; k++) begin : g_spine
-        logic [63:0] config0;
-        logic [63:0] config1;
-
-        assign config0 = {16'd0, scale, 15'd0, len[k]};
-        assign config1 = {9'd0, vbase[k], 9'd0, kbase[k]};
-
-        always_ff @(posedge clk) begin
-            if (rst)
-                bc_valid[k] <= 1'b0;
-            else
-                bc_valid[k] <= query_take || config_word0 || config_word1;
-        end
-
-        always_ff @(posedge clk) begin
-            bc_sel[k] <= config_word0 || config_word1;
-            if (config_word0) begin
-                bc_data[k] <= config0;
-                bc_addr[k] <= 8'd0;
-            end else if (config_word1) begin
-                bc_data[k] <= config1;
-                bc_addr[k] <= 8'd1;
-            end else begin
-                bc_data[k] <= query_word;
-                bc_addr[k] <= query_addr;
-            end
-        end
+        bc_station u_station (
+            .clk         (clk),
+            .rst         (rst),
+            .query_take  (query_take),
+            .config_next (config_next),
+            .query_word  (query_word),
+            .query_addr  (query_addr),
+            .config0     ({16'd0, scale, 15'd0, len[k]}),
+            .config1     ({9'd0, vbase[k], 9'd0, kbase[k]}),
+            .bc_data     (bc_data[k]),
+            .bc_addr     (bc_addr[k]),
+            .bc_valid    (bc_valid[k]),
+            .bc_sel      (bc_sel[k])
+        );
     end
 
 endmodule
