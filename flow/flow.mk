@@ -222,7 +222,7 @@ top-floorplan: top-synth
 top-gpl: top-floorplan
 	$(KVA_RUN_STAGE) $(KVA_TOP_STAMPS)/gpl.key $(KVA_TOP_STAMPS)/floorplan.key \
 	    $(KVA_FLOW)/kva_top/place.mk $(KVA_FLOW)/scripts/connect_supplies.tcl $(KVA_FLOW)/scripts/top_stitch.tcl \
-	    $(KVA_FLOW)/scripts/top_spread.tcl "=spread=$(KVA_TOP_SPREAD_DENSITY)" \
+	    $(KVA_FLOW)/scripts/top_spread.tcl "=spread=$(KVA_TOP_SPREAD_DENSITY)" $(KVA_FLOW)/scripts/top_ports.tcl \
 	    $(KVA_FLOW)/scripts/kva_libs.tcl $(KVA_FLOW)/scripts/scan_stitch.tcl $(KVA_FLOW)/scripts/ci_checks.tcl \
 	    $(KVA_ROOT)/scripts/check_floorplan.tcl $(KVA_FLOW)/scripts/report_timing.tcl -- \
 	    $(MAKE) -f $(KVA_FLOW)/flow.mk kva-top-gpl-run
@@ -233,6 +233,7 @@ kva-top-gpl-run:
 	    do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
 	KVA_ODB=$(KVA_TOP_RESULTS)/3_3_place_gp.odb KVA_SPREAD_DENSITY=$(KVA_TOP_SPREAD_DENSITY) \
 	    $(KVA_OPENROAD_TOP) $(KVA_FLOW)/scripts/top_spread.tcl
+	KVA_ODB=$(KVA_TOP_RESULTS)/3_3_place_gp.odb $(KVA_OPENROAD_TOP) $(KVA_FLOW)/scripts/top_ports.tcl
 	KVA_ODB=$(KVA_TOP_RESULTS)/3_3_place_gp.odb KVA_SDC=$(KVA_ROOT)/constraints/kva_top_func.sdc \
 	    KVA_LEVEL=kva_top KVA_STAGE=gpl KVA_VIEWS=$(KVA_PLACE_VIEWS) KVA_REPORT=$(KVA_TOP_WORK)/reports/ci_gpl.log \
 	    $(KVA_OPENROAD_TOP) $(KVA_FLOW)/scripts/ci_checks.tcl

@@ -3,7 +3,7 @@
 # The partition's grt_repair.tcl with two changes. New repeaters over the
 # partitions are moved to the nearest open edge before each legalization,
 # which may move cells as far as in placement, and hold is repaired too.
-# Slew is repaired here with the ECO's 10% margin. Left out of this stage
+# Slew is repaired here with a 20% margin. Left out of this stage
 # after run top-grt-3 (56 minutes for 364 slew violations, and one of its
 # 529 repeaters found no site, DPL-0036, before repeaters were moved off the
 # partitions), it fell to the routed top's ECO: 1,255 slew misses and 1,433
@@ -12,9 +12,11 @@
 # top-eco-3), a route as long as the top's own.
 set snap [file join [file dirname [info script]] top_snap.tcl]
 
-# repair slew and capacitance on the routed estimate
+# Repair slew and capacitance on the routed estimate. The margin is 20%,
+# which with the bus layers' capacitance of top_grt_prepare.tcl covers the
+# tenth of the long M7 nets with the most coupling.
 estimate_parasitics -global_routing
-repair_design -slew_margin 10
+repair_design -slew_margin 20
 global_route -start_incremental
 source $snap
 detailed_placement -max_displacement {300 100}
