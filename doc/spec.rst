@@ -430,6 +430,7 @@ unit                job
 ``rd_station``      read-beat registers on the south strip and the spine
 ``req_station``     registered skid stations for requests, south strip and spine
 ``bc_tx``           query input, configuration snapshot and broadcast
+``bc_station``      broadcast register beside each partition, with its own configuration flags
 ``merge``           eight-way shift and add, reciprocal of the weight sum, BF16 results
 ``reg_port``        register access on ``reg_clk`` and the handshake into the ``clk`` domain
 ``kva_regs``        the register file, in the ``clk`` domain

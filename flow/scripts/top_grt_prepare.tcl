@@ -23,13 +23,13 @@ set_global_routing_layer_adjustment M7 0.10
 set_routing_layers -signal M2-M7 -clock M4-M7
 
 # Estimate the bus layers' capacitance from the routed top. On the global
-# route's guides the platform's values gave 0.147 fF/um on M7 and 0.176 on
-# M6, and the extraction of the routed top gave a median of 0.183 and 0.194
-# on nets with four fifths of their length on one of them, and 0.248 on the
-# tenth with the most (run top-route-7, 3,330 and 97 nets). Those are the
-# spine and read buses, packed at the minimum pitch. Repaired to the 10%
-# margin on the platform's values, 651 pins of them were over 320 ps at SS
-# after routing.
+# route's guides the platform's values are 0.176 fF/um on M6 and 0.147 on
+# M7. On nets with four fifths of their length on one of them, the
+# extraction of the routed top gave a median of 0.194 and 0.183 fF/um, and
+# 0.249 and 0.248 at the tenth with the most (run top-route-7, 97 and 3,330
+# nets, scripts/rc_dump.tcl and scripts/rc_fit.py). These are the spine and
+# read buses, packed at the minimum pitch. Repaired to a 10% margin on the
+# platform's values, 651 pins were over 320 ps at SS after routing.
 set_layer_rc -layer M6 -resistance 1.18619E-02 -capacitance 2.1E-01
 set_layer_rc -layer M7 -resistance 1.25311E-02 -capacitance 2.1E-01
 

@@ -129,7 +129,11 @@ kva_region $block strip_logic [list [$core xMin] [expr {$band_top + round(1.0 * 
 # Spine stations beside their partitions
 
 # The spine stations of the two partitions of a row stay in the spine
-# between them, where their buses enter the partitions' spine edges.
+# between them, where their buses enter the partitions' spine edges. The
+# broadcast stations join them. Left free, they were drawn toward the query
+# pins. The registers for u_pc0 lay from 13.8 to 322.4 um up the die, below
+# its south edge at 380.2 um, and its bc_data pins had up to 505.8 ps of
+# slew at SS (run top-final-7).
 set spine_west [[[$block findInst u_pc0] getBBox] xMax]
 set spine_east [[[$block findInst u_pc7] getBBox] xMin]
 foreach row {0 1 2 3} {
@@ -141,6 +145,7 @@ foreach row {0 1 2 3} {
         foreach station {u_rd_spine u_req_spine u_po_spine} {
             lappend prefixes "g_channel\\\[$k\\\].$station/"
         }
+        lappend prefixes "u_bc_tx/g_spine\\\[$k\\\].u_station/"
     }
     kva_region $block spine_row_$row [list $spine_west [$box yMin] $spine_east [$box yMax]] \
         [kva_members $block $prefixes]
