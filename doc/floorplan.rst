@@ -123,6 +123,13 @@ toward the spine on M6, the channel's lower layers fill up. At 6.48 um the globa
 *top-grt-8* found 202. The spine's 30.9 um take the stations of two
 partitions a row and the broadcast fan-out at under a fifth of its area.
 
+Each row's spine region holds the read, request and record stations of its two partitions and
+their two broadcast stations (``bc_station``). Left free, the broadcast registers were drawn
+toward the query pins, and those of PC0 lay from 13.8 to 322.4 um up the die, below the
+partition's south edge at 380.2 um (run *top-final-7*). The port buffers are put back on their
+pins after global placement (``top_ports.tcl``), because the placer pulls each one toward its
+loads. The buffer of ``q_valid`` stood 150 um from its pin in the same run.
+
 The global router's first routing still overflows by about 2,400 gcell edges, mostly on M6 and
 M4 where the rows' buses turn into the spine over the west column at rows 0 and 1 (run
 *top-grt-13*). Thirty extra iterations removed almost all of it, but only by stretching 427

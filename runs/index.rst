@@ -146,6 +146,12 @@ top-route-6    kva_top   detailed routing (ad)  n/a        n/a           n/a    
 top-route-7    kva_top   detailed routing (ae)  -54.2      -622.4        -3.6       n/a        0       8,613 um2    kva_top routed on the slew repair
 top-eco-4      kva_top   timing ECO (af)        -39.3      n/a           n/a        n/a        7,357   n/a          kva_top routed on the slew repair
 top-final-7    kva_top   final, GDS (ag)        -38.9      n/a           -4.1       n/a        0       8,613 um2    kva_top routed on the slew repair
+top-place-28   kva_top   global placement (ah)  n/a        n/a           n/a        n/a        n/a     n/a          kva_top spine broadcast stations
+top-place-29   kva_top   detailed placement     -166.8     -7,896        +1.2       n/a        n/a     7,892 um2    kva_top spine broadcast stations
+top-cts-15     kva_top   clock tree             -39.5      -102.5        -0.2       n/a        n/a     8,761 um2    kva_top spine broadcast stations
+top-grt-19     kva_top   global routing         +0.1       0             +4.6       65 (ai)    n/a     9,063 um2    kva_top spine broadcast stations
+top-route-8    kva_top   detailed routing (aj)  -48.8      -446.0        -39.6      n/a        0       9,063 um2    kva_top spine broadcast stations
+top-final-8    kva_top   final, GDS (ak)        -48.8      n/a           -39.6      n/a        0       9,063 um2    kva_top spine broadcast stations
 =============  ========  =====================  =========  ============  =========  =========  ======  ===========  ============================
 
 The cell area leaves out the macros, taps and, at the top, the partitions. Run *part-repair-1*
@@ -206,6 +212,11 @@ script; setup and hold from its full sign-off run (SIGNOFF PASS), the same as ru
 estimated wires, and the DRC column is the markers at that point. (ag) The final stage with
 ``KVA_TOP_ECO=0`` on the router's database of run *top-route-7*; setup and hold from the sign-off
 command's whole run (35 and 8 endpoints).
+(ah) Global placement without pins diverged (GPL-0305) on the netlist with the broadcast
+stations free. (ai) The first routing, before the repair. (aj) Full route on 14 threads; timed by
+the flow's extraction in the final stage, as (y). (ak) The final stage with ``KVA_TOP_ECO=0`` on
+the router's database of run *top-route-8*; setup and hold from the sign-off command's timing
+checks (25 and 457 endpoints).
 
 Cell counts at synthesis
 ------------------------
