@@ -117,7 +117,7 @@ own-top: $(KVA_OWN_TOP_DEPS)
 	mkdir -p build/own_checks
 	for corner in slow fast; do \
 	    KVA_ODB=$(KVA_TOP_RESULTS)/6_final.odb KVA_SDC=$(KVA_ROOT)/constraints/kva_top_func.sdc \
-	    KVA_LEVEL=kva_top KVA_VIEWS=$(KVA_VIEWS) KVA_CORNER=$$corner \
+	    KVA_LEVEL=kva_top KVA_VIEWS=$(KVA_VIEWS) KVA_CORNER=$$corner KVA_TAP_SPEF=$(KVA_TOP_RESULTS)/6_final.spef \
 	    KVA_REPORT=build/own_checks/tap_skew_$$corner.log \
 	    $(KVA_OWN_TOP) openroad -no_init -no_splash -exit flow/scripts/report_tap_skew.tcl || exit 1; \
 	done

@@ -317,3 +317,11 @@ On the top of run *top-final-7*, routing, DRC, LVS, IR drop, clocks and levels p
 sign-off; core skew and insertion delay are within their limits by flat timing; the hold
 buffers take 6.40% of the cell area against 8%, and the channels between partitions are
 10.8 um wide.
+
+A later build of the top by the present flow (run *top-final-8*) is not the one these notes
+describe, and its views have not been built. Its pins, outline, grid and clock entry come from the
+same scripts as those of run *top-final-7*, but its DEF was not compared. Its broadcast stations
+sit beside their partitions and its port buffers at their pins, and the sign-off command's timing
+checks on it find slew over 320 ps on 283 pins at SS and the query paths meeting. But it misses
+hold by 39.6 ps at FF on 457 endpoints and setup by 48.8 ps at SS, between the spine's and the
+strip's clock leaves, so it is not offered for integration.

@@ -567,6 +567,6 @@ kva-handoff-top-run:
 	for corner in slow fast; do \
 	    KVA_ODB=$(KVA_TOP_RESULTS)/6_final.odb KVA_SDC=$(KVA_ROOT)/constraints/kva_top_func.sdc \
 	    KVA_LEVEL=kva_top KVA_VIEWS=$(KVA_HANDOFF_PART) KVA_CORNER=$$corner \
-	    KVA_REPORT=$(KVA_HANDOFF_TOP)/tap_skew_$$corner.log \
+	    KVA_TAP_SPEF=$(KVA_HANDOFF_TOP)/kva_top_$$corner.spef KVA_REPORT=$(KVA_HANDOFF_TOP)/tap_skew_$$corner.log \
 	    $(KVA_OPENROAD_TOP) $(KVA_FLOW)/scripts/report_tap_skew.tcl || exit 1; \
 	done

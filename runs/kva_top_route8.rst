@@ -164,16 +164,58 @@ rule or shields for the H-tree's nets, or a keep-out for signal routing along th
 the trunk's delay stays the one that the tree was balanced to. Until then the top's ECO would
 have to repair 457 hold endpoints on the routed database.
 
+Flat timing
+-----------
+
+``scripts/flat_timing.sh`` in mode func, on the sign-off command's parasitics of this database
+and of the partition of run *part-eco-10* (``KVA_SIGNOFF_TOP`` set to the timing checks' folder):
+
+=================  ==========================  ==========================
+figure             top-final-7                 top-final-8
+=================  ==========================  ==========================
+setup, SS          -52.7 ps                    -45.3 ps
+hold, FF           -3.6 ps                     -37.2 ps (TNS -5,640 ps)
+core skew, SS      54.7 ps                     108.6 ps (limit 100 ps)
+latest register    585.6 ps                    642.7 ps (limit 595 ps)
+crossings          setup 111.6, hold 36.5 ps   setup 309.7, hold 37.3 ps
+=================  ==========================  ==========================
+
+The slower trunk makes every partition's clock later: the partitions' registers now lie at 548.9
+to 598.8 ps at SS and the top's at 490.1 to 593.9 ps, so core skew and insertion delay miss their
+limits again. Every crossing still meets. The worst setup paths are the record station into the
+merge (-45.3 ps), ``scan_in[19]`` into ``u_pc4`` along its chain at the functional period
+(-45.2 ps), ``config_hold`` into the register bank's gates (-37.2 ps) and ``q_data[8]`` into the
+broadcast unit (-34.5 ps, measured from the partitions' mean arrival, which is later than the
+top's).
+
 Own checks
 ----------
 
 ``make own-top`` on the final database passes: channels 10.8 um, SLVT 3.20% (2,001 of 62,512
 cells), hold buffers 6.19% (5,495 cells, 560.8 um2 of 9,062.9 um2), read latency 3 cycles on
-every channel, tap skew 0.8 ps at SS and 0.7 ps at FF.
+every channel, tap skew 0.8 ps at SS and 0.7 ps at FF. The reset simulation passes on the final
+netlists (215 s).
+
+The tap-skew script timed the final database on wires estimated from placement, so it could not
+see the coupling. It now reads the extraction when it is given one (``KVA_TAP_SPEF``, which
+``make own-top`` and ``make handoff`` set), and fails when that file is missing (seen once, on a
+name that does not exist). On the extractions:
+
+=================  ==========================  ==========================
+figure             top-final-7                 top-final-8
+=================  ==========================  ==========================
+tap skew, SS       6.6 ps (296.8 to 303.4)     12.7 ps (345.9 to 358.5)
+tap skew, FF       5.1 ps (206.6 to 211.7)     11.4 ps (244.9 to 256.4)
+=================  ==========================  ==========================
+
+Both pass the 15 ps limit. The taps of run *top-final-8* come about 50 ps later than those of run
+*top-final-7*, while the strip's leaves, fed by the trunk's first segment, do not move, so the
+strip's leaf groups now lie 20 to 54 ps ahead of their target at SS (the taps' arrival plus the
+partition's insertion delay), against 1.2 ps ahead to 13.2 ps behind it in run *top-final-7*.
 
 Not run
 -------
 
-No whole sign-off run, no flat timing, no scan shift or reset simulation and no hand-off build
-ran on this database. The ECO did not run. ``runs/signoff.csv`` still holds the figures of run
+No whole sign-off run, no flat timing in mode shift, no scan shift simulation and no hand-off
+build ran on this database. The ECO did not run. ``runs/signoff.csv`` still holds the figures of run
 *top-final-7*.

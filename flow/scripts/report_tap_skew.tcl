@@ -1,7 +1,7 @@
 # H-tree tap skew
 
 # Reads KVA_ODB with the tree built, at the one corner that KVA_CORNER names,
-# and writes to KVA_REPORT the clock arrival at each partition clock pin, the
+# with the extraction in KVA_TAP_SPEF if it is given, and writes to KVA_REPORT the clock arrival at each partition clock pin, the
 # leaf groups behind the taps against the partition's own insertion delay,
 # and the verdict on the tap spread. Exits 1 if the taps miss the limit or
 # cannot be measured.
@@ -11,7 +11,19 @@ set ::clock_tree_built 1
 read_sdc $::env(KVA_SDC)
 source $::env(FLOW_HOME)/platforms/asap7/setRC.tcl
 set_wire_rc -clock -layer M5
-estimate_parasitics -placement
+
+# Time a routed database on its extraction (KVA_TAP_SPEF), else on estimates
+if {[info exists ::env(KVA_TAP_SPEF)] && $::env(KVA_TAP_SPEF) ne ""} {
+    if {![file exists $::env(KVA_TAP_SPEF)]} {
+        puts "FAIL: no parasitics file $::env(KVA_TAP_SPEF)"
+        exit 1
+    }
+    read_spef $::env(KVA_TAP_SPEF)
+    puts "parasitics from $::env(KVA_TAP_SPEF)"
+} else {
+    estimate_parasitics -placement
+    puts "parasitics estimated from placement"
+}
 
 set corner $::env(KVA_CORNER)
 set limit 15.0

@@ -41,22 +41,31 @@ so a repair of the flow's own picks threshold voltages and at most one small buf
 estimated parasitics, since its first change puts every net back on estimates
 ([runs/kva_part_eco_parasitics.rst](runs/kva_part_eco_parasitics.rst)).
 
-`kva_top` is routed with no marker on the present flow: slew repaired in the global route (run
-top-grt-18), a full detailed route in 2 h 26 min on 12 threads (run top-route-7), and the final
-database without the top's ECO (run top-final-7;
-[runs/kva_top_route7.rst](runs/kva_top_route7.rst)). The sign-off command's whole run on it ends in
-SIGNOFF OPEN (27 checks passed, figures in [runs/signoff.csv](runs/signoff.csv)): DRC, LVS,
-routing, IR drop (1.03% on VDD with the partitions' power), clocks, levels and every function
-check pass. What keeps the top open is setup -38.9 ps at SS (35 endpoints) and hold -4.1 ps at
-FF (8 endpoints), and slew over 320 ps on 651 pins at SS, mostly on the broadcast wires into the
-partitions. The worst setup path starts at the query port: its input buffer stands 150 um from
-its south-edge pin, next to the broadcast unit in the spine, and the wire alone takes 96.4 ps.
-The top's timing ECO repairs hold and slew, and setup only to -39.3 ps, on estimated wires. But its
-router's first pass is as heavy as a full route (7,357 markers at 30%, run top-eco-4; the same
-1,099 markers at 10% without the incremental global route's overflow iterations), so it was
-stopped and no routed top carries it.
-Flat timing across both levels gives core skew of 54.7 ps and a latest register at 585.6 ps at SS,
-both within their limits for the first time, and every crossing into a partition meets.
+`kva_top`'s last whole sign-off run is on run top-final-7, built by the flow of commit 9a1e3b3:
+slew repaired in the global route (run top-grt-18), a full detailed route in 2 h 26 min on 12
+threads (run top-route-7), and the final database without the top's ECO
+([runs/kva_top_route7.rst](runs/kva_top_route7.rst)). It ends in SIGNOFF OPEN (27 checks passed,
+figures in [runs/signoff.csv](runs/signoff.csv)): DRC, LVS, routing, IR drop (1.03% on VDD with
+the partitions' power), clocks, levels and every function check pass. What keeps it open is setup
+-38.9 ps at SS (35 endpoints) and hold -4.1 ps at FF (8 endpoints), and slew over 320 ps on 651
+pins at SS. The targets table below gives that run's figures.
+
+The present flow addresses the causes found there: each broadcast station keeps its own
+configuration flags and sits in its row's spine region, `step_start` and `config_hold` come from
+registers, the port buffers stand at their pins, and the global route's slew repair estimates M6
+and M7 from the routed top's extraction with a 20% margin. The top built by it routes with no
+marker (run top-route-8, 2 h 21 min on 14 threads), and the sign-off command's timing checks on
+run top-final-8 find slew over 320 ps on 283 pins at SS instead of 651, and the query and
+broadcast paths meeting. But hold misses by 39.6 ps at FF on 457 endpoints and setup by 48.8 ps,
+all between spine and strip leaves: the H-tree's trunk up the middle of the spine now couples to
+the broadcast stations' nets (14.7 fF on one trunk net against 4.1 fF), which the global route's
+estimate does not see ([runs/kva_top_route8.rst](runs/kva_top_route8.rst)). No whole sign-off
+run, flat timing or scan simulation has run on that database.
+The top's timing ECO repairs hold and slew on estimated wires, but its router's first pass is as
+heavy as a full route (7,357 markers at 30%, run top-eco-4), so it was stopped and no routed top
+carries it. Flat timing across both levels on run top-final-7 gives core skew of 54.7 ps and a
+latest register at 585.6 ps at SS, within their limits, and every crossing into a partition
+meets.
 
 RTL freeze is declared at this commit. The last changes were each named by a failing check: the
 partition's `po_last` gets a reset (`scripts/reset_x_sim.py`), the read-request sequencer's
@@ -79,7 +88,7 @@ which the floorplan's 6,213.9 um2 of cells (scan flops included) and 3,473.4 um2
 | SLVT share at each level | at most 32% | partition 0.36% (part-eco-9), top 1.68% | `scripts/check_vt_share.tcl`, part-eco-9, top-final-7 |
 | hold-buffer area at each level | under 8% of cell area | partition 4.48%, top 6.40% (5,401 cells) on the final databases | `scripts/check_hold_buffers.tcl`, part-eco-9, top-final-7 |
 | read latency, pin to farthest partition's first register | at most 5 cycles | 3 cycles on every channel, final netlists | `scripts/check_read_latency.tcl`, top-final-7 |
-| H-tree tap skew at SS and FF | at most 15 ps | 1.4 ps at SS, 0.6 ps at FF on the final database | `flow/scripts/report_tap_skew.tcl`, top-final-7 |
+| H-tree tap skew at SS and FF | at most 15 ps | 6.6 ps at SS, 5.1 ps at FF on the sign-off extraction of the final database (1.4 ps and 0.6 ps on estimated wires) | `flow/scripts/report_tap_skew.tcl`, top-final-7 |
 | core skew, insertion delay | 100 ps, 595 ps | core skew 54.7 ps at SS and 53.0 ps at FF in func, 47.8 ps and 46.1 ps in shift; latest register 585.6 ps at SS in func and 580.0 ps in shift, 390.8 ps at FF | `scripts/flat_timing.sh` on the sign-off parasitics, top-final-7 |
 | partition setup and hold, extracted, every mode and corner | no negative slack | setup +0.9 ps at SS, hold +1.3 ps, in func and shift at SS, TT and FF | sign-off `slack`, part-eco-8 |
 | partition detailed route | no marker | none after 12 passes, none after the ECO's route; sign-off routing, DRC and LVS pass | part-route-14, part-eco-8 |
@@ -148,7 +157,7 @@ timing after both sign-offs. `KVA_ROUTE_ITERATIONS` sets the partition's detaile
 (default 20) and `KVA_TOP_ROUTE_ITERATIONS` the top's (default the same). On 7 threads the
 partition's route took 1 h 37 min and its ECO 67 min (runs part-route-14 and part-eco-8), and on
 8 threads the top's route took 3 h 39 min (run top-route-5), on 12 threads 2 h 26 min (run
-top-route-7). No `make signoff` has yet run from
+top-route-7) and on 14 threads 2 h 21 min (run top-route-8). No `make signoff` has yet run from
 an empty build tree on this flow, and the sum of its stages does not yet fit in 6 hours. Note that
 `make -n` on a flow target is not a dry run: its recipes call make again, so the stage runner runs
 and records the stage as done without building it.
