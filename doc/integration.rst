@@ -123,8 +123,8 @@ of run *top-final-7* gives these figures, counted from the ``clk`` pin:
 =============================================  ======================  ======================
 figure                                         SS                      FF
 =============================================  ======================  ======================
-pin to the eight partition taps                303.5 to 305.0 ps       206.2 to 206.8 ps
-tap skew                                       1.4 ps                  0.6 ps
+pin to the eight partition taps                296.8 to 303.4 ps       206.6 to 211.7 ps
+tap skew                                       6.6 ps                  5.1 ps
 register latency, both levels (func)           489.5 to 544.2 ps,      311.5 to 364.5 ps,
                                                mean 522.7 ps           mean 346.4 ps
 core skew, both levels (func)                  54.7 ps                 53.0 ps
@@ -133,9 +133,9 @@ latest register (func)                         585.6 ps                390.8 ps
 latest register (shift)                        580.0 ps                388.3 ps
 =============================================  ======================  ======================
 
-The taps are timed on estimated wires by the tap-skew report
-(``flow/scripts/report_tap_skew.tcl``), and the rest by ``scripts/flat_timing.sh`` on the
-sign-off parasitics of the final database, with the partition's sign-off parasitics of run
+The taps are timed by the tap-skew report (``flow/scripts/report_tap_skew.tcl``) and the rest by
+``scripts/flat_timing.sh``, both on the sign-off parasitics of the final database (on estimated
+wires the taps gave 1.4 ps of skew at SS and 0.6 ps at FF), with the partition's sign-off parasitics of run
 *part-eco-10*. A register's latency is the arrival midway between the early and the late edge,
 as the port budgets count it, while the latest register is a late arrival.
 

@@ -8,7 +8,10 @@ excerpts below are from the final database of run *top-final-7*, as ``make hando
 (``build/handoff/kva_top/tap_skew_slow.log`` and ``tap_skew_fast.log``), with the hand-off
 Liberty of the partition of run *part-eco-10*. The leaf groups are left out (``...``). The
 register spread here is on estimated wires; on extracted parasitics of both levels flat timing
-gives 54.7 ps at SS and 53.0 ps at FF (record *kva_top routed on the slew repair*).
+gives 54.7 ps at SS and 53.0 ps at FF (record *kva_top routed on the slew repair*). On the
+sign-off extraction of the same database the script gives 6.6 ps of tap skew at SS and 5.1 ps at
+FF (record *kva_top spine broadcast stations*), and it now reads the extraction in the hand-off
+build too.
 
 Slow corner::
 
