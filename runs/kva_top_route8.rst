@@ -98,7 +98,8 @@ Sign-off timing checks
 ----------------------
 
 ``signoff run signoff/kva_top.toml --only corners,parasitics,slack,clocks,electrical -j 12`` ran
-on the final database. ``corners`` and ``parasitics`` pass. Against run *top-final-7*:
+on the final database. ``corners`` and ``parasitics`` pass, and the verdict is SIGNOFF FAIL
+(``clocks``, with ``slack`` and ``electrical`` open). Against run *top-final-7*:
 
 =======================  ================  ================
 figure                   top-final-7       top-final-8
@@ -112,6 +113,12 @@ worst slew, SS           505.8 ps          436.4 ps
 slew pins over, TT, FF   164, 115          14, 6
 cell area                8,613 um2         9,062.9 um2
 =======================  ================  ================
+
+``clocks`` fails on clock slew at TT: 78.2 ps against 60 ps at two clock pins, among them
+``part_rst_pipe[5]``, which stands 74 um from the leaf buffer of the PC1 station tree that clocks
+it. The tree stage moves a register over 60 um from its leaf buffer to a strip leaf, and why
+this one stands farther was not traced. Port skew passes.
+The check took 2,627 s, the others about 190 s each.
 
 The slew repair on the new estimate did its part: no broadcast pin into a partition is left over
 320 ps. The worst are now ``u_pc2/scan_in[3]`` (436.4 ps) and read-data inputs of the PC0 spine
