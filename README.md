@@ -57,10 +57,12 @@ and M7 from the routed top's extraction with a 20% margin. The top built by it r
 marker (run top-route-8, 2 h 21 min on 14 threads), and the sign-off command's timing checks on
 run top-final-8 find slew over 320 ps on 283 pins at SS instead of 651, and the query and
 broadcast paths meeting. But hold misses by 39.6 ps at FF on 457 endpoints and setup by 48.8 ps,
-all between spine and strip leaves: the H-tree's trunk up the middle of the spine now couples to
-the broadcast stations' nets (14.7 fF on one trunk net against 4.1 fF), which the global route's
-estimate does not see ([runs/kva_top_route8.rst](runs/kva_top_route8.rst)). No whole sign-off
-run, flat timing or scan simulation has run on that database.
+all between spine and strip leaves, and clock slew misses 60 ps at TT on two clock pins. The
+hold and setup misses come from the H-tree's trunk up the middle of the spine. It now couples to
+the broadcast stations' nets (14.7 fF on one trunk net against 4.1 fF), and the global route's
+estimate does not see that ([runs/kva_top_route8.rst](runs/kva_top_route8.rst)). Flat timing in
+mode func puts core skew at 108.6 ps and the latest register at 642.7 ps on it, over their
+limits. No whole sign-off run and no scan simulation has run on that database.
 The top's timing ECO repairs hold and slew on estimated wires, but its router's first pass is as
 heavy as a full route (7,357 markers at 30%, run top-eco-4), so it was stopped and no routed top
 carries it. Flat timing across both levels on run top-final-7 gives core skew of 54.7 ps and a
