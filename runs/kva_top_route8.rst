@@ -174,18 +174,22 @@ have to repair 457 hold endpoints on the routed database.
 Flat timing
 -----------
 
-``scripts/flat_timing.sh`` in mode func, on the sign-off command's parasitics of this database
-and of the partition of run *part-eco-10* (``KVA_SIGNOFF_TOP`` set to the timing checks' folder):
+``scripts/flat_timing.sh`` on the sign-off command's parasitics of this database and of the
+partition of run *part-eco-10* (``KVA_SIGNOFF_TOP`` set to the timing checks' folder), about 40
+minutes on three cores:
 
-=================  ==========================  ==========================
-figure             top-final-7                 top-final-8
-=================  ==========================  ==========================
-setup, SS          -52.7 ps                    -45.3 ps
-hold, FF           -3.6 ps                     -37.2 ps (TNS -5,640 ps)
-core skew, SS      54.7 ps                     108.6 ps (limit 100 ps)
-latest register    585.6 ps                    642.7 ps (limit 595 ps)
-crossings          setup 111.6, hold 36.5 ps   setup 309.7, hold 37.3 ps
-=================  ==========================  ==========================
+=========================  ==========================  ==========================
+figure                     top-final-7                 top-final-8
+=========================  ==========================  ==========================
+setup, func SS             -52.7 ps                    -45.3 ps
+hold, FF (func, shift)     -3.6 ps, -3.6 ps            -37.2 ps, -37.2 ps
+core skew, func SS, FF     54.7 ps, 53.0 ps            108.6 ps, 102.5 ps
+core skew, shift SS, FF    47.8 ps, 46.1 ps            99.3 ps, 94.0 ps
+latest register, SS        585.6 ps, 580.0 ps (shift)  642.7 ps, 637.1 ps (shift)
+crossings                  setup 111.6, hold 36.5 ps   setup 309.7, hold 37.3 ps
+=========================  ==========================  ==========================
+
+The limits are 100 ps of core skew and 595 ps for the latest register.
 
 The slower trunk makes every partition's clock later: the partitions' registers now lie at 548.9
 to 598.8 ps at SS and the top's at 490.1 to 593.9 ps, so core skew and insertion delay miss their
@@ -223,6 +227,6 @@ partition's insertion delay), against 1.2 ps ahead to 13.2 ps behind it in run *
 Not run
 -------
 
-No whole sign-off run, no flat timing in mode shift, no scan shift simulation and no hand-off
-build ran on this database. The ECO did not run. ``runs/signoff.csv`` still holds the figures of run
+No whole sign-off run, no scan shift simulation and no hand-off build ran on this database, and
+the budget table was not regenerated. The ECO did not run. ``runs/signoff.csv`` still holds the figures of run
 *top-final-7*.

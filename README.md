@@ -60,9 +60,8 @@ broadcast paths meeting. But hold misses by 39.6 ps at FF on 457 endpoints and s
 all between spine and strip leaves, and clock slew misses 60 ps at TT on two clock pins. The
 hold and setup misses come from the H-tree's trunk up the middle of the spine. It now couples to
 the broadcast stations' nets (14.7 fF on one trunk net against 4.1 fF), and the global route's
-estimate does not see that ([runs/kva_top_route8.rst](runs/kva_top_route8.rst)). Flat timing in
-mode func puts core skew at 108.6 ps and the latest register at 642.7 ps on it, over their
-limits. No whole sign-off run and no scan simulation has run on that database.
+estimate does not see that ([runs/kva_top_route8.rst](runs/kva_top_route8.rst)). Flat timing puts
+core skew at 108.6 ps and the latest register at 642.7 ps at SS on it, over their limits. No whole sign-off run and no scan simulation has run on that database.
 The top's timing ECO repairs hold and slew on estimated wires, but its router's first pass is as
 heavy as a full route (7,357 markers at 30%, run top-eco-4), so it was stopped and no routed top
 carries it. Flat timing across both levels on run top-final-7 gives core skew of 54.7 ps and a
