@@ -69,7 +69,7 @@ Bench runs are named by their plusargs (for example ``test=lengths``). A row who
      - high
      - The minimum ``rst_n`` length covers the controller's longest return time and beats arriving
        in reset are dropped. Registers live once in the ``clk`` domain. The register side answers
-       every access once, with a defined result during a core reset.
+       every access once, and an access during a core reset waits for its end.
      - ``test=core_reset``, ``test=reg_reset``, ``test=both_resets``
    * - R6
      - The last tile of a step converts with the lanes idle, so a figure over a whole step exceeds

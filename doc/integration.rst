@@ -162,9 +162,10 @@ reset          minimum low time      what it clears
 =============  ====================  ===================================================
 
 The reasons for the minimum lengths are given in the specification (document *IMPOST-KVA
-specification*, section Reset synchronizers). While ``rst_n`` is low the block keeps
-``q_ready``, ``res_valid`` and every ``pc<k>_req_valid`` low and drops the read beats that
-arrive.
+specification*, section Reset synchronizers). ``q_ready``, ``res_valid`` and every
+``pc<k>_req_valid`` are low from the fourth rising edge of ``clk`` after ``rst_n`` falls. A word
+transferred at the first three edges completes, and belongs to the abandoned step. Read beats
+that arrive while the core is in reset are dropped.
 
 Scan
 ----

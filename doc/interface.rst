@@ -90,10 +90,16 @@ address         name           access  reset           contents
 ``0x00``        ``ID``         R       ``0x4B564120``  identifier, with the lane count in bits
                                                        ``[7:0]``
 ``0x04``        ``STATUS``     R/W1C   0               ``[7:0]`` tag error seen on channel ``k``,
-                                                       ``[15:8]`` NaN seen on channel ``k``,
-                                                       ``[16]`` a step is in flight (read-only)
-``0x08``        ``EMPTY``      R       0               bit ``h`` set when head ``h`` of the last
-                                                       finished step had no tokens in any partition
+                                                       set seven ``clk`` cycles after the beat with
+                                                       the wrong tag arrives at the pins,
+                                                       ``[15:8]`` NaN seen on channel ``k``, set
+                                                       before the first result word of its head,
+                                                       ``[16]`` a step is in flight, from query
+                                                       word 0 until the step's last result word has
+                                                       been sent (read-only)
+``0x08``        ``EMPTY``      R       0               bit ``h`` set when head ``h`` of the step
+                                                       whose last result word was sent last had no
+                                                       tokens in any partition
 ``0x0C``        ``SCALE``      R/W     ``0x8294``      ``[15:0]`` score scale, 18 fraction bits
 ``0x10 + 16k``  ``LEN<k>``     R/W     0               ``[16:0]`` tokens a head on channel ``k``
                                                        (values over 65,536 read back and act as
@@ -110,10 +116,17 @@ Register port
 You raise ``reg_req`` with ``reg_write``, ``reg_addr`` and ``reg_wdata`` and hold all four until
 ``reg_ack`` is high for one ``reg_clk`` cycle. A read returns ``reg_rdata`` in that cycle. You then
 lower ``reg_req`` for at least one cycle before the next access. Each access is served exactly once.
-A read takes at most 12 ``reg_clk`` cycles, because it crosses into the ``clk`` domain and back. A
-write other than to ``STATUS`` that arrives while a query is being taken waits until the
-configuration of that step has been sent, up to about 80 more ``reg_clk`` cycles, and then applies
-to the next step.
+Outside a core reset, an access takes at most 12 ``reg_clk`` cycles, because it crosses into the
+``clk`` domain and back. A write never waits for a query. It applies to a step if the ``clk`` side
+makes it in or before the cycle in which query word 0 is transferred, and to the next step
+otherwise.
 
-While the core is in reset, an access is answered at once with a write dropped and a read of zero.
-A request raised while the register port itself is in reset is served once its reset has ended.
+An access is never made while the core is in reset. One that is waiting or raised then is served
+after the reset, and the ``clk`` side makes it at the third rising edge of ``clk`` after ``rst_n``
+rises. A core reset also clears the ``clk`` side's acknowledge, so an access made just before the
+reset, whose acknowledge the reset cleared, is made once more after it. It still gives one
+``reg_ack``, and a write leaves the written value.
+
+A reset of the register port itself drops an access in progress with no acknowledge. A write in
+progress may or may not have been made. A request that is high when the register port's reset
+ends, raised before or during it, is served once.

@@ -95,7 +95,7 @@ Each operand is read as a significand ``sig`` and an exponent ``ee``::
     value = (-1)^sign * sig * 2^(ee - 10)
 
 A NaN operand is read as zero (``sig = 0``). If it lies in a slot that is not masked, the head's
-NaN flag is set and reported (section Results and status).
+NaN flag is set and reported in ``STATUS`` (document *IMPOST-KVA interface*, section Registers).
 
 Products
 ~~~~~~~~
@@ -214,7 +214,7 @@ is set. Otherwise ``W > 0`` and each result is ``A[e] / W`` in BF16, computed as
 
     n  = index of the most significant 1 of W
     Wn = (n >= 15) ? W >> (n - 15) : W << (15 - n)       (2^15 <= Wn < 2^16)
-    R  = floor(2^32 / Wn)                                 (17 bits)
+    R  = floor(2^32 / Wn)                                 (18 bits, at most 2^17)
     P  = |A[e]| * R                                       (52 bits)
 
 If ``P`` is zero, the result is +0.0. ``P`` is otherwise at least 2^16, because ``R`` is. Otherwise, with ``v`` the index of the most significant 1 of
@@ -467,11 +467,12 @@ Register file
 ~~~~~~~~~~~~~
 
 The registers live once, in the ``clk`` domain. The register map is in the interface description.
-The configuration reaches the partitions in the two configuration words that follow a query. To
-make the registers of the cycle in which query word 0 is accepted apply to the whole step, a
-register write other than to ``STATUS`` that arrives from word 0 on is held in ``reg_port`` until
-the configuration words have left ``bc_tx``, about 260 cycles later, and then applies to the next
-step.
+The configuration reaches the partitions in the two configuration words that follow query word 255.
+``bc_tx`` keeps a snapshot of ``SCALE``, ``LEN``, ``KBASE`` and ``VBASE``, loaded on ``step_start``
+in the cycle after query word 0 is accepted, and the configuration words carry the snapshot. A
+write whose ``clk``-side access is made in or before the cycle in which word 0 is accepted
+therefore applies to that step, and a later one applies to the next step. No write waits for a
+query.
 
 Clocks, resets and modes
 ------------------------
@@ -500,15 +501,18 @@ core reset then goes to each partition through two pipeline flops.
 reset          effect
 =============  ======================================================================
 ``rst_n``      Every ``clk`` register, the register file included, returns to its reset
-               value. The step in flight is abandoned and none of its results are sent.
-               Beats that arrive during reset are dropped at the south strip. While the
-               core is in reset, ``q_ready``, ``res_valid`` and every ``req_valid`` are low,
-               and register accesses are answered at once on ``reg_clk`` (section
-               Register port during a core reset).
+               value, and the step in flight is abandoned. ``q_ready``, ``res_valid``
+               and every ``req_valid`` are low from the fourth rising edge of ``clk``
+               after ``rst_n`` falls. A word transferred at the first three edges
+               completes, and belongs to the abandoned step. Beats that arrive during
+               reset are dropped at the south strip. A register access waits for the
+               end of the reset (section Register port during a core reset).
 ``reg_rst_n``  The ``reg_clk`` side returns to idle. An access in progress is dropped
                with no acknowledge, and the ``clk`` side completes its half of the
-               handshake by itself. The core, its registers and any step in flight go
-               on unchanged.
+               handshake by itself. A write in progress may or may not have been made.
+               A request that is high when the register port's reset ends, raised
+               before or during it, is served once. The core, its registers and any
+               step in flight go on unchanged.
 =============  ======================================================================
 
 Minimum reset lengths:
@@ -529,9 +533,16 @@ therefore taken after the reset.
 Register port during a core reset
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The ``reg_clk`` side sees a synchronized flag while the ``clk`` side is in reset. An access that is
-waiting, or that starts, while the flag is set is completed with one ``reg_ack``: a write is dropped
-and a read returns zero. An access is never answered twice and never hangs.
+The ``clk`` side of the register port makes no access while the core reset is high, and the
+``reg_clk`` side completes an access only on the ``clk`` side's acknowledge. An access that is
+waiting, or that is raised, during a core reset therefore waits and is served once the core has
+left reset. ``rst_n`` reaches the core reset through its two-stage synchronizer, so the ``clk`` side
+makes the access at the third rising edge of ``clk`` after ``rst_n`` rises.
+
+A core reset clears the ``clk`` side's acknowledge. An access that the ``clk`` side made just
+before the reset, and whose acknowledge the reset cleared before the ``reg_clk`` side saw it, is
+therefore made once more after the reset. It still gives one ``reg_ack``, and a write leaves the
+written value. An access is never answered twice.
 
 Step time
 ---------
@@ -540,13 +551,18 @@ With a controller that returns every beat ``L`` cycles after its request (``L >=
 and ``res_ready`` always high, and every partition given the same ``len``, a step takes, from the
 cycle its first query word is accepted to the cycle its last result word is sent::
 
-    T_step = C_load + B + C_conv + L + C_drain
+    T_step = C_load + B + C_conv + 2 L + C_drain
+
+It holds when ``len`` is at least 32 and ``len mod 256`` is 0 or at least 14.
 
 ``B`` is the number of read beats of one partition in the step,
 ``16 * sum over the tiles of a head of (4 n + 128 max(2, ceil(n / 32)))``. ``C_load`` covers the
 query and configuration broadcast and the first request, ``C_conv`` the conversion of the last tile
 (of ``n`` tokens) with the lanes idle, and ``C_drain`` the last value pass's accumulation, the last
-records and the merge. The testbench checks ``T_step`` within 16 cycles.
+records and the merge. One ``L`` is the round trip of the step's first request. The other is the
+round trip of the first request of the last tile's value pass, which waits for that tile's
+conversion (section Hazard holds), and the conversion waits for the last beat of the value pass
+before it. The testbench checks ``T_step`` within 16 cycles.
 
 ==========  ===============================  ==========================================================
 constant    cycles                           made of
@@ -556,7 +572,7 @@ C_load      265                              256 query words and 2 configuration
                                              request stations (2)
 C_conv      9 + ceil(n / 8) + ceil(n / 32)   score words read and weight words written for the last
                                              tile, and the request stations
-C_drain     207                              the value pipeline and read-modify-write, the records of
+C_drain     195                              the value pipeline and read-modify-write, the records of
                                              the last head, and the merge of that head at one
                                              element a cycle
 ==========  ===============================  ==========================================================

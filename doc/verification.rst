@@ -91,28 +91,34 @@ run                                         what it covers
                                             merged weight sum past 2^19
 ``test=core_reset``                         ``rst_n`` alone mid-step at its minimum length with late
                                             returns, then a register access and a query at once, and
-                                            a reset that cuts a step of three tiles a head
+                                            a reset that cuts a step of three tiles a head; at 24
+                                            release phases over one ``reg_clk`` period, a ``SCALE``
+                                            write and an ``ID`` read at the first ``reg_clk`` edge
+                                            after ``rst_n`` rises, and an access raised in the reset,
+                                            each served once after it
 ``test=reg_reset``                          ``reg_rst_n`` alone mid-access and mid-step
 ``test=both_resets``                        both resets together at minimum length from a random state,
-                                            and in each cycle of a register crossing
+                                            and in each cycle of a register crossing, with ``SCALE``
+                                            at its reset value after the release
 ``test=back2back``                          three steps with different configurations, the next query
                                             offered at once and registers written mid-step, then four
                                             overlapping steps (one channel alone, empty steps queued
                                             behind a held result)
 ``test=backpressure``                       long and random ``res_ready`` stalls with random latency
 ``test=wrong_tag``                          corrupted tags on every channel, the ``STATUS`` bits
-                                            cleared one at a time, and while the next query loads a
-                                            ``STATUS`` write answered within the read time and a
-                                            ``SCALE`` write held until the last query word
+                                            cleared one at a time, and a ``SCALE`` write after word 0
+                                            of a query sent at one word in 30 cycles, answered within
+                                            the access time and applied to the next step
 ``test=step_time``                          the step-time formula within 16 cycles
 ``test=registers``                          reset values, every register, unmapped addresses, clamping
-                                            and write-one-to-clear
+                                            and write-one-to-clear, and a ``LEN0`` write while the
+                                            query pauses after word 99, answered within the access
+                                            time and applied to the next step
 ==========================================  ==============================================================
 
-All runs together take 32.7 s of simulation time in Verilator, the sum over the runs of the bench
-check in ``signoff run signoff/kva_top.toml --only lock,design,bench``. The step with ``SCALE`` 0
-adds 10,109 cycles to ``test=empty_low`` and the second step adds 9,656 cycles to
-``test=wrong_tag``, which take 4.1 s and 1.3 s in that check. It passes at both levels.
+All runs together take 20.1 s of simulation time in Verilator, the sum over the runs of the bench
+check in ``signoff run signoff/kva_top.toml --only lock,design,bench,coverage`` at this revision,
+on a machine loaded by two flow runs. The check passes at both levels.
 
 The run ``test=long`` is in no run list, because it simulates 8,917,491 cycles (814 s in Verilator
 with ``tb/run.sh`` at this revision). You start it with ``bash tb/run.sh "+test=long +seed=21"``.
@@ -217,6 +223,29 @@ on it with ``RTL_DIR`` pointing at the copy:
    * - ``value_tile`` bit 7 read as 0 in ``value_next_last``
      - ``run_pass_walker.sh``
      - 4,096 checks fail
+
+Coverage
+--------
+
+``signoff run --only coverage`` runs the level's benches with line and branch coverage, and CI
+runs it at both levels. At the commit that carries this document it measured:
+
+=========  ==============  ====================  ==================================================
+level      lines           branches              branches not reached
+=========  ==============  ====================  ==================================================
+kva_part   875 of 875      413 of 415 (99.52%)   ``acc`` guard shift clamps at 32 (lines 74 and 80)
+kva_top    1,287 of 1,287  613 of 617 (99.35%)   the same two, the merge's weight sum at 2^27 or
+                                                 more (line 202) and its sixth normalization step
+                                                 with a non-zero product (line 384)
+=========  ==============  ====================  ==================================================
+
+The guard clamps need a guard exponent over 32, which no input within the specification reaches
+(see the ``acc`` survivors below). A head of more than 512 tokens whose last token scores at least 32
+above the running maximum after the guard has risen may reach the clamp at line 80. No run of the
+bench holds such a head, and it was not tried. A merged weight sum of 2^27 needs 4,096 tokens a head on
+every channel with ``SCALE`` 0, as in ``test=long``, which lies outside the run list. The product
+at line 384 is zero wherever the sixth step is reached, because the reciprocal is at least 65,537.
+No point is excluded.
 
 Mutants
 -------

@@ -48,8 +48,8 @@ reason = "asynchronous reset pins, each passed as data through a two-stage synch
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_reg_port.req_level", "u_reg_port.ack_level", "u_reg_port.core_reset_flag"]
-reason = "register handshake levels and the core-reset flag, each through a two-stage synchronizer into the other clock"
+from = ["u_reg_port.req_level", "u_reg_port.ack_level"]
+reason = "register handshake levels, each through a two-stage synchronizer into the other clock"
 
 [[crossing]]
 scheme = "qualified"

@@ -15,18 +15,16 @@ module kva_top_tb;
     localparam int CORE_RESET_CYCLES = 320;
     localparam int REG_RESET_CYCLES = 8;
     localparam int SYNC_EDGES = 3;
-    localparam int REG_READ_BUDGET = 12;
-    localparam int REG_WRITE_BUDGET = 3000;
+    localparam int REG_BUDGET = 12;
     localparam int IDLE_LIMIT = 30000;
     localparam int STEP_TIME_TOLERANCE = 16;
-    localparam int MAX_ERRORS = 20;
-    localparam int RESET_FLAG_REG_CYCLES = 8;
+    localparam int RELEASE_PHASES = 24;
     localparam int RESULT_HOLD_CYCLES = 1000;
 
     // Step time constants from the specification, section Step time
     localparam int C_LOAD = 265;
     localparam int C_CONV_BASE = 9;
-    localparam int C_DRAIN = 207;
+    localparam int C_DRAIN = 195;
 
     localparam logic [31:0] CASE_MAGIC = 32'h4B564341;
     localparam logic [31:0] ID_VALUE = 32'h4B564120;
@@ -160,6 +158,7 @@ module kva_top_tb;
     real reg_offset = 1.3;
     bit run_finished = 1'b0;
     int errors = 0;
+    int max_errors = 20;
 
     int unsigned cycle = 0;
     always @(posedge clk)
@@ -168,7 +167,7 @@ module kva_top_tb;
     function automatic void fail(string message);
         errors++;
         $display("BENCH FAIL: %s (cycle %0d)", message, cycle);
-        if (errors >= MAX_ERRORS && !run_finished) begin
+        if (errors >= max_errors && !run_finished) begin
             run_finished = 1'b1;
             $display("BENCH FAIL: stopped after %0d errors", errors);
             $finish;
@@ -191,6 +190,7 @@ module kva_top_tb;
     int rst_low_edges = 0;
     int rst_high_edges = 0;
     int unsigned rst_fall_cycle = 0;
+    int unsigned rst_rise_cycle = 0;
     int reg_low_edges = 0;
     int reg_high_edges = 0;
 
@@ -198,6 +198,8 @@ module kva_top_tb;
         if (rst_n) begin
             rst_high_edges <= rst_high_edges + 1;
             rst_low_edges <= 0;
+            if (rst_high_edges == 0)
+                rst_rise_cycle <= cycle;
         end else begin
             rst_low_edges <= rst_low_edges + 1;
             rst_high_edges <= 0;
@@ -747,9 +749,11 @@ module kva_top_tb;
     int q_word = 0;
     bit q_always = 1'b1;
     int q_valid_pct = 100;
+    int q_hold_word = -1;
+    int q_word_gap = 0;
+    int q_gap_left = 0;
     int epoch_jobs [$];
     int unsigned prog_query = 0;
-    int unsigned q_last_cycle = 0;
 
     function automatic void query_started(int j);
         int previous;
@@ -785,11 +789,11 @@ module kva_top_tb;
         moved = q_valid && q_ready;
         if (moved) begin
             prog_query <= cycle;
+            q_gap_left = q_word_gap;
             if (q_word == 0)
                 query_started(q_job);
             q_word++;
             if (q_word == QUERY_WORDS) begin
-                q_last_cycle = cycle;
                 q_job = -1;
                 q_word = 0;
             end
@@ -818,7 +822,12 @@ module kva_top_tb;
                 q_job = q_jobs.pop_front();
                 q_word = 0;
             end
-            if (q_job >= 0 && (q_always || $urandom_range(0, 99) < q_valid_pct)) begin
+            // hold q_valid low between words and from q_hold_word on
+            if (q_gap_left > 0) begin
+                q_gap_left--;
+                q_valid <= 1'b0;
+                q_data <= {$urandom, $urandom};
+            end else if (q_job >= 0 && q_word != q_hold_word && (q_always || $urandom_range(0, 99) < q_valid_pct)) begin
                 q_valid <= 1'b1;
                 q_data <= query_word(job_class[q_job], job_seed[q_job], job_step[q_job], q_word);
             end else begin
@@ -914,6 +923,7 @@ module kva_top_tb;
 
     // Core reset bookkeeping, at the first edge after the release
     function automatic void core_restart();
+        mirror_reset();
         for (int i = 0; i < res_jobs.size(); i++) begin
             job_abandoned[res_jobs[i]] = 1'b1;
             $display("%s: abandoned by the core reset after %0d result words", job_name(res_jobs[i]), i == 0 ? res_word : 0);
@@ -975,12 +985,14 @@ module kva_top_tb;
     logic [31:0] cmd_wdata = '0;
     logic [31:0] cmd_rdata = '0;
     bit cmd_raised_in_reset = 1'b0;
+    bit cmd_raised_in_core_reset = 1'b0;
     int cmd_wait = 0;
     int cmd_gap = 0;
     int unsigned cmd_raise_cycle = 0;
     int reg_latency_last = 0;
     int reg_latency_clk_last = 0;
-    int unsigned reg_ack_cycle = 0;
+    bit reg_ack_in_core_reset = 1'b0;
+    int reg_acks = 0;
     int reg_read_latency_max = 0;
     int reg_write_latency_max = 0;
     int reg_dropped = 0;
@@ -991,6 +1003,7 @@ module kva_top_tb;
         bit completed;
         completed = 1'b0;
         if (reg_ack) begin
+            reg_acks++;
             if (!reg_rst_n && reg_low_edges < SYNC_EDGES) begin
                 // the port has not seen its reset yet
             end else if (!reg_rst_n) begin
@@ -1001,7 +1014,9 @@ module kva_top_tb;
                 cmd_state = CMD_DONE;
                 reg_latency_last = cmd_wait + 1;
                 reg_latency_clk_last = cycle - cmd_raise_cycle;
-                reg_ack_cycle = cycle;
+                reg_ack_in_core_reset = !rst_n;
+                if (cmd_raised_in_core_reset && !rst_n)
+                    fail($sformatf("reg_ack during the core reset for the %s of 0x%02h raised in it", pick(cmd_write, "write", "read"), cmd_addr));
                 if (cmd_write && reg_latency_last > reg_write_latency_max)
                     reg_write_latency_max = reg_latency_last;
                 if (!cmd_write && reg_latency_last > reg_read_latency_max)
@@ -1026,11 +1041,12 @@ module kva_top_tb;
             completed = 1'b1;
         end
 
+        // count the wait outside both resets, since an access in a core reset waits for its end
         if (!completed && cmd_state == CMD_RAISED) begin
-            if (reg_rst_n)
+            if (reg_rst_n && rst_n)
                 cmd_wait++;
-            if (cmd_wait > (cmd_write ? REG_WRITE_BUDGET : REG_READ_BUDGET)) begin
-                fail($sformatf("no reg_ack within %0d reg_clk cycles for the %s of 0x%02h", cmd_write ? REG_WRITE_BUDGET : REG_READ_BUDGET,
+            if (cmd_wait > REG_BUDGET) begin
+                fail($sformatf("no reg_ack within %0d reg_clk cycles for the %s of 0x%02h", REG_BUDGET,
                                pick(cmd_write, "write", "read"), cmd_addr));
                 cmd_state = CMD_DROPPED;
                 reg_req <= 1'b0;
@@ -1048,6 +1064,7 @@ module kva_top_tb;
                 reg_wdata <= cmd_wdata;
                 cmd_state = CMD_RAISED;
                 cmd_raised_in_reset = !reg_rst_n;
+                cmd_raised_in_core_reset = !rst_n;
                 cmd_wait = 0;
                 cmd_raise_cycle = cycle;
             end
@@ -1206,7 +1223,6 @@ module kva_top_tb;
         #(clk_fraction());
         rst_n = 1'b1;
         mirror_reset();
-        repeat (RESET_FLAG_REG_CYCLES) @(posedge reg_clk);
     endtask
 
     task automatic core_reset_pulse();
@@ -1244,6 +1260,83 @@ module kva_top_tb;
             end
         join_none
         wait (cmd_state == CMD_RAISED);
+    endtask
+
+    // Release a core reset lead ns before a reg_clk edge, and raise an access at that edge or the
+    // given number of reg_clk edges before it. The access is raised away from a reg_clk edge, so the
+    // master takes it up at the next one.
+    task automatic reset_with_access(int early, real lead, bit write, logic [7:0] addr, logic [31:0] data);
+        @(posedge clk);
+        #(clk_fraction());
+        rst_n = 1'b0;
+        repeat (CORE_RESET_CYCLES + 1) @(posedge clk);
+        @(posedge reg_clk);
+        if (early == 0) begin
+            #(reg_period - lead);
+            rst_n = 1'b1;
+            start_cut_access(write, addr, data);
+        end else begin
+            #(reg_period / 2.0);
+            start_cut_access(write, addr, data);
+            #(early * reg_period - lead);
+            rst_n = 1'b1;
+        end
+        wait (cut_done);
+    endtask
+
+    // Check an access of reset_with_access
+    task automatic check_reset_access(bit write, logic [7:0] addr, logic [31:0] data, string when);
+        if (!cut_acked) begin
+            fail($sformatf("%s of %s %s got no acknowledge", pick(write, "write", "read"), reg_name(int'(addr[7:2])), when));
+        end else if (write) begin
+            if (reg_writable(int'(addr[7:2])))
+                mirror[addr[7:2]] = reg_field(int'(addr[7:2]), data);
+            reg_expect_mirror(addr, $sformatf("written %s", when));
+        end else if (cut_value !== mirror[addr[7:2]]) begin
+            fail($sformatf("%s (0x%02h) read %s: 0x%08h, expected 0x%08h", reg_name(int'(addr[7:2])), addr, when, cut_value,
+                           mirror[addr[7:2]]));
+        end
+    endtask
+
+    // Accesses raised at the first reg_clk edge after a core reset, and in the reset, with the
+    // release stepped over one reg_clk period
+    task automatic release_sweep();
+        real lead;
+        int early;
+        logic [31:0] value;
+        int acks;
+        for (int p = 0; p < RELEASE_PHASES; p++) begin
+            lead = reg_period * (real'(p) + 0.5) / real'(RELEASE_PHASES);
+
+            // write SCALE at the first edge
+            value = 32'($urandom_range(1, 65535));
+            if (value == SCALE_RESET)
+                value = 32'h1234;
+            reset_with_access(0, lead, 1'b1, ADDR_SCALE, value);
+            check_reset_access(1'b1, ADDR_SCALE, value, $sformatf("at the first reg_clk edge, %.3f ns after a core reset", lead));
+
+            // read ID at the first edge
+            reset_with_access(0, lead, 1'b0, ADDR_ID, '0);
+            check_reset_access(1'b0, ADDR_ID, '0, $sformatf("at the first reg_clk edge, %.3f ns after a core reset", lead));
+
+            // raise an access in the reset, which is served once after it
+            early = 1 + 2 * (p % 4);
+            value = 32'($urandom_range(1, 65535));
+            if (value == SCALE_RESET)
+                value = 32'h4321;
+            acks = reg_acks;
+            if (p % 2 == 0)
+                reset_with_access(early, lead, 1'b1, ADDR_SCALE, value);
+            else
+                reset_with_access(early, lead, 1'b0, ADDR_ID, '0);
+            repeat (4 * REG_BUDGET) @(posedge reg_clk);
+            if (reg_acks != acks + 1)
+                fail($sformatf("access raised %0d reg_clk cycles before the end of a core reset got %0d acknowledges", early,
+                               reg_acks - acks));
+            check_reset_access(p % 2 == 0, p % 2 == 0 ? ADDR_SCALE : ADDR_ID, value,
+                               $sformatf("in a core reset, raised %0d reg_clk cycles before its end", early));
+        end
+        $display("accesses at %0d release phases of a core reset served", RELEASE_PHASES);
     endtask
 
     // Steps
@@ -1410,6 +1503,7 @@ module kva_top_tb;
         logic [31:0] value;
         logic [31:0] in_flight_expected;
         bit acked;
+        bit served_before;
         setup_controller("delayed");
         random_streams();
         load_case(0, "back2back");
@@ -1434,6 +1528,7 @@ module kva_top_tb;
         start_cut_access(1'b0, 8'h24, '0);
         repeat ($urandom_range(0, 24)) @(posedge clk);
         #(clk_fraction());
+        served_before = cut_done;
         rst_n = 1'b0;
         fork
             #(CORE_RESET_CYCLES * clk_period) rst_n = 1'b1;
@@ -1445,31 +1540,37 @@ module kva_top_tb;
         $display("core reset at cycle %0d, %0d beats outstanding", cycle, outstanding);
         if (outstanding == 0)
             fail("bench: no beat outstanding at the core reset");
+        // An acknowledge in the reset ends a read made before it. One after the release ends a
+        // read that the reset cut and the core made again, which sees the reset value.
         wait (cut_done);
+        served_before = served_before || reg_ack_in_core_reset;
         if (!cut_acked)
             fail("the read in flight at the core reset got no acknowledge");
-        else if (cut_value !== in_flight_expected && cut_value !== '0)
-            fail($sformatf("the read in flight at the core reset returned 0x%08h, expected 0x%08h or 0", cut_value, in_flight_expected));
+        else if (cut_value !== (served_before ? in_flight_expected : '0))
+            fail($sformatf("the read in flight at the core reset, served %s it, returned 0x%08h, expected 0x%08h",
+                           pick(served_before, "before", "after"), cut_value, served_before ? in_flight_expected : '0));
         else
-            $display("read in flight at the core reset returned 0x%08h", cut_value);
+            $display("read in flight at the core reset served %s it, 0x%08h", pick(served_before, "before", "after"), cut_value);
 
-        // accesses during the reset
-        repeat (40) @(posedge clk);
-        reg_expect(ADDR_ID, '0, "during the core reset");
-        reg_wr(8'h10, 32'd5);
+        // queue the empty step, and write KBASE0 in the reset, which it leaves unused
         job_cfg_done[je] = 1'b1;
         job_cfg_cycle[je] = cycle;
         q_jobs.push_back(je);
+        if (!rst_n) begin
+            reg_wr(8'h14, 32'($urandom_range(1, 32'h7F_FFFF)));
+            $display("KBASE0 written in the core reset, acknowledged %0d reg_clk cycles after its end", reg_latency_last);
+        end else begin
+            $display("no access raised in the core reset, since the read in flight outlasted it");
+        end
 
         // access and query at the release
-        wait (rst_n);
-        release_cycle = cycle;
-        mirror_reset();
+        wait (rst_n && rst_high_edges > 0);
+        release_cycle = rst_rise_cycle;
         reg_access(1'b0, ADDR_ID, '0, value, acked);
         if (!acked)
             fail("the read raised at the core reset release got no acknowledge");
-        else if (value !== ID_VALUE && value !== '0)
-            fail($sformatf("the read raised at the core reset release returned 0x%08h", value));
+        else if (value !== ID_VALUE)
+            fail($sformatf("the read raised at the core reset release returned 0x%08h, expected 0x%08h", value, ID_VALUE));
         else
             $display("read raised at the core reset release returned 0x%08h", value);
         $display("%0d beats returned during the core reset", ret_in_reset);
@@ -1479,7 +1580,8 @@ module kva_top_tb;
         $display("first query word taken %0d cycles after the release", job_start_cycle[je] - release_cycle);
         wait_done(je);
         check_after_step(je);
-        reg_expect(8'h10, '0, "after the core reset (written during it)");
+        reg_expect(8'h10, '0, "after the core reset");
+        reg_expect_mirror(8'h14, "after the core reset (written in it)");
         reg_expect(8'h24, '0, "after the core reset");
         reg_expect(ADDR_SCALE, SCALE_RESET, "after the core reset");
         run_sequential(js);
@@ -1496,8 +1598,9 @@ module kva_top_tb;
             @(posedge clk);
         $display("%s: core reset after %0d requests on pc0", job_name(jt), job_requests[jt][0]);
         core_reset_pulse();
-        repeat (RESET_FLAG_REG_CYCLES) @(posedge reg_clk);
         reg_expect_mirror(8'h10, "after the core reset in a step");
+
+        release_sweep();
     endtask
 
     task automatic test_reg_reset();
@@ -1593,13 +1696,13 @@ module kva_top_tb;
         wait (reg_rst_n);
         wait (rst_n);
         mirror_reset();
-        repeat (RESET_FLAG_REG_CYCLES) @(posedge reg_clk);
         reg_expect_mirror(8'h30, "after both resets");
         reg_expect_mirror(ADDR_SCALE, "after both resets");
         reg_expect(ADDR_EMPTY, '0, "after both resets");
         check_status('0, '0, 0, "after both resets", status);
 
-        // both resets in every cycle of a register crossing
+        // Both resets in every cycle of a register crossing. The port reset drops the write and
+        // ends long before the core reset, so the write is never made after it.
         for (int offset = 0; offset <= handshake + 2; offset++) begin
             value = 32'($urandom_range(0, 65535));
             if (value == SCALE_RESET)
@@ -1610,15 +1713,13 @@ module kva_top_tb;
             wait (reg_rst_n);
             wait (cut_done);
             if (offset % 2 == 0)
-                reg_expect(ADDR_ID, '0, "with the core still in reset");
+                reg_expect(ADDR_ID, ID_VALUE, "raised in the core reset");
             wait (rst_n);
             mirror_reset();
             reg_rd(ADDR_SCALE, value);
-            if (value !== SCALE_RESET && value !== '0)
-                fail($sformatf("SCALE read at the release of both resets, %0d cycles into a write: 0x%08h, expected 0x%08h or 0",
+            if (value !== SCALE_RESET)
+                fail($sformatf("SCALE read at the release of both resets, %0d cycles into a write: 0x%08h, expected 0x%08h",
                                offset, value, SCALE_RESET));
-            repeat (RESET_FLAG_REG_CYCLES) @(posedge reg_clk);
-            reg_expect_mirror(ADDR_SCALE, $sformatf("after both resets %0d cycles into a write", offset));
             reg_wr(ADDR_SCALE, $urandom);
             reg_expect_mirror(ADDR_SCALE, "written after both resets");
         end
@@ -1706,6 +1807,9 @@ module kva_top_tb;
     task automatic test_wrong_tag();
         int j;
         int jn;
+        int jb;
+        bit acked;
+        logic [31:0] rdata;
         int channel;
         int beats;
         int order [CHANNELS];
@@ -1740,22 +1844,36 @@ module kva_top_tb;
         reg_expect(ADDR_EMPTY, {16'd0, job_empty[j]}, "after the step");
         check_status(job_nan[j], '0, 0, "after wrong tags", status);
 
-        // clear one bit while the next query loads, which holds writes other than to STATUS
+        // Clear one bit and write SCALE while a slow query loads, one word in 30 cycles at most.
+        // The step keeps the SCALE of its word 0, and the next step takes the new one.
+        load_case(1, "back2back");
+        jb = new_job(1, 1);
         jn = new_job(0, 0);
+        if (job_scale[jb] == job_scale[jn])
+            fail("bench: the step after the slow query needs another SCALE");
         write_config(jn);
+        q_word_gap = 29;
         q_jobs.push_back(jn);
         wait_started(jn);
         reg_wr(ADDR_STATUS, 32'h0001_FF00 | 32'(1 << channel));
         $display("STATUS written in %0d reg_clk cycles while the query loads", reg_latency_last);
-        if (reg_latency_last > REG_READ_BUDGET)
-            fail($sformatf("a STATUS write while a query loads took %0d reg_clk cycles, over %0d", reg_latency_last, REG_READ_BUDGET));
+        if (reg_latency_last > REG_BUDGET)
+            fail($sformatf("a STATUS write while a query loads took %0d reg_clk cycles, over %0d", reg_latency_last, REG_BUDGET));
         tag_expect[channel] = 1'b0;
         check_status('0, '0, 1, "after clearing a tag-error bit while a query loads", status);
-        reg_wr(ADDR_SCALE, mirror[3]);
-        $display("SCALE written in %0d reg_clk cycles while the query loads", reg_latency_last);
-        if (q_last_cycle < job_start_cycle[jn] || reg_ack_cycle <= q_last_cycle)
-            fail("a SCALE write while a query loads was acknowledged before the last query word");
+        reg_access(1'b1, ADDR_SCALE, job_scale[jb], rdata, acked);
+        if (!acked) begin
+            fail("a SCALE write while a query loads got no acknowledge");
+        end else begin
+            mirror[3] = job_scale[jb];
+            $display("SCALE written in %0d reg_clk cycles while the query loads, after %0d words", reg_latency_last, q_word);
+            if (reg_latency_last > REG_BUDGET)
+                fail($sformatf("a SCALE write while a query loads took %0d reg_clk cycles, over %0d", reg_latency_last, REG_BUDGET));
+            if (q_job != jn)
+                fail("a SCALE write while a query loads was acknowledged after the last query word");
+        end
         wait_done(jn);
+        q_word_gap = 0;
         reg_expect(ADDR_EMPTY, {16'd0, job_empty[jn]}, "after the second step");
         check_status('0, '0, 0, "after the second step", status);
 
@@ -1775,6 +1893,9 @@ module kva_top_tb;
                 check_status('0, '0, 0, $sformatf("after clearing tag-error bit %0d", order[i]), status);
             end
         end
+
+        // the SCALE written while the slow query loaded
+        run_sequential(jb);
     endtask
 
     task automatic test_step_time();
@@ -1801,7 +1922,7 @@ module kva_top_tb;
         $display("step time: B = %0d beats, L = %0d cycles", beats, lat_const[0]);
         last_tokens = job_len[j][0] - 256 * ((job_len[j][0] - 1) / 256);
         conversion = C_CONV_BASE + (last_tokens + 7) / 8 + (last_tokens + 31) / 32;
-        expected = C_LOAD + beats + conversion + lat_const[0] + C_DRAIN;
+        expected = C_LOAD + beats + conversion + 2 * lat_const[0] + C_DRAIN;
         $display("step time: %0d cycles, formula %0d", measured, expected);
         if (measured > expected + STEP_TIME_TOLERANCE || measured < expected - STEP_TIME_TOLERANCE)
             fail($sformatf("step time %0d cycles, formula %0d within %0d", measured, expected, STEP_TIME_TOLERANCE));
@@ -1827,6 +1948,10 @@ module kva_top_tb;
         int k;
         int je;
         int jl;
+        int jp;
+        int jq;
+        bit acked;
+        logic [31:0] rdata;
         logic [7:0] addr;
         logic [7:0] remaining;
         logic [31:0] status;
@@ -1866,6 +1991,38 @@ module kva_top_tb;
             reg_expect_mirror(addr, $sformatf("after writing 0x%08h", len_values[v]));
         end
 
+        // Write LEN0 while the query pauses after word 99. The step keeps the LEN0 of its
+        // word 0, and the next step takes the new one.
+        load_case(2, "back2back");
+        jp = new_job(2, 0);
+        jq = new_job(2, 1);
+        if (job_len[jp][0] == job_len[jq][0])
+            fail("bench: the step after the paused query needs another LEN0");
+        write_config(jp);
+        q_always = 1'b1;
+        q_hold_word = 100;
+        q_jobs.push_back(jp);
+        wait_started(jp);
+        while (q_word < q_hold_word && !run_finished)
+            @(posedge clk);
+        repeat (10) @(posedge clk);
+        reg_access(1'b1, 8'h10, 32'(job_len[jq][0]), rdata, acked);
+        if (!acked) begin
+            fail("a LEN0 write while the query pauses got no acknowledge");
+        end else begin
+            mirror[4] = 32'(job_len[jq][0]);
+            $display("LEN0 written in %0d reg_clk cycles while the query pauses after word %0d", reg_latency_last, q_word - 1);
+            if (reg_latency_last > REG_BUDGET)
+                fail($sformatf("a LEN0 write while the query pauses took %0d reg_clk cycles, over %0d", reg_latency_last, REG_BUDGET));
+        end
+        if (q_job != jp || q_word != q_hold_word)
+            fail($sformatf("bench: query words taken during the pause, at word %0d", q_word));
+        q_hold_word = -1;
+        q_always = 1'b0;
+        wait_done(jp);
+        check_after_step(jp);
+        run_sequential(jq);
+
         // EMPTY and STATUS across two steps
         je = new_job(0, 0);
         run_sequential(je);
@@ -1899,7 +2056,6 @@ module kva_top_tb;
             if (reg_writable(i))
                 reg_wr(8'(4 * i), $urandom);
         core_reset_pulse();
-        repeat (RESET_FLAG_REG_CYCLES) @(posedge reg_clk);
         for (int i = 0; i < 64; i++)
             reg_expect_mirror(8'(4 * i), "after a core reset");
     endtask
@@ -1928,6 +2084,7 @@ module kva_top_tb;
         void'($value$plusargs("seed=%d", seed));
         void'($value$plusargs("period_ns=%f", clk_period));
         void'($value$plusargs("lat=%s", lat_setting));
+        void'($value$plusargs("max_errors=%d", max_errors));
         void'($urandom(seed));
         reg_period = 4.0 * clk_period * (0.996 + real'($urandom_range(0, 800)) / 100000.0);
         reg_offset = reg_period * real'($urandom_range(50, 950)) / 1000.0;

@@ -3,6 +3,7 @@
 module bc_tx (
     input  logic             clk,
     input  logic             rst,
+    input  logic             scan_en,
 
     // query port
     input  logic [63:0]      q_data,
@@ -24,8 +25,7 @@ module bc_tx (
     output logic [7:0]       bc_valid,
     output logic [7:0]       bc_sel,
 
-    output logic             step_start,
-    output logic             config_hold
+    output logic             step_start
 );
 
     // Cycles from the last configuration word to the first look at part_busy,
@@ -50,7 +50,11 @@ module bc_tx (
     logic        config_word0;
     logic        config_word1;
     logic        start_next;
-    logic        loading;
+
+    logic [15:0]      scale_step;
+    logic [7:0][16:0] len_step;
+    logic [7:0][22:0] kbase_step;
+    logic [7:0][22:0] vbase_step;
 
     assign accept = q_valid && q_ready;
 
@@ -133,24 +137,57 @@ module bc_tx (
             step_start <= start_next;
     end
 
-    // Hold register writes from word 0 until the configuration words have left, so the
-    // words carry the register contents of the cycle in which word 0 was accepted
-    always_ff @(posedge clk) begin
-        if (rst)
-            loading <= 1'b0;
-        else if (step_start)
-            loading <= 1'b1;
-        else if (config_word1)
-            loading <= 1'b0;
-    end
+    // Configuration snapshot: the register contents of the cycle in which word 0 was accepted,
+    // which the configuration words carry after word 255. Writes made from the next cycle on
+    // apply to the next step and are never held. Each field is a bank on its own gated clock.
+    register_bank #(
+        .WIDTH (16),
+        .RESET (16'h8294)
+    ) u_scale_step (
+        .clk     (clk),
+        .rst     (rst),
+        .scan_en (scan_en),
+        .load    (step_start),
+        .d       (scale),
+        .q       (scale_step)
+    );
 
-    // Register the hold itself, so that the register bank's gates see it straight from a
-    // flop. It is step_start || loading one cycle on.
-    always_ff @(posedge clk) begin
-        if (rst)
-            config_hold <= 1'b0;
-        else
-            config_hold <= start_next || step_start || (loading && !config_word1);
+    for (genvar k = 0; k < 8; k++) begin : g_step
+        register_bank #(
+            .WIDTH (17),
+            .RESET (17'd0)
+        ) u_len_step (
+            .clk     (clk),
+            .rst     (rst),
+            .scan_en (scan_en),
+            .load    (step_start),
+            .d       (len[k]),
+            .q       (len_step[k])
+        );
+
+        register_bank #(
+            .WIDTH (23),
+            .RESET (23'd0)
+        ) u_kbase_step (
+            .clk     (clk),
+            .rst     (rst),
+            .scan_en (scan_en),
+            .load    (step_start),
+            .d       (kbase[k]),
+            .q       (kbase_step[k])
+        );
+
+        register_bank #(
+            .WIDTH (23),
+            .RESET (23'd0)
+        ) u_vbase_step (
+            .clk     (clk),
+            .rst     (rst),
+            .scan_en (scan_en),
+            .load    (step_start),
+            .d       (vbase[k]),
+            .q       (vbase_step[k])
+        );
     end
 
     // Spine stations
@@ -162,8 +199,8 @@ module bc_tx (
             .config_next (config_next),
             .query_word  (query_word),
             .query_addr  (query_addr),
-            .config0     ({16'd0, scale, 15'd0, len[k]}),
-            .config1     ({9'd0, vbase[k], 9'd0, kbase[k]}),
+            .config0     ({16'd0, scale_step, 15'd0, len_step[k]}),
+            .config1     ({9'd0, vbase_step[k], 9'd0, kbase_step[k]}),
             .bc_data     (bc_data[k]),
             .bc_addr     (bc_addr[k]),
             .bc_valid    (bc_valid[k]),

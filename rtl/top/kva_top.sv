@@ -144,7 +144,6 @@ module kva_top (
     logic [7:0][22:0]  kbase;
     logic [7:0][22:0]  vbase;
     logic              step_start;
-    logic              config_hold;
     logic              step_done;
     logic [15:0]       step_empty;
     logic [7:0]        nan_seen;
@@ -319,6 +318,7 @@ module kva_top (
     bc_tx u_bc_tx (
         .clk         (clk),
         .rst         (core_rst),
+        .scan_en     (scan_en),
         .q_data      (q_data),
         .q_valid     (q_valid),
         .q_ready     (q_ready),
@@ -331,8 +331,7 @@ module kva_top (
         .bc_addr     (part_bc_addr),
         .bc_valid    (part_bc_valid),
         .bc_sel      (part_bc_sel),
-        .step_start  (step_start),
-        .config_hold (config_hold)
+        .step_start  (step_start)
     );
 
     // Record merge
@@ -363,7 +362,6 @@ module kva_top (
         .reg_rdata    (reg_rdata),
         .clk          (clk),
         .rst          (core_rst),
-        .config_hold  (config_hold),
         .access       (access),
         .access_write (access_write),
         .access_index (access_index),

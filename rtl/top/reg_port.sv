@@ -14,15 +14,12 @@ module reg_port (
     // core clock side
     input  logic        clk,
     input  logic        rst,
-    input  logic        config_hold,
     output logic        access,
     output logic        access_write,
     output logic [5:0]  access_index,
     output logic [22:0] access_wdata,
     input  logic [31:0] access_rdata
 );
-
-    localparam logic [5:0] INDEX_STATUS = 6'd1;
 
     typedef enum logic [1:0] {
         IDLE,
@@ -37,7 +34,6 @@ module reg_port (
     logic [22:0] wdata_pin;
     logic        req_level;
     logic        ack_seen;
-    logic        core_in_reset;
     logic        start;
     logic        finish;
 
@@ -45,10 +41,8 @@ module reg_port (
     logic [5:0]  hold_index;
     logic [22:0] hold_wdata;
 
-    logic        core_reset_flag;
     logic        req_seen;
     logic        ack_level;
-    logic        write_held;
     logic [31:0] hold_rdata;
 
     // Pin registers
@@ -59,27 +53,16 @@ module reg_port (
         wdata_pin <= reg_wdata;
     end
 
-    // Flag a core reset on the register clock
-    always_ff @(posedge clk) begin
-        core_reset_flag <= rst;
-    end
-
-    sync_cell u_reset_sync (
-        .clk (reg_clk),
-        .d   (core_reset_flag),
-        .q   (core_in_reset)
-    );
-
     sync_cell u_ack_sync (
         .clk (reg_clk),
         .d   (ack_level),
         .q   (ack_seen)
     );
 
-    // A new handshake waits until the core has dropped the previous acknowledge
-    assign start = (state == IDLE) && req_pin && !core_in_reset && !ack_seen;
-    assign finish = ((state == IDLE) && req_pin && core_in_reset) ||
-                    ((state == BUSY) && (core_in_reset || ack_seen));
+    // A new handshake waits until the core has dropped the previous acknowledge. An access
+    // completes only on the core's acknowledge, so one made in a core reset waits for its end.
+    assign start = (state == IDLE) && req_pin && !ack_seen;
+    assign finish = (state == BUSY) && ack_seen;
 
     always_ff @(posedge reg_clk) begin
         if (reg_rst) begin
@@ -109,10 +92,10 @@ module reg_port (
         end
     end
 
-    // Take the read data once the acknowledge is seen, it is still by then. A core reset reads zero.
+    // Take the read data once the acknowledge is seen, it is still by then
     always_ff @(posedge reg_clk) begin
         if (finish)
-            reg_rdata <= core_in_reset ? 32'd0 : hold_rdata;
+            reg_rdata <= hold_rdata;
     end
 
     // Core side of the handshake
@@ -122,10 +105,9 @@ module reg_port (
         .q   (req_seen)
     );
 
-    // Writes other than to STATUS wait while a query is loading. Nothing is accessed in a
-    // core reset, so the read data stays still while the register side may sample it.
-    assign write_held = config_hold && hold_write && (hold_index != INDEX_STATUS);
-    assign access = req_seen && !ack_level && !rst && !write_held;
+    // Nothing is accessed in a core reset: the access waits for its end. A reset clears the
+    // acknowledge, so an access made just before it is made once more after it.
+    assign access = req_seen && !ack_level && !rst;
     assign access_write = hold_write;
     assign access_index = hold_index;
     assign access_wdata = hold_wdata;

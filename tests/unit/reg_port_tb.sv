@@ -21,7 +21,6 @@ module reg_port_tb;
 
     logic        core_rst;
     logic        reg_rst;
-    logic        config_hold = 1'b0;
     logic        access;
     logic        access_write;
     logic [5:0]  access_index;
@@ -60,7 +59,6 @@ module reg_port_tb;
         .reg_rdata    (reg_rdata),
         .clk          (clk),
         .rst          (core_rst),
-        .config_hold  (config_hold),
         .access       (access),
         .access_write (access_write),
         .access_index (access_index),
@@ -124,14 +122,41 @@ module reg_port_tb;
         ack_last = reg_ack;
     end
 
+    // Core-side access monitor, sampled away from the clk edge
+    int  access_count = 0;
+    real access_time = 0.0;
+
+    always @(negedge clk) begin
+        if (access) begin
+            access_count++;
+            access_time = $realtime;
+        end
+    end
+
+    // Drive the core reset and note when it falls and rises. The times are taken here rather
+    // than on the rst_n edges, which race with the checks at the end of a fork.
+    real core_fall_time = 0.0;
+    real core_rise_time = 0.0;
+
+    task automatic drive_core_reset(input logic value);
+        if (rst_n && !value)
+            core_fall_time = $realtime;
+        else if (!rst_n && value)
+            core_rise_time = $realtime;
+        rst_n = value;
+    endtask
+
     // Host access: hold the request until the acknowledge, then drop it for a cycle.
     // With abandon set, the host also gives up when it resets the register port.
+    real raise_time = 0.0;
+
     task automatic host_access(input bit write, input logic [7:0] addr, input logic [31:0] wdata,
                                output logic [31:0] rdata, output bit acked,
                                input bit abandon = 1'b0, input int limit = 400);
         acked = 1'b0;
         rdata = 'x;
         @(posedge reg_clk);
+        raise_time = $realtime;
         reg_req <= 1'b1;
         reg_write <= write;
         reg_addr <= addr;
@@ -224,9 +249,9 @@ module reg_port_tb;
 
     task automatic core_reset(input real delay_ns, input real low_ns);
         #(delay_ns);
-        rst_n = 1'b0;
+        drive_core_reset(1'b0);
         #(low_ns);
-        rst_n = 1'b1;
+        drive_core_reset(1'b1);
     endtask
 
     // Handshake phase seen by the register side when a reset reaches it
@@ -259,6 +284,8 @@ module reg_port_tb;
         bit          acked;
         int          acks_before;
         int          no_ack;
+        int          made_after;
+        int          landed_writes;
         logic [7:0]  addr;
 
         $display("reg_port_tb: reset");
@@ -316,35 +343,13 @@ module reg_port_tb;
         write_reg(8'h04, 32'hFFFF_FFFF);
         expect_reg(8'h04, 32'h0000_0000, "status cleared");
 
-        $display("reg_port_tb: writes held during a query load");
-        @(posedge clk);
-        config_hold <= 1'b1;
-        fork
-            begin
-                acks_before = ack_count;
-                host_access(1'b1, 8'h10, 32'd77, rdata, acked);
-                check(acked && ack_count == acks_before + 1, "held write acknowledged once");
-            end
-            begin
-                #200;
-                check(ack_count == acks_before, "held write waits for the load");
-                @(posedge clk);
-                config_hold <= 1'b0;
-            end
-        join
-        expect_reg(8'h10, 32'd77, "held write lands after the load");
-        shadow[4] = 32'd77;
-        config_hold <= 1'b1;
-        expect_reg(8'h0C, shadow[3], "read during a load");
-        pulse_events(8'h01, 8'h00);
-        write_reg(8'h04, 32'h1);
-        expect_reg(8'h04, 32'h0, "status clear during a load");
-        config_hold <= 1'b0;
-
-        // Core reset at every point of an access
+        // Core reset at every point of an access. An access that the core made before the reset
+        // reads or writes the old contents, and one that the reset held off or cut is made after it.
         $display("reg_port_tb: core reset during an access");
+        made_after = 0;
         for (int step = 0; step < 140; step++) begin
             bit          write;
+            bit          after;
             logic [31:0] pattern;
             real         offset;
             write = step[0];
@@ -362,62 +367,74 @@ module reg_port_tb;
                     core_reset(0.0, 330.0);
                 end
             join
+            after = access_time > core_rise_time;
+            made_after += after;
             check(acked && ack_count == acks_before + 1,
                   $sformatf("access %0d around a core reset acknowledged once", step));
+            if (raise_time > core_fall_time)
+                check(after && ack_time > core_rise_time,
+                      $sformatf("access %0d raised in a core reset served after it", step));
             if (!write)
-                check(rdata === 32'h1234 || rdata === 32'h0,
-                      $sformatf("read %0d around a core reset: %h", step, rdata));
+                check(rdata === (after ? 32'h8294 : 32'h1234),
+                      $sformatf("read %0d around a core reset, made %s it: %h", step, after ? "after" : "before", rdata));
             #30;
             check(ack_count == acks_before + 1, "no late acknowledge after a core reset");
-            expect_reg(8'h0C, 32'h8294, "SCALE after a core reset");
+            expect_reg(8'h0C, (write && after) ? {16'd0, pattern[15:0]} : 32'h8294,
+                       $sformatf("SCALE after a core reset, %s %0d made %s it", write ? "write" : "read", step,
+                                 after ? "after" : "before"));
+        end
+        $display("  %0d accesses made before the core reset, %0d after it", 140 - made_after, made_after);
+        check(made_after > 20 && made_after < 120, "accesses made on both sides of a core reset");
+
+        // An access raised in a core reset waits for its end and is served once
+        $display("reg_port_tb: accesses raised in a core reset");
+        for (int step = 0; step < 2; step++) begin
+            write_reg(8'h0C, 32'h2468);
+            drive_core_reset(1'b0);
+            #40;
+            acks_before = ack_count;
+            fork
+                host_access(step[0], step[0] ? 8'h0C : 8'h00, 32'h5555, rdata, acked);
+                begin
+                    #300;
+                    drive_core_reset(1'b1);
+                end
+            join
+            check(acked && ack_count == acks_before + 1 && ack_time > core_rise_time,
+                  $sformatf("%s raised in a core reset served once after it", step[0] ? "write" : "read"));
+            #60;
+            check(ack_count == acks_before + 1, "no second acknowledge after a core reset");
+            if (step[0])
+                expect_reg(8'h0C, 32'h5555, "write raised in a core reset");
+            else
+                check(rdata === 32'h4B56_4120, $sformatf("read raised in a core reset: %h", rdata));
         end
 
-        // An access held back by a query load is answered by a core reset
-        $display("reg_port_tb: core reset while an access waits");
-        write_reg(8'h0C, 32'h2468);
-        @(posedge clk);
-        config_hold <= 1'b1;
-        acks_before = ack_count;
-        fork
-            host_access(1'b1, 8'h0C, 32'h1357, rdata, acked);
-            begin
-                #100;
-                check(ack_count == acks_before, "write waits for the load");
-                core_reset(0.0, 330.0);
-            end
-        join
-        config_hold <= 1'b0;
-        check(acked && ack_count == acks_before + 1, "waiting write answered in a core reset");
-        #30;
-        expect_reg(8'h0C, 32'h8294, "waiting write dropped");
-
-        // An access that starts while the core is in reset, and one right after it
-        $display("reg_port_tb: accesses in and just after a core reset");
-        rst_n = 1'b0;
-        #40;
-        acks_before = ack_count;
-        host_access(1'b0, 8'h00, 32'd0, rdata, acked);
-        check(acked && ack_count == acks_before + 1 && rdata === 32'd0, "read in a core reset gives 0");
-        host_access(1'b1, 8'h0C, 32'h5555, rdata, acked);
-        check(acked && ack_count == acks_before + 2, "write in a core reset acknowledged");
-        #300;
-        @(posedge reg_clk);
-        rst_n = 1'b1;
-        acks_before = ack_count;
-        host_access(1'b1, 8'h0C, 32'h4321, rdata, acked);
-        check(acked && ack_count == acks_before + 1, "write just after a core reset acknowledged once");
-        read_reg(8'h0C, rdata);
-        check(rdata === 32'h4321 || rdata === 32'h8294,
-              $sformatf("write just after a core reset lands or is dropped: %h", rdata));
-        rst_n = 1'b0;
-        #330;
-        @(posedge reg_clk);
-        #0.1;
-        rst_n = 1'b1;
-        acks_before = ack_count;
-        host_access(1'b0, 8'h0C, 32'd0, rdata, acked);
-        check(acked && ack_count == acks_before + 1 && (rdata === 32'h8294 || rdata === 32'h0),
-              $sformatf("read just after a core reset: %h", rdata));
+        // Accesses raised at the first reg_clk edge after a core reset, with the release stepped
+        // over one reg_clk period
+        $display("reg_port_tb: accesses at the first reg_clk edge after a core reset");
+        for (int step = 0; step < 64; step++) begin
+            bit  write;
+            real lead;
+            write = !step[0];
+            lead = REG_PERIOD * (real'(step / 2) + 0.5) / 32.0;
+            value = $urandom();
+            if (value[15:0] == 16'h8294)
+                value[15:0] = 16'h1234;
+            drive_core_reset(1'b0);
+            #330;
+            @(posedge reg_clk);
+            #(REG_PERIOD - lead);
+            drive_core_reset(1'b1);
+            acks_before = ack_count;
+            host_access(write, write ? 8'h0C : 8'h00, value, rdata, acked);
+            check(acked && ack_count == acks_before + 1,
+                  $sformatf("%s raised %.3f ns after a core reset acknowledged once", write ? "write" : "read", lead));
+            if (write)
+                expect_reg(8'h0C, {16'd0, value[15:0]}, $sformatf("write raised %.3f ns after a core reset", lead));
+            else
+                check(rdata === 32'h4B56_4120, $sformatf("read of ID raised %.3f ns after a core reset: %h", lead, rdata));
+        end
         write_reg(8'h14, 32'h00AB_CDEF);
         expect_reg(8'h14, 32'h002B_CDEF, "access after core resets");
 
@@ -483,38 +500,45 @@ module reg_port_tb;
 
         // Both resets together
         $display("reg_port_tb: both resets during an access");
+        write_reg(8'h0C, 32'h8294);
+        landed_writes = 0;
         for (int step = 0; step < 40; step++) begin
             bit reg_first;
+            bit landed;
             reg_first = step[0];
             acks_before = ack_count;
             fork
                 host_access(step[1], 8'h0C, 32'h7777, rdata, acked, step[2]);
                 begin
                     #(0.71 * step + 0.05);
-                    rst_n = 1'b0;
+                    drive_core_reset(1'b0);
                     reg_rst_n = 1'b0;
                     #(reg_first ? 40.0 : 330.0);
                     if (reg_first)
                         reg_rst_n = 1'b1;
                     else
-                        rst_n = 1'b1;
+                        drive_core_reset(1'b1);
                     #(reg_first ? 290.0 : 40.0);
-                    rst_n = 1'b1;
+                    drive_core_reset(1'b1);
                     reg_rst_n = 1'b1;
                 end
             join
             check(ack_count <= acks_before + 1 && (acked || step[2]),
                   $sformatf("access %0d across both resets", step));
+            if (acked && !step[1])
+                check(rdata === 32'h8294, $sformatf("read %0d across both resets: %h", step, rdata));
+            landed = acked && step[1] && ack_time > core_rise_time;
+            landed_writes += landed;
             #50;
 
-            // A held write is served when the core leaves reset first, unless the core reset
-            // flag answered it before the port reset took hold
+            // A write acknowledged after the core reset is made after it and stays. One made
+            // before it, or given up in the port reset, leaves the reset value.
             read_reg(8'h0C, rdata);
-            check(rdata === 32'h8294 ||
-                  (rdata === 32'h7777 && step[1] && !step[2] && !reg_first),
+            check(rdata === (landed ? 32'h7777 : 32'h8294),
                   $sformatf("SCALE after both resets %0d: %h", step, rdata));
             write_reg(8'h0C, 32'h8294);
         end
+        $display("  %0d writes made after both resets", landed_writes);
 
         // A request raised while the port is in reset is served once it ends
         $display("reg_port_tb: request raised during a port reset");

@@ -4,7 +4,7 @@ set -euo pipefail
 
 root=$(cd "$(dirname "$0")/../.." && pwd)
 reg_port_rtl=${REG_PORT_RTL:-$root/rtl/top/reg_port.sv}
-build=$root/build/unit/reg_port
+build=${REG_PORT_BUILD:-$root/build/unit/reg_port}
 mkdir -p "$build"
 
 echo "run_reg_port: building in $build"
