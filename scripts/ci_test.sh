@@ -60,6 +60,10 @@ step bench-top signoff_step build/ci/top_bench.log signoff run signoff/kva_top.t
 step mutants-part signoff_step build/ci/part_mutants.log signoff run signoff/kva_part.toml --only mutants -j 4 --out build/signoff/kva_part.mutants
 step mutants-top signoff_step build/ci/top_mutants.log signoff run signoff/kva_top.toml --only mutants -j 4 --out build/signoff/kva_top.mutants
 
+# Check line and branch coverage under signoff at both levels
+step coverage-part signoff_step build/ci/part_coverage.log signoff run signoff/kva_part.toml --only coverage -j 4 -v --out build/signoff/kva_part.coverage
+step coverage-top signoff_step build/ci/top_coverage.log signoff run signoff/kva_top.toml --only coverage -j 4 -v --out build/signoff/kva_top.coverage
+
 # Wait for the flow
 echo "=== waiting for the flow (log in build/ci/flow.log)"
 step flow wait "$flow_pid"
