@@ -530,8 +530,13 @@ dict for {register pin} $::kva_registers {
 }
 puts "top_htree: [dict size $gated] gated nets"
 
-# Give the H-tree wires double spacing on M6 and M7
-create_ndr -name kva_htree -spacing {M6:M7 *2}
+# Give the H-tree wires triple spacing on every clock layer, M4 to M7. With
+# double spacing on M6 and M7 alone, the feeds of the broadcast stations ran
+# beside the trunk up the spine and put 32.7 fF of coupling on
+# clk_htree_center (13.4 fF before them), which the global route's estimate
+# does not see: the taps came about 50 ps later than the tree was balanced
+# to (run top-final-8).
+create_ndr -name kva_htree -spacing {M4:M7 *3}
 foreach net $::kva_htree_nets {
     assign_ndr -ndr kva_htree -net [$net getName]
 }

@@ -101,15 +101,28 @@ proc kva_balance {target} {
 }
 
 # Registers far from their leaf buffer. The leaf trees cluster each tree's
-# sinks, and placement put two broadcast registers of PC3's and PC4's
-# stations in the south strip, 127 and 136 um from the leaf buffers of their
-# partition's tree in the spine: the clock slew at one read 142.6 ps at TT
-# against 60 ps (sign-off clocks check on the router's database of run
-# top-route-5), and flat timing found the latest register there (603.9 ps at
-# SS against 595 ps). A register farther than KVA_LEAF_REACH from its leaf
-# buffer moves to the nearest leaf of the strip's ungated trees where that
-# leaf is nearer. Those trees end at the same target.
-set leaf_reach [expr {$::env(KVA_LEAF_REACH) * $::kva_dbu}]
+# sinks, but placement can draw a register away from its tree: two
+# broadcast registers of PC3's and PC4's stations stood in the south strip,
+# 127 and 136 um from their partition's leaf buffers (clock slew 142.6 ps at
+# TT against 60 ps, run top-route-5), and part_rst_pipe[5] stood 74 um from
+# the leaf buffer of PC1's station tree with no strip leaf nearer (78.2 ps,
+# run top-final-8). A register farther than KVA_LEAF_REACH from its leaf
+# buffer moves to the nearest leaf that carries the same clock: for a
+# register of a station or strip group, a leaf of any such group, since
+# every group is balanced to the same target; for a register under a clock
+# gate, a leaf of the same gated net. Where no such leaf lies within the
+# reach, the register itself moves beside the nearest one, and the next
+# legalization puts it on a site. The rule runs before balancing and again
+# after the stage's last legalization, and the stage fails if a register is
+# still beyond the reach.
+set ::kva_leaf_reach [expr {$::env(KVA_LEAF_REACH) * $::kva_dbu}]
+set ::kva_register_roots {}
+dict for {name group} $::kva_groups {
+    if {![string match *_gates $name]} {
+        lappend ::kva_register_roots [[dict get $group root] getName]
+    }
+}
+
 proc kva_leaf_driver {net} {
     foreach iterm [$net getITerms] {
         if {[$iterm isOutputSignal]} {
@@ -118,62 +131,106 @@ proc kva_leaf_driver {net} {
     }
     return ""
 }
-set strip_leaves {}
-set leaf_nets {}
-foreach net [$::kva_block getNets] {
-    if {![string match clknet_leaf_* [$net getName]]} {
-        continue
+
+# The clock that a leaf carries: one class for every group's registers, and
+# each other root net a class of its own
+proc kva_leaf_class {net} {
+    set root [regsub {^clknet_leaf_[0-9]+_} [$net getName] {}]
+    if {$root in $::kva_register_roots} {
+        return groups
     }
-    set driver [kva_leaf_driver $net]
-    if {$driver eq ""} {
-        continue
-    }
-    lappend leaf_nets [list $net {*}[$driver getLocation]]
-    if {[string match clknet_leaf_*_clk_strip_* [$net getName]]} {
-        lappend strip_leaves [list $net {*}[$driver getLocation]]
-    }
+    return $root
 }
-set far {}
-foreach entry $leaf_nets {
-    lassign $entry net driver_x driver_y
-    foreach iterm [$net getITerms] {
-        set inst [$iterm getInst]
-        if {![$iterm isInputSignal] || ![[$inst getMaster] isSequential]} {
+
+# Every leaf net with its class and its driver's location
+proc kva_leaves {} {
+    set leaves {}
+    foreach net [$::kva_block getNets] {
+        if {![string match clknet_leaf_* [$net getName]]} {
             continue
         }
-        lassign [$inst getLocation] x y
-        set distance [expr {abs($x - $driver_x) + abs($y - $driver_y)}]
-        if {$distance > $leaf_reach} {
-            lappend far [list $iterm $x $y $distance]
+        set driver [kva_leaf_driver $net]
+        if {$driver eq ""} {
+            continue
+        }
+        lappend leaves [list $net [kva_leaf_class $net] {*}[$driver getLocation]]
+    }
+    return $leaves
+}
+
+# Registers beyond the reach, each with its location, its leaf's class and
+# its distance from its leaf buffer
+proc kva_far_registers {leaves} {
+    set far {}
+    foreach leaf $leaves {
+        lassign $leaf net class driver_x driver_y
+        foreach iterm [$net getITerms] {
+            set inst [$iterm getInst]
+            if {![$iterm isInputSignal] || ![[$inst getMaster] isSequential]} {
+                continue
+            }
+            lassign [$inst getLocation] x y
+            set distance [expr {abs($x - $driver_x) + abs($y - $driver_y)}]
+            if {$distance > $::kva_leaf_reach} {
+                lappend far [list $iterm $x $y $class $distance]
+            }
         }
     }
+    return $far
 }
-set rehomed 0
-foreach entry $far {
-    lassign $entry iterm x y distance
-    set best ""
-    set best_distance $distance
-    foreach leaf $strip_leaves {
-        lassign $leaf net leaf_x leaf_y
-        set leaf_distance [expr {abs($x - $leaf_x) + abs($y - $leaf_y)}]
-        if {$leaf_distance < $best_distance} {
-            set best $net
-            set best_distance $leaf_distance
+
+# Move each far register to the nearest leaf of its class, and beside that
+# leaf's buffer if it is still beyond the reach. Returns the number of
+# registers placed anew, which then need legalizing.
+proc kva_rehome {} {
+    set leaves [kva_leaves]
+    set far [kva_far_registers $leaves]
+    set moved 0
+    foreach entry $far {
+        lassign $entry iterm x y class distance
+        set inst [$iterm getInst]
+        set name "[$inst getName]/[[$iterm getMTerm] getName]"
+        set best [$iterm getNet]
+        set best_distance $distance
+        set best_x ""
+        set best_y ""
+        foreach leaf $leaves {
+            lassign $leaf net leaf_class leaf_x leaf_y
+            if {$leaf_class ne $class} {
+                continue
+            }
+            set leaf_distance [expr {abs($x - $leaf_x) + abs($y - $leaf_y)}]
+            if {$net eq [$iterm getNet]} {
+                lassign [list $leaf_x $leaf_y] own_x own_y
+            }
+            if {$leaf_distance < $best_distance} {
+                lassign [list $net $leaf_distance $leaf_x $leaf_y] best best_distance best_x best_y
+            }
+        }
+        if {$best ne [$iterm getNet]} {
+            puts [format "top_leaves: %s moved from %s (%.1f um) to %s (%.1f um)" $name \
+                [[$iterm getNet] getName] [expr {$distance / double($::kva_dbu)}] [$best getName] \
+                [expr {$best_distance / double($::kva_dbu)}]]
+            $iterm disconnect
+            $iterm connect $best
+        } else {
+            lassign [list $own_x $own_y] best_x best_y
+        }
+        if {$best_distance > $::kva_leaf_reach} {
+            $inst setLocation $best_x $best_y
+            puts [format "top_leaves: %s placed beside the buffer of %s, %.1f um from (%.1f, %.1f) um" \
+                $name [$best getName] [expr {$best_distance / double($::kva_dbu)}] \
+                [expr {$x / double($::kva_dbu)}] [expr {$y / double($::kva_dbu)}]]
+            incr moved
         }
     }
-    set name "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
-    if {$best eq ""} {
-        puts [format "top_leaves: %s is %.1f um from its leaf buffer, and no strip leaf is nearer" \
-            $name [expr {$distance / double($::kva_dbu)}]]
-        continue
-    }
-    puts [format "top_leaves: %s moved from %s (%.1f um) to %s (%.1f um)" $name [[$iterm getNet] getName] \
-        [expr {$distance / double($::kva_dbu)}] [$best getName] [expr {$best_distance / double($::kva_dbu)}]]
-    $iterm disconnect
-    $iterm connect $best
-    incr rehomed
+    puts "top_leaves: [llength $far] registers over $::env(KVA_LEAF_REACH) um from their leaf buffer, $moved placed beside a leaf buffer"
+    return $moved
 }
-puts "top_leaves: [llength $far] registers over $::env(KVA_LEAF_REACH) um from their leaf buffer, $rehomed moved to a strip leaf"
+
+if {[kva_rehome]} {
+    detailed_placement
+}
 estimate_parasitics -placement
 
 set tap_arrivals [lmap entry $::kva_taps {kva_arrival [sta::find_pin "[lindex $entry 0]/clk"]}]
@@ -242,6 +299,20 @@ if {[catch {repair_timing_helper} message]} {
     utl::warn FLW 968 "repair stopped: $message"
 }
 detailed_placement
+
+# The reach again, after the last legalization
+if {[kva_rehome]} {
+    detailed_placement
+}
+set far [kva_far_registers [kva_leaves]]
+if {[llength $far]} {
+    foreach entry $far {
+        lassign $entry iterm x y class distance
+        puts [format "top_leaves: %s/%s is %.1f um from its leaf buffer" [[$iterm getInst] getName] \
+            [[$iterm getMTerm] getName] [expr {$distance / double($::kva_dbu)}]]
+    }
+    utl::error FLW 969 "[llength $far] registers are over $::env(KVA_LEAF_REACH) um from their leaf buffer"
+}
 check_placement -verbose
 estimate_parasitics -placement
 report_worst_slack -max
