@@ -152,6 +152,16 @@ top-cts-15     kva_top   clock tree             -39.5      -102.5        -0.2   
 top-grt-19     kva_top   global routing         +0.1       0             +4.6       65 (ai)    n/a     9,063 um2    kva_top spine broadcast stations
 top-route-8    kva_top   detailed routing (aj)  -48.8      -446.0        -39.6      n/a        0       9,063 um2    kva_top spine broadcast stations
 top-final-8    kva_top   final, GDS (ak)        -48.8      n/a           -39.6      n/a        0       9,063 um2    kva_top spine broadcast stations
+part-place-8   kva_part  placement (al)         +23.3      0             -8.5       n/a        n/a     6,220 um2    kva_top register port repair
+part-cts-7     kva_part  clock tree (al)        +0.3       0             +0.3       n/a        n/a     6,677 um2    kva_top register port repair
+part-grt-10    kva_part  global routing (al)    0.0        0             -2.1       0          n/a     6,676 um2    kva_top register port repair
+part-route-15  kva_part  detailed routing (al)  n/a        n/a           n/a        n/a        0       n/a          kva_top register port repair
+part-eco-11    kva_part  ECO and final (al)     +0.9       0             +1.3       n/a        0       6,679 um2    kva_top register port repair
+top-place-30   kva_top   detailed placement     -130.8     -6,940        +1.2       n/a        n/a     8,125 um2    kva_top register port repair
+top-cts-16     kva_top   clock tree             -48.8      -190.7        +0.5       n/a        n/a     9,090 um2    kva_top register port repair
+top-grt-20     kva_top   global routing         -17.6      -49.2         +0.6       294 (am)   n/a     9,575 um2    kva_top register port repair
+top-route-9    kva_top   detailed routing (an)  -21.3      -248.7        -10.2      n/a        5       9,575 um2    kva_top register port repair
+top-final-9    kva_top   final, GDS (ao)        -21.3      n/a           -10.2      n/a        5       9,575 um2    kva_top register port repair
 =============  ========  =====================  =========  ============  =========  =========  ======  ===========  ============================
 
 The cell area leaves out the macros, taps and, at the top, the partitions. Run *part-repair-1*
@@ -216,7 +226,14 @@ command's whole run (35 and 8 endpoints).
 stations free. (ai) The first routing, before the repair. (aj) Full route on 14 threads; timed by
 the flow's extraction in the final stage, as (y). (ak) The final stage with ``KVA_TOP_ECO=0`` on
 the router's database of run *top-route-8*; setup and hold from the sign-off command's timing
-checks (25 and 457 endpoints).
+checks (25 and 457 endpoints). (al) The partition built again from synthesis on a new
+build machine by the flow of runs *part-place-7* to *part-eco-10*, on 7 threads, with their
+figures; its full sign-off run passes (SIGNOFF PASS, 29 checks). (am) Left after the five extra
+iterations, 173 of it on M6, mostly in the spine beside PC0 and PC1 where the placer put the
+broadcast unit's configuration snapshot. (an) Route on 12 threads, 20 passes; timed by the flow's
+extraction in the final stage, as (y). (ao) The final stage with ``KVA_TOP_ECO=0`` on the
+router's database of run *top-route-9*; setup and hold from the sign-off command's timing checks
+(38 and 22 endpoints).
 
 Cell counts at synthesis
 ------------------------

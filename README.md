@@ -20,7 +20,9 @@ hand-off views, is in [doc/integration.rst](doc/integration.rst).
 ## Status
 
 At the commit that carries this file, the RTL of both levels is complete and passes every run of
-the top-level testbench, with 100% of lines and over 99% of branches covered at both levels.
+the top-level testbench under the sign-off command. Its coverage check, which CI runs at both
+levels, measures 100% of lines at both levels and 99.52% of branches at `kva_part` and 99.35% at
+`kva_top` (commit b9e21a7's RTL and testbench).
 The design is not signed off as a whole: `kva_top` is not, every miss of the sign-off command and
 of the project's own checks stands in `signoff/pending`, and no `make signoff` from an empty build
 tree has run on the present flow.
@@ -30,7 +32,10 @@ PASS (28 checks passed, figures in [runs/signoff.csv](runs/signoff.csv)), with s
 SS and hold +1.3 ps in both modes at every corner. Its ECO and final stage ran again after a
 change to the ECO script (run part-eco-10), with the same figures, and the full run on that
 build passes again, since a new final stage writes a new GDS file that the top's `levels` check
-wants judged by a run of the partition's own. The build runs from synthesis by the present
+wants judged by a run of the partition's own. The partition's bench is the top-level testbench,
+which changed in commit b9e21a7. The partition, built again from synthesis by the same flow
+(runs part-place-8 to part-final-6, with the figures of run part-eco-10), passes the full run
+again with that testbench: SIGNOFF PASS, 29 checks passed, gate-level simulation included. The build runs from synthesis by the present
 flow (runs part-place-7 to part-eco-8). A flow-only fan-out limit of 24 keeps wide nets such as
 the lane select local ([runs/kva_part_fanout.rst](runs/kva_part_fanout.rst)), the router is clean
 after 12 passes (1 h 37 min on 7 threads), and the timing ECO (67 min) repairs hold against the
@@ -50,30 +55,33 @@ the partitions' power), clocks, levels and every function check pass. What keeps
 -38.9 ps at SS (35 endpoints) and hold -4.1 ps at FF (8 endpoints), and slew over 320 ps on 651
 pins at SS. The targets table below gives that run's figures.
 
-The present flow addresses the causes found there: each broadcast station keeps its own
-configuration flags and sits in its row's spine region, `step_start` and `config_hold` come from
-registers, the port buffers stand at their pins, and the global route's slew repair estimates M6
-and M7 from the routed top's extraction with a 20% margin. The top built by it routes with no
-marker (run top-route-8, 2 h 21 min on 14 threads), and the sign-off command's timing checks on
-run top-final-8 find slew over 320 ps on 283 pins at SS instead of 651, and the query and
-broadcast paths meeting. But hold misses by 39.6 ps at FF on 457 endpoints and setup by 48.8 ps,
-all between spine and strip leaves, and clock slew misses 60 ps at TT on two clock pins. The
-hold and setup misses come from the H-tree's trunk up the middle of the spine. It now couples to
-the broadcast stations' nets (14.7 fF on one trunk net against 4.1 fF), and the global route's
-estimate does not see that ([runs/kva_top_route8.rst](runs/kva_top_route8.rst)). Flat timing puts
-core skew at 108.6 ps and the latest register at 642.7 ps at SS on it, over their limits. No whole sign-off run and no scan simulation has run on that database.
+The flow that followed (run top-final-8, [runs/kva_top_route8.rst](runs/kva_top_route8.rst))
+fixed run top-final-7's causes but missed hold by 39.6 ps at FF and setup by 48.8 ps between
+spine and strip leaves, because the H-tree's trunk coupled to the broadcast stations' nets, and
+missed clock slew at TT on a register 74 um from its leaf buffer. The present flow gives the
+H-tree's nets triple spacing on M4 to M7 and leaves no register beyond 60 um of its leaf buffer.
+The top was built by it from synthesis with the repaired register port (runs top-place-30 to
+top-final-9, [runs/kva_top_route9.rst](runs/kva_top_route9.rst)).The triple spacing brings the trunk's coupling back
+to run top-final-7's (12.3 fF on `clk_htree_center` against 32.7 fF), and the sign-off command's
+timing checks on run top-final-9 find setup -21.3 ps at SS (38 endpoints, mostly inside the
+merge) and hold -10.2 ps at FF (22 endpoints), against -48.8 ps and -39.6 ps (457) on run
+top-final-8. Slew over 320 ps remains on 298 pins at SS, and the router leaves 5 markers, all in
+the spine beside PC0 and PC1, where the placer put the broadcast unit's new configuration
+snapshot. No whole sign-off run, no ECO and no flat timing on it has finished.
+
 The top's timing ECO repairs hold and slew on estimated wires, but its router's first pass is as
 heavy as a full route (7,357 markers at 30%, run top-eco-4), so it was stopped and no routed top
 carries it. Flat timing across both levels on run top-final-7 gives core skew of 54.7 ps and a
 latest register at 585.6 ps at SS, within their limits, and every crossing into a partition
 meets.
 
-RTL freeze is declared at this commit. The last changes were each named by a failing check: the
-partition's `po_last` gets a reset (`scripts/reset_x_sim.py`), the read-request sequencer's
-conversion credit is two bits with every code legal, and the partition's assertions are armed
-only after three cycles of reset (both from the top's gate-level simulation from random starts).
-From here an RTL change needs a reason from a report, a review or a failing test, named in its
-commit. The partition's die is 190.512 by 99.36 um and its core 187.92 by 97.2 um (18,266 um2),
+RTL freeze was declared at commit 92da116. Since then an RTL change needs a reason from a report,
+a review or a failing test, named in its commit. The top's RTL has changed twice since: each
+broadcast station keeps its own configuration flags and `step_start` comes from a register (a
+setup miss of run top-final-7), and the register port serves an access made in or just after a
+core reset instead of dropping it, while the broadcast unit keeps a configuration snapshot so
+that no register write waits for a query (commit b9e21a7, from testbench runs that fail on the
+RTL before it). The partition's RTL has not changed. The partition's die is 190.512 by 99.36 um and its core 187.92 by 97.2 um (18,266 um2),
 which the floorplan's 6,213.9 um2 of cells (scan flops included) and 3,473.4 um2 of SRAMs fill to
 53.03% (run part-route-11).
 
@@ -81,7 +89,7 @@ which the floorplan's 6,213.9 um2 of cells (scan flops included) and 3,473.4 um2
 |---|---|---|---|
 | throughput, lane-cycles a token-head | at most 256 | 8.0000 x 32 = 256 | bench `test=workload` |
 | step time against its formula | within 16 cycles | 40,181 against 40,181 | bench `test=step_time` |
-| line and branch coverage | at least 90% | top 100% and 99.3%, partition 100% and 99.5% | sign-off `coverage` |
+| line and branch coverage | at least 90% | top 100% and 99.35%, partition 100% and 99.52% | sign-off `coverage`, commit b9e21a7 |
 | partition cells at synthesis | about 26,000 (planned), at most 78,000 | 49,064 | sign-off `size`, part-eco-8 |
 | top cells at synthesis, partitions aside | about 17,000 (planned), at most 51,000 | 42,559 | sign-off `size`, top-final-7 |
 | partition utilization | 53% | 53.03% with scan flops | `scripts/check_utilization.tcl`, part-eco-2 |
@@ -116,7 +124,7 @@ The project needs these tools, all installed on the build machine:
 
 | command | what it does |
 |---|---|
-| `make test` | what CI runs: tool check, model self-test, case files, unit benches, the bench under `signoff` at both levels, `kva_part` through global placement with its checks, and `signoff run --early` at both levels |
+| `make test` | what CI runs: tool check, model self-test, case files, unit benches, the bench, its mutants and its coverage under `signoff` at both levels, `kva_part` through global placement with its checks, and `signoff run --early` at both levels |
 | `make bench` | the twelve runs of the top-level testbench, outside `signoff` |
 | `make unit` | the unit benches of the alignment tree, the accumulator, the pass walker, the merge, the register port and the stations, and the partition smoke bench |
 | `make model-test` | the reference model against exact arithmetic |
@@ -158,7 +166,10 @@ timing after both sign-offs. `KVA_ROUTE_ITERATIONS` sets the partition's detaile
 (default 20) and `KVA_TOP_ROUTE_ITERATIONS` the top's (default the same). On 7 threads the
 partition's route took 1 h 37 min and its ECO 67 min (runs part-route-14 and part-eco-8), and on
 8 threads the top's route took 3 h 39 min (run top-route-5), on 12 threads 2 h 26 min (run
-top-route-7) and on 14 threads 2 h 21 min (run top-route-8). No `make signoff` has yet run from
+top-route-7) and on 14 threads 2 h 21 min (run top-route-8). On the present build machine the
+partition's route took 44 min and its ECO 25 min (runs part-route-15 and part-eco-11), the top's
+global route 1 h 38 min on 8 threads (run top-grt-20) and its route 2 h 42 min on 12 threads (run
+top-route-9). No `make signoff` has yet run from
 an empty build tree on this flow, and the sum of its stages does not yet fit in 6 hours. Note that
 `make -n` on a flow target is not a dry run: its recipes call make again, so the stage runner runs
 and records the stage as done without building it.
