@@ -150,20 +150,50 @@ inputs (``q_data[6]``, -19.3 ps). The worst slew is ``u_pc4/scan_in[0]`` (542.7 
 merge's input stations, and more pins miss at TT and FF than in run *top-final-8*. These are left
 to the top's ECO, which did not run.
 
-The ``clocks`` check, in its own run (about 45 minutes in run *top-final-8*), had not finished
-when this record was written, so the clock slew at ``part_rst_pipe[5]`` and the rest of that
-check are not judged on this database.
+The ``clocks`` check, in its run of its own (1,279 s), passes 14 of 16 items, port skew among
+them. ``part_rst_pipe[5]`` no longer misses. Clock slew misses at TT on one pin of 10,482,
+``u_bc_tx/g_step[0].u_len_step/q[1]`` (66.7 ps against 60 ps), a flop of the configuration
+snapshot under its clock gate in the congested spine.
+
+Flat timing
+-----------
+
+``scripts/flat_timing.sh`` on the sign-off parasitics of this database and of the partition's
+full sign-off run (``KVA_SIGNOFF_TOP`` set to the timing checks' folder):
+
+=========================  ==========================  ==========================
+figure                     top-final-8                 top-final-9
+=========================  ==========================  ==========================
+setup, func SS             -45.3 ps                    -32.5 ps
+hold, FF (func, shift)     -37.2 ps, -37.2 ps          -7.9 ps, -7.9 ps
+core skew, func SS, FF     108.6 ps, 102.5 ps          68.2 ps, 69.0 ps
+core skew, shift SS, FF    99.3 ps, 94.0 ps            55.9 ps, 59.5 ps
+latest register, SS        642.7 ps, 637.1 ps (shift)  573.7 ps, 568.0 ps (shift)
+crossings                  setup 309.7, hold 37.3 ps   setup 176.4, hold 31.9 ps
+=========================  ==========================  ==========================
+
+Core skew and insertion delay are within their limits of 100 ps and 595 ps again, and every
+crossing meets. The worst setup paths are ``q_data[6]`` and ``q_data[55]`` into the broadcast
+unit (-32.5 and -25.1 ps, measured from the partitions' mean arrival) and the merge (-21.3 ps).
+
+Snapshot in the strip (run *top-place-31*)
+------------------------------------------
+
+``top_macros.tcl`` now puts the snapshot's banks in the strip region with the register file. The
+top was placed again with it in a build folder of its own (8 threads, global placement 486 s,
+placement 184 s): the snapshot's 2,180 cells lie at y 26 to 48 um, in the strip, and setup before
+the tree is -106.5 ps (TNS -2,088 ps) against -130.8 ps (-6,940 ps) in run *top-place-30*. The
+run stopped there, so its tree, routes and timing are not known.
 
 Not run
 -------
 
 No whole sign-off run, no scan shift or reset simulation, no hand-off build and no ECO ran on
-this database, and ``make own-top`` did not run (tap skew alone ran, above). The five route
+this database, and the budget table was not regenerated, and ``make own-top`` did not run (tap skew alone ran, above). The five route
 markers are not repaired. ``runs/signoff.csv`` still holds the figures of run *top-final-7*.
 
 Next
 ----
 
-Place the configuration snapshot's banks in the strip beside the register file, so that the
-spine near PC0 and PC1 is not congested, and repair the remaining slew, setup and hold with the
-top's ECO on the routed database.
+Build the top again with the snapshot in the strip, then repair the remaining slew, setup and
+hold with the top's ECO on the routed database.

@@ -121,8 +121,12 @@ foreach k {0 1 2 3 4 5 6 7} {
 # The merge, the register port and the reset synchronizers fill the strip
 # above the stations. Left free, the placer drew the merge's 22,000 cells
 # into the spine between the eight record stations, and global placement
-# stopped at 19.5% overflow (run top-place-5).
-set members [kva_members $block {u_merge/ u_regs/ u_reg_port/ u_core_reset/ u_reg_reset/}]
+# stopped at 19.5% overflow (run top-place-5). The broadcast unit's
+# configuration snapshot joins the register file there. Left free, it stood
+# in the spine beside PC0 and PC1, where the router left 5 markers (run
+# top-route-9).
+set members [kva_members $block {u_merge/ u_regs/ u_reg_port/ u_core_reset/ u_reg_reset/
+    u_bc_tx/u_scale_step/ u_bc_tx/g_step}]
 kva_region $block strip_logic [list [$core xMin] [expr {$band_top + round(1.0 * $dbu)}] \
     [$core xMax] [expr {$strip_top - round(1.0 * $dbu)}]] $members
 

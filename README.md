@@ -67,7 +67,11 @@ timing checks on run top-final-9 find setup -21.3 ps at SS (38 endpoints, mostly
 merge) and hold -10.2 ps at FF (22 endpoints), against -48.8 ps and -39.6 ps (457) on run
 top-final-8. Slew over 320 ps remains on 298 pins at SS, and the router leaves 5 markers, all in
 the spine beside PC0 and PC1, where the placer put the broadcast unit's new configuration
-snapshot. No whole sign-off run, no ECO and no flat timing on it has finished.
+snapshot. Clock slew misses 60 ps at TT on one of its flops (66.7 ps), and part_rst_pipe[5] no
+longer misses. Flat timing on it puts core skew at 68.2 ps and the latest register at 573.7 ps
+at SS, within their limits again, with every crossing meeting. The floorplan now puts the
+snapshot in the strip beside the register file (run top-place-31, placed only). No whole
+sign-off run and no ECO has run on it.
 
 The top's timing ECO repairs hold and slew on estimated wires, but its router's first pass is as
 heavy as a full route (7,357 markers at 30%, run top-eco-4), so it was stopped and no routed top
