@@ -325,4 +325,7 @@ same scripts as those of run *top-final-7*, but its DEF was not compared. Its br
 sit beside their partitions and its port buffers at their pins, and the sign-off command's timing
 checks on it find slew over 320 ps on 283 pins at SS and the query paths meeting. But it misses
 hold by 39.6 ps at FF on 457 endpoints and setup by 48.8 ps at SS, between the spine's and the
-strip's clock leaves, so it is not offered for integration.
+strip's clock leaves, so it is not offered for integration. Neither is run *top-final-9*, built
+with the repaired register port. Its hold and setup misses shrink to -10.2 ps and -21.3 ps, but
+its router leaves 5 markers, its views have not been built, and no whole sign-off run has judged
+it.
