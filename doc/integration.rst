@@ -9,11 +9,11 @@ you what the block needs from the die and what it gives back. The ports and regi
 described in the interface description (document *IMPOST-KVA interface*), and the floorplan
 inside the block in document *Floorplan and clocking*.
 
-The hand-off views come from the final databases of run *part-eco-10* (the partition, with the
-same netlist and timing as its signed-off run *part-eco-8*) and run *top-final-7* (the top, the
-router's database of run *top-route-7* with the top's ECO left out, built with
+The hand-off views come from the final databases of run *part-eco-11* (the partition, with the
+same netlist and timing as its signed-off run *part-eco-8*) and run *top-final-10* (the top, the
+router's database of run *top-route-10* with the top's ECO left out, built with
 ``KVA_TOP_ECO=0``). The partition is signed off, since its sign-off run on the build of run
-*part-eco-10* ends in SIGNOFF PASS. The top is not signed off, and the items that keep it open
+*part-eco-11* ends in SIGNOFF PASS. The top is not signed off, and the items that keep it open
 are listed at the end of this page.
 
 Outline
@@ -32,8 +32,8 @@ partitions          eight ``kva_part`` of 190.512 by 99.36 um, west column R0,
                     east column mirrored (MY)
 ==================  ==============================================================
 
-The outline and the core were read from the final database of run *top-route-5*; run
-*top-final-7* has the same floorplan stage and the same die area in its DEF. You see only
+The outline and the core were read from the final database of run *top-route-5*, and run
+*top-final-10* has the same die area in its DEF. You see only
 the outline and the pins. The partitions, the spine and the strip are inside the block and need
 nothing from the die.
 
@@ -44,8 +44,8 @@ Every functional pin is a 0.024 by 0.240 um rectangle on M5 that touches the sou
 0.24 um). Pins are 0.144 um apart, three M5 tracks, and each group runs west to east in the order
 given here. ``clk`` is at the exact middle of the edge, with a gap of about 2 um on each side.
 The positions were read from the final database of run *top-route-5*, and the committed pin
-script gives the same ones. The PINS section of the final DEF of run *top-final-7* is the same,
-byte for byte.
+script gives the same ones. The final DEF of run *top-final-10* puts the first and last pin of
+each group, and the first and last scan pin, at the same places.
 
 ===========================================  ====  ==================  ==============
 group, west to east                          pins  x of centres, um    side of middle
@@ -94,13 +94,13 @@ net      straps  x of centres, um                      width, um  y, um
 ``VDD``  19      6.280 + 21.6 ``n`` (``n`` = 0 to 18)  1.6        1.071 to 479.529
 =======  ======  ====================================  =========  ================
 
-The straps were read from the final database of run *top-route-5*, whose floorplan stage run
-*top-final-7* shares.
+The straps were read from the final database of run *top-route-5*, and the supply pins in the
+final DEF of run *top-final-10* give the same ones.
 
 The static drop is judged with every M9 strap fed along its whole length. The limit is 2% for
 the top and 1% for a partition, their shares of 3% on each rail. The partition passes in its
 sign-off (run *part-eco-8*, 0.26% in run *part-eco-2*). The top passes in its whole sign-off
-run on run *top-final-7*: 1.03% on ``VDD`` and 0.82% on ``VSS``, with 340.5 mW for the block, the
+run on run *top-final-10*: 1.03% on ``VDD`` and 0.82% on ``VSS``, with 340.4 mW for the block, the
 partitions' power included (2.17% and 2.20% in run *top-route-3*, before the M6 and M8 pairs on
 each partition's centre line). Feed every strap, because the figures above do not hold for fewer
 feed points. The drop in the die's own grid up to the M9 straps is
@@ -112,38 +112,36 @@ Clocks
 ``clk`` enters at the middle of the south edge. A root buffer over the pin drives an H-tree up
 the spine to a tap buffer beside each partition's clock pin, and the spine stations hang on their
 partition's tap. The south strip's branch leaves the trunk at its first repeater and comes back
-down beside it. The top of run *top-final-7* has this branch, which its tree stage (run
-*top-cts-14*) built. ``reg_clk`` has its own pin and the flow's own tree, and clocks only the
+down beside it. ``reg_clk`` has its own pin and the flow's own tree, and clocks only the
 register port in the strip.
 
 The port budgets count from the mean clock arrival at the registers, about 490 ps after the
 ``clk`` pin at SS (document *IMPOST-KVA port budgets*, section Budget of one crossing). The top
-of run *top-final-7* gives these figures, counted from the ``clk`` pin:
+of run *top-final-10* gives these figures, counted from the ``clk`` pin:
 
 =============================================  ======================  ======================
 figure                                         SS                      FF
 =============================================  ======================  ======================
-pin to the eight partition taps                296.8 to 303.4 ps       206.6 to 211.7 ps
-tap skew                                       6.6 ps                  5.1 ps
-register latency, both levels (func)           489.5 to 544.2 ps,      311.5 to 364.5 ps,
-                                               mean 522.7 ps           mean 346.4 ps
-core skew, both levels (func)                  54.7 ps                 53.0 ps
-core skew, both levels (shift)                 47.8 ps                 46.1 ps
-latest register (func)                         585.6 ps                390.8 ps
-latest register (shift)                        580.0 ps                388.3 ps
+pin to the eight partition taps                289.9 to 296.2 ps       202.1 to 207.2 ps
+tap skew                                       6.3 ps                  5.1 ps
+register latency, both levels (func)           470.8 to 536.7 ps,      291.2 to 359.8 ps,
+                                               mean 514.1 ps           mean 340.4 ps
+core skew, both levels (func)                  65.9 ps                 68.6 ps
+core skew, both levels (shift)                 57.2 ps                 59.7 ps
+latest register (func)                         577.8 ps                386.0 ps
+latest register (shift)                        572.2 ps                383.5 ps
 =============================================  ======================  ======================
 
 The taps are timed by the tap-skew report (``flow/scripts/report_tap_skew.tcl``) and the rest by
 ``scripts/flat_timing.sh``, both on the sign-off parasitics of the final database (on estimated
-wires the taps gave 1.4 ps of skew at SS and 0.6 ps at FF), with the partition's sign-off parasitics of run
-*part-eco-10*. A register's latency is the arrival midway between the early and the late edge,
+wires the taps gave 1.4 ps of skew at SS and 0.6 ps at FF in run *top-final-7*), with the
+partition's sign-off parasitics of run *part-eco-11*. A register's latency is the arrival midway between the early and the late edge,
 as the port budgets count it, while the latest register is a late arrival.
 
 The limits are 595 ps for the insertion delay and 100 ps for the core skew, and both meet at
-both corners and in both modes. The latest register is inside ``u_pc5``. The broadcast register
-that missed in run *top-route-5* (603.9 ps, 136 um from its leaf buffer) now hangs on a strip
-leaf, since the tree stage moves any register over 60 um from its leaf buffer to the nearest
-strip leaf (run *top-cts-14*). A partition adds 166.5 to 247.3 ps from its own clock pin to its registers
+both corners and in both modes. The latest register is inside ``u_pc2``. No register of the top
+lies over 60 um from its leaf buffer, because the tree stage moves such a register to the nearest
+leaf of a tree balanced to the same target (run *top-cts-17*). A partition adds 166.5 to 247.3 ps from its own clock pin to its registers
 at SS (the clock tree paths of its SS Liberty view, run *part-eco-9*).
 
 Resets
@@ -173,23 +171,23 @@ Scan
 The block has 41 scan chains, each from ``scan_in[c]`` to ``scan_out[c]``. Mode ``shift`` holds
 ``scan_en`` at 1 and runs ``clk`` and ``reg_clk`` at 10 ns (100 MHz). The kit's scan flop has only
 an inverting output, so some chains come out inverted. The lengths were traced on the final
-netlists of runs *part-eco-10* and *top-final-7*, the same as on run *top-route-5*.
+netlists of runs *part-eco-11* and *top-final-10*.
 
 ==================  ============================  ======  ===========  ========
 chain               flops                         length  clock        output
 ==================  ============================  ======  ===========  ========
 ``4k`` to ``4k+2``  chains 0 to 2 of ``u_pc<k>``  1,345   ``clk``      inverted
 ``4k+3``            chain 3 of ``u_pc<k>``        1,346   ``clk``      true
-32                  top, ``clk`` domain           1,205   ``clk``      inverted
-33 to 39            top, ``clk`` domain           1,206   ``clk``      true
-40                  top, ``reg_clk`` domain       101     ``reg_clk``  inverted
+32 to 34, 36 to 38  top, ``clk`` domain           1,297   ``clk``      inverted
+35, 39              top, ``clk`` domain           1,298   ``clk``      true
+40                  top, ``reg_clk`` domain       100     ``reg_clk``  true
 ==================  ============================  ======  ===========  ========
 
 Here ``k`` runs from 0 to 7, so chains 0 to 31 are the partitions' (document *IMPOST-KVA
 interface*, section Ports).
 
 A full load therefore takes 1,346 shift cycles. A flush and a random pattern passed through all
-41 chains in an Icarus simulation (``scripts/scan_shift_sim.py``) on those netlists (6,004 s for
+41 chains in an Icarus simulation (``scripts/scan_shift_sim.py``) on those netlists (4,537 s for
 the top).
 
 Port budgets
@@ -219,11 +217,9 @@ ports                                                    dir   clock        func
 =======================================================  ====  ===========  =======================
 
 ``scan_en`` is also bounded to 4,000 ps in mode ``func``, because its tree spans the whole block
-and it changes only between shift and capture. Note that the query inputs miss hold on the
-top of run *top-final-7*, which has no top ECO. The sign-off reads -4.1 ps at FF from ``q_data``
-into the broadcast unit, at 8 endpoints (see Open items). Until that is repaired, ``q_data``
-needs a minimum external delay of 4.1 ps at FF, not 0. ``q_valid`` misses setup by 38.9 ps at SS
-against its 550 ps, so until the top is built again it needs 511 ps at most.
+and it changes only between shift and capture. On the top of run *top-final-10* every path
+from or to a port meets these budgets in the sign-off, at every corner and in both modes. Its
+setup and hold misses lie inside the block (see Open items).
 
 Keep-outs and layers
 --------------------
@@ -291,41 +287,30 @@ or Liberty view of ``kva_top`` in the hand-off, since ``make handoff`` does not 
 Open items
 ----------
 
-The partition is signed off (run *part-eco-10*). Each item below keeps the top open, in the
+The partition is signed off (run *part-eco-11*). Each item below keeps the top open, in the
 sign-off configuration or in the project's own checks, with the figure and the run that measured
-it. The top of run *top-final-7* has no top ECO.
+it. The top of run *top-final-10* has no top ECO.
 
 ====================  ==============================================================  ============
 item                  figure                                                          run
 ====================  ==============================================================  ============
-top setup             -38.9 ps at SS in func (35 endpoints): ``q_valid`` into the     top-final-7
-                      broadcast unit, whose input buffer stands 150 um from its pin,
-                      then the broadcast unit's configuration word and query address
-top hold              -4.1 ps at FF (8 endpoints), ``q_data`` into the broadcast       top-final-7
-                      unit
+top setup             -20.9 ps at SS in func (15 endpoints), inside the merge         top-final-10
+                      (``u_merge/sum_sel[0]`` to ``w_shifted[11]``)
+top hold              -10.5 ps at FF in func and shift (27 endpoints), channel 4's    top-final-10
+                      read beat from its south-strip register into its spine
+                      station
 top timing ECO        not applied, since every run of it was stopped before its       top-eco-1 to
-                      route finished                                                  top-eco-4
-top slew              651 pins over 320 ps at SS (worst 505.8 ps at                   top-final-7
-                      ``u_pc0/bc_data[36]``), 164 at TT, 115 at FF
-flat timing           func setup -52.7 ps at SS (``q_valid``, and -51.6 ps on         top-final-7
-                      ``scan_in[3]`` along its chain), hold -3.6 ps at FF in func
-                      and shift on one scan stitch in the strip, while every
-                      crossing meets (setup 111.6 ps at SS, hold 36.5 ps at FF at
-                      the least)
+                      route finished                                                  top-eco-5
+top slew              303 pins over 320 ps at SS (worst 575.2 ps at a spine           top-final-10
+                      broadcast station's repeater), 42 at TT, 26 at FF
+flat timing           func setup -20.9 ps at SS (the merge), hold -7.9 ps at FF in    top-final-10
+                      func and shift (channel 4's read beat), while every crossing
+                      meets (setup 260.9 ps at SS, hold 36.6 ps at FF at the least)
 ====================  ==============================================================  ============
 
-On the top of run *top-final-7*, routing, DRC, LVS, IR drop, clocks and levels pass in the
-sign-off; core skew and insertion delay are within their limits by flat timing; the hold
-buffers take 6.40% of the cell area against 8%, and the channels between partitions are
-10.8 um wide.
-
-A later build of the top by the present flow (run *top-final-8*) is not the one these notes
-describe, and its views have not been built. Its pins, outline, grid and clock entry come from the
-same scripts as those of run *top-final-7*, but its DEF was not compared. Its broadcast stations
-sit beside their partitions and its port buffers at their pins, and the sign-off command's timing
-checks on it find slew over 320 ps on 283 pins at SS and the query paths meeting. But it misses
-hold by 39.6 ps at FF on 457 endpoints and setup by 48.8 ps at SS, between the spine's and the
-strip's clock leaves, so it is not offered for integration. Neither is run *top-final-9*, built
-with the repaired register port. Its hold and setup misses shrink to -10.2 ps and -21.3 ps, but
-its router leaves 5 markers, its views have not been built, and no whole sign-off run has judged
-it.
+On the top of run *top-final-10*, routing, DRC, LVS, IR drop, clocks, power and levels pass in
+the sign-off; core skew and insertion delay are within their limits by flat timing; the hold
+buffers take 5.93% of the cell area against 8%, and the channels between partitions are
+10.8 um wide. Runs *top-final-8* and *top-final-9*, earlier builds by the flow, are not offered:
+the first misses hold by 39.6 ps at FF on 457 endpoints, and the second leaves 5 router markers
+and 2 shorts in the spine.

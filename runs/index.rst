@@ -163,6 +163,12 @@ top-grt-20     kva_top   global routing         -17.6      -49.2         +0.6   
 top-route-9    kva_top   detailed routing (an)  -21.3      -248.7        -10.2      n/a         5       9,575 um2    kva_top register port repair
 top-final-9    kva_top   final, GDS (ao)        -21.3      n/a           -10.2      n/a         5       9,575 um2    kva_top register port repair
 top-place-31   kva_top   detailed placement     -106.5     -2,088        +1.3       n/a         n/a     8,229 um2    kva_top register port repair
+top-place-32   kva_top   placement (ap)         -106.5     -2,088        +1.3       n/a         n/a     8,229 um2    kva_top snapshot in the strip
+top-cts-17     kva_top   clock tree             -39.5      -75.7         +2.3       n/a         n/a     9,133 um2    kva_top snapshot in the strip
+top-grt-21     kva_top   global routing         +1.8       0             +1.9       82 (aq)     n/a     9,484 um2    kva_top snapshot in the strip
+top-route-10   kva_top   detailed routing (ar)  -20.9      -144.0        -10.5      n/a         0       9,484 um2    kva_top snapshot in the strip
+top-final-10   kva_top   final, GDS (as)        -20.9      n/a           -10.5      n/a         0       9,484 um2    kva_top snapshot in the strip
+top-eco-5      kva_top   timing ECO (at)        +5.4       n/a           +5.1       n/a         20,335  n/a          kva_top snapshot in the strip
 =============  ========  =====================  =========  ============  =========  ==========  ======  ===========  ============================
 
 The cell area leaves out the macros, taps and, at the top, the partitions. Run *part-repair-1*
@@ -234,7 +240,14 @@ iterations, 173 of it on M6, mostly in the spine beside PC0 and PC1 where the pl
 broadcast unit's configuration snapshot. (an) Route on 12 threads, 20 passes; timed by the flow's
 extraction in the final stage, as (y). (ao) The final stage with ``KVA_TOP_ECO=0`` on the
 router's database of run *top-route-9*; setup and hold from the sign-off command's timing checks
-(38 and 22 endpoints).
+(38 and 22 endpoints), the same in its whole run. (ap) The same placement as run *top-place-31*,
+in the build tree. (aq) Left after the five extra iterations, before the repair, in single global
+cells spread over the channels and the spine. (ar) Route on 12 threads, 8 passes; timed by the
+flow's extraction in the final stage, as (y). (as) The final stage with ``KVA_TOP_ECO=0`` on the
+router's database of run *top-route-10*; setup and hold from the sign-off command's whole run
+(15 and 27 endpoints). (at) Stopped in its route's retry after DRT-1231, at 20% of the first pass, on
+the router's database of run *top-route-10*; setup and hold after the repair on estimated wires,
+and the DRC column is the markers at that point.
 
 Cell counts at synthesis
 ------------------------

@@ -3,7 +3,7 @@ kva_top register port repair and H-tree spacing
 
 The top was built again from synthesis after the register port's repair and two changes to the
 tree stage, on a new build machine, with the partition built again from synthesis beside it. This
-record covers the partition's rebuild (runs *part-place-8* to *part-final-6*), the top's build
+record covers the partition's rebuild (runs *part-place-8* to *part-eco-11*), the top's build
 (runs *top-place-30*, *top-cts-16*, *top-grt-20*, *top-route-9* and *top-final-9*, without the
 top's ECO) and the sign-off command's timing checks on it.
 
@@ -27,7 +27,7 @@ Partition
 ---------
 
 The partition was built again from synthesis on 7 threads by the same flow (runs *part-place-8*
-to *part-final-6*). Every stage's figures equal those of runs *part-place-7* to *part-eco-10*:
+to *part-eco-11*). Every stage's figures equal those of runs *part-place-7* to *part-eco-10*:
 54,312 cells and 6,678.6 um2 at the end, setup +0.9 ps at SS, no marker after the route. On this
 machine the route took 2,611 s and the ECO 1,503 s (1 h 37 min and 67 min before). Its full
 sign-off run with the repaired testbench ends in SIGNOFF PASS (29 checks passed, 40 min on three
@@ -193,12 +193,50 @@ in the partition, hold buffers 6.07% at the top (5,696 cells, 581.3 um2 of 9,574
 4.48% in the partition, read latency 3 cycles on every channel, tap skew 7.2 ps at SS and 4.8 ps
 at FF on the flow's extraction.
 
+Whole sign-off run
+------------------
+
+The sign-off command then ran every check on a copy of this final database and GDS, while the
+build tree held the next run: the committed top configuration with only its ``[files]`` paths
+pointed at the copy, under a name of its own (``signoff run ... -j 6`` on cores 9 to 14,
+4,067 s). It ends in SIGNOFF FAIL with 24 checks passed. ``record`` stops with an error since
+``runs/signoff.csv`` has no row under that name, so ``runs/signoff.csv`` still holds run
+*top-final-7*'s figures.
+
+===========  ======  ================================================================
+check        result  note
+===========  ======  ================================================================
+bench        PASS    16 of 16 items
+coverage     PASS    lines 100%, branches 99.35% (613 of 617)
+mutants      PASS    27 of 30 and 17 of 20 caught, the same six survivors
+gatesim      PASS    24 of 24 items
+equiv, rtl   PASS    compared with ``scan_en`` = 0
+structure    PASS    11 listed unread inputs
+crossings    PASS
+grid         PASS
+macros       PASS
+power        PASS    341.2 mW at TT on the workload, each partition with the 36.88 mW
+                     of its own run
+ir           PASS    1.03% on VDD (7.2 mV at ``u_pc5``) and 0.82% on VSS, against 2%
+drc          PASS    no marker in the judged rules, on 412 of 2,058 windows
+lvs          FAIL    2 shorts, the router's two M2 shorts in the spine
+routing      FAIL    the same 2 shorts and one M3 spacing fault, at (190.2, 152.6) um
+slack        FAIL    as the timing checks above
+electrical   FAIL    as the timing checks above
+clocks       FAIL    as above: 66.7 ps at TT on one pin
+===========  ======  ================================================================
+
+The static drop is within its 2% share for the first time with the partitions' power counted
+(2.20% in run *top-route-3*). The reset simulation (``scripts/reset_x_sim.py``, 118 s) and the
+scan shift simulation (``scripts/scan_shift_sim.py``, a flush and a random pattern through all
+41 chains, 4,094 s on one core) pass on the sign-off command's final netlist of this database
+with the partition's final netlist.
+
 Not run
 -------
 
-No whole sign-off run, no scan shift or reset simulation, no hand-off build and no ECO ran on
-this database, and the budget table was not regenerated. The five route markers are not
-repaired. ``runs/signoff.csv`` still holds the figures of run *top-final-7*.
+No hand-off build and no ECO ran on this database, and the budget table was not regenerated.
+The five route markers are not repaired.
 
 Next
 ----
