@@ -97,8 +97,11 @@ channel             about 800 cells, 108 um2       92 east-west                 
 ==================  =============================  ============================  ====================
 
 No area is short of tracks or of room for its cells. What limits the strip is the density of pins
-where its cells gather. The merge, the register port and the reset synchronizers are held in a
-region of the strip above the station band (``top_macros.tcl``). The flow's global placement of
+where its cells gather. The merge, the register file, the register port, the reset synchronizers
+and the broadcast unit's configuration snapshot are held in a region of the strip above the
+station band (``top_macros.tcl``). Left free, the snapshot stood in the spine beside PC0 and PC1,
+where the global route's overflow rose to 294 (run *top-grt-20*, 82 with the snapshot in the
+strip in run *top-grt-21*). The flow's global placement of
 the top does not converge: it stops on divergence and goes back to a snapshot (GPL-0999), in which
 the strip's region, whose density penalty starts about a hundred times lower than the other
 regions', has hardly spread. In run *top-place-25* it was still at 48% overflow there, its

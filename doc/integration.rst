@@ -279,9 +279,9 @@ leave out the flow's stages::
 
     make handoff KVA_BUILD=/path/to/build/flow KVA_HANDOFF_PART_DEPS= KVA_HANDOFF_TOP_DEPS=
 
-On the final databases of runs *part-eco-10* and *top-final-7*, on two threads, the partition's
-stage took 324 s and the top's 276 s, and the hand-off came to 763 MB (293 s, 379 s and 890 MB on
-one thread for runs *part-eco-2* and *top-route-3*). There is no LEF abstract
+On the final databases of runs *part-eco-11* and *top-final-10*, on one thread, the partition's
+stage took 206 s and the top's 185 s, and the hand-off came to 811 MB. Its tap-skew reports give
+6.3 ps at SS and 5.1 ps at FF. There is no LEF abstract
 or Liberty view of ``kva_top`` in the hand-off, since ``make handoff`` does not write one.
 
 Open items

@@ -184,7 +184,22 @@ Next
 ----
 
 The routed top misses by about 21 ps of setup, 11 ps of hold and the slew of 303 pins, against
-+1.8 ps, +1.9 ps and no slew miss at the global route. The global route's repair can take that
-drift as margin, which is judged at global route and costs no ECO: a larger slew margin in
-``top_grt_repair.tcl``, and setup and hold margins near the drift on the merge and on the read
-beat between the strip and the spine.
++1.8 ps, +1.9 ps and no slew miss at the global route. The slew misses at SS group by the net's
+end:
+
+==============================================  =====  ===================================
+pins over 320 ps                                count  net
+==============================================  =====  ===================================
+bus repeaters' inputs                           180    the long buses of ``top_buses.tcl``
+``g_channel[k].u_rd_spine/out_data`` D pins     81     read beat from the strip to the spine
+``u_bc_tx`` spine station buffers and others    30     snapshot to spine station
+merge, ``u_po_spine``, register file            12
+==============================================  =====  ===================================
+
+The snapshot's banks now lie in the strip near x 130 um, and each of their outputs drives a
+spine station's buffer about 106 um away (``kbase_step[35]`` from (130.5, 44.0) um to
+(197.4, 83.4) um, 575.2 ps) through a small inverter. Keeping the banks near the foot of the
+spine, inside the strip, would shorten those wires. The read-beat registers at the spine end
+also carry channel 4's hold misses. The global route's repair saw none of these over its 20%
+slew margin, so its estimate of these wires is short by more than the margin; which layers and
+detours the router gave them was not read.
