@@ -175,10 +175,23 @@ was not found. The partition's ECO, with 224 nets, met 228 markers in its first 
 Not run
 -------
 
-The top's ECO did not finish, so no routed top carries its repair. No hand-off build ran, and
-the budget table was not regenerated. The whole sign-off run above used a configuration copy, so
-``runs/signoff.csv`` was brought to this database by a second whole run of the committed
-configuration with ``--record`` on the build tree (see the index).
+The top's ECO did not finish, so no routed top carries its repair.
+
+Recorded sign-off run
+---------------------
+
+Once the build tree held this final database again, the committed configuration ran whole on
+it with ``--record`` (``-j 12`` on cores 0 to 13, 1,921 s)::
+
+    SIGNOFF OPEN kva_top (not signed off): 27 passed; open: slack, electrical; not applicable:
+    frozen, antenna, rebuilt, faults, record
+
+Every check gives the same result and figures as the run on the copy above (the bench's run time aside), and ``slack`` and
+``electrical`` are open on their pending rows. ``runs/signoff.csv`` now holds this run's figures
+in place of run *top-final-7*'s (cell area 9,483.7 um2 against 8,613.0 um2, setup -20.9 ps
+against -38.9 ps, hold -10.5 ps against -4.1 ps, 46,452 cells at synthesis against 42,559).
+``make handoff`` then built the views of both levels from these databases (391 s on one thread,
+811 MB).
 
 Next
 ----

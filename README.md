@@ -5,11 +5,11 @@ serves eight pseudo-channels. The top level (`kva_top`) holds eight identical ha
 (`kva_part`), each of which streams FP8 keys and values from its own pseudo-channel through 32
 multiply lanes, turns scores into base-2 softmax weights and accumulates 32-bit fixed-point partial
 outputs. The top broadcasts the query, merges the eight partial results of each head by shift and
-add and returns BF16 results. It is about 490,000 cells as placed and routed (eight partitions of
-54,312 in run part-eco-8 and 58,850 at the top in run top-final-7) and 24 SRAMs, about
+add and returns BF16 results. It is about 500,000 cells as placed and routed (eight partitions of
+54,312 in run part-eco-11 and 65,227 at the top in run top-final-10) and 24 SRAMs, about
 twice the planned 225,000 cells.
 
-![kva_top routed: eight partitions (orange), the spine, the channels and the south strip, scan flops in green and M5 straps in red (run top-final-7)](runs/kva_top_route7.png)
+![kva_top routed: eight partitions (orange), the spine, the channels and the south strip, scan flops in green and M5 straps in red (run top-final-10)](runs/kva_top_route10.png)
 
 The specification is [doc/spec.rst](doc/spec.rst), the ports and registers are in
 [doc/interface.rst](doc/interface.rst), the review table is in
@@ -22,62 +22,38 @@ hand-off views, is in [doc/integration.rst](doc/integration.rst).
 At the commit that carries this file, the RTL of both levels is complete and passes every run of
 the top-level testbench under the sign-off command. Its coverage check, which CI runs at both
 levels, measures 100% of lines at both levels and 99.52% of branches at `kva_part` and 99.35% at
-`kva_top` (commit b9e21a7's RTL and testbench).
-The design is not signed off as a whole: `kva_top` is not, every miss of the sign-off command and
-of the project's own checks stands in `signoff/pending`, and no `make signoff` from an empty build
-tree has run on the present flow.
+`kva_top` (commit b9e21a7's RTL and testbench). The design is not signed off as a whole:
+`kva_top` is not, every miss of the sign-off command and of the project's own checks stands in
+`signoff/pending`, and no `make signoff` from an empty build tree has run on the present flow.
 
-`kva_part` is signed off: its full `signoff run` on the build of run part-eco-8 ends in SIGNOFF
-PASS (28 checks passed, figures in [runs/signoff.csv](runs/signoff.csv)), with setup +0.9 ps at
-SS and hold +1.3 ps in both modes at every corner. Its ECO and final stage ran again after a
-change to the ECO script (run part-eco-10), with the same figures, and the full run on that
-build passes again, since a new final stage writes a new GDS file that the top's `levels` check
-wants judged by a run of the partition's own. The partition's bench is the top-level testbench,
-which changed in commit b9e21a7. The partition, built again from synthesis by the same flow
-(runs part-place-8 to part-final-6, with the figures of run part-eco-10), passes the full run
-again with that testbench: SIGNOFF PASS, 29 checks passed, gate-level simulation included. The build runs from synthesis by the present
-flow (runs part-place-7 to part-eco-8). A flow-only fan-out limit of 24 keeps wide nets such as
-the lane select local ([runs/kva_part_fanout.rst](runs/kva_part_fanout.rst)), the router is clean
-after 12 passes (1 h 37 min on 7 threads), and the timing ECO (67 min) repairs hold against the
-lower of the two modes' earliest arrivals: a path from a broadcast input must take at least
-32.8 ps at FF and at most 86.4 ps at SS, a window that the resizer's one step (a buffer) misses,
-so a repair of the flow's own picks threshold voltages and at most one small buffer per path
-([runs/kva_part_shift_hold.rst](runs/kva_part_shift_hold.rst)). The ECO's resizer still repairs on
-estimated parasitics, since its first change puts every net back on estimates
-([runs/kva_part_eco_parasitics.rst](runs/kva_part_eco_parasitics.rst)).
+`kva_part` is signed off. Built from synthesis by the present flow (runs part-place-8 to
+part-eco-11, [runs/kva_top_route9.rst](runs/kva_top_route9.rst)), its full `signoff run` ends in
+SIGNOFF PASS with 29 checks passed, gate-level simulation included, with setup +0.9 ps at SS and
+hold +1.3 ps in both modes at every corner (figures in [runs/signoff.csv](runs/signoff.csv)). A
+flow-only fan-out limit of 24 keeps wide nets such as the lane select local
+([runs/kva_part_fanout.rst](runs/kva_part_fanout.rst)). The partition's timing ECO repairs hold
+against the lower of the two modes' earliest arrivals, because a path from a broadcast input must
+take at least 32.8 ps at FF and at most 86.4 ps at SS, a window that the resizer's one step (a
+buffer) misses ([runs/kva_part_shift_hold.rst](runs/kva_part_shift_hold.rst)).
 
-`kva_top`'s last whole sign-off run is on run top-final-7, built by the flow of commit 9a1e3b3:
-slew repaired in the global route (run top-grt-18), a full detailed route in 2 h 26 min on 12
-threads (run top-route-7), and the final database without the top's ECO
-([runs/kva_top_route7.rst](runs/kva_top_route7.rst)). It ends in SIGNOFF OPEN (27 checks passed,
-figures in [runs/signoff.csv](runs/signoff.csv)): DRC, LVS, routing, IR drop (1.03% on VDD with
-the partitions' power), clocks, levels and every function check pass. What keeps it open is setup
--38.9 ps at SS (35 endpoints) and hold -4.1 ps at FF (8 endpoints), and slew over 320 ps on 651
-pins at SS. The targets table below gives that run's figures.
+`kva_top` was last built by the present flow as runs top-place-32 to top-final-10
+([runs/kva_top_route10.rst](runs/kva_top_route10.rst)), with the broadcast unit's configuration
+snapshot placed in the strip beside the register file. The global route leaves an overflow of 82 in
+single cells, which the detailed router clears in 8 passes (55 minutes on 12 threads). The whole
+`signoff run` on that final database, which has no top ECO, ends in SIGNOFF OPEN (figures in
+[runs/signoff.csv](runs/signoff.csv)). Its 27 passing checks include DRC, LVS, routing, clocks, IR
+drop (1.03% on VDD with the partitions' power), power, gate-level simulation and every function
+check, and only `slack` and `electrical` are open. Setup misses by 20.9 ps at SS inside the merge
+(15 endpoints), hold by 10.5 ps at FF on channel 4's read beat from the strip to the spine (27
+endpoints), and slew exceeds 320 ps on 303 pins at SS. The top's timing ECO, which repairs these on
+the routed database, did not finish, because its router's first pass reroutes about as much as a
+full route (15,621 markers at 80%, run top-eco-5), so no routed top carries it.
 
-The flow that followed (run top-final-8, [runs/kva_top_route8.rst](runs/kva_top_route8.rst))
-fixed run top-final-7's causes but missed hold by 39.6 ps at FF and setup by 48.8 ps between
-spine and strip leaves, because the H-tree's trunk coupled to the broadcast stations' nets, and
-missed clock slew at TT on a register 74 um from its leaf buffer. The present flow gives the
-H-tree's nets triple spacing on M4 to M7 and leaves no register beyond 60 um of its leaf buffer.
-The top was built by it from synthesis with the repaired register port (runs top-place-30 to
-top-final-9, [runs/kva_top_route9.rst](runs/kva_top_route9.rst)).The triple spacing brings the trunk's coupling back
-to run top-final-7's (12.3 fF on `clk_htree_center` against 32.7 fF), and the sign-off command's
-timing checks on run top-final-9 find setup -21.3 ps at SS (38 endpoints, mostly inside the
-merge) and hold -10.2 ps at FF (22 endpoints), against -48.8 ps and -39.6 ps (457) on run
-top-final-8. Slew over 320 ps remains on 298 pins at SS, and the router leaves 5 markers, all in
-the spine beside PC0 and PC1, where the placer put the broadcast unit's new configuration
-snapshot. Clock slew misses 60 ps at TT on one of its flops (66.7 ps), and part_rst_pipe[5] no
-longer misses. Flat timing on it puts core skew at 68.2 ps and the latest register at 573.7 ps
-at SS, within their limits again, with every crossing meeting. The floorplan now puts the
-snapshot in the strip beside the register file (run top-place-31, placed only). No whole
-sign-off run and no ECO has run on it.
-
-The top's timing ECO repairs hold and slew on estimated wires, but its router's first pass is as
-heavy as a full route (7,357 markers at 30%, run top-eco-4), so it was stopped and no routed top
-carries it. Flat timing across both levels on run top-final-7 gives core skew of 54.7 ps and a
-latest register at 585.6 ps at SS, within their limits, and every crossing into a partition
-meets.
+Flat timing across both levels on run top-final-10 puts core skew at 65.9 ps and the latest
+register at 577.8 ps at SS, within their limits, and every crossing between the top and a
+partition meets. The merge's setup path and the read beat's hold are its only misses. The
+project's other checks pass on that run, the scan shift through all 41 chains and the reset
+simulation included.
 
 RTL freeze was declared at commit 92da116. Since then an RTL change needs a reason from a report,
 a review or a failing test, named in its commit. The top's RTL has changed twice since: each
@@ -85,9 +61,9 @@ broadcast station keeps its own configuration flags and `step_start` comes from 
 setup miss of run top-final-7), and the register port serves an access made in or just after a
 core reset instead of dropping it, while the broadcast unit keeps a configuration snapshot so
 that no register write waits for a query (commit b9e21a7, from testbench runs that fail on the
-RTL before it). The partition's RTL has not changed. The partition's die is 190.512 by 99.36 um and its core 187.92 by 97.2 um (18,266 um2),
-which the floorplan's 6,213.9 um2 of cells (scan flops included) and 3,473.4 um2 of SRAMs fill to
-53.03% (run part-route-11).
+RTL before it). The partition's RTL has not changed. The partition's die is 190.512 by 99.36 um
+and its core 187.92 by 97.2 um (18,266 um2), which the floorplan's 6,213.9 um2 of cells (scan
+flops included) and 3,473.4 um2 of SRAMs fill to 53.03% (run part-route-11).
 
 | target | limit | measured | run |
 |---|---|---|---|
@@ -95,23 +71,23 @@ which the floorplan's 6,213.9 um2 of cells (scan flops included) and 3,473.4 um2
 | step time against its formula | within 16 cycles | 40,181 against 40,181 | bench `test=step_time` |
 | line and branch coverage | at least 90% | top 100% and 99.35%, partition 100% and 99.52% | sign-off `coverage`, commit b9e21a7 |
 | partition cells at synthesis | about 26,000 (planned), at most 78,000 | 49,064 | sign-off `size`, part-eco-8 |
-| top cells at synthesis, partitions aside | about 17,000 (planned), at most 51,000 | 42,559 | sign-off `size`, top-final-7 |
+| top cells at synthesis, partitions aside | about 17,000 (planned), at most 51,000 | 46,452 | sign-off `size`, top-final-10 |
 | partition utilization | 53% | 53.03% with scan flops | `scripts/check_utilization.tcl`, part-eco-2 |
-| plain channels between partitions | at most 12 um | 10.8 um on the final database | `scripts/check_channels.tcl`, top-final-7 |
-| SLVT share at each level | at most 32% | partition 0.36% (part-eco-9), top 1.68% | `scripts/check_vt_share.tcl`, part-eco-9, top-final-7 |
-| hold-buffer area at each level | under 8% of cell area | partition 4.48%, top 6.40% (5,401 cells) on the final databases | `scripts/check_hold_buffers.tcl`, part-eco-9, top-final-7 |
-| read latency, pin to farthest partition's first register | at most 5 cycles | 3 cycles on every channel, final netlists | `scripts/check_read_latency.tcl`, top-final-7 |
-| H-tree tap skew at SS and FF | at most 15 ps | 6.6 ps at SS, 5.1 ps at FF on the sign-off extraction of the final database (1.4 ps and 0.6 ps on estimated wires) | `flow/scripts/report_tap_skew.tcl`, top-final-7 |
-| core skew, insertion delay | 100 ps, 595 ps | core skew 54.7 ps at SS and 53.0 ps at FF in func, 47.8 ps and 46.1 ps in shift; latest register 585.6 ps at SS in func and 580.0 ps in shift, 390.8 ps at FF | `scripts/flat_timing.sh` on the sign-off parasitics, top-final-7 |
+| plain channels between partitions | at most 12 um | 10.8 um on the final database | `scripts/check_channels.tcl`, top-final-10 |
+| SLVT share at each level | at most 32% | partition 0.36% (part-eco-9), top 2.77% | `scripts/check_vt_share.tcl`, part-eco-9, top-final-10 |
+| hold-buffer area at each level | under 8% of cell area | partition 4.48%, top 5.93% (5,508 cells) on the final databases | `scripts/check_hold_buffers.tcl`, part-eco-9, top-final-10 |
+| read latency, pin to farthest partition's first register | at most 5 cycles | 3 cycles on every channel, final netlists | `scripts/check_read_latency.tcl`, top-final-10 |
+| H-tree tap skew at SS and FF | at most 15 ps | 6.3 ps at SS, 5.1 ps at FF on the flow's extraction of the final database | `flow/scripts/report_tap_skew.tcl`, top-final-10 |
+| core skew, insertion delay | 100 ps, 595 ps | core skew 65.9 ps at SS and 68.6 ps at FF in func, 57.2 ps and 59.7 ps in shift; latest register 577.8 ps at SS in func and 572.2 ps in shift, 386.0 ps at FF | `scripts/flat_timing.sh` on the sign-off parasitics, top-final-10 |
 | partition setup and hold, extracted, every mode and corner | no negative slack | setup +0.9 ps at SS, hold +1.3 ps, in func and shift at SS, TT and FF | sign-off `slack`, part-eco-8 |
 | partition detailed route | no marker | none after 12 passes, none after the ECO's route; sign-off routing, DRC and LVS pass | part-route-14, part-eco-8 |
-| `kva_top` global route | no overflow | overflow 477 left to the detailed router after five extra iterations (miss), which clears it; setup -3.8 ps at SS and hold +4.3 ps at FF after its slew, setup and hold repair | top-grt-18 |
-| `kva_top` detailed route | no marker | none after seven passes (2 h 26 min on 12 threads); sign-off `routing`, `drc` and `lvs` pass on the final database, which has no top ECO | top-route-7, top-final-7 |
-| static IR drop | 1.0% partition, 2.0% top | partition passes (sign-off `ir`, part-eco-8); top 1.03% on VDD and 0.82% on VSS with 340.5 mW, the partitions included | sign-off `ir`, part-eco-8, top-final-7 |
-| setup and hold in `func` and `shift` at SS, TT and FF, extracted | no negative slack | partition setup +0.9 ps, hold +1.3 ps; top setup -38.9 ps (SS, the query input `q_valid` into the broadcast unit), hold -4.1 ps (FF, query inputs), with no top ECO (miss) | sign-off `slack`, part-eco-8, top-final-7 |
-| flat timing across both levels, both corners and modes | every crossing meets | every top-to-partition crossing meets (setup 111.6 ps at SS, hold 36.5 ps at FF at the least); the top's own paths miss (setup -52.7 ps at SS on `q_valid`, -51.6 ps on a scan input along its chain in func, hold -3.6 ps at FF on one scan stitch in the strip) | `scripts/flat_timing.sh`, top-final-7 |
-| scan shift through every chain | every bit | partition 4 chains, top 41 chains, on the final netlists (100 min for the top) | `scripts/scan_shift_sim.py`, part-eco-10, top-final-7 |
-| no control output unknown after reset | none | passes on the final netlists of both levels | `scripts/reset_x_sim.py`, part-eco-10, top-final-7 |
+| `kva_top` global route | no overflow | overflow 82 left to the detailed router after five extra iterations (miss), which clears it; setup +1.8 ps at SS and hold +1.9 ps at FF after its slew, setup and hold repair | top-grt-21 |
+| `kva_top` detailed route | no marker | none after 8 passes (55 min on 12 threads); sign-off `routing`, `drc` and `lvs` pass on the final database, which has no top ECO | top-route-10, top-final-10 |
+| static IR drop | 1.0% partition, 2.0% top | partition passes (sign-off `ir`, part-eco-8); top 1.03% on VDD and 0.82% on VSS with 340.4 mW, the partitions included | sign-off `ir`, part-eco-8, top-final-10 |
+| setup and hold in `func` and `shift` at SS, TT and FF, extracted | no negative slack | partition setup +0.9 ps, hold +1.3 ps; top setup -20.9 ps (SS, inside the merge), hold -10.5 ps (FF, channel 4's read beat), with no top ECO (miss) | sign-off `slack`, part-eco-8, top-final-10 |
+| flat timing across both levels, both corners and modes | every crossing meets | every top-to-partition crossing meets (setup 260.9 ps at SS, hold 36.6 ps at FF at the least); the top's own paths miss (setup -20.9 ps at SS inside the merge, hold -7.9 ps at FF on channel 4's read beat) | `scripts/flat_timing.sh`, top-final-10 |
+| scan shift through every chain | every bit | partition 4 chains, top 41 chains, on the final netlists (76 min for the top) | `scripts/scan_shift_sim.py`, part-eco-10, top-final-10 |
+| no control output unknown after reset | none | passes on the final netlists of both levels | `scripts/reset_x_sim.py`, part-eco-10, top-final-10 |
 
 ## Tools
 
@@ -171,10 +147,10 @@ timing after both sign-offs. `KVA_ROUTE_ITERATIONS` sets the partition's detaile
 partition's route took 1 h 37 min and its ECO 67 min (runs part-route-14 and part-eco-8), and on
 8 threads the top's route took 3 h 39 min (run top-route-5), on 12 threads 2 h 26 min (run
 top-route-7) and on 14 threads 2 h 21 min (run top-route-8). On the present build machine the
-partition's route took 44 min and its ECO 25 min (runs part-route-15 and part-eco-11), the top's
-global route 1 h 38 min on 8 threads (run top-grt-20) and its route 2 h 42 min on 12 threads (run
-top-route-9). No `make signoff` has yet run from
-an empty build tree on this flow, and the sum of its stages does not yet fit in 6 hours. Note that
+partition's route took 44 min and its ECO 25 min (runs part-route-15 and part-eco-11), and the
+top took 2 h 13 min from floorplan to final database, of which the global route took 57 min on 8
+threads and the detailed route 55 min on 12 threads (runs top-grt-21 and top-route-10), without
+the top's ECO. No `make signoff` has yet run from an empty build tree on this flow. Note that
 `make -n` on a flow target is not a dry run: its recipes call make again, so the stage runner runs
 and records the stage as done without building it.
 
