@@ -142,9 +142,9 @@ chains (4,537 s on one core).
 Own checks
 ----------
 
-The checks of ``make own-top`` ran on the final database of this run and pass: channels 10.8 um,
-SLVT 2.77% at the top and 0.36% in the partition, hold buffers 5.93% at the top (5,508 cells,
-562.1 um2 of 9,483.7 um2) and 4.48% in the partition, read latency 3 cycles on every channel,
+The scripts of ``make own-top``, run one by one on a copy of this final database, pass: channels
+10.8 um, SLVT 2.77% at the top and 0.36% in the partition, hold buffers 5.93% at the top (5,508
+cells, 562.1 um2 of 9,483.7 um2) and 4.48% in the partition, read latency 3 cycles on every channel,
 and tap skew 6.3 ps at SS (taps at 289.9 to 296.2 ps) and 5.1 ps at FF on the flow's extraction.
 
 ECO
@@ -168,14 +168,9 @@ The router's first pass on the 1,449 nets grew to 15,621 markers at 80% of its w
 26.8 GB), as many as the full route's first pass, and stopped with DRT-1231 on a scan-enable pin
 in the merge (``u_merge/s_last[3]/SE``). The stage's retry took that net's wires off and started
 the route again from there, and met 20,335 markers at 20% of its first pass. The run was stopped
-at that point, since its route was heading for a full route's length, and the build tree was set back
-to run *top-final-10*. Why the router's first pass touches so much more than the repaired nets
+at that point, since its route was heading for a full route's length, and the build tree was set
+back to run *top-final-10*. Why the router's first pass touches so much more than the repaired nets
 was not found. The partition's ECO, with 224 nets, met 228 markers in its first pass.
-
-Not run
--------
-
-The top's ECO did not finish, so no routed top carries its repair.
 
 Recorded sign-off run
 ---------------------
@@ -186,19 +181,24 @@ it with ``--record`` (``-j 12`` on cores 0 to 13, 1,921 s)::
     SIGNOFF OPEN kva_top (not signed off): 27 passed; open: slack, electrical; not applicable:
     frozen, antenna, rebuilt, faults, record
 
-Every check gives the same result and figures as the run on the copy above (the bench's run time aside), and ``slack`` and
-``electrical`` are open on their pending rows. ``runs/signoff.csv`` now holds this run's figures
-in place of run *top-final-7*'s (cell area 9,483.7 um2 against 8,613.0 um2, setup -20.9 ps
-against -38.9 ps, hold -10.5 ps against -4.1 ps, 46,452 cells at synthesis against 42,559).
-``make handoff`` then built the views of both levels from these databases (391 s on one thread,
-811 MB).
+Every check gives the same result and figures as the run on the copy above (the bench's run time
+aside), and ``slack`` and ``electrical`` are open on their pending rows. ``runs/signoff.csv`` now
+holds this run's figures in place of run *top-final-7*'s (cell area 9,483.7 um2 against 8,613.0 um2,
+setup -20.9 ps against -38.9 ps, hold -10.5 ps against -4.1 ps, 46,452 cells at synthesis against
+42,559). ``make handoff`` then built the views of both levels from these databases (391 s on one
+thread, 811 MB).
+
+Not run
+-------
+
+The top's ECO did not finish, so no routed top carries its repair.
 
 Next
 ----
 
 The routed top misses by about 21 ps of setup, 11 ps of hold and the slew of 303 pins, against
-+1.8 ps, +1.9 ps and no slew miss at the global route. The slew misses at SS group by the net's
-end:
++1.8 ps and +1.9 ps at the global route, whose repair had fixed 859 slew misses on its own
+estimate. The slew misses at SS group by the net's end:
 
 ==============================================  =====  ===================================
 pins over 320 ps                                count  net
@@ -209,10 +209,11 @@ bus repeaters' inputs                           180    the long buses of ``top_b
 merge, ``u_po_spine``, register file            12
 ==============================================  =====  ===================================
 
-The snapshot's banks now lie in the strip near x 130 um, and each of their outputs drives a
-spine station's buffer about 106 um away (``kbase_step[35]`` from (130.5, 44.0) um to
-(197.4, 83.4) um, 575.2 ps) through a small inverter. Keeping the banks near the foot of the
-spine, inside the strip, would shorten those wires. The read-beat registers at the spine end
-also carry channel 4's hold misses. The global route's repair saw none of these over its 20%
-slew margin, so its estimate of these wires is short by more than the margin; which layers and
-detours the router gave them was not read.
+The snapshot's 2,185 cells now lie in the strip at x 79 to 196 um (median 125 um), west of the
+spine's foot at x 191.6 um, and their outputs drive the spine stations' buffers over long wires
+through small inverters (``kbase_step[35]`` runs 106 um from (130.5, 44.0) um to (197.4, 83.4) um,
+575.2 ps). Keeping the banks near the foot of the spine, inside the strip, would shorten those
+wires. The read-beat registers at the spine end also carry channel 4's hold misses. The global
+route's repair, with its 20% slew margin, left the snapshot's nets unbuffered, so its estimate of
+those wires fell short by more than the margin. The slew it read on them, and the layers and
+detours that the router gave them, were not read.
