@@ -226,11 +226,11 @@ electrical   FAIL    as the timing checks above
 clocks       FAIL    as above: 66.7 ps at TT on one pin
 ===========  ======  ================================================================
 
-The static drop is within its 2% share for the first time with the partitions' power counted
-(2.20% in run *top-route-3*). The reset simulation (``scripts/reset_x_sim.py``, 118 s) and the
-scan shift simulation (``scripts/scan_shift_sim.py``, a flush and a random pattern through all
-41 chains, 4,094 s on one core) pass on the sign-off command's final netlist of this database
-with the partition's final netlist.
+The static drop is the same as run *top-final-7*'s, with the partitions' power counted. The reset
+simulation (``scripts/reset_x_sim.py``, 118 s) and the scan shift simulation
+(``scripts/scan_shift_sim.py``, a flush and a random pattern through all 41 chains, 4,094 s on one
+core) pass on the sign-off command's final netlist of this database with the partition's final
+netlist.
 
 Not run
 -------
