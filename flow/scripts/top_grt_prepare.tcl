@@ -22,16 +22,23 @@ set_global_routing_layer_adjustment M6 0.10
 set_global_routing_layer_adjustment M7 0.10
 set_routing_layers -signal M2-M7 -clock M4-M7
 
-# Estimate the bus layers' capacitance from the routed top. On the global
-# route's guides the platform's values are 0.176 fF/um on M6 and 0.147 on
-# M7. On nets with four fifths of their length on one of them, the
-# extraction of the routed top gave a median of 0.194 and 0.183 fF/um, and
-# 0.249 and 0.248 at the tenth with the most (run top-route-7, 97 and 3,330
-# nets, scripts/rc_dump.tcl and scripts/rc_fit.py). These are the spine and
-# read buses, packed at the minimum pitch. Repaired to a 10% margin on the
-# platform's values, 651 pins were over 320 ps at SS after routing.
-set_layer_rc -layer M6 -resistance 1.18619E-02 -capacitance 2.1E-01
-set_layer_rc -layer M7 -resistance 1.25311E-02 -capacitance 2.1E-01
+# Estimate the bus layers' capacitance at the dense tail of the routed top.
+# The spine, read and channel buses are packed at the minimum pitch, and
+# their coupling puts them far above the platform's values of 0.189, 0.172,
+# 0.176 and 0.147 fF/um on M4 to M7. Of the 303 pins over 320 ps at SS on
+# the routed top of run top-final-10, 257 had been estimated within the
+# repair's margin at the end of global routing (M6 and M7 then at 0.21),
+# 254 of them on buses. On those nets the extraction gave a median of 0.262
+# fF/um on the south read buses (M7) and 0.249 on the channel and spine buses
+# (M4 and M6), 1.24 and 1.23 times the estimate (scripts/slew_compare.tcl
+# and scripts/slew_table.py). M4, M6 and M7 are therefore estimated at that
+# tail, and M5 at the tenth of its nets with the most coupling (0.221 fF/um,
+# scripts/rc_dump.tcl and scripts/rc_fit.py). The resistance stays the
+# platform's.
+set_layer_rc -layer M4 -resistance 2.03083E-02 -capacitance 2.4E-01
+set_layer_rc -layer M5 -resistance 1.93005E-02 -capacitance 2.2E-01
+set_layer_rc -layer M6 -resistance 1.18619E-02 -capacitance 2.5E-01
+set_layer_rc -layer M7 -resistance 1.25311E-02 -capacitance 2.5E-01
 
 # The global route may end with a few overflowing cells (-allow_congestion in
 # GLOBAL_ROUTE_ARGS), which the detailed router then resolves. The flow's

@@ -45,8 +45,26 @@ detailed_placement -max_displacement {300 100}
 global_route -end_incremental -allow_congestion \
     -congestion_report_file $::env(REPORTS_DIR)/congestion_post_repair_hold.rpt
 
+# Repair slew again on the final estimate. The incremental routes after the
+# first repair lengthen some nets: of the 303 pins over 320 ps at SS on the
+# routed top of run top-final-10, 46 had been estimated over the repair's
+# margin at the end of this stage, among them all 30 on the broadcast unit's
+# configuration snapshot's wires to its spine stations (kbase_step[35]: 560
+# ps estimated and 575 ps after routing, on 218 um of wire between pins 106
+# um apart) and 10 on the merge's spine inputs. The hold cells are barred
+# again, so that this repair buffers with the platform's buffers.
+set_dont_use [get_lib_cells {*/HB1xp67_ASAP7_75t_* */HB2xp67_ASAP7_75t_* */HB3xp67_ASAP7_75t_* */HB4xp67_ASAP7_75t_*}]
+estimate_parasitics -global_routing
+repair_design -slew_margin 20
+global_route -start_incremental
+source $snap
+detailed_placement -max_displacement {300 100}
+global_route -end_incremental -allow_congestion \
+    -congestion_report_file $::env(REPORTS_DIR)/congestion_post_repair_final.rpt
+
 # connect new buffers and show the result
 global_connect
 estimate_parasitics -global_routing
 report_worst_slack -max
 report_worst_slack -min
+report_check_types -max_slew -max_capacitance -violators
