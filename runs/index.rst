@@ -169,6 +169,11 @@ top-grt-21     kva_top   global routing         +1.8       0             +1.9   
 top-route-10   kva_top   detailed routing (ar)  -20.9      -144.0        -10.5      n/a         0       9,484 um2    kva_top snapshot in the strip
 top-final-10   kva_top   final, GDS (as)        -20.9      n/a           -10.5      n/a         0       9,484 um2    kva_top snapshot in the strip
 top-eco-5      kva_top   timing ECO (at)        +5.4       n/a           +5.1       n/a         20,335  n/a          kva_top snapshot in the strip
+top-grt-22     kva_top   global routing (au)    -44.4      -241.9        +2.1       70          n/a     10,357 um2   kva_top slew on the bus tail and the snapshot
+top-route-11   kva_top   detailed routing (av)  -56.5      -854.2        -0.2       n/a         0       10,357 um2   kva_top slew on the bus tail and the snapshot
+top-final-11   kva_top   final, GDS (aw)        -56.5      n/a           -0.2       n/a         0       10,357 um2   kva_top slew on the bus tail and the snapshot
+top-place-33   kva_top   placement (ax)         -129.0     -5,815        +1.2       n/a         n/a     8,170 um2    kva_top slew on the bus tail and the snapshot
+top-cts-18     kva_top   clock tree (ax)        -34.3      -355          +3.8       n/a         n/a     9,084 um2    kva_top slew on the bus tail and the snapshot
 =============  ========  =====================  =========  ============  =========  ==========  ======  ===========  ============================
 
 The cell area leaves out the macros, taps and, at the top, the partitions. Run *part-repair-1*
@@ -248,6 +253,14 @@ router's database of run *top-route-10*; setup and hold from the sign-off comman
 (15 and 27 endpoints). (at) Stopped in its route's retry after DRT-1231, at 20% of the first pass, on
 the router's database of run *top-route-10*; setup and hold after the repair on estimated wires,
 and the DRC column is the markers at that point.
+(au) Left after the five extra iterations, before the repair; setup and hold from the stage's
+report on the platform's layer values, as for run *top-grt-21*, where the repair's own estimate
+with the new bus layer values read -90.1 ps and +2.5 ps. (av) Route on 12 threads, 9 passes; timed
+by the flow's extraction in the final stage, as (y). (aw) The final stage with ``KVA_TOP_ECO=0`` on
+the router's database of run *top-route-11*; setup and hold from the sign-off command's whole run
+(34 endpoints and 1). (ax) A trial outside the flow: the configuration snapshot's banks held in a
+region 40 um wide at the foot of the spine, inside the strip, built from synthesis on 3 threads in
+a build tree of its own, with the routed partition's views at every stage.
 
 Cell counts at synthesis
 ------------------------

@@ -6,10 +6,10 @@ serves eight pseudo-channels. The top level (`kva_top`) holds eight identical ha
 multiply lanes, turns scores into base-2 softmax weights and accumulates 32-bit fixed-point partial
 outputs. The top broadcasts the query, merges the eight partial results of each head by shift and
 add and returns BF16 results. It is about 500,000 cells as placed and routed (eight partitions of
-54,312 in run part-eco-11 and 65,227 at the top in run top-final-10) and 24 SRAMs, about
+54,312 in run part-eco-11 and 68,275 at the top in run top-final-11) and 24 SRAMs, about
 twice the planned 225,000 cells.
 
-![kva_top routed: eight partitions (orange), the spine, the channels and the south strip, scan flops in green and M5 straps in red (run top-final-10)](runs/kva_top_route10.png)
+![kva_top routed: eight partitions (orange), the spine, the channels and the south strip, scan flops in green and M5 straps in red (run top-final-11)](runs/kva_top_route11.png)
 
 The specification is [doc/spec.rst](doc/spec.rst), the ports and registers are in
 [doc/interface.rst](doc/interface.rst), the review table is in
@@ -36,22 +36,27 @@ against the lower of the two modes' earliest arrivals, because a path from a bro
 take at least 32.8 ps at FF and at most 86.4 ps at SS, a window that the resizer's one step (a
 buffer) misses ([runs/kva_part_shift_hold.rst](runs/kva_part_shift_hold.rst)).
 
-`kva_top` was last built by the present flow as runs top-place-32 to top-final-10
-([runs/kva_top_route10.rst](runs/kva_top_route10.rst)), with the broadcast unit's configuration
-snapshot placed in the strip beside the register file. The global route leaves an overflow of 82 in
-single cells, which the detailed router clears in 8 passes (55 minutes on 12 threads). The whole
-`signoff run` on that final database, which has no top ECO, ends in SIGNOFF OPEN (figures in
+`kva_top` was last built by the present flow as runs top-place-32 and top-cts-17 (placement and
+tree, [runs/kva_top_route10.rst](runs/kva_top_route10.rst)) and top-grt-22 to top-final-11 (global
+route to final database, [runs/kva_top_route11.rst](runs/kva_top_route11.rst)), with the broadcast
+unit's configuration snapshot placed in the strip beside the register file. The global route's
+repair estimates the bus layers at the extracted capacitance of the dense buses and repairs slew
+again at the end of the stage. The global route leaves an overflow of 70 in single cells, which the
+detailed router clears in 9 passes (58 minutes on 12 threads). The whole `signoff run` on that
+final database, which has no top ECO, ends in SIGNOFF OPEN (figures in
 [runs/signoff.csv](runs/signoff.csv)). Its 27 passing checks include DRC, LVS, routing, clocks, IR
 drop (1.03% on VDD with the partitions' power), power, gate-level simulation and every function
-check, and only `slack` and `electrical` are open. Setup misses by 20.9 ps at SS inside the merge
-(15 endpoints), hold by 10.5 ps at FF on channel 4's read beat from the strip to the spine (27
-endpoints), and slew exceeds 320 ps on 303 pins at SS. The top's timing ECO, which repairs these on
-the routed database, did not finish, because its router's first pass reroutes about as much as a
-full route (15,621 markers at 80%, run top-eco-5), so no routed top carries it.
+check, and only `slack` and `electrical` are open. Setup misses by 56.5 ps at SS (34 endpoints,
+the worst inside the merge), hold by 0.2 ps at FF on channel 3's read beat from the strip to the
+spine (one endpoint), and slew exceeds 320 ps on 16 pins at SS, 10 of them on the snapshot's
+wires to the spine stations (worst 625.5 ps), which the global route's incremental routes
+lengthen after its repair. The top's timing ECO, which repairs such misses on the routed database, did not finish on
+run top-route-10, because its router's first pass reroutes about as much as a full route (15,621
+markers at 80%, run top-eco-5), so no routed top carries it.
 
-Flat timing across both levels on run top-final-10 puts core skew at 65.9 ps and the latest
-register at 577.8 ps at SS, within their limits, and every crossing between the top and a
-partition meets. The merge's setup path and the read beat's hold are its only misses. The
+Flat timing across both levels on run top-final-11 puts core skew at 60.7 ps and the latest
+register at 574.1 ps at SS, within their limits, and every crossing between the top and a
+partition meets. Hold meets everywhere, and the merge's setup path is its only miss. The
 project's other checks pass on that run, the scan shift through all 41 chains and the reset
 simulation included.
 
@@ -71,23 +76,23 @@ flops included) and 3,473.4 um2 of SRAMs fill to 53.03% (run part-route-11).
 | step time against its formula | within 16 cycles | 40,181 against 40,181 | bench `test=step_time` |
 | line and branch coverage | at least 90% | top 100% and 99.35%, partition 100% and 99.52% | sign-off `coverage`, commit b9e21a7 |
 | partition cells at synthesis | about 26,000 (planned), at most 78,000 | 49,064 | sign-off `size`, part-eco-8 |
-| top cells at synthesis, partitions aside | about 17,000 (planned), at most 51,000 | 46,452 | sign-off `size`, top-final-10 |
+| top cells at synthesis, partitions aside | about 17,000 (planned), at most 51,000 | 46,452 | sign-off `size`, top-final-11 |
 | partition utilization | 53% | 53.03% with scan flops | `scripts/check_utilization.tcl`, part-eco-2 |
-| plain channels between partitions | at most 12 um | 10.8 um on the final database | `scripts/check_channels.tcl`, top-final-10 |
-| SLVT share at each level | at most 32% | partition 0.36% (part-eco-9), top 2.77% | `scripts/check_vt_share.tcl`, part-eco-9, top-final-10 |
-| hold-buffer area at each level | under 8% of cell area | partition 4.48%, top 5.93% (5,508 cells) on the final databases | `scripts/check_hold_buffers.tcl`, part-eco-9, top-final-10 |
-| read latency, pin to farthest partition's first register | at most 5 cycles | 3 cycles on every channel, final netlists | `scripts/check_read_latency.tcl`, top-final-10 |
-| H-tree tap skew at SS and FF | at most 15 ps | 6.3 ps at SS, 5.1 ps at FF on the flow's extraction of the final database | `flow/scripts/report_tap_skew.tcl`, top-final-10 |
-| core skew, insertion delay | 100 ps, 595 ps | core skew 65.9 ps at SS and 68.6 ps at FF in func, 57.2 ps and 59.7 ps in shift; latest register 577.8 ps at SS in func and 572.2 ps in shift, 386.0 ps at FF | `scripts/flat_timing.sh` on the sign-off parasitics, top-final-10 |
+| plain channels between partitions | at most 12 um | 10.8 um on the final database | `scripts/check_channels.tcl`, top-final-11 |
+| SLVT share at each level | at most 32% | partition 0.36% (part-eco-9), top 3.28% | `scripts/check_vt_share.tcl`, part-eco-9, top-final-11 |
+| hold-buffer area at each level | under 8% of cell area | partition 4.48%, top 5.41% (5,493 cells) on the final databases | `scripts/check_hold_buffers.tcl`, part-eco-9, top-final-11 |
+| read latency, pin to farthest partition's first register | at most 5 cycles | 3 cycles on every channel, final netlists | `scripts/check_read_latency.tcl`, top-final-11 |
+| H-tree tap skew at SS and FF | at most 15 ps | 5.9 ps at SS, 6.2 ps at FF on the flow's extraction of the final database | `flow/scripts/report_tap_skew.tcl`, top-final-11 |
+| core skew, insertion delay | 100 ps, 595 ps | core skew 60.7 ps at SS and 64.6 ps at FF in func, 51.8 ps and 55.5 ps in shift; latest register 574.1 ps at SS in func and 568.5 ps in shift, 383.0 ps at FF | `scripts/flat_timing.sh` on the sign-off parasitics, top-final-11 |
 | partition setup and hold, extracted, every mode and corner | no negative slack | setup +0.9 ps at SS, hold +1.3 ps, in func and shift at SS, TT and FF | sign-off `slack`, part-eco-8 |
 | partition detailed route | no marker | none after 12 passes, none after the ECO's route; sign-off routing, DRC and LVS pass | part-route-14, part-eco-8 |
-| `kva_top` global route | no overflow | overflow 82 left to the detailed router after five extra iterations (miss), which clears it; setup +1.8 ps at SS and hold +1.9 ps at FF after its slew, setup and hold repair | top-grt-21 |
-| `kva_top` detailed route | no marker | none after 8 passes (55 min on 12 threads); sign-off `routing`, `drc` and `lvs` pass on the final database, which has no top ECO | top-route-10, top-final-10 |
-| static IR drop | 1.0% partition, 2.0% top | partition passes (sign-off `ir`, part-eco-8); top 1.03% on VDD and 0.82% on VSS with 340.4 mW, the partitions included | sign-off `ir`, part-eco-8, top-final-10 |
-| setup and hold in `func` and `shift` at SS, TT and FF, extracted | no negative slack | partition setup +0.9 ps, hold +1.3 ps; top setup -20.9 ps (SS, inside the merge), hold -10.5 ps (FF, channel 4's read beat), with no top ECO (miss) | sign-off `slack`, part-eco-8, top-final-10 |
-| flat timing across both levels, both corners and modes | every crossing meets | every top-to-partition crossing meets (setup 260.9 ps at SS, hold 36.6 ps at FF at the least); the top's own paths miss (setup -20.9 ps at SS inside the merge, hold -7.9 ps at FF on channel 4's read beat) | `scripts/flat_timing.sh`, top-final-10 |
-| scan shift through every chain | every bit | partition 4 chains, top 41 chains, on the final netlists (76 min for the top) | `scripts/scan_shift_sim.py`, part-eco-10, top-final-10 |
-| no control output unknown after reset | none | passes on the final netlists of both levels | `scripts/reset_x_sim.py`, part-eco-10, top-final-10 |
+| `kva_top` global route | no overflow | overflow 70 left to the detailed router after five extra iterations (miss), which clears it; setup -44.4 ps at SS and hold +2.1 ps at FF on the platform's layer values after its slew, setup, hold and second slew repair | top-grt-22 |
+| `kva_top` detailed route | no marker | none after 9 passes (58 min on 12 threads); sign-off `routing`, `drc` and `lvs` pass on the final database, which has no top ECO | top-route-11, top-final-11 |
+| static IR drop | 1.0% partition, 2.0% top | partition passes (sign-off `ir`, part-eco-8); top 1.03% on VDD and 0.82% on VSS with 344.0 mW, the partitions included | sign-off `ir`, part-eco-8, top-final-11 |
+| setup and hold in `func` and `shift` at SS, TT and FF, extracted | no negative slack | partition setup +0.9 ps, hold +1.3 ps; top setup -56.5 ps (SS, inside the merge), hold -0.2 ps (FF, channel 3's read beat), with no top ECO (miss) | sign-off `slack`, part-eco-8, top-final-11 |
+| flat timing across both levels, both corners and modes | every crossing meets | every top-to-partition crossing meets (setup 226.9 ps at SS, hold 36.9 ps at FF at the least); hold meets everywhere (+2.2 ps at FF at the least), and the top's own paths miss setup (-56.5 ps at SS inside the merge) | `scripts/flat_timing.sh`, top-final-11 |
+| scan shift through every chain | every bit | partition 4 chains, top 41 chains, on the final netlists (72 min for the top) | `scripts/scan_shift_sim.py`, part-eco-10, top-final-11 |
+| no control output unknown after reset | none | passes on the final netlists of both levels | `scripts/reset_x_sim.py`, part-eco-10, top-final-11 |
 
 ## Tools
 
@@ -150,7 +155,8 @@ top-route-7) and on 14 threads 2 h 21 min (run top-route-8). On the present buil
 partition's route took 44 min and its ECO 25 min (runs part-route-15 and part-eco-11), and the
 top took 2 h 13 min from floorplan to final database, of which the global route took 57 min on 8
 threads and the detailed route 55 min on 12 threads (runs top-grt-21 and top-route-10), without
-the top's ECO. No `make signoff` has yet run from an empty build tree on this flow. Note that
+the top's ECO. With the present repair the global route takes 2 h 47 min on 8 threads and the
+detailed route 58 min on 12 (runs top-grt-22 and top-route-11). No `make signoff` has yet run from an empty build tree on this flow. Note that
 `make -n` on a flow target is not a dry run: its recipes call make again, so the stage runner runs
 and records the stage as done without building it.
 
