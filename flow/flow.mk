@@ -423,7 +423,8 @@ KVA_ORFS_TOP_BACKEND = $(subst kva_top/cts.mk,kva_top/backend.mk,$(KVA_ORFS_TOP_
 top-grt: top-cts
 	$(KVA_RUN_STAGE) $(KVA_TOP_STAMPS)/grt.key $(KVA_TOP_STAMPS)/cts.key \
 	    $(KVA_FLOW)/kva_top/backend.mk $(KVA_FLOW)/kva_top/route.mk $(KVA_FLOW)/scripts/top_grt_prepare.tcl \
-	    $(KVA_FLOW)/scripts/top_grt_repair.tcl $(KVA_FLOW)/scripts/top_snap.tcl $(KVA_FLOW)/scripts/connect_supplies.tcl -- \
+	    $(KVA_FLOW)/scripts/top_grt_repair.tcl $(KVA_FLOW)/scripts/top_slew_class.tcl $(KVA_FLOW)/scripts/top_snap.tcl \
+	    $(KVA_FLOW)/scripts/connect_supplies.tcl -- \
 	    $(MAKE) -f $(KVA_FLOW)/flow.mk kva-top-grt-run
 
 kva-top-grt-run:

@@ -22,23 +22,40 @@ set_global_routing_layer_adjustment M6 0.10
 set_global_routing_layer_adjustment M7 0.10
 set_routing_layers -signal M2-M7 -clock M4-M7
 
-# Estimate the bus layers' capacitance at the dense tail of the routed top.
-# The spine, read and channel buses are packed at the minimum pitch, and
-# their coupling puts them far above the platform's values of 0.189, 0.172,
-# 0.176 and 0.147 fF/um on M4 to M7. Of the 303 pins over 320 ps at SS on
-# the routed top of run top-final-10, 257 had been estimated within the
-# repair's margin at the end of global routing (M6 and M7 then at 0.21),
-# 254 of them on buses. On those nets the extraction gave a median of 0.262
+# Layer values of the estimate. The stage repairs with two sets, applied by
+# kva_layer_rc.
+#
+# general: the platform's values, with M6 and M7 at 0.21 fF/um for the
+# buses that cross the partitions there (run top-route-7: the extraction gave
+# a median of 0.194 and 0.183 fF/um on nets with four fifths of their length
+# on M6 or M7, scripts/rc_dump.tcl and scripts/rc_fit.py). Setup and the
+# first repairs read these, as in run top-grt-21, whose routed top met setup
+# to -20.9 ps at SS (run top-final-10).
+#
+# dense: the tail of the buses packed at the minimum pitch. Of the 303 pins
+# over 320 ps at SS on run top-final-10, 254 lay on buses whose extracted
+# capacitance was 1.23 to 1.24 times the general estimate: a median of 0.262
 # fF/um on the south read buses (M7) and 0.249 on the channel and spine buses
-# (M4 and M6), 1.24 and 1.23 times the estimate (scripts/slew_compare.tcl
-# and scripts/slew_table.py). M4, M6 and M7 are therefore estimated at that
-# tail, and M5 at the tenth of its nets with the most coupling (0.221 fF/um,
-# scripts/rc_dump.tcl and scripts/rc_fit.py). The resistance stays the
-# platform's.
-set_layer_rc -layer M4 -resistance 2.03083E-02 -capacitance 2.4E-01
-set_layer_rc -layer M5 -resistance 1.93005E-02 -capacitance 2.2E-01
-set_layer_rc -layer M6 -resistance 1.18619E-02 -capacitance 2.5E-01
-set_layer_rc -layer M7 -resistance 1.25311E-02 -capacitance 2.5E-01
+# (M4 and M6), scripts/slew_compare.tcl and scripts/slew_table.py. M5 takes
+# the tenth of its nets with the most coupling (0.221 fF/um). Applied to
+# every net in the first slew repair (run top-grt-22), these values put 4,136
+# repeaters in the top, against 1,280 on the general values, and setup at SS
+# read -56.5 ps inside the merge after routing, against -20.9 ps (runs
+# top-final-11 and top-final-10). top_grt_repair.tcl therefore repairs the
+# bus and snapshot nets to its margin on them, and every other net only to
+# the limit itself. The resistance stays the platform's in both sets.
+set ::kva_layer_rc_sets {
+    general {M4 {2.03083E-02 1.89434E-01} M5 {1.93005E-02 1.71593E-01}
+             M6 {1.18619E-02 2.1E-01} M7 {1.25311E-02 2.1E-01}}
+    dense {M4 {2.03083E-02 2.4E-01} M5 {1.93005E-02 2.2E-01}
+           M6 {1.18619E-02 2.5E-01} M7 {1.25311E-02 2.5E-01}}
+}
+proc ::kva_layer_rc {set} {
+    dict for {layer rc} [dict get $::kva_layer_rc_sets $set] {
+        set_layer_rc -layer $layer -resistance [lindex $rc 0] -capacitance [lindex $rc 1]
+    }
+}
+kva_layer_rc general
 
 # The global route may end with a few overflowing cells (-allow_congestion in
 # GLOBAL_ROUTE_ARGS), which the detailed router then resolves. The flow's
