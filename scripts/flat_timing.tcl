@@ -353,21 +353,25 @@ if {$mode eq "func" && [dict exists $latencies clk]} {
 }
 
 # The top's own ports, by group (the port name without its bit index): the
-# worst setup and hold slack of the paths through each port, against the
-# budgets of the level's SDC in this mode. Here the budgets count from the
-# register nearest the mean clock arrival of both levels' registers, where
-# the top's sign-off takes the top's registers alone. The clock ports carry
-# no data path and are left out. A port that no timed path crosses (hold on
-# an asynchronous reset) and a port wired to nothing are counted apart.
+# worst setup and hold slack of the constrained paths from the group's
+# inputs or to its outputs, against the budgets of the level's SDC in this
+# mode. Here the budgets count from the register nearest the mean clock
+# arrival of both levels' registers, where the top's sign-off takes the
+# top's registers alone. The clock ports carry no data path and are left
+# out; a group that no constrained path crosses (hold on an asynchronous
+# reset, or every path of a mode held off by its constants) is marked
+# "none", and a port wired to nothing is counted apart.
 set clock_ports [lmap clock [all_clocks] {sta::get_full_name [lindex [get_property $clock sources] 0]}]
-set port_rows [dict create]
+set port_groups [dict create]
+set unconnected [dict create]
 foreach port [concat [all_inputs] [all_outputs]] {
     set name [sta::get_full_name $port]
     if {$name in $clock_ports} {
         continue
     }
     regsub {\[\d+\]$} $name {} group
-    set direction [get_property $port direction]
+    set key [list $group [get_property $port direction]]
+    dict incr unconnected $key 0
     set pin [sta::find_pin $name]
     if {$pin eq "NULL" || $pin eq ""} {
         give_up "no pin for the top's port $name"
@@ -381,44 +385,31 @@ foreach port [concat [all_inputs] [all_outputs]] {
         }
     }
     $others finish
-    if {!$connected} {
-        dict lappend port_rows "$group $direction" [list port unconnected]
-        continue
-    }
-    set vertex [lindex [$pin vertices] end]
-    foreach {min_max check} {max setup min hold} {
-        set path [sta::vertex_worst_slack_path $vertex $min_max]
-        if {$path eq "NULL"} {
-            dict lappend port_rows "$group $direction" [list $check untimed]
-        } else {
-            dict lappend port_rows "$group $direction" [list $check [ps [$path slack]]]
-        }
+    if {$connected} {
+        dict lappend port_groups $key $port
+    } else {
+        dict incr unconnected $key
     }
 }
 line ""
-line "top ports by group, worst slack of the paths through them in mode $mode at $timing_corner"
-line [format "%-20s %6s %10s %10s %9s %12s" group dir setup hold untimed unconnected]
-dict for {key values} $port_rows {
+line "top ports by group, worst slack of the constrained paths through them in mode $mode at $timing_corner"
+line [format "%-20s %6s %10s %10s %12s" group dir setup hold unconnected]
+dict for {key count} $unconnected {
     lassign $key group direction
-    set worst [dict create setup {} hold {}]
-    set untimed 0
-    set unconnected 0
-    foreach value $values {
-        lassign $value check slack
-        if {$slack eq "unconnected"} {
-            incr unconnected
-        } elseif {$slack eq "untimed"} {
-            incr untimed
-        } else {
-            dict lappend worst $check $slack
-        }
-    }
     set cells {}
-    foreach check {setup hold} {
-        set slacks [dict get $worst $check]
+    foreach min_max {max min} {
+        set slacks {}
+        if {[dict exists $port_groups $key]} {
+            set ports [dict get $port_groups $key]
+            set side [expr {$direction eq "output" ? "-to" : "-from"}]
+            foreach end [find_timing_paths $side $ports -path_delay $min_max -group_path_count 1 \
+                    -endpoint_path_count 1] {
+                lappend slacks [get_property $end slack]
+            }
+        }
         lappend cells [expr {[llength $slacks] ? [format %.1f [tcl::mathfunc::min {*}$slacks]] : "none"}]
     }
-    line [format "%-20s %6s %10s %10s %9d %12d" $group $direction {*}$cells $untimed $unconnected]
+    line [format "%-20s %6s %10s %10s %12d" $group $direction {*}$cells $count]
 }
 
 # worst paths, to the report only
