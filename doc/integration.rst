@@ -10,8 +10,8 @@ described in the interface description (document *IMPOST-KVA interface*), and th
 inside the block in document *Floorplan and clocking*.
 
 The hand-off views come from the final databases of run *part-eco-11* (the partition, with the
-same netlist and timing as its signed-off run *part-eco-8*) and run *top-final-11* (the top, the
-router's database of run *top-route-11* with the top's ECO left out, built with
+same netlist and timing as its signed-off run *part-eco-8*) and run *top-final-12* (the top, the
+router's database of run *top-route-12* with the top's ECO left out, built with
 ``KVA_TOP_ECO=0``). The partition is signed off, since its sign-off run on the build of run
 *part-eco-11* ends in SIGNOFF PASS. The top is not signed off, and the items that keep it open
 are listed at the end of this page.
@@ -33,7 +33,7 @@ partitions          eight ``kva_part`` of 190.512 by 99.36 um, west column R0,
 ==================  ==============================================================
 
 The outline and the core were read from the final database of run *top-route-5*, and run
-*top-final-11* has the same die area in its DEF. You see only
+*top-final-12* has the same die area in its DEF. You see only
 the outline and the pins. The partitions, the spine and the strip are inside the block and need
 nothing from the die.
 
@@ -44,7 +44,7 @@ Every functional pin is a 0.024 by 0.240 um rectangle on M5 that touches the sou
 0.24 um). Pins are 0.144 um apart, three M5 tracks, and each group runs west to east in the order
 given here. ``clk`` is at the exact middle of the edge, with a gap of about 2 um on each side.
 The positions were read from the final database of run *top-route-5*, and the committed pin
-script gives the same ones. The final DEF of run *top-final-11* puts the first and last pin of
+script gives the same ones. The final DEF of run *top-final-12* puts the first and last pin of
 each group, and the first and last scan pin, at the same places.
 
 ===========================================  ====  ==================  ==============
@@ -95,12 +95,12 @@ net      straps  x of centres, um                      width, um  y, um
 =======  ======  ====================================  =========  ================
 
 The straps were read from the final database of run *top-route-5*, and the supply pins in the
-final DEF of run *top-final-11* give the same ones.
+final DEF of run *top-final-12* give the same ones.
 
 The static drop is judged with every M9 strap fed along its whole length. The limit is 2% for
 the top and 1% for a partition, their shares of 3% on each rail. The partition passes in its
 sign-off (run *part-eco-8*, 0.26% in run *part-eco-2*). The top passes in its whole sign-off
-run on run *top-final-11*: 1.03% on ``VDD`` and 0.82% on ``VSS``, with 344.0 mW for the block, the
+run on run *top-final-12*: 1.03% on ``VDD`` and 0.82% on ``VSS``, with 343.9 mW for the block, the
 partitions' power included (2.17% and 2.20% in run *top-route-3*, before the M6 and M8 pairs on
 each partition's centre line). Feed every strap, because the figures above do not hold for fewer
 feed points. The drop in the die's own grid up to the M9 straps is
@@ -117,19 +117,19 @@ register port in the strip.
 
 The port budgets count from the mean clock arrival at the registers, about 490 ps after the
 ``clk`` pin at SS (document *IMPOST-KVA port budgets*, section Budget of one crossing). The top
-of run *top-final-11* gives these figures, counted from the ``clk`` pin:
+of run *top-final-12* gives these figures, counted from the ``clk`` pin:
 
 =============================================  ======================  ======================
 figure                                         SS                      FF
 =============================================  ======================  ======================
-pin to the eight partition taps                286.8 to 292.7 ps       198.2 to 204.4 ps
-tap skew                                       5.9 ps                  6.2 ps
-register latency, both levels (func)           472.5 to 533.2 ps,      292.4 to 357.0 ps,
-                                               mean 510.9 ps           mean 337.2 ps
-core skew, both levels (func)                  60.7 ps                 64.6 ps
-core skew, both levels (shift)                 51.8 ps                 55.5 ps
-latest register (func)                         574.1 ps                383.0 ps
-latest register (shift)                        568.5 ps                380.5 ps
+pin to the eight partition taps                288.8 to 292.6 ps       200.7 to 204.3 ps
+tap skew                                       3.9 ps                  3.6 ps
+register latency, both levels (func)           470.6 to 533.0 ps,      292.5 to 356.8 ps,
+                                               mean 511.3 ps           mean 337.4 ps
+core skew, both levels (func)                  62.4 ps                 64.3 ps
+core skew, both levels (shift)                 52.2 ps                 56.0 ps
+latest register (func)                         574.1 ps                382.9 ps
+latest register (shift)                        568.5 ps                380.4 ps
 =============================================  ======================  ======================
 
 The taps are timed by the tap-skew report (``flow/scripts/report_tap_skew.tcl``) and the rest by
@@ -217,10 +217,18 @@ ports                                                    dir   clock        func
 =======================================================  ====  ===========  =======================
 
 ``scan_en`` is also bounded to 4,000 ps in mode ``func``, because its tree spans the whole block
-and it changes only between shift and capture. On the top of run *top-final-10* every path
-from or to a port met these budgets in the sign-off, at every corner and in both modes; on run
-*top-final-11* the port paths were not read apart from the rest. The worst setup and hold paths
-of its sign-off run lie inside the block (see Open items).
+and it changes only between shift and capture.
+
+On the top of run *top-final-12*, flat timing (``scripts/flat_timing.sh``, section "top ports")
+reads the worst setup and hold slack of the paths from each input group and to each output group,
+with the budgets counted from the register nearest the mean clock arrival of both levels'
+registers (511.3 ps at SS, against 497.8 ps for the top's registers alone, which the top's
+sign-off takes). Every group meets setup and hold at SS and FF in both modes, but one: ``q_valid``
+misses setup by 10.4 ps at SS in mode ``func``. The least slack elsewhere is +14.8 ps of setup on
+``res_ready`` at SS and +7.8 ps of hold on ``reg_wdata`` at FF. In the sign-off run every path to
+an output port meets (``output_setup`` +8.1 ps at SS, to ``scan_out[36]``), and paths from the
+inputs are judged with the rest of the top's paths (see Open items). Two ``reg_addr`` and nine
+``reg_wdata`` inputs are wired to nothing, and the asynchronous resets have no hold check.
 
 Keep-outs and layers
 --------------------
@@ -281,9 +289,9 @@ leave out the flow's stages::
     make handoff KVA_BUILD=/path/to/build/flow KVA_HANDOFF_PART_DEPS= KVA_HANDOFF_TOP_DEPS=
 
 On the final databases of runs *part-eco-11* and *top-final-10*, on one thread, the partition's
-stage took 206 s and the top's 185 s, and the hand-off came to 811 MB. On run *top-final-11* the
-top's stage took 176 s and the hand-off came to 836 MB, the partition's views staying as they
-were. Its tap-skew reports give 5.9 ps at SS and 6.2 ps at FF. There is no LEF abstract
+stage took 206 s and the top's 185 s, and the hand-off came to 811 MB. On run *top-final-12* the
+top's stage took 211 s and the hand-off came to 832 MB, the partition's views staying as they
+were. Its tap-skew reports give 3.9 ps at SS and 3.6 ps at FF. There is no LEF abstract
 or Liberty view of ``kva_top`` in the hand-off, since ``make handoff`` does not write one.
 
 Open items
@@ -291,30 +299,30 @@ Open items
 
 The partition is signed off (run *part-eco-11*). Each item below keeps the top open, in the
 sign-off configuration or in the project's own checks, with the figure and the run that measured
-it. The top of run *top-final-11* has no top ECO.
+it. The top of run *top-final-12* has no top ECO.
 
 ====================  ==============================================================  ============
 item                  figure                                                          run
 ====================  ==============================================================  ============
-top setup             -56.5 ps at SS in func (34 endpoints), inside the merge         top-final-11
-                      (``u_merge/element[0]`` to ``s1_pair[0][24]``)
-top hold              -0.2 ps at FF in func and shift (1 endpoint), channel 3's       top-final-11
-                      read beat from its south-strip register into its spine
-                      station
+top setup             -33.9 ps at SS in func (14 endpoints), inside the merge         top-final-12
+                      (``u_merge/element[0]`` to ``s1_pair[1][31]``); hold meets
+                      at every corner
 top timing ECO        not applied, since every run of it was stopped before its       top-eco-1 to
                       route finished                                                  top-eco-5
-top slew              16 pins over 320 ps at SS (worst 625.5 ps at a spine            top-final-11
-                      broadcast station's repeater, on the configuration
-                      snapshot's wires), 3 at TT, 2 at FF
-flat timing           func setup -56.5 ps at SS (the merge), while hold meets (+2.2    top-final-11
-                      ps at FF at the least) and every crossing meets (setup 226.9
-                      ps at SS, hold 36.9 ps at FF at the least)
+top slew              17 pins over 320 ps at SS, 11 at TT and 19 at FF (worst 399.8   top-final-12
+                      ps at FF), most of them loads of one net of the merge's
+                      select tree; none on the configuration snapshot's wires
+flat timing           func setup -33.9 ps at SS (the merge), and ``q_valid`` 10.4 ps    top-final-12
+                      short of its input budget at SS; hold meets (+3.9 ps at FF at
+                      the least) and every crossing meets (setup 251.3 ps at SS,
+                      hold 36.8 ps at FF at the least)
 ====================  ==============================================================  ============
 
-On the top of run *top-final-11*, routing, DRC, LVS, IR drop, clocks, power and levels pass in
+On the top of run *top-final-12*, routing, DRC, LVS, IR drop, clocks, power and levels pass in
 the sign-off; core skew and insertion delay are within their limits by flat timing; the hold
-buffers take 5.41% of the cell area against 8%, and the channels between partitions are
-10.8 um wide. Runs *top-final-8* to *top-final-10*, earlier builds by the flow, are not offered:
+buffers take 5.52% of the cell area against 8%, and the channels between partitions are
+10.8 um wide. Runs *top-final-8* to *top-final-11*, earlier builds by the flow, are not offered:
 the first misses hold by 39.6 ps at FF on 457 endpoints, the second leaves 5 router markers
-and 2 shorts in the spine, and the third misses slew on 303 pins at SS, 42 at TT and 26 at FF
-and hold by 10.5 ps at FF on 27 endpoints, though its setup misses by less (-20.9 ps at SS).
+and 2 shorts in the spine, the third misses slew on 303 pins at SS, 42 at TT and 26 at FF and
+hold by 10.5 ps at FF on 27 endpoints, though its setup misses by less (-20.9 ps at SS), and the
+fourth misses setup by 56.5 ps at SS and slew on the snapshot's wires (625.5 ps at SS).

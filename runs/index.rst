@@ -174,6 +174,9 @@ top-route-11   kva_top   detailed routing (av)  -56.5      -854.2        -0.2   
 top-final-11   kva_top   final, GDS (aw)        -56.5      n/a           -0.2       n/a         0       10,357 um2   kva_top slew on the bus tail and the snapshot
 top-place-33   kva_top   placement (ax)         -129.0     -5,815        +1.2       n/a         n/a     8,170 um2    kva_top slew on the bus tail and the snapshot
 top-cts-18     kva_top   clock tree (ax)        -34.3      -355          +3.8       n/a         n/a     9,084 um2    kva_top slew on the bus tail and the snapshot
+top-grt-23     kva_top   global routing (ay)    +5.8       0             +1.9       82          n/a     10,231 um2   kva_top slew repair by net class
+top-route-12   kva_top   detailed routing (az)  -33.9      -85.5         +1.2       n/a         0       10,231 um2   kva_top slew repair by net class
+top-final-12   kva_top   final, GDS (ba)        -33.9      n/a           +1.2       n/a         0       10,231 um2   kva_top slew repair by net class
 =============  ========  =====================  =========  ============  =========  ==========  ======  ===========  ============================
 
 The cell area leaves out the macros, taps and, at the top, the partitions. Run *part-repair-1*
@@ -261,6 +264,12 @@ the router's database of run *top-route-11*; setup and hold from the sign-off co
 (34 endpoints and 1). (ax) A trial outside the flow: the configuration snapshot's banks held in a
 region 40 um wide at the foot of the spine, inside the strip, built from synthesis on 3 threads in
 a build tree of its own, with the routed partition's views at every stage.
+(ay) Left after the five extra iterations, before the repair; setup and hold from the stage's
+report on the platform's layer values, as for run *top-grt-21*, where the repair's own estimate
+read +1.1 ps and +9.5 ps on its general values and -40.7 ps and +10.0 ps on its dense ones.
+(az) Route on 12 threads, 8 passes; timed by the flow's extraction in the final stage, as (y).
+(ba) The final stage with ``KVA_TOP_ECO=0`` on the router's database of run *top-route-12*;
+setup from the sign-off command's whole run (14 endpoints), where hold meets.
 
 Cell counts at synthesis
 ------------------------

@@ -6,10 +6,10 @@ serves eight pseudo-channels. The top level (`kva_top`) holds eight identical ha
 multiply lanes, turns scores into base-2 softmax weights and accumulates 32-bit fixed-point partial
 outputs. The top broadcasts the query, merges the eight partial results of each head by shift and
 add and returns BF16 results. It is about 500,000 cells as placed and routed (eight partitions of
-54,312 in run part-eco-11 and 68,275 at the top in run top-final-11) and 24 SRAMs, about
+54,312 in run part-eco-11 and 67,930 at the top in run top-final-12) and 24 SRAMs, about
 twice the planned 225,000 cells.
 
-![kva_top routed: eight partitions (orange), the spine, the channels and the south strip, scan flops in green and M5 straps in red (run top-final-11)](runs/kva_top_route11.png)
+![kva_top routed: eight partitions (orange), the spine, the channels and the south strip, scan flops in green and M5 straps in red (run top-final-12)](runs/kva_top_route12.png)
 
 The specification is [doc/spec.rst](doc/spec.rst), the ports and registers are in
 [doc/interface.rst](doc/interface.rst), the review table is in
@@ -37,28 +37,32 @@ take at least 32.8 ps at FF and at most 86.4 ps at SS, a window that the resizer
 buffer) misses ([runs/kva_part_shift_hold.rst](runs/kva_part_shift_hold.rst)).
 
 `kva_top` was last built by the present flow as runs top-place-32 and top-cts-17 (placement and
-tree, [runs/kva_top_route10.rst](runs/kva_top_route10.rst)) and top-grt-22 to top-final-11 (global
-route to final database, [runs/kva_top_route11.rst](runs/kva_top_route11.rst)), with the broadcast
+tree, [runs/kva_top_route10.rst](runs/kva_top_route10.rst)) and top-grt-23 to top-final-12 (global
+route to final database, [runs/kva_top_route12.rst](runs/kva_top_route12.rst)), with the broadcast
 unit's configuration snapshot placed in the strip beside the register file. The global route's
-repair estimates the bus layers at the extracted capacitance of the dense buses and repairs slew
-again at the end of the stage. The global route leaves an overflow of 70 in single cells, which the
-detailed router clears in 9 passes (58 minutes on 12 threads). The whole `signoff run` on that
-final database, which has no top ECO, ends in SIGNOFF OPEN (figures in
+repair estimates the layers at the platform's values, M6 and M7 a little higher, and repairs
+slew, setup and hold on them; then it repairs the bus and snapshot nets alone on the extracted
+capacitance of the dense buses, in rounds that repeat while the estimate after each round's
+incremental route still holds a pin over the margin, repairs setup and hold again and repairs
+every net to the slew limit on those values. The global route leaves an overflow of 82 in single
+cells, which the detailed router clears in 8 passes (64 minutes on 12 threads). The whole
+`signoff run` on that final database, which has no top ECO, ends in SIGNOFF OPEN (figures in
 [runs/signoff.csv](runs/signoff.csv)). Its 27 passing checks include DRC, LVS, routing, clocks, IR
 drop (1.03% on VDD with the partitions' power), power, gate-level simulation and every function
-check, and only `slack` and `electrical` are open. Setup misses by 56.5 ps at SS (34 endpoints,
-the worst inside the merge), hold by 0.2 ps at FF on channel 3's read beat from the strip to the
-spine (one endpoint), and slew exceeds 320 ps on 16 pins at SS, 10 of them on the snapshot's
-wires to the spine stations (worst 625.5 ps), which the global route's incremental routes
-lengthen after its repair. The top's timing ECO, which repairs such misses on the routed database, did not finish on
-run top-route-10, because its router's first pass reroutes about as much as a full route (15,621
-markers at 80%, run top-eco-5), so no routed top carries it.
+check, and only `slack` and `electrical` are open. Hold meets at every corner. Setup misses by
+33.9 ps at SS on 14 endpoints inside the merge, and slew exceeds 320 ps on 17 pins at SS, 11 at TT
+and 19 at FF (worst 399.8 ps at FF), most of them loads of one net of the merge's select tree that
+a long-wire repeater drives over 100 um, three quarters of it on M2 and M3. No pin of the
+snapshot's wires is over the limit. The top's timing ECO, which repairs such misses on the routed
+database, did not finish on run top-route-10, because its router's first pass reroutes about as
+much as a full route (15,621 markers at 80%, run top-eco-5), so no routed top carries it.
 
-Flat timing across both levels on run top-final-11 puts core skew at 60.7 ps and the latest
+Flat timing across both levels on run top-final-12 puts core skew at 62.4 ps and the latest
 register at 574.1 ps at SS, within their limits, and every crossing between the top and a
-partition meets. Hold meets everywhere, and the merge's setup path is its only miss. The
-project's other checks pass on that run, the scan shift through all 41 chains and the reset
-simulation included.
+partition meets. Hold meets everywhere; the merge's setup paths miss, and of the top's own ports
+only `q_valid` misses its budget (by 10.4 ps at SS, counted from the mean clock arrival of both
+levels' registers). The project's other checks pass on that run, the scan shift through all 41
+chains and the reset simulation included.
 
 RTL freeze was declared at commit 92da116. Since then an RTL change needs a reason from a report,
 a review or a failing test, named in its commit. The top's RTL has changed twice since: each
@@ -76,23 +80,23 @@ flops included) and 3,473.4 um2 of SRAMs fill to 53.03% (run part-route-11).
 | step time against its formula | within 16 cycles | 40,181 against 40,181 | bench `test=step_time` |
 | line and branch coverage | at least 90% | top 100% and 99.35%, partition 100% and 99.52% | sign-off `coverage`, commit b9e21a7 |
 | partition cells at synthesis | about 26,000 (planned), at most 78,000 | 49,064 | sign-off `size`, part-eco-8 |
-| top cells at synthesis, partitions aside | about 17,000 (planned), at most 51,000 | 46,452 | sign-off `size`, top-final-11 |
+| top cells at synthesis, partitions aside | about 17,000 (planned), at most 51,000 | 46,452 | sign-off `size`, top-final-12 |
 | partition utilization | 53% | 53.03% with scan flops | `scripts/check_utilization.tcl`, part-eco-2 |
-| plain channels between partitions | at most 12 um | 10.8 um on the final database | `scripts/check_channels.tcl`, top-final-11 |
-| SLVT share at each level | at most 32% | partition 0.36% (part-eco-9), top 3.28% | `scripts/check_vt_share.tcl`, part-eco-9, top-final-11 |
-| hold-buffer area at each level | under 8% of cell area | partition 4.48%, top 5.41% (5,493 cells) on the final databases | `scripts/check_hold_buffers.tcl`, part-eco-9, top-final-11 |
-| read latency, pin to farthest partition's first register | at most 5 cycles | 3 cycles on every channel, final netlists | `scripts/check_read_latency.tcl`, top-final-11 |
-| H-tree tap skew at SS and FF | at most 15 ps | 5.9 ps at SS, 6.2 ps at FF on the flow's extraction of the final database | `flow/scripts/report_tap_skew.tcl`, top-final-11 |
-| core skew, insertion delay | 100 ps, 595 ps | core skew 60.7 ps at SS and 64.6 ps at FF in func, 51.8 ps and 55.5 ps in shift; latest register 574.1 ps at SS in func and 568.5 ps in shift, 383.0 ps at FF | `scripts/flat_timing.sh` on the sign-off parasitics, top-final-11 |
+| plain channels between partitions | at most 12 um | 10.8 um on the final database | `scripts/check_channels.tcl`, top-final-12 |
+| SLVT share at each level | at most 32% | partition 0.36% (part-eco-9), top 3.13% | `scripts/check_vt_share.tcl`, part-eco-9, top-final-12 |
+| hold-buffer area at each level | under 8% of cell area | partition 4.48%, top 5.52% (5,534 cells) on the final databases | `scripts/check_hold_buffers.tcl`, part-eco-9, top-final-12 |
+| read latency, pin to farthest partition's first register | at most 5 cycles | 3 cycles on every channel, final netlists | `scripts/check_read_latency.tcl`, top-final-12 |
+| H-tree tap skew at SS and FF | at most 15 ps | 3.9 ps at SS, 3.6 ps at FF on the flow's extraction of the final database | `flow/scripts/report_tap_skew.tcl`, top-final-12 |
+| core skew, insertion delay | 100 ps, 595 ps | core skew 62.4 ps at SS and 64.3 ps at FF in func, 52.2 ps and 56.0 ps in shift; latest register 574.1 ps at SS in func and 568.5 ps in shift, 382.9 ps at FF | `scripts/flat_timing.sh` on the sign-off parasitics, top-final-12 |
 | partition setup and hold, extracted, every mode and corner | no negative slack | setup +0.9 ps at SS, hold +1.3 ps, in func and shift at SS, TT and FF | sign-off `slack`, part-eco-8 |
 | partition detailed route | no marker | none after 12 passes, none after the ECO's route; sign-off routing, DRC and LVS pass | part-route-14, part-eco-8 |
-| `kva_top` global route | no overflow | overflow 70 left to the detailed router after five extra iterations (miss), which clears it; setup -44.4 ps at SS and hold +2.1 ps at FF on the platform's layer values after its slew, setup, hold and second slew repair | top-grt-22 |
-| `kva_top` detailed route | no marker | none after 9 passes (58 min on 12 threads); sign-off `routing`, `drc` and `lvs` pass on the final database, which has no top ECO | top-route-11, top-final-11 |
-| static IR drop | 1.0% partition, 2.0% top | partition passes (sign-off `ir`, part-eco-8); top 1.03% on VDD and 0.82% on VSS with 344.0 mW, the partitions included | sign-off `ir`, part-eco-8, top-final-11 |
-| setup and hold in `func` and `shift` at SS, TT and FF, extracted | no negative slack | partition setup +0.9 ps, hold +1.3 ps; top setup -56.5 ps (SS, inside the merge), hold -0.2 ps (FF, channel 3's read beat), with no top ECO (miss) | sign-off `slack`, part-eco-8, top-final-11 |
-| flat timing across both levels, both corners and modes | every crossing meets | every top-to-partition crossing meets (setup 226.9 ps at SS, hold 36.9 ps at FF at the least); hold meets everywhere (+2.2 ps at FF at the least), and the top's own paths miss setup (-56.5 ps at SS inside the merge) | `scripts/flat_timing.sh`, top-final-11 |
-| scan shift through every chain | every bit | partition 4 chains, top 41 chains, on the final netlists (72 min for the top) | `scripts/scan_shift_sim.py`, part-eco-10, top-final-11 |
-| no control output unknown after reset | none | passes on the final netlists of both levels | `scripts/reset_x_sim.py`, part-eco-10, top-final-11 |
+| `kva_top` global route | no overflow | overflow 82 left to the detailed router after five extra iterations (miss), which clears it; setup +5.8 ps at SS and hold +1.9 ps at FF on the platform's layer values after its repairs | top-grt-23 |
+| `kva_top` detailed route | no marker | none after 8 passes (64 min on 12 threads); sign-off `routing`, `drc` and `lvs` pass on the final database, which has no top ECO | top-route-12, top-final-12 |
+| static IR drop | 1.0% partition, 2.0% top | partition passes (sign-off `ir`, part-eco-8); top 1.03% on VDD and 0.82% on VSS with 343.9 mW, the partitions included | sign-off `ir`, part-eco-8, top-final-12 |
+| setup and hold in `func` and `shift` at SS, TT and FF, extracted | no negative slack | partition setup +0.9 ps, hold +1.3 ps; top setup -33.9 ps (SS, inside the merge, 14 endpoints; miss), hold +1.2 ps (FF, channel 4's read beat), with no top ECO | sign-off `slack`, part-eco-8, top-final-12 |
+| flat timing across both levels, both corners and modes | every crossing meets | every top-to-partition crossing meets (setup 251.3 ps at SS, hold 36.8 ps at FF at the least); hold meets everywhere (+3.9 ps at FF at the least), and the top's own paths miss setup (-33.9 ps at SS inside the merge, and `q_valid` 10.4 ps short of its input budget) | `scripts/flat_timing.sh`, top-final-12 |
+| scan shift through every chain | every bit | partition 4 chains, top 41 chains, on the final netlists (67 min for the top) | `scripts/scan_shift_sim.py`, part-eco-10, top-final-12 |
+| no control output unknown after reset | none | passes on the final netlists of both levels | `scripts/reset_x_sim.py`, part-eco-10, top-final-12 |
 
 ## Tools
 
@@ -155,8 +159,8 @@ top-route-7) and on 14 threads 2 h 21 min (run top-route-8). On the present buil
 partition's route took 44 min and its ECO 25 min (runs part-route-15 and part-eco-11), and the
 top took 2 h 13 min from floorplan to final database, of which the global route took 57 min on 8
 threads and the detailed route 55 min on 12 threads (runs top-grt-21 and top-route-10), without
-the top's ECO. With the present repair the global route takes 2 h 47 min on 8 threads and the
-detailed route 58 min on 12 (runs top-grt-22 and top-route-11). No `make signoff` has yet run from an empty build tree on this flow. Note that
+the top's ECO. With the present repair the global route takes 2 h 35 min on 8 threads and the
+detailed route 64 min on 12 (runs top-grt-23 and top-route-12). No `make signoff` has yet run from an empty build tree on this flow. Note that
 `make -n` on a flow target is not a dry run: its recipes call make again, so the stage runner runs
 and records the stage as done without building it.
 
